@@ -1,0 +1,413 @@
+Bulrush-MMT specification
+=========================
+
+The missing-momentum trigger processor (MMT) decides, for every beam muon of a
+fixed-target dark-sector experiment, whether the muon left the target with
+much less momentum than it brought in. It fits straight tracks to four
+upstream and four downstream strip planes, measures the bend at the analysing
+magnet against an integrated-field map, and asks the calorimeter for a
+minimum-ionising deposit where the outgoing track points. One 40-bit decision
+word leaves the block for every event.
+
+The block is one flat level, ``mmt``, in IHP SG13G2, clocked at 133 MHz. It
+contains eight SRAM macros of the kit. The port list and the register map are
+in the interface document (Bulrush-MMT interface), which this document does
+not repeat.
+
+Event processing
+----------------
+
+Data flow
+~~~~~~~~~
+
+Every event arrives on three streams: upstream hits (at most two per plane),
+downstream hits (at most four per plane) and 45 calorimeter towers. The
+processing of one event is:
+
+1. Each hit stream's ingest registers the word, looks its strip up in the
+   shared strip mask, drops the hit if the strip is dead, and writes the
+   surviving hit into its hit buffer.
+2. Each stream's loader reads the hits back (cut-through) and premultiplies
+   each coordinate by its plane's fit coefficients, so that the fit lanes only
+   add. The terms are written into the load bank of the hit table.
+3. Event control pairs the upstream and downstream halves by event number,
+   decides whether the fits can finish in time, and swaps the banks.
+4. The fit lanes first fit every upstream combination (one hit from every
+   plane that holds one) and keep the best. They then fit every downstream
+   combination and match its position at the magnet against the upstream best.
+5. The kick unit looks the upstream best up in the field map while the
+   downstream fits run. The selector keeps the best downstream candidate.
+6. The calorimeter matcher projects the selected candidate to the calorimeter,
+   reads the tower energy and applies the minimum-ionising window.
+7. The decision word is registered and leaves on the north edge.
+
+Word formats
+~~~~~~~~~~~~
+
+Every stream word is 32 bits. A hit stream sends one word per hit, and the
+last word of the event has ``last`` set and carries the event number. An
+event with no hits sends one word with ``last`` and ``empty`` set.
+
+.. table:: Hit word (``hit_up_data``, ``hit_dn_data``)
+
+   =======  ==========  =====================================================
+   bits     field       meaning
+   =======  ==========  =====================================================
+   31       last        last word of the event
+   30       empty       the word holds no hit (valid only with ``last``)
+   29:28    plane       plane 0 to 3 of this stream
+   27:16    position    strip-cluster centre in quarter strips (unsigned)
+   15:8     reserved    ignored
+   7:0      event       event number, read from the last word only
+   =======  ==========  =====================================================
+
+The strip of a hit is ``position[11:2]`` (0 to 1023).
+
+.. table:: Tower word (``tower_data``)
+
+   =======  ==========  =====================================================
+   bits     field       meaning
+   =======  ==========  =====================================================
+   31       last        last word of the event (tower 44)
+   30:30    reserved    ignored
+   29:24    tower       tower index 0 to 44
+   23:16    event       event number, read from the last word only
+   15:12    reserved    ignored
+   11:0     energy      tower energy (unsigned)
+   =======  ==========  =====================================================
+
+Towers are sent in index order. A tower event is good when it has exactly 45
+words, the index of word ``k`` is ``k``, and only word 44 has ``last`` set. A
+word with ``last`` set ends the event in every case. A bad tower event is kept
+and matched like a good one, but its decisions carry the tower error flag.
+
+.. table:: Decision word (``decision_word``)
+
+   =======  ============  ===================================================
+   bits     field         meaning
+   =======  ============  ===================================================
+   39:32    event         event number
+   31       trigger       candidate, missing momentum and MIP all set
+   30       candidate     a downstream candidate was selected and projected
+   29       kick          missing-momentum flag of the candidate
+   28       mip           tower energy inside the MIP window
+   27:26    quality       plane-coincidence code of the candidate
+   25       overflow      the event was not fitted, to keep the deadline
+   24       realign       the event was discarded by stream realignment
+   23       tower_error   tower event missing, late or bad
+   22       excess        at least one hit was dropped for a full plane
+   21       epoch         configuration epoch the event was processed with
+   20:15    tower         projected tower index
+   14:0     chi2          candidate chi-square, saturated at 32767
+   =======  ============  ===================================================
+
+Fields 31 to 26, 20 to 15 and 14 to 0 are zero when ``candidate`` is zero,
+and ``trigger`` and ``mip`` are zero when ``tower_error`` is set. An overflow
+or realign decision has only ``event``, its flag, ``excess`` and ``epoch``
+set; ``tower_error`` may also be set on an overflow decision.
+
+Strip mask and hit counts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The strip mask holds one bit for each of the 8,192 strips (8 planes of 1,024).
+The global plane number is the stream's plane for upstream (0 to 3) and
+4 plus the plane for downstream. Mask word ``{global_plane, strip[9:5]}``
+holds the strip in bit ``strip[4:0]``, and a set bit marks the strip dead. A
+hit on a dead strip is dropped and counted in ``MASKED_HITS``.
+
+After masking, a plane holds at most two upstream hits or four downstream hits.
+Further hits on a full plane are dropped, counted in ``EXCESS_HITS``, and set
+the event's ``excess`` flag. Hits keep their arrival order within a plane; the
+first surviving hit of a plane is its hit 0.
+
+Coefficient sets and terms
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side (upstream, downstream) has five coefficient sets. Set 0 applies
+when all four planes hold at least one hit. Set ``k`` (1 to 4) applies when
+plane ``k-1`` is empty and the other three are not. A side with two or more
+empty planes gives no candidate and is not fitted.
+
+A set holds, for each plane ``p``, six 10-bit signed coefficients
+``c[t]``: term 0 gives the track position at the magnet, term 1 its slope, and
+terms 2 to 5 the residuals at planes 0 to 3. The term of a hit at position
+``x`` is
+
+.. math::
+
+   T_t = \left\lfloor \frac{c_t \cdot x}{2048} \right\rfloor
+
+an 11-bit signed value (the floor is an arithmetic shift). The loader computes
+the six terms of every hit with set 0 as hits arrive. When the event turns out
+to have exactly one empty plane on a side, that side is recomputed with the
+matching three-plane set: upstream from raw positions kept in registers,
+downstream by reloading the side from its hit buffer. Software writes zero
+coefficients for the empty plane of a three-plane set; the lanes ignore them in
+any case.
+
+Fit of one combination
+~~~~~~~~~~~~~~~~~~~~~~
+
+A combination takes one hit from every plane that holds one. With ``P`` the
+set of planes that hold a hit, a lane forms 13-bit signed sums over ``P``:
+position ``POS = sum T_0``, slope ``SLOPE = sum T_1`` and residuals
+``R_j = sum T_(2+j)`` for ``j`` = 0 to 3. Then, for each plane ``j``:
+
+* ``mag_j = min(|R_j|, 255)``
+* plane ``j`` coincides when ``j`` is in ``P`` and ``mag_j <= W_j``, where
+  ``W_j`` is the side's 8-bit window for that plane
+* ``chi2 = sum over j in P of mag_j * mag_j`` (18 bits); an empty plane's
+  residual is left out
+
+The quality code follows the pattern comparator of the PAC processor (Bunkowski,
+*Testowanie prototypu procesora PAC 2*, University of Warsaw, 2001, section 3.1),
+with plane 0 as the comparator's first chamber:
+
+=============================  =======
+coinciding planes              quality
+=============================  =======
+0, 1, 2 and 3                  3
+0, 1, 2 or 0, 1, 3 (only)      2
+1, 2, 3 (only)                 1
+0, 2, 3 (only)                 0
+fewer than three               no candidate
+=============================  =======
+
+Combinations are numbered in mixed radix with plane 0 most significant: with
+``n_p`` the number of hits on plane ``p`` (taken as 1 for an empty plane) and
+``i_p`` the hit index, the order is
+``((i_0 n_1 + i_1) n_2 + i_2) n_3 + i_3``. Candidates rank by quality
+(higher first), then chi-square (lower first), then order (lower first).
+
+Upstream best and downstream candidates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The upstream best is the highest-ranked upstream combination with a valid
+quality. If there is none, the event has no candidate. For each downstream
+combination with a valid quality:
+
+* the vertex matches when ``|POS_dn - POS_up| <= VERTEX_WINDOW``, with
+  ``POS_up`` the upstream best's position
+* ``chi2_total = chi2_up + chi2_dn`` (19 bits), with ``chi2_up`` that of the
+  upstream best
+* the combination is eligible when the vertex matches and
+  ``chi2_total <= CHI2_CUT``
+
+The selected candidate is the highest-ranked eligible downstream combination,
+ranked by its downstream quality, then ``chi2_total``, then order. Its quality
+and ``chi2_total`` go into the decision.
+
+Kick unit
+~~~~~~~~~
+
+The field map is a 32 x 32 array of 16-bit unsigned integrated-field values
+``m[row][col]``. Row follows the upstream best's position at the magnet and
+column its slope, so the single measured coordinate gives both axes. For each
+axis, with ``v`` the upstream best's ``POS`` (row) or ``SLOPE`` (column):
+
+* ``u = (v + OFFSET) >>> SHIFT`` (arithmetic, 15-bit signed sum)
+* the track is outside the map when ``u < 0`` or ``u > 511``, and the event then
+  has no candidate
+* otherwise ``i = u[8:4]`` and ``f = u[3:0]``, except that ``i = 31`` becomes
+  ``i = 30`` with ``f = 16``, so that the last row and column interpolate inside
+  the map
+
+With ``(r, fr)`` and ``(c, fc)`` from the two axes:
+
+.. math::
+
+   A &= (16 - f_c)\, m[r][c] + f_c\, m[r][c+1] \\
+   B &= (16 - f_c)\, m[r+1][c] + f_c\, m[r+1][c+1] \\
+   BL &= \left\lfloor ((16 - f_r) A + f_r B) / 256 \right\rfloor \\
+   THR &= \left\lfloor BL \cdot KICK\_SCALE / 4096 \right\rfloor
+
+The four points of a cell always lie in four different banks: bank
+``{row[0], col[0]}`` holds the entry at bank address ``{row[4:1], col[4:1]}``.
+The candidate's missing-momentum flag ``kick`` is set when
+``|SLOPE_dn - SLOPE_up| > THR``. ``KICK_SCALE`` encodes the programmed fraction
+of the beam momentum: a bend larger than ``THR`` means an outgoing momentum
+below that fraction.
+
+Calorimeter matcher
+~~~~~~~~~~~~~~~~~~~
+
+The selected candidate is projected to the calorimeter face:
+``XC = POS_dn + ((SLOPE_dn * ZCAL) >>> 6)`` and
+``TI = (XC - TOWER_ORIGIN) >>> TOWER_SHIFT``, in signed arithmetic wide enough
+not to overflow. When ``TI`` lies outside 0 to 44 the event has no candidate.
+Otherwise ``mip`` is set when ``MIP_LO <= E[TI] <= MIP_HI`` for the energy of
+tower ``TI`` of the event's own tower event. The decision's ``candidate`` bit
+is set when a downstream candidate was selected, the map lookup was inside the
+map and ``TI`` is inside 0 to 44. ``trigger = candidate & kick & mip``.
+
+Event control and timing
+------------------------
+
+Schedule and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` fit lanes each start one combination a cycle. An event issues
+``ceil(N_up / LANES) + ceil(N_dn / LANES)`` cycles, with ``N`` the product of
+``n_p`` over the side's planes, or no cycles when either side has two or more
+empty planes. A full event (two hits on every upstream plane, four on every
+downstream plane) has 16 + 256 = 272 fits in 3 + 43 = 46 cycles at six lanes,
+which leaves two cycles of a 48-cycle slot for the bank swap. The block
+sustains one full event every 48 cycles.
+
+Latency and deadline
+~~~~~~~~~~~~~~~~~~~~
+
+The latency of an event is counted from the handshake of the later of its two
+hit streams' last words (cycle ``T``) to the cycle in which ``decision_valid``
+is high with its word. It is at most 76 cycles for every event. The tower
+stream is not part of ``T``: fits never wait for towers.
+
+Event control computes, when it pairs an event, the cycle ``S`` at which its
+fits can start and the cycle at which its decision would be complete. If that
+is later than ``T + 76``, the event is not fitted, and its decision is issued
+in order with ``overflow`` set. A burst therefore never delays a later event.
+A full event that arrives at least 48 cycles after the previous one is always
+fitted.
+
+The final tower word of an event must be accepted no later than ``T + 40``.
+The matcher waits for the event's tower event until then, and sets
+``tower_error`` when it has not completed.
+
+Decisions leave one per event, in the order in which event control paired or
+discarded the events, with no back-pressure.
+
+Stream realignment
+~~~~~~~~~~~~~~~~~~
+
+Event control pairs the two hit streams by the event numbers of their last
+words, compared modulo 256 (``a`` is behind ``b`` when ``(b - a) mod 256`` lies
+in 1 to 127). When the numbers disagree, the event of the stream that is
+behind is discarded with a decision that has ``realign`` set and carries the
+discarded event's number, and that stream's next event is compared. For every
+decision, the matcher discards tower events behind the decision's event
+number, without a decision of their own, and counts them in
+``TOWER_ERRORS``. A tower event ahead of the decision's event is kept, and
+the decision gets ``tower_error``.
+
+After a core reset, each stream discards words up to and including its first
+``last`` word, so that every stream starts on an event boundary.
+
+Configuration
+-------------
+
+Commit and epoch
+~~~~~~~~~~~~~~~~
+
+Software writes coefficients and processing registers into holding registers.
+Nothing takes effect until a commit (``CONTROL.COMMIT``). The commit is bound
+to one event for the whole block:
+
+* When no event is in the block (loaders idle, load bank empty, no fit or
+  decision in flight), the commit applies at once everywhere.
+* Otherwise the loaders apply the new coefficients at their next common event
+  boundary, which is the bank swap, and the configuration epoch bit toggles.
+  Every later event carries the new epoch, and each later unit (fit lanes,
+  selector, kick unit, matcher) applies its group when it starts the first
+  event of the new epoch, or when no event of the old epoch is left ahead of
+  it.
+
+While a commit is in progress (``STATUS.COMMIT_BUSY``), writes to holding
+registers and further commits are refused with SLVERR, so every event sees one
+consistent set. Reads return the applied value.
+
+Hold
+~~~~
+
+The strip mask and the field map fill their macros, so they are written only
+while the processor is held. Setting ``CONTROL.HOLD`` takes, as the stopping
+event, the newest event begun on any of the three streams (a stream that has
+accepted a word of an event not yet ended has begun the next number after its
+last completed one). Every stream, towers included, accepts words up to and
+including its last word of that event and then stops. When all decisions up to
+it have been issued and the hit buffers are empty, ``STATUS.HELD`` is set.
+While held, memory accesses over AXI and BIST accesses are allowed. Clearing
+``CONTROL.HOLD`` releases the block: the three buffers restart empty, because
+BIST may have changed their contents, and the streams accept new events.
+
+Clocks, resets and modes
+------------------------
+
+.. table:: Clocks
+
+   =========  ======================================  ==========  =========
+   clock      relation                                func        shift
+   =========  ======================================  ==========  =========
+   clk_core   primary                                 7.518 ns    40 ns
+   clk_axi    clk_core divided by 2, rising edges     15.036 ns   40 ns
+              aligned, generated outside the block
+   clk_ro     asynchronous to the others              10.0 ns     40 ns
+   =========  ======================================  ==========  =========
+
+``clk_axi`` clocks only the AXI4-Lite slave. Its requests are sampled on
+``clk_core`` as ordinary synchronous paths, and the holding registers live on
+``clk_core``, written on the ``clk_axi`` phase. ``clk_ro`` clocks only the two
+readout-bus stages.
+
+Each clock has its own active-low reset. A reset is synchronised in its own
+domain for assertion as well as release, so every flip-flop and SRAM control
+pin changes in step with its clock, and the clock must run while the reset is
+held (at least four cycles). A core reset also forces the SRAM enables low one
+cycle before the domain's flip-flops clear. In ``scan_mode`` the internal
+resets are held inactive.
+
+.. table:: What a reset of one domain alone does
+
+   ===========  ==============================================================
+   reset        effect
+   ===========  ==============================================================
+   rst_core_n   Clears every core flip-flop: buffers, hit table, pipeline,
+                decision queue, holding and applied registers, counters, epoch
+                and hold. Stream readies are low while it is in effect. Mask
+                and map contents survive. An AXI access that needs the core
+                waits unaccepted; one already accepted completes with SLVERR.
+                After release each stream discards up to its first last word.
+   rst_axi_n    Clears the AXI slave. AXI readies are low while it is in
+                effect. The core drops a request issued before the reset
+                without performing it if it has not started, and never
+                returns its response. Holding registers keep their values.
+   rst_ro_n     Clears both readout stages; ``ro_out`` is zero until two
+                ``clk_ro`` cycles after release.
+   ===========  ==============================================================
+
+The modes are ``func`` and ``shift`` (``scan_en`` and ``scan_mode`` both 1).
+Full scan runs in six chains of equal length within 5%, at 25 MHz. The
+``clk_axi`` and ``clk_ro`` flip-flops join core chains through lockup latches,
+and no chain ends on a synchroniser's first stage. Explicit clock gates
+(``sg13g2_slgcp_1`` behind the clock-gate wrapper, test enable from
+``scan_en``) gate the hit-table banks, idle fit lanes and the holding
+registers.
+
+Memories
+--------
+
+==================  =================================  ==========================
+instance            macro                              use
+==================  =================================  ==========================
+u_hit_buf_up        RM_IHPSG13_2P_256x32_c2_bm_bist    upstream hit queue
+u_hit_buf_dn        RM_IHPSG13_2P_256x32_c2_bm_bist    downstream hit queue
+u_tower_buf         RM_IHPSG13_2P_256x32_c2_bm_bist    5 tower events of 45 words
+u_strip_mask        RM_IHPSG13_1P_256x32_c2_bm_bist    dead-strip bits
+u_map_bank0 to 3    RM_IHPSG13_1P_256x32_c2_bm_bist    field map, bank {row[0], col[0]}
+==================  =================================  ==========================
+
+Each hit buffer holds 256 hits, and a descriptor FIFO of 16 entries holds the
+event boundaries, so a buffer queues at least 16 events of up to 16 hits. A
+stream's ready drops when its buffer or descriptor FIFO cannot take another
+word. The tower buffer holds five events in slots starting at words 0, 45, 90,
+135 and 180.
+
+Port A of each two-port macro writes and port B reads. Read data leaves a macro
+about 5.3 ns after the clock at the slow corner (5.6 ns with the 5% derate),
+so every read port is captured by a flip-flop beside its pins with at most one
+2:1 select ahead of it, and the SRAM clock pins are clocked no later than their
+capture flip-flops. ``A_DLY`` and ``B_DLY`` are tied to 1.
+
+BIST reaches each macro through its own BIST pins, and reads back through the
+capture registers. ``bist_en`` takes effect only while the processor is held,
+and no functional access is made in the cycle before or after a macro's
+``BIST_EN`` changes.
