@@ -61,7 +61,9 @@ event with no hits sends one word with ``last`` and ``empty`` set.
    7:0      event       event number, read from the last word only
    =======  ==========  =====================================================
 
-The strip of a hit is ``position[11:2]`` (0 to 1023).
+The strip of a hit is ``position[11:2]`` (0 to 1023). The ``empty`` bit is
+read only in a last word, and the plane and position of an empty word are
+ignored. Masking comes before the per-plane hit limit.
 
 .. table:: Tower word (``tower_data``)
 
@@ -78,7 +80,9 @@ The strip of a hit is ``position[11:2]`` (0 to 1023).
 
 Towers are sent in index order. A tower event is good when it has exactly 45
 words, the index of word ``k`` is ``k``, and only word 44 has ``last`` set. A
-word with ``last`` set ends the event in every case. A bad tower event is kept
+word with ``last`` set ends the event in every case, so an early last word
+splits an event in two, and words after the 45th of an event are dropped and
+make it bad. A bad tower event is kept
 and matched like a good one, but its decisions carry the tower error flag.
 
 .. table:: Decision word (``decision_word``)
@@ -195,7 +199,10 @@ combination with a valid quality:
 
 The selected candidate is the highest-ranked eligible downstream combination,
 ranked by its downstream quality, then ``chi2_total``, then order. Its quality
-and ``chi2_total`` go into the decision.
+and ``chi2_total`` go into the decision. The map and tower checks below apply to the selected candidate
+only: when either fails the event has no candidate, and the next-ranked
+combination is not tried. An event that has no valid upstream quality is still
+fitted downstream, and its fits are counted.
 
 Kick unit
 ~~~~~~~~~
@@ -281,7 +288,8 @@ Stream realignment
 
 Event control pairs the two hit streams by the event numbers of their last
 words, compared modulo 256 (``a`` is behind ``b`` when ``(b - a) mod 256`` lies
-in 1 to 127). When the numbers disagree, the event of the stream that is
+in 1 to 127; when they are exactly 128 apart the downstream event counts as
+behind). When the numbers disagree, the event of the stream that is
 behind is discarded with a decision that has ``realign`` set and carries the
 discarded event's number, and that stream's next event is compared. For every
 decision, the matcher discards tower events behind the decision's event
@@ -305,11 +313,15 @@ to one event for the whole block:
 * When no event is in the block (loaders idle, load bank empty, no fit or
   decision in flight), the commit applies at once everywhere.
 * Otherwise the loaders apply the new coefficients at their next common event
-  boundary, which is the bank swap, and the configuration epoch bit toggles.
-  Every later event carries the new epoch, and each later unit (fit lanes,
+  boundary, which is the bank swap. Every later event carries the new epoch,
+  and each later unit (fit lanes,
   selector, kick unit, matcher) applies its group when it starts the first
   event of the new epoch, or when no event of the old epoch is left ahead of
   it.
+
+The configuration epoch bit toggles at every commit, in either case, so the
+epoch of a decision tells which commit its event was processed with. The first
+commit after a core reset sets the epoch to 1.
 
 While a commit is in progress (``STATUS.COMMIT_BUSY``), writes to holding
 registers and further commits are refused with SLVERR, so every event sees one
