@@ -32,6 +32,7 @@ DEAD_DN = (330, 470, 610, 750)
 DEAD_WIDTH = 16
 
 MARKER = 0xFE
+ALIGN_WORD = 0xC00000FF
 RESET = 0x01
 COMMIT = 0x02
 ALTERNATIVE = 0x02
@@ -362,6 +363,10 @@ class Traffic:
         self.tower = Source()
         self.segments = [[[], [], []]]
         self.late = [set()]
+        # every stream discards up to its first last word after the power-up
+        # reset too, so each opens with one empty event to be dropped
+        for index in range(3):
+            self.put(index, [ALIGN_WORD], 0)
 
     def streams(self):
         return (self.up, self.dn, self.tower)
@@ -396,8 +401,8 @@ class Traffic:
     def tower_count(self):
         words = self.segments[-1][2]
         count = sum(1 for w in words if w >> 31)
-        # after a reset the first last word closes the discarded partial event
-        return count - 1 if len(self.segments) > 1 else count
+        # after every reset the first last word closes the discarded partial event
+        return count - 1
 
     def reset(self):
         for source in self.streams():
@@ -518,7 +523,7 @@ def run_segments(traffic, registers_list):
     for index, (segment, registers) in enumerate(zip(traffic.segments, registers_list)):
         up, dn, tower = segment
         processor = model.Processor(registers)
-        decisions += processor.run(up, dn, tower, traffic.late[index], after_reset=index > 0)
+        decisions += processor.run(up, dn, tower, traffic.late[index], after_reset=True)
     return decisions
 
 
