@@ -1,0 +1,402 @@
+module mmt_event_control #(
+  parameter int LANES = 6,
+  parameter int FIT_TAIL = 11,
+  parameter int UP_TAIL = 10,
+  parameter int KICK_LAT = 12,
+  parameter int BACK_LAT = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic [9:0]  cycle,
+
+  input  logic        up_event_valid,
+  input  logic [7:0]  up_event_number,
+  input  logic [9:0]  up_event_time,
+  input  logic [7:0]  up_event_counts,
+  input  logic        up_event_excess,
+  output logic        up_event_take,
+  output logic        up_event_discard,
+  input  logic        up_loading,
+  input  logic [7:0]  up_begun_event,
+  input  logic        up_begun_known,
+  output logic        up_stop_en,
+  output logic [7:0]  up_stop_event,
+  input  logic        up_stopped,
+  input  logic        up_empty,
+
+  input  logic        dn_event_valid,
+  input  logic [7:0]  dn_event_number,
+  input  logic [9:0]  dn_event_time,
+  input  logic [11:0] dn_event_counts,
+  input  logic        dn_event_excess,
+  output logic        dn_event_take,
+  output logic        dn_event_discard,
+  input  logic        dn_loading,
+  input  logic [7:0]  dn_begun_event,
+  input  logic        dn_begun_known,
+  output logic        dn_stop_en,
+  output logic [7:0]  dn_stop_event,
+  input  logic        dn_stopped,
+  input  logic        dn_empty,
+
+  output logic        flush,
+
+  input  logic [7:0]  tw_begun_event,
+  input  logic        tw_begun_known,
+  input  logic        tw_stopped,
+  output logic        tw_stop_en,
+  output logic [7:0]  tw_stop_event,
+  output logic        tw_stop_known,
+
+  input  logic        fit_ready,
+  output logic        fit_start,
+  output logic [8:0]  fit_tag,
+  output logic [7:0]  fit_up_counts,
+  output logic [11:0] fit_dn_counts,
+  output logic [3:0]  fit_issue_up,
+  output logic [5:0]  fit_issue_dn,
+  input  logic        fit_idle,
+  input  logic        kick_idle,
+
+  input  logic        cfg_epoch,
+  output logic        commit_point,
+  output logic        block_idle,
+  input  logic        hold_req,
+  output logic        held,
+  output logic        hold_pending,
+
+  output logic        ticket_valid,
+  output logic        ticket_fit,
+  output logic        ticket_overflow,
+  output logic        ticket_realign,
+  output logic [8:0]  ticket_tag,
+  output logic        ticket_excess,
+  output logic [9:0]  ticket_time,
+  input  logic        ticket_pop,
+  input  logic        matcher_idle
+);
+
+  localparam int TICKET_DEPTH = 16;
+  localparam int FIT_LIMIT = 8;
+  localparam int DEADLINE = 76;
+  localparam int UP_PATH = UP_TAIL + KICK_LAT;
+
+  // issue cycles per side, ceil(N / LANES)
+  function automatic logic [3:0] up_issue(input logic [2:0] doubles);
+    logic [3:0] value;
+    value = '0;
+    for (int k = 0; k <= 4; k++) begin
+      if (doubles == 3'(k)) begin
+        value = 4'(((1 << k) + LANES - 1) / LANES);
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [5:0] dn_issue(input logic [3:0] twos, input logic [2:0] threes);
+    logic [5:0] value;
+    int power3;
+    value = '0;
+    power3 = 1;
+    for (int j = 0; j <= 4; j++) begin
+      for (int i = 0; i <= 8; i++) begin
+        if (twos == 4'(i) && threes == 3'(j)) begin
+          value = 6'((((1 << i) * power3) + LANES - 1) / LANES);
+        end
+      end
+      power3 = power3 * 3;
+    end
+    return value;
+  endfunction
+
+  function automatic logic ahead_of(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] difference;
+    difference = a - b;
+    return difference != 8'd0 && !difference[7];
+  endfunction
+
+  function automatic logic ahead_of_time(input logic [9:0] a, input logic [9:0] b);
+    return 10'(b - a) >= 10'd512;
+  endfunction
+
+  // free-running cycle counter
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle <= '0;
+    end else begin
+      cycle <= cycle + 10'd1;
+    end
+  end
+
+  // per-side plane statistics
+  logic [2:0] up_doubles;
+  logic [2:0] up_empties;
+  logic [3:0] dn_twos;
+  logic [2:0] dn_threes;
+  logic [2:0] dn_empties;
+
+  always_comb begin
+    up_doubles = '0;
+    up_empties = '0;
+    dn_twos = '0;
+    dn_threes = '0;
+    dn_empties = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (up_event_counts[2*p +: 2] == 2'd0) begin
+        up_empties = up_empties + 3'd1;
+      end
+      if (up_event_counts[2*p +: 2] >= 2'd2) begin
+        up_doubles = up_doubles + 3'd1;
+      end
+      case (dn_event_counts[3*p +: 3])
+        3'd0: dn_empties = dn_empties + 3'd1;
+        3'd1: ;
+        3'd2: dn_twos = dn_twos + 4'd1;
+        3'd3: dn_threes = dn_threes + 3'd1;
+        default: dn_twos = dn_twos + 4'd2;
+      endcase
+    end
+  end
+
+  // pairing stage: register the comparison and the fit size
+  logic       evaluating;
+  logic       guard_up;
+  logic       guard_dn;
+  logic       pair_equal;
+  logic       pair_up_behind;
+  logic       pair_fittable;
+  logic [9:0] pair_time;
+  logic [3:0] pair_issue_up;
+  logic [5:0] pair_issue_dn;
+
+  logic [7:0] number_difference;
+  logic       dn_later;
+  logic       capture;
+
+  assign number_difference = dn_event_number - up_event_number;
+  assign dn_later = ahead_of_time(dn_event_time, up_event_time);
+  assign capture = !evaluating && up_event_valid && dn_event_valid && !guard_up && !guard_dn;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_equal <= 1'b0;
+      pair_up_behind <= 1'b0;
+      pair_fittable <= 1'b0;
+      pair_time <= '0;
+      pair_issue_up <= '0;
+      pair_issue_dn <= '0;
+    end else if (capture) begin
+      pair_equal <= number_difference == 8'd0;
+      pair_up_behind <= number_difference != 8'd0 && !number_difference[7];
+      pair_fittable <= up_empties <= 3'd1 && dn_empties <= 3'd1;
+      pair_time <= dn_later ? dn_event_time : up_event_time;
+      pair_issue_up <= up_issue(up_doubles);
+      pair_issue_dn <= dn_issue(dn_twos, dn_threes);
+    end
+  end
+
+  // deadline: start now only if the decision lands by T + 76
+  logic [6:0] fit_path;
+  logic [7:0] latency;
+  logic [9:0] age;
+  logic       in_time;
+
+  assign fit_path = 7'(pair_issue_dn) + 7'(FIT_TAIL) > 7'(UP_PATH) ? 7'(pair_issue_dn) + 7'(FIT_TAIL) : 7'(UP_PATH);
+  assign latency = 8'(pair_issue_up) + 8'(fit_path) + 8'(BACK_LAT);
+  assign age = cycle - pair_time;
+  assign in_time = latency <= 8'(DEADLINE) && age <= 10'(8'(DEADLINE) - latency);
+
+  // ticket queue
+  logic [TICKET_DEPTH-1:0]      queue_fit;
+  logic [TICKET_DEPTH-1:0]      queue_overflow;
+  logic [TICKET_DEPTH-1:0]      queue_realign;
+  logic [TICKET_DEPTH-1:0]      queue_excess;
+  logic [TICKET_DEPTH-1:0][8:0] queue_tag;
+  logic [TICKET_DEPTH-1:0][9:0] queue_time;
+  logic [3:0]                   queue_write;
+  logic [3:0]                   queue_read;
+  logic [4:0]                   queue_count;
+  logic [3:0]                   fits_outstanding;
+
+  logic       queue_space;
+  logic       push;
+  logic       push_fit;
+  logic       push_overflow;
+  logic       push_realign;
+  logic [8:0] push_tag;
+  logic       push_excess;
+  logic [9:0] push_time;
+
+  assign queue_space = queue_count != 5'(TICKET_DEPTH);
+
+  // pairing actions
+  logic realign_action;
+  logic nofit_action;
+  logic overflow_action;
+  logic fit_action;
+  logic pair_action;
+
+  assign realign_action = evaluating && !pair_equal && queue_space;
+  assign nofit_action = evaluating && pair_equal && !pair_fittable && queue_space;
+  assign overflow_action = evaluating && pair_equal && pair_fittable && !in_time && queue_space;
+  assign fit_action = evaluating && pair_equal && pair_fittable && in_time && queue_space && fit_ready
+                      && fits_outstanding != 4'(FIT_LIMIT);
+  assign pair_action = nofit_action || overflow_action || fit_action;
+
+  assign up_event_take = pair_action;
+  assign dn_event_take = pair_action;
+  assign up_event_discard = realign_action && pair_up_behind;
+  assign dn_event_discard = realign_action && !pair_up_behind;
+  assign commit_point = pair_action;
+
+  assign fit_start = fit_action;
+  assign fit_tag = {cfg_epoch, up_event_number};
+  assign fit_up_counts = up_event_counts;
+  assign fit_dn_counts = dn_event_counts;
+  assign fit_issue_up = pair_issue_up;
+  assign fit_issue_dn = pair_issue_dn;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evaluating <= 1'b0;
+      guard_up <= 1'b0;
+      guard_dn <= 1'b0;
+    end else begin
+      guard_up <= pair_action || up_event_discard;
+      guard_dn <= pair_action || dn_event_discard;
+      if (capture) begin
+        evaluating <= 1'b1;
+      end else if (realign_action || pair_action || !(up_event_valid && dn_event_valid)) begin
+        evaluating <= 1'b0;
+      end
+    end
+  end
+
+  assign push = realign_action || pair_action;
+  assign push_fit = fit_action;
+  assign push_overflow = overflow_action;
+  assign push_realign = realign_action;
+  assign push_tag = {cfg_epoch, (realign_action && !pair_up_behind) ? dn_event_number : up_event_number};
+  assign push_excess = realign_action ? (pair_up_behind ? up_event_excess : dn_event_excess)
+                                      : (up_event_excess || dn_event_excess);
+  assign push_time = !realign_action ? pair_time : (pair_up_behind ? up_event_time : dn_event_time);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_fit[queue_write] <= push_fit;
+      queue_overflow[queue_write] <= push_overflow;
+      queue_realign[queue_write] <= push_realign;
+      queue_excess[queue_write] <= push_excess;
+      queue_tag[queue_write] <= push_tag;
+      queue_time[queue_write] <= push_time;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      fits_outstanding <= '0;
+    end else begin
+      if (push) begin
+        queue_write <= queue_write + 4'd1;
+      end
+      if (ticket_pop) begin
+        queue_read <= queue_read + 4'd1;
+      end
+      queue_count <= queue_count + 5'(push) - 5'(ticket_pop);
+      fits_outstanding <= fits_outstanding + 4'(fit_action) - 4'(ticket_pop && ticket_fit);
+    end
+  end
+
+  assign ticket_valid = queue_count != 5'd0;
+  assign ticket_fit = queue_fit[queue_read];
+  assign ticket_overflow = queue_overflow[queue_read];
+  assign ticket_realign = queue_realign[queue_read];
+  assign ticket_excess = queue_excess[queue_read];
+  assign ticket_tag = queue_tag[queue_read];
+  assign ticket_time = queue_time[queue_read];
+
+  // idle and drain status
+  logic halves_idle;
+
+  assign halves_idle = !up_event_valid && !dn_event_valid && !up_loading && !dn_loading && up_empty && dn_empty;
+  assign block_idle = halves_idle && !evaluating && queue_count == 5'd0 && matcher_idle && fit_idle && kick_idle;
+
+  // hold: stopping event is the newest begun on any stream
+  logic       stop_en;
+  logic       target_known;
+  logic [7:0] target;
+  logic [1:0] target_age;
+  logic       held_q;
+  logic       flush_q;
+
+  logic       merge_known;
+  logic [7:0] merge_event;
+
+  always_comb begin
+    merge_known = target_known && stop_en;
+    merge_event = target;
+    if (up_begun_known && (!merge_known || ahead_of(up_begun_event, merge_event))) begin
+      merge_event = up_begun_event;
+      merge_known = 1'b1;
+    end
+    if (dn_begun_known && (!merge_known || ahead_of(dn_begun_event, merge_event))) begin
+      merge_event = dn_begun_event;
+      merge_known = 1'b1;
+    end
+    if (tw_begun_known && (!merge_known || ahead_of(tw_begun_event, merge_event))) begin
+      merge_event = tw_begun_event;
+      merge_known = 1'b1;
+    end
+  end
+
+  // a stream can begin a newer event before its stop takes effect, so
+  // the target follows the newest begun event until the block is held
+  logic drained;
+
+  assign drained = up_stopped && dn_stopped && tw_stopped && halves_idle && !evaluating
+                   && queue_count == 5'd0 && matcher_idle && fit_idle && kick_idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_en <= 1'b0;
+      target_known <= 1'b0;
+      target <= '0;
+      target_age <= '0;
+      held_q <= 1'b0;
+      flush_q <= 1'b0;
+    end else begin
+      flush_q <= held_q && !hold_req;
+      if (!hold_req) begin
+        stop_en <= 1'b0;
+        target_known <= 1'b0;
+        target_age <= '0;
+        held_q <= 1'b0;
+      end else if (!held_q) begin
+        stop_en <= 1'b1;
+        target_known <= merge_known;
+        target <= merge_event;
+        if (!stop_en || merge_known != target_known || merge_event != target) begin
+          target_age <= '0;
+        end else if (target_age != 2'd3) begin
+          target_age <= target_age + 2'd1;
+        end
+        held_q <= stop_en && target_age == 2'd3 && drained;
+      end
+    end
+  end
+
+  assign up_stop_en = stop_en;
+  assign dn_stop_en = stop_en;
+  assign tw_stop_en = stop_en;
+  assign up_stop_event = target;
+  assign dn_stop_event = target;
+  assign tw_stop_event = target;
+  assign tw_stop_known = target_known;
+  assign held = held_q;
+  assign hold_pending = stop_en && !held_q;
+  assign flush = flush_q;
+
+endmodule

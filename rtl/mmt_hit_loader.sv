@@ -1,0 +1,396 @@
+module mmt_hit_loader #(
+  parameter int SIDE = 0,
+  localparam int CW = (SIDE == 0) ? 2 : 3,
+  localparam int SW = (SIDE == 0) ? 1 : 2,
+  localparam int DW = 19 + 4 * CW
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          flush,
+  input  logic [1199:0] coefficients,
+  input  logic          commit,
+  input  logic [1:0]    commit_plane,
+  input  logic [SW-1:0] commit_slot,
+  input  logic [11:0]   commit_position,
+  input  logic [7:0]    write_pointer,
+  input  logic [4*CW-1:0] ingest_counts,
+  input  logic          desc_push,
+  input  logic          head_valid,
+  input  logic [DW-1:0] head_data,
+  output logic          desc_pop,
+  output logic          release_event,
+  output logic [4:0]    release_hits,
+  output logic          buf_b_men,
+  output logic          buf_b_ren,
+  output logic [7:0]    buf_b_addr,
+  // a buffer word holds plane, position and slot only
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]   buf_b_q,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic          load_we,
+  output logic [1:0]    load_plane,
+  output logic [SW-1:0] load_slot,
+  output logic [65:0]   load_terms,
+  output logic          event_valid,
+  output logic [7:0]    event_number,
+  output logic [9:0]    event_time,
+  output logic [4*CW-1:0] event_counts,
+  output logic          event_excess,
+  input  logic          event_take,
+  input  logic          event_discard
+);
+
+  // descriptor fields
+  logic [4*CW-1:0] head_counts;
+  logic            head_excess;
+  logic [7:0]      head_number;
+  logic [9:0]      head_stamp;
+
+  assign {head_counts, head_excess, head_number, head_stamp} = head_data;
+
+  // hits, single empty plane and coefficient set of a group of plane counts
+  function automatic logic [8:0] summary(logic [4*CW-1:0] counts);
+    logic [4:0] total;
+    logic [3:0] empty;
+    logic [2:0] set;
+    logic       one;
+    total = 5'd0;
+    for (int p = 0; p < 4; p++) begin
+      total    = total + 5'(counts[p*CW +: CW]);
+      empty[p] = counts[p*CW +: CW] == '0;
+    end
+    one = 1'b1;
+    set = 3'd0;
+    case (empty)
+      4'b0001: set = 3'd1;
+      4'b0010: set = 3'd2;
+      4'b0100: set = 3'd3;
+      4'b1000: set = 3'd4;
+      default: one = 1'b0;
+    endcase
+    return {total, one, set};
+  endfunction
+
+  // At the last word the summary is formed from the ingest's counts for
+  // both outcomes of the mask lookup, so that the late keep decision only
+  // selects between them.
+  logic [4*CW-1:0] kept_counts;
+  logic [8:0]      kept_summary;
+  logic [8:0]      dropped_summary;
+  logic [8:0]      head_summary;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      kept_counts[p*CW +: CW] = ingest_counts[p*CW +: CW] + CW'(commit_plane == 2'(p));
+    end
+  end
+
+  assign kept_summary    = summary(kept_counts);
+  assign dropped_summary = summary(ingest_counts);
+  assign head_summary    = summary(head_counts);
+
+  // event in progress
+  logic       known;
+  logic [4:0] known_count;
+  logic       known_one;
+  logic [2:0] known_set;
+  logic [7:0] event_start;
+  logic [4:0] issued;
+  logic       finishing;
+  logic       loading;
+  logic       capture;
+  logic       active;
+  logic       end_now;
+  logic       end_known;
+  logic [4:0] end_count;
+  logic       end_one;
+  logic [4:0] committed;
+  logic [4:0] available;
+  logic       caught_up;
+
+  // A descriptor stored before the loader reached its event is first
+  // copied into the registers, and the loader waits for that cycle.
+  assign loading   = !event_valid && !finishing;
+  assign capture   = loading && !known && head_valid;
+  assign active    = loading && !capture;
+  assign end_now   = loading && !known && !head_valid && desc_push;
+  assign end_known = known || end_now;
+  assign end_count = known ? known_count : (commit ? kept_summary[8:4] : dropped_summary[8:4]);
+  assign end_one   = known ? known_one : (commit ? kept_summary[3] : dropped_summary[3]);
+  assign committed = 5'(write_pointer - event_start);
+  assign available = known ? known_count : committed;
+  assign caught_up = !known && issued == committed;
+
+  // cut-through read, registered once after the wrapper
+  logic          read_valid [2];
+  logic          buffer_valid;
+  logic [13:0]   buffer_hit;
+  logic [SW-1:0] buffer_slot;
+  logic          reloading;
+  logic [4:0]    reload_index;
+  logic          read_issue;
+  logic          reload_read;
+  logic          bypass;
+
+  assign bypass      = active && !reloading && commit && caught_up && !buffer_valid;
+  assign read_issue  = active && !reloading && available != issued;
+  assign reload_read = reloading && reload_index != known_count;
+  assign buf_b_men   = read_issue || reload_read;
+  assign buf_b_ren   = read_issue || reload_read;
+  assign buf_b_addr  = event_start + 8'(reloading ? reload_index : issued);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid[0] <= 1'b0;
+      read_valid[1] <= 1'b0;
+      buffer_valid  <= 1'b0;
+    end else if (flush) begin
+      read_valid[0] <= 1'b0;
+      read_valid[1] <= 1'b0;
+      buffer_valid  <= 1'b0;
+    end else begin
+      read_valid[0] <= buf_b_men;
+      read_valid[1] <= read_valid[0];
+      buffer_valid  <= read_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_hit  <= buf_b_q[29:16];
+    buffer_slot <= buf_b_q[8 +: SW];
+  end
+
+  // upstream raw positions for the recompute
+  logic [11:0] raw_position [8];
+  logic [7:0]  redo_mask;
+  logic [2:0]  redo_index;
+  logic        redo;
+
+  always_comb begin
+    redo_index = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (redo_mask[i]) begin
+        redo_index = 3'(i);
+      end
+    end
+  end
+
+  assign redo = SIDE == 0 && active && redo_mask != 8'd0 && !buffer_valid && !bypass
+             && (known ? known_one : end_now && !commit && dropped_summary[3]);
+
+  // premultiply input
+  logic          issue_valid;
+  logic [1:0]    issue_plane;
+  logic [SW-1:0] issue_slot;
+  logic [11:0]   issue_position;
+  logic [2:0]    issue_set;
+  logic [59:0]   issue_coefficients;
+  logic          issue_first_pass;
+
+  always_comb begin
+    issue_valid      = buffer_valid || bypass || redo;
+    issue_plane      = commit_plane;
+    issue_slot       = commit_slot;
+    issue_position   = commit_position;
+    issue_set        = end_now ? kept_summary[2:0] : 3'd0;
+    issue_first_pass = !end_now;
+    if (buffer_valid) begin
+      issue_plane      = buffer_hit[13:12];
+      issue_slot       = buffer_slot;
+      issue_position   = buffer_hit[11:0];
+      issue_set        = known ? known_set : 3'd0;
+      issue_first_pass = !known;
+    end else if (!bypass) begin
+      issue_plane      = redo_index[2:1];
+      issue_slot       = SW'(redo_index[0]);
+      issue_position   = raw_position[redo_index];
+      issue_set        = known ? known_set : dropped_summary[2:0];
+      issue_first_pass = 1'b0;
+    end
+  end
+
+  assign issue_coefficients = coefficients[(32'(issue_set) * 4 + 32'(issue_plane)) * 60 +: 60];
+
+  // hits loaded before the event's end was known
+  logic [7:0] issue_onehot;
+  logic [7:0] redo_clear;
+  logic [7:0] redo_add;
+  logic [7:0] redo_next;
+
+  assign issue_onehot = 8'd1 << {issue_plane, issue_slot[0]};
+  assign redo_clear   = redo ? issue_onehot : 8'd0;
+  assign redo_add     = ((buffer_valid || bypass) && issue_first_pass) ? issue_onehot : 8'd0;
+  assign redo_next    = (redo_mask & ~redo_clear) | redo_add;
+
+  if (SIDE == 0) begin : g_raw
+    always_ff @(posedge clk) begin
+      if (buffer_valid || bypass) begin
+        raw_position[{issue_plane, issue_slot[0]}] <= issue_position;
+      end
+    end
+  end else begin : g_no_raw
+    assign raw_position = '{default: '0};
+  end
+
+  // premultiply pipeline
+  logic          stage_valid [2];
+  logic [1:0]    stage_plane [2];
+  logic [SW-1:0] stage_slot [2];
+  logic [59:0]   stage_coefficients;
+  logic [11:0]   stage_position;
+  logic          term_valid;
+  logic [1:0]    term_plane;
+  logic [SW-1:0] term_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid[0] <= 1'b0;
+      stage_valid[1] <= 1'b0;
+      term_valid     <= 1'b0;
+    end else if (flush) begin
+      stage_valid[0] <= 1'b0;
+      stage_valid[1] <= 1'b0;
+      term_valid     <= 1'b0;
+    end else begin
+      stage_valid[0] <= issue_valid;
+      stage_valid[1] <= stage_valid[0];
+      term_valid     <= stage_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_plane[0]     <= issue_plane;
+    stage_slot[0]      <= issue_slot;
+    stage_coefficients <= issue_coefficients;
+    stage_position     <= issue_position;
+    stage_plane[1]     <= stage_plane[0];
+    stage_slot[1]      <= stage_slot[0];
+    term_plane         <= stage_plane[1];
+    term_slot          <= stage_slot[1];
+  end
+
+  mmt_premultiply u_premultiply (
+    .clk          (clk),
+    .coefficients (stage_coefficients),
+    .position     (stage_position),
+    .terms        (load_terms)
+  );
+
+  assign load_we    = term_valid;
+  assign load_plane = term_plane;
+  assign load_slot  = term_slot;
+
+  // end of the event
+  logic [4:0] issued_next;
+  logic       reads_in_flight;
+  logic       inputs_done;
+  logic       any_first_pass;
+  logic       any_first_pass_next;
+  logic       start_reload;
+  logic       reload_done;
+  logic       done;
+  logic       complete;
+
+  assign issued_next         = issued + 5'(bypass) + 5'(read_issue);
+  assign reads_in_flight     = buf_b_men || read_valid[0] || read_valid[1];
+  assign inputs_done         = active && !reloading && end_known && issued_next == end_count
+                            && !reads_in_flight;
+  assign any_first_pass_next = any_first_pass || ((buffer_valid || bypass) && issue_first_pass);
+  assign start_reload        = SIDE == 1 && inputs_done && end_one && any_first_pass_next;
+  assign reload_done         = reloading && reload_index == known_count && !reads_in_flight;
+
+  always_comb begin
+    if (SIDE == 0) begin
+      done = inputs_done && !(end_one && redo_next != 8'd0);
+    end else begin
+      done = (inputs_done && !start_reload) || reload_done;
+    end
+  end
+
+  // The last write of the event is in the term stage, so the half is
+  // valid from the next cycle.
+  assign complete = finishing && !stage_valid[0] && !stage_valid[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      known          <= 1'b0;
+      known_count    <= 5'd0;
+      known_one      <= 1'b0;
+      known_set      <= 3'd0;
+      event_start    <= 8'd0;
+      issued         <= 5'd0;
+      finishing      <= 1'b0;
+      redo_mask      <= 8'd0;
+      any_first_pass <= 1'b0;
+      reloading      <= 1'b0;
+      reload_index   <= 5'd0;
+      event_valid    <= 1'b0;
+    end else if (flush) begin
+      known          <= 1'b0;
+      known_count    <= 5'd0;
+      known_one      <= 1'b0;
+      known_set      <= 3'd0;
+      event_start    <= 8'd0;
+      issued         <= 5'd0;
+      finishing      <= 1'b0;
+      redo_mask      <= 8'd0;
+      any_first_pass <= 1'b0;
+      reloading      <= 1'b0;
+      reload_index   <= 5'd0;
+      event_valid    <= 1'b0;
+    end else if (event_valid) begin
+      if (event_take || event_discard) begin
+        event_valid <= 1'b0;
+      end
+    end else if (complete) begin
+      event_valid    <= 1'b1;
+      event_start    <= event_start + 8'(known_count);
+      known          <= 1'b0;
+      issued         <= 5'd0;
+      finishing      <= 1'b0;
+      redo_mask      <= 8'd0;
+      any_first_pass <= 1'b0;
+      reloading      <= 1'b0;
+      reload_index   <= 5'd0;
+    end else begin
+      if (capture) begin
+        known       <= 1'b1;
+        known_count <= head_summary[8:4];
+        known_one   <= head_summary[3];
+        known_set   <= head_summary[2:0];
+      end else if (end_now) begin
+        known       <= 1'b1;
+        known_count <= end_count;
+        known_one   <= end_one;
+        known_set   <= commit ? kept_summary[2:0] : dropped_summary[2:0];
+      end
+      issued         <= issued_next;
+      redo_mask      <= redo_next;
+      any_first_pass <= any_first_pass_next;
+      if (done) begin
+        finishing <= 1'b1;
+        reloading <= 1'b0;
+      end else if (start_reload) begin
+        reloading <= 1'b1;
+      end
+      if (reload_read) begin
+        reload_index <= reload_index + 5'd1;
+      end
+    end
+  end
+
+  assign desc_pop      = complete && !event_valid;
+  assign release_event = desc_pop;
+  assign release_hits  = known_count;
+
+  // event half for event control
+  always_ff @(posedge clk) begin
+    if (desc_pop) begin
+      event_number <= head_number;
+      event_time   <= head_stamp;
+      event_counts <= head_counts;
+      event_excess <= head_excess;
+    end
+  end
+
+endmodule

@@ -1,0 +1,251 @@
+module mmt_tower_ingest (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        tower_valid,
+  output logic        tower_ready,
+  input  logic [31:0] tower_data,
+
+  output logic        tw_a_men,
+  output logic        tw_a_wen,
+  output logic [7:0]  tw_a_addr,
+  output logic [31:0] tw_a_din,
+  output logic [31:0] tw_a_bm,
+
+  input  logic        stop_en,
+  input  logic [7:0]  stop_event,
+  input  logic        stop_known,
+  input  logic        flush,
+  output logic [7:0]  begun_event,
+  output logic        begun_known,
+  output logic        stopped,
+
+  output logic        slot_valid,
+  output logic [2:0]  slot_index,
+  output logic        slot_complete,
+  output logic [7:0]  slot_number,
+  output logic        slot_good,
+  input  logic        slot_pop
+);
+
+  localparam int SLOTS = 5;
+  localparam int TOWERS = 45;
+
+  function automatic logic [7:0] slot_base(input logic [2:0] slot);
+    return 8'(TOWERS) * 8'(slot);
+  endfunction
+
+  function automatic logic [2:0] slot_next(input logic [2:0] slot);
+    return slot == 3'(SLOTS - 1) ? 3'd0 : slot + 3'd1;
+  endfunction
+
+  // input register, no logic ahead of it
+  logic        word_valid;
+  logic        word_ready;
+  logic [31:0] word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_ready <= 1'b0;
+    end else begin
+      word_valid <= tower_valid;
+      word_ready <= tower_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word <= tower_data;
+  end
+
+  logic       accept;
+  logic       word_last;
+  logic [5:0] word_index;
+  logic [7:0] word_event;
+
+  assign accept = word_valid && word_ready;
+  assign word_last = word[31];
+  assign word_index = word[29:24];
+  assign word_event = word[23:16];
+
+  // event and slot state
+  logic                  synced;
+  logic                  fresh;
+  logic                  in_event;
+  logic [5:0]            count;
+  logic                  bad;
+  logic [7:0]            completed;
+  logic                  known;
+  logic [2:0]            write_slot;
+  logic [2:0]            read_slot;
+  logic [2:0]            pending;
+  logic [2:0]            used;
+  logic                  release_q;
+  logic [SLOTS-1:0]      desc_complete;
+  logic [SLOTS-1:0]      desc_good;
+  logic [SLOTS-1:0][7:0] desc_number;
+
+  logic       store;
+  logic [5:0] position;
+  logic       word_bad;
+  logic       event_bad;
+  logic       allocate;
+
+  assign store = accept && synced;
+  assign position = in_event ? count : 6'd0;
+  assign word_bad = word_index != position || position >= 6'(TOWERS) || word_last != (position == 6'(TOWERS - 1));
+  assign event_bad = (in_event && bad) || word_bad;
+  assign allocate = store && !in_event;
+
+  // next state, used by the ready logic
+  logic       synced_next;
+  logic       fresh_next;
+  logic       in_event_next;
+  logic [5:0] count_next;
+  logic [7:0] completed_next;
+  logic       known_next;
+  logic [2:0] used_next;
+
+  always_comb begin
+    synced_next = synced;
+    fresh_next = fresh && !accept;
+    in_event_next = in_event;
+    count_next = count;
+    completed_next = completed;
+    known_next = known;
+    if (accept && !synced && word_last) begin
+      synced_next = 1'b1;
+      completed_next = word_event;
+      known_next = 1'b1;
+    end
+    if (store) begin
+      in_event_next = !word_last;
+      count_next = position == 6'(TOWERS) ? position : position + 6'd1;
+      if (word_last) begin
+        completed_next = word_event;
+        known_next = 1'b1;
+      end
+    end
+    used_next = used + 3'(allocate) - 3'(release_q);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced <= 1'b0;
+      fresh <= 1'b1;
+      in_event <= 1'b0;
+      count <= '0;
+      bad <= 1'b0;
+      completed <= '0;
+      known <= 1'b0;
+      write_slot <= '0;
+      read_slot <= '0;
+      pending <= '0;
+      used <= '0;
+      release_q <= 1'b0;
+      desc_complete <= '0;
+      desc_good <= '0;
+      desc_number <= '0;
+    end else begin
+      synced <= synced_next;
+      fresh <= fresh_next;
+      completed <= completed_next;
+      known <= known_next;
+      if (flush) begin
+        in_event <= 1'b0;
+        count <= '0;
+        bad <= 1'b0;
+        write_slot <= '0;
+        read_slot <= '0;
+        pending <= '0;
+        used <= '0;
+        release_q <= 1'b0;
+        desc_complete <= '0;
+      end else begin
+        in_event <= in_event_next;
+        count <= count_next;
+        if (store) begin
+          bad <= event_bad;
+        end
+        if (allocate) begin
+          desc_complete[write_slot] <= 1'b0;
+        end
+        if (store && word_last) begin
+          desc_complete[write_slot] <= 1'b1;
+          desc_good[write_slot] <= !event_bad;
+          desc_number[write_slot] <= word_event;
+          write_slot <= slot_next(write_slot);
+        end
+        if (slot_pop) begin
+          read_slot <= slot_next(read_slot);
+        end
+        pending <= pending + 3'(allocate) - 3'(slot_pop);
+        used <= used_next;
+        release_q <= slot_pop;
+      end
+    end
+  end
+
+  // buffer write, registered toward the macro
+  logic       write_en;
+  logic [7:0] write_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_en <= 1'b0;
+      write_addr <= '0;
+    end else begin
+      write_en <= store && position < 6'(TOWERS) && !flush;
+      write_addr <= slot_base(write_slot) + 8'(position);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tw_a_din <= word;
+  end
+
+  assign tw_a_men = write_en;
+  assign tw_a_wen = write_en;
+  assign tw_a_addr = write_addr;
+  assign tw_a_bm = '1;
+
+  // ready: room for the word that may be in flight and the one after it
+  logic [2:0] free_next;
+  logic [1:0] need;
+  logic       boundary_next;
+  logic       stop_point;
+  logic       risky;
+  logic       ready_next;
+
+  assign free_next = 3'(SLOTS) - used_next;
+  assign boundary_next = synced_next && !in_event_next;
+  assign need = 2'(tower_ready && boundary_next) + 2'(tower_ready || boundary_next);
+
+  // while a stop is pending, a word that may end the stopping event is
+  // followed by one idle cycle, so that no word of a later event is taken
+  assign stop_point = stop_en && (boundary_next || fresh_next)
+                      && (!stop_known || (known_next && (completed_next - stop_event) < 8'd128));
+  assign risky = stop_en && tower_ready && ((in_event_next && count_next >= 6'(TOWERS - 1)) || !synced_next);
+  assign ready_next = !flush && 3'(need) <= free_next && !stop_point && !risky;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tower_ready <= 1'b0;
+      stopped <= 1'b0;
+    end else begin
+      tower_ready <= ready_next;
+      stopped <= stop_point && !tower_ready && !flush;
+    end
+  end
+
+  assign begun_known = known;
+  assign begun_event = in_event ? completed + 8'd1 : completed;
+
+  // oldest slot for the matcher
+  assign slot_valid = pending != 3'd0;
+  assign slot_index = read_slot;
+  assign slot_complete = desc_complete[read_slot];
+  assign slot_number = desc_number[read_slot];
+  assign slot_good = desc_good[read_slot];
+
+endmodule

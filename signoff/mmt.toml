@@ -1,0 +1,34 @@
+include = "signoff/mmt.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/mmt/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/mmt/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mmt/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mmt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mmt_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n", "rst_ro_n"]
+modes = ["func"]
+reason = "each reset pin is synchronised in its own domain for assertion and release"

@@ -1,0 +1,1690 @@
+`timescale 1ns/1ps
+
+module mmt_tb;
+
+  localparam int STREAM_DEPTH = 32768;
+  localparam int LIST_DEPTH = 8192;
+  localparam int LATENCY_LIMIT = 76;
+  localparam int AXI_TIMEOUT = 4000;
+  localparam int POLL_LIMIT = 2000;
+  localparam int STALL_LIMIT = 20000;
+  localparam int CYCLE_LIMIT = 2000000;
+  localparam int QUIET_CYCLES = 200;
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES = 6;
+  localparam int RO_RESET_CYCLES = 8;
+  localparam int MAX_FAILURES = 10;
+
+  localparam logic [12:0] ID = 13'h000;
+  localparam logic [12:0] CONTROL = 13'h004;
+  localparam logic [12:0] STATUS = 13'h008;
+  localparam logic [12:0] EVENTS = 13'h010;
+  localparam logic [12:0] TRIGGERS = 13'h014;
+  localparam logic [12:0] OVERFLOWS = 13'h018;
+  localparam logic [12:0] REALIGNS = 13'h01C;
+  localparam logic [12:0] FITS = 13'h02C;
+  localparam logic [12:0] VERTEX_WINDOW = 13'h108;
+  localparam logic [12:0] MASK_BASE = 13'h0400;
+  localparam logic [12:0] MAP_BASE = 13'h1000;
+  localparam logic [31:0] ID_VALUE = 32'h4D4D_5401;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  localparam int HELD = 0;
+  localparam int COMMIT_BUSY = 1;
+  localparam int BIST_ACTIVE = 4;
+
+  // clocks and resets
+  real period_ns = 7.518;
+  logic clk_core = 1'b0;
+  logic clk_axi = 1'b0;
+  logic clk_ro = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_axi_n = 1'b0;
+  logic rst_ro_n = 1'b0;
+  int cycle = 0;
+
+  // streams
+  logic [2:0] source_valid = 3'b000;
+  logic [31:0] source_data [3] = '{default: 32'h0};
+  wire hit_up_ready;
+  wire hit_dn_ready;
+  wire tower_ready;
+  wire [2:0] source_ready = {tower_ready, hit_dn_ready, hit_up_ready};
+  wire decision_valid;
+  wire [39:0] decision_word;
+
+  // axi4-lite
+  logic axi_awvalid = 1'b0;
+  wire axi_awready;
+  logic [12:0] axi_awaddr = '0;
+  logic axi_wvalid = 1'b0;
+  wire axi_wready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0] axi_wstrb = '0;
+  wire axi_bvalid;
+  logic axi_bready = 1'b0;
+  wire [1:0] axi_bresp;
+  logic axi_arvalid = 1'b0;
+  wire axi_arready;
+  logic [12:0] axi_araddr = '0;
+  wire axi_rvalid;
+  logic axi_rready = 1'b0;
+  wire [31:0] axi_rdata;
+  wire [1:0] axi_rresp;
+
+  // bist
+  logic bist_en = 1'b0;
+  logic [3:0] bist_sel = '0;
+  logic [7:0] bist_addr = '0;
+  logic [31:0] bist_din = '0;
+  logic [31:0] bist_bm = '0;
+  logic bist_men = 1'b0;
+  logic bist_wen = 1'b0;
+  logic bist_ren = 1'b0;
+  wire [31:0] bist_dout;
+
+  // readout bus and scan
+  logic [135:0] ro_in = '0;
+  wire [135:0] ro_out;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [5:0] scan_in = '0;
+  wire [5:0] scan_out;
+
+  mmt dut (
+    .clk_core       (clk_core),
+    .clk_axi        (clk_axi),
+    .clk_ro         (clk_ro),
+    .rst_core_n     (rst_core_n),
+    .rst_axi_n      (rst_axi_n),
+    .rst_ro_n       (rst_ro_n),
+    .hit_up_valid   (source_valid[0]),
+    .hit_up_ready   (hit_up_ready),
+    .hit_up_data    (source_data[0]),
+    .hit_dn_valid   (source_valid[1]),
+    .hit_dn_ready   (hit_dn_ready),
+    .hit_dn_data    (source_data[1]),
+    .tower_valid    (source_valid[2]),
+    .tower_ready    (tower_ready),
+    .tower_data     (source_data[2]),
+    .decision_valid (decision_valid),
+    .decision_word  (decision_word),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .bist_en        (bist_en),
+    .bist_sel       (bist_sel),
+    .bist_addr      (bist_addr),
+    .bist_din       (bist_din),
+    .bist_bm        (bist_bm),
+    .bist_men       (bist_men),
+    .bist_wen       (bist_wen),
+    .bist_ren       (bist_ren),
+    .bist_dout      (bist_dout),
+    .ro_in          (ro_in),
+    .ro_out         (ro_out),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // clk_axi toggles on every clk_core rising edge, so its rising edges are aligned
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.518;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = 1'b1;
+      clk_axi = ~clk_axi;
+      #(period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      clk_ro = 1'b1;
+      #5.0;
+      clk_ro = 1'b0;
+      #5.0;
+    end
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // failures
+  int failures = 0;
+
+  function automatic void fail(input string reason);
+    failures++;
+    $display("BENCH FAIL at cycle %0d: %s", cycle, reason);
+    if (failures >= MAX_FAILURES) begin
+      $display("BENCH FAIL: stopped after %0d errors", failures);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", failures);
+    $finish;
+  endtask
+
+  // case files
+  string case_name = "workload";
+  string test_name = "";
+  string case_dir = "";
+  logic [39:0] up_list [STREAM_DEPTH];
+  logic [39:0] dn_list [STREAM_DEPTH];
+  logic [39:0] tower_list [STREAM_DEPTH];
+  logic [47:0] expect_list [LIST_DEPTH];
+  logic [47:0] cfg_list [LIST_DEPTH];
+  logic [47:0] post_cfg_list [LIST_DEPTH];
+  logic [47:0] commit_list [LIST_DEPTH];
+  logic [31:0] fits_list [LIST_DEPTH];
+  int stream_count [3] = '{default: 0};
+  int expect_count = 0;
+  int expect_decisions = 0;
+  int cfg_count = 0;
+  int post_cfg_count = 0;
+  int commit_count = 0;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic bit require_file(input string name);
+    if (file_exists({case_dir, name}))
+      return 1'b1;
+    fail($sformatf("case file %s%s is missing", case_dir, name));
+    return 1'b0;
+  endfunction
+
+  task automatic load_case();
+    for (int i = 0; i < STREAM_DEPTH; i++) begin
+      up_list[i] = '1;
+      dn_list[i] = '1;
+      tower_list[i] = '1;
+    end
+    for (int i = 0; i < LIST_DEPTH; i++) begin
+      expect_list[i] = '1;
+      cfg_list[i] = '1;
+      post_cfg_list[i] = '1;
+      commit_list[i] = '1;
+      fits_list[i] = '1;
+    end
+
+    if (require_file("up.hex"))
+      $readmemh({case_dir, "up.hex"}, up_list);
+    if (require_file("dn.hex"))
+      $readmemh({case_dir, "dn.hex"}, dn_list);
+    if (require_file("tower.hex"))
+      $readmemh({case_dir, "tower.hex"}, tower_list);
+    if (require_file("expect.hex"))
+      $readmemh({case_dir, "expect.hex"}, expect_list);
+    if (require_file("cfg.hex"))
+      $readmemh({case_dir, "cfg.hex"}, cfg_list);
+    if (require_file("fits.hex"))
+      $readmemh({case_dir, "fits.hex"}, fits_list);
+    if (file_exists({case_dir, "post_cfg.hex"}))
+      $readmemh({case_dir, "post_cfg.hex"}, post_cfg_list);
+    if (file_exists({case_dir, "commit.hex"}))
+      $readmemh({case_dir, "commit.hex"}, commit_list);
+    if (failures != 0)
+      finish_run();
+
+    while (stream_count[0] < STREAM_DEPTH && up_list[stream_count[0]] != '1)
+      stream_count[0]++;
+    while (stream_count[1] < STREAM_DEPTH && dn_list[stream_count[1]] != '1)
+      stream_count[1]++;
+    while (stream_count[2] < STREAM_DEPTH && tower_list[stream_count[2]] != '1)
+      stream_count[2]++;
+    while (expect_count < LIST_DEPTH && expect_list[expect_count] != '1)
+      expect_count++;
+    while (cfg_count < LIST_DEPTH && cfg_list[cfg_count] != '1)
+      cfg_count++;
+    while (post_cfg_count < LIST_DEPTH && post_cfg_list[post_cfg_count] != '1)
+      post_cfg_count++;
+    while (commit_count < LIST_DEPTH && commit_list[commit_count] != '1)
+      commit_count++;
+
+    for (int i = 0; i < expect_count; i += expect_list[i][41] ? 2 : 1)
+      expect_decisions++;
+    if (expect_decisions == 0)
+      fail("expect.hex holds no decision");
+
+    $display("case %s test %s: %0d up, %0d dn, %0d tower words, %0d decisions, %0d cfg, %0d post_cfg, %0d commit writes",
+             case_name, test_name, stream_count[0], stream_count[1], stream_count[2], expect_decisions,
+             cfg_count, post_cfg_count, commit_count);
+  endtask
+
+  function automatic logic [39:0] stream_entry(input int s, input int index);
+    if (index >= STREAM_DEPTH)
+      return '1;
+    case (s)
+      0: return up_list[index];
+      1: return dn_list[index];
+      default: return tower_list[index];
+    endcase
+  endfunction
+
+  // progress and watchdogs
+  bit monitor_on = 1'b0;
+  int progress_cycle = 0;
+
+  always @(negedge clk_core) begin
+    if (cycle > CYCLE_LIMIT) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", CYCLE_LIMIT));
+      finish_run();
+    end
+    if (monitor_on && cycle - progress_cycle > STALL_LIMIT) begin
+      fail($sformatf("watchdog: no handshake, decision or AXI response for %0d cycles", STALL_LIMIT));
+      finish_run();
+    end
+  end
+
+  // stream sources
+  bit [2:0] source_go = 3'b000;
+  bit [2:0] source_done = 3'b000;
+  bit [2:0] source_at_marker = 3'b000;
+  bit [2:0] source_release = 3'b000;
+  bit expect_stopped = 1'b0;
+  int commit_requests = 0;
+  int accepted_words [3] = '{default: 0};
+  int accepted_lasts [3] = '{default: 0};
+  logic [31:0] last_accepted [3] = '{default: 32'h0};
+  logic [7:0] last_event [3] = '{default: 8'h0};
+  logic [63:0] up_last_words [$];
+  logic [63:0] dn_last_words [$];
+
+  function automatic void note_accept(input int s, input logic [31:0] word);
+    accepted_words[s]++;
+    last_accepted[s] = word;
+    progress_cycle = cycle;
+    if (expect_stopped)
+      fail($sformatf("stream %0d accepted word %h while the block is held", s, word));
+    if (word[31]) begin
+      accepted_lasts[s]++;
+      last_event[s] = (s == 2) ? word[23:16] : word[7:0];
+      if (s == 0)
+        up_last_words.push_back({8'h00, word[7:0], 48'(cycle)});
+      if (s == 1)
+        dn_last_words.push_back({8'h00, word[7:0], 48'(cycle)});
+    end
+  endfunction
+
+  // sources drive and sample at the falling edge, so a word counts as taken
+  // at the next rising edge exactly when valid and ready are both high
+  task automatic run_source(input int s);
+    int index;
+    logic [39:0] entry;
+    index = 0;
+    wait (source_go[s]);
+    forever begin
+      entry = stream_entry(s, index);
+      if (entry == '1)
+        break;
+      index++;
+
+      if (entry[39:32] == 8'hFE) begin
+        source_valid[s] = 1'b0;
+        case (entry[7:0])
+          8'h01: begin
+            source_at_marker[s] = 1'b1;
+            wait (source_release[s]);
+            source_release[s] = 1'b0;
+            source_at_marker[s] = 1'b0;
+          end
+          8'h02: commit_requests++;
+          default: fail($sformatf("stream %0d: unknown scenario action %h", s, entry[7:0]));
+        endcase
+        continue;
+      end
+
+      source_valid[s] = 1'b0;
+      repeat (int'(entry[39:32])) @(negedge clk_core);
+      source_data[s] = entry[31:0];
+      source_valid[s] = 1'b1;
+      while (!source_ready[s])
+        @(negedge clk_core);
+      note_accept(s, entry[31:0]);
+      @(negedge clk_core);
+    end
+    source_valid[s] = 1'b0;
+    source_done[s] = 1'b1;
+  endtask
+
+  initial begin
+    fork
+      run_source(0);
+      run_source(1);
+      run_source(2);
+    join_none
+  end
+
+  // decision monitor
+  int expect_index = 0;
+  int decisions_seen = 0;
+  int decisions_since_reset = 0;
+  int triggers_since_reset = 0;
+  int overflows_since_reset = 0;
+  int realigns_since_reset = 0;
+  int fitted_since_reset = 0;
+  longint fits_since_reset = 0;
+  bit fits_unknown = 1'b0;
+  int unmatched_latency = 0;
+  int max_latency = 0;
+  int first_steady_cycle = 0;
+  int last_decision_cycle = 0;
+  logic [7:0] last_decision_event = 8'h00;
+  localparam int STEADY_SKIP = 4;
+
+  function automatic bit decision_matches(input logic [39:0] word, input logic [47:0] entry);
+    logic [39:0] expected;
+    logic [39:0] overflow_form;
+    logic [39:0] compare_mask;
+    expected = entry[39:0];
+    compare_mask = entry[42] ? 40'hFF_03E0_0000 : '1;
+    if (((word ^ expected) & compare_mask) == '0)
+      return 1'b1;
+    if (entry[40]) begin
+      overflow_form = '0;
+      overflow_form[39:32] = expected[39:32];
+      overflow_form[25] = 1'b1;
+      overflow_form[22] = expected[22];
+      overflow_form[21] = expected[21];
+      // an overflow decision may also carry tower_error
+      if ((word & ~(40'h1 << 23)) == overflow_form)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int find_last_word(input int s, input logic [7:0] number);
+    int depth;
+    logic [63:0] item;
+    depth = (s == 0) ? up_last_words.size() : dn_last_words.size();
+    for (int i = 0; i < depth && i < 64; i++) begin
+      item = (s == 0) ? up_last_words[i] : dn_last_words[i];
+      if (item[55:48] == number)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic longint drop_last_words(input int s, input int index);
+    logic [63:0] item;
+    item = '0;
+    for (int i = 0; i <= index; i++)
+      item = (s == 0) ? up_last_words.pop_front() : dn_last_words.pop_front();
+    return longint'(item[47:0]);
+  endfunction
+
+  function automatic void check_latency(input logic [39:0] word);
+    int up_index;
+    int dn_index;
+    longint handshake;
+    longint other;
+    int latency;
+    up_index = find_last_word(0, word[39:32]);
+    dn_index = find_last_word(1, word[39:32]);
+    if (word[24]) begin
+      if (up_index >= 0 && (dn_index < 0 || up_index <= dn_index))
+        void'(drop_last_words(0, up_index));
+      else if (dn_index >= 0)
+        void'(drop_last_words(1, dn_index));
+      return;
+    end
+    if (up_index < 0 || dn_index < 0) begin
+      unmatched_latency++;
+      return;
+    end
+    handshake = drop_last_words(0, up_index);
+    other = drop_last_words(1, dn_index);
+    if (other > handshake)
+      handshake = other;
+    latency = cycle - int'(handshake);
+    if (latency > max_latency)
+      max_latency = latency;
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("event %0d decided %0d cycles after its last hit word (limit %0d)",
+                     word[39:32], latency, LATENCY_LIMIT));
+  endfunction
+
+  function automatic void check_decision(input logic [39:0] word);
+    logic [47:0] entry;
+    logic [47:0] other;
+    int position;
+    progress_cycle = cycle;
+    decisions_seen++;
+    decisions_since_reset++;
+    if (word[31])
+      triggers_since_reset++;
+    if (word[25])
+      overflows_since_reset++;
+    if (word[24])
+      realigns_since_reset++;
+    if (!word[25] && !word[24])
+      fitted_since_reset++;
+    if (decisions_seen == STEADY_SKIP + 1)
+      first_steady_cycle = cycle;
+    last_decision_cycle = cycle;
+    last_decision_event = word[39:32];
+
+    if (expect_index >= expect_count) begin
+      fail($sformatf("decision %0d (%h) beyond the %0d expected", decisions_seen, word, expect_decisions));
+      return;
+    end
+    position = expect_index;
+    entry = expect_list[expect_index];
+    if (entry[41]) begin
+      other = expect_list[expect_index + 1];
+      if (entry[21] != word[21] && other[21] == word[21]) begin
+        entry = other;
+        position++;
+      end
+      expect_index += 2;
+    end else begin
+      expect_index += 1;
+    end
+    if (entry[42])
+      fits_unknown = 1'b1;
+    else if (!word[25])
+      fits_since_reset += longint'(fits_list[position][31:16]) + longint'(fits_list[position][15:0]);
+    if (!decision_matches(word, entry))
+      fail($sformatf("decision %0d (expect.hex entry %0d): got %h, expected %h with flags %h",
+                     decisions_seen, position, word, entry[39:0], entry[47:40]));
+    check_latency(word);
+  endfunction
+
+  always @(negedge clk_core)
+    if (monitor_on && decision_valid)
+      check_decision(decision_word);
+
+  // readies and outputs while a domain is in reset
+  int core_reset_age = 0;
+  int axi_reset_age = 0;
+  bit ready_history [8] = '{default: 1'b0};
+
+  always @(negedge clk_core) begin
+    ready_history[cycle % 8] = hit_up_ready;
+    if (!rst_core_n)
+      core_reset_age++;
+    else
+      core_reset_age = 0;
+    if (core_reset_age > 3 && source_ready != 3'b000)
+      fail($sformatf("stream ready %b during core reset", source_ready));
+    if (core_reset_age > 3 && decision_valid)
+      fail("decision_valid during core reset");
+    if (core_reset_age > 6 && (axi_awready || axi_wready || axi_arready))
+      fail("AXI ready high while the core is in reset");
+  end
+
+  // axi4-lite master
+  bit write_waiting = 1'b0;
+  bit read_waiting = 1'b0;
+
+  // axi inputs change and outputs are read at the clk_core falling edge in
+  // the first half of each clk_axi cycle, clear of both clocks' rising edges
+  int axi_point = -1;
+
+  task automatic axi_tick();
+    @(posedge clk_axi);
+    @(negedge clk_core);
+    axi_point = cycle;
+  endtask
+
+  task automatic axi_align();
+    if (axi_point != cycle || !clk_axi || clk_core)
+      axi_tick();
+  endtask
+
+  always @(negedge clk_core) begin
+    if (clk_axi) begin
+      if (!rst_axi_n)
+        axi_reset_age++;
+      else
+        axi_reset_age = 0;
+      if (axi_reset_age > 3 && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid))
+        fail("AXI ready or response valid during AXI reset");
+      if (monitor_on && rst_axi_n && axi_bvalid && !write_waiting)
+        fail("write response with no write outstanding");
+      if (monitor_on && rst_axi_n && axi_rvalid && !read_waiting)
+        fail("read response with no read outstanding");
+    end
+  end
+
+  task automatic axi_write_start(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 output bit accepted);
+    bit address_done;
+    bit data_done;
+    bit take_address;
+    bit take_data;
+    int waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    accepted = 1'b0;
+    axi_align();
+    axi_awaddr = address;
+    axi_awvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_wvalid = 1'b1;
+    while (!(address_done && data_done)) begin
+      take_address = axi_awvalid && axi_awready;
+      take_data = axi_wvalid && axi_wready;
+      axi_tick();
+      if (take_address) begin
+        address_done = 1'b1;
+        axi_awvalid = 1'b0;
+      end
+      if (take_data) begin
+        data_done = 1'b1;
+        axi_wvalid = 1'b0;
+      end
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write to %h not accepted", address));
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
+        return;
+      end
+    end
+    write_waiting = 1'b1;
+    accepted = 1'b1;
+  endtask
+
+  task automatic axi_write_finish(input logic [12:0] address, output logic [1:0] response);
+    int waited;
+    waited = 0;
+    response = 2'b01;
+    axi_bready = 1'b1;
+    while (!axi_bvalid) begin
+      axi_tick();
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI write to %h got no response", address));
+        axi_bready = 1'b0;
+        write_waiting = 1'b0;
+        return;
+      end
+    end
+    response = axi_bresp;
+    axi_tick();
+    axi_bready = 1'b0;
+    write_waiting = 1'b0;
+    progress_cycle = cycle;
+  endtask
+
+  task automatic axi_read_start(input logic [12:0] address, output bit accepted);
+    int waited;
+    waited = 0;
+    accepted = 1'b0;
+    axi_align();
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    while (!axi_arready) begin
+      axi_tick();
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read of %h not accepted", address));
+        axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    axi_tick();
+    axi_arvalid = 1'b0;
+    read_waiting = 1'b1;
+    accepted = 1'b1;
+  endtask
+
+  task automatic axi_read_finish(input logic [12:0] address, output logic [31:0] data, output logic [1:0] response);
+    int waited;
+    waited = 0;
+    data = '0;
+    response = 2'b01;
+    axi_rready = 1'b1;
+    while (!axi_rvalid) begin
+      axi_tick();
+      if (++waited > AXI_TIMEOUT) begin
+        fail($sformatf("AXI read of %h got no response", address));
+        axi_rready = 1'b0;
+        read_waiting = 1'b0;
+        return;
+      end
+    end
+    data = axi_rdata;
+    response = axi_rresp;
+    axi_tick();
+    axi_rready = 1'b0;
+    read_waiting = 1'b0;
+    progress_cycle = cycle;
+  endtask
+
+  task automatic axi_write(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    bit accepted;
+    response = 2'b01;
+    axi_write_start(address, data, strobe, accepted);
+    if (accepted)
+      axi_write_finish(address, response);
+  endtask
+
+  task automatic axi_read(input logic [12:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit accepted;
+    data = '0;
+    response = 2'b01;
+    axi_read_start(address, accepted);
+    if (accepted)
+      axi_read_finish(address, data, response);
+  endtask
+
+  function automatic string response_name(input logic [1:0] response);
+    case (response)
+      OKAY: return "OKAY";
+      SLVERR: return "SLVERR";
+      DECERR: return "DECERR";
+      default: return "none";
+    endcase
+  endfunction
+
+  task automatic write_expect(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] expected, input string what);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response != expected)
+      fail($sformatf("%s: write of %h to %h gave %s, expected %s", what, data, address,
+                     response_name(response), response_name(expected)));
+  endtask
+
+  task automatic read_expect(input logic [12:0] address, input logic [1:0] expected, input string what,
+                             output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response != expected)
+      fail($sformatf("%s: read of %h gave %s, expected %s", what, address,
+                     response_name(response), response_name(expected)));
+  endtask
+
+  task automatic read_value(input logic [12:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_expect(address, OKAY, what, data);
+    if (data != expected)
+      fail($sformatf("%s: %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic wait_status(input int position, input bit level, input string what);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    forever begin
+      read_expect(STATUS, OKAY, what, status);
+      if (status[position] == level)
+        return;
+      if (++reads > POLL_LIMIT) begin
+        fail($sformatf("%s: STATUS bit %0d stayed %b (STATUS %h)", what, position, !level, status));
+        return;
+      end
+    end
+  endtask
+
+  // holding and applied register images
+  logic [31:0] holding_image [256] = '{default: 32'h0};
+  logic [31:0] applied_image [256] = '{default: 32'h0};
+  bit written_image [256] = '{default: 1'b0};
+  logic [31:0] mask_image [256] = '{default: 32'h0};
+  bit mask_known [256] = '{default: 1'b0};
+  logic [31:0] map_image [1024] = '{default: 32'h0};
+  bit map_known [1024] = '{default: 1'b0};
+
+  function automatic bit is_processing(input logic [15:0] address);
+    if (address >= 16'h100 && address <= 16'h124)
+      return 1'b1;
+    if (address >= 16'h200 && address <= 16'h3FF && address[7:5] <= 3'd4)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] field_mask(input logic [15:0] address);
+    case (address[11:0] & 12'hFFC)
+      12'h100, 12'h104: return 32'hFFFF_FFFF;
+      12'h108: return 32'h0000_0FFF;
+      12'h10C: return 32'h0007_FFFF;
+      12'h110, 12'h114: return 32'h0007_1FFF;
+      12'h118: return 32'h0000_FFFF;
+      12'h11C: return 32'h0000_03FF;
+      12'h120: return 32'h000F_FFFF;
+      12'h124: return 32'h0FFF_0FFF;
+      default: return 32'h3FFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] strobe_mask(input logic [3:0] strobe);
+    return {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+  endfunction
+
+  function automatic void note_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] bits;
+    bits = strobe_mask(strobe);
+    if (is_processing(address)) begin
+      holding_image[address[9:2]] = (holding_image[address[9:2]] & ~bits) | (data & bits);
+      written_image[address[9:2]] = 1'b1;
+    end else if (address >= 16'h400 && address <= 16'h7FF) begin
+      mask_image[address[9:2]] = (mask_image[address[9:2]] & ~bits) | (data & bits);
+      mask_known[address[9:2]] = (strobe == 4'hF) || mask_known[address[9:2]];
+    end else if (address >= 16'h1000 && address <= 16'h1FFF) begin
+      map_image[address[11:2]] = (map_image[address[11:2]] & ~bits) | (data & bits);
+      map_known[address[11:2]] = (strobe == 4'hF) || map_known[address[11:2]];
+    end
+  endfunction
+
+  function automatic void note_commit();
+    for (int i = 0; i < 256; i++)
+      applied_image[i] = holding_image[i];
+  endfunction
+
+  function automatic void clear_register_images();
+    for (int i = 0; i < 256; i++) begin
+      holding_image[i] = '0;
+      applied_image[i] = '0;
+      written_image[i] = 1'b0;
+    end
+  endfunction
+
+  task automatic readback_registers(input string what, input int last_index = 255);
+    logic [15:0] address;
+    for (int i = 64; i <= last_index; i++) begin
+      if (!written_image[i])
+        continue;
+      address = 16'(i * 4);
+      read_value(address[12:0], applied_image[i] & field_mask(address), what);
+    end
+  endtask
+
+  // configuration write; HOLD waits for HELD, COMMIT for COMMIT_BUSY to
+  // clear, and a release for HELD to clear
+  task automatic config_write(input logic [47:0] entry, input string what);
+    logic [15:0] address;
+    logic [31:0] data;
+    address = entry[47:32];
+    data = entry[31:0];
+    write_expect(address[12:0], data, 4'hF, OKAY, what);
+    note_write(address, data, 4'hF);
+    if (address == 16'(CONTROL)) begin
+      if (data[0]) begin
+        wait_status(COMMIT_BUSY, 1'b0, {what, " commit"});
+        note_commit();
+      end
+      if (data[1])
+        wait_status(HELD, 1'b1, {what, " hold"});
+      else
+        wait_status(HELD, 1'b0, {what, " release"});
+    end
+  endtask
+
+  task automatic replay_cfg();
+    for (int i = 0; i < cfg_count; i++)
+      config_write(cfg_list[i], "cfg.hex");
+  endtask
+
+  task automatic replay_post_cfg();
+    for (int i = 0; i < post_cfg_count; i++)
+      config_write(post_cfg_list[i], "post_cfg.hex");
+  endtask
+
+  // bist port
+  bit bist_expected_active = 1'b0;
+  int bist_quiet_age = 100;
+
+  always @(negedge clk_core) begin
+    if (bist_expected_active)
+      bist_quiet_age = 0;
+    else if (bist_quiet_age < 100)
+      bist_quiet_age++;
+    if (monitor_on && rst_core_n && bist_quiet_age > 4 && bist_dout != '0)
+      fail($sformatf("bist_dout %h while BIST mode is not active", bist_dout));
+  end
+
+  // inputs are set at the falling edge before rising edge k and read data
+  // is sampled at the falling edge after edge k + 3
+  task automatic bist_access(input logic [3:0] select, input logic [7:0] address, input bit write,
+                             input logic [31:0] data, input logic [31:0] bit_mask, output logic [31:0] read_data);
+    bist_sel = select;
+    bist_addr = address;
+    bist_din = data;
+    bist_bm = bit_mask;
+    bist_men = 1'b1;
+    bist_wen = write;
+    bist_ren = !write;
+    @(negedge clk_core);
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+    repeat (3) @(negedge clk_core);
+    read_data = bist_dout;
+    progress_cycle = cycle;
+  endtask
+
+  task automatic bist_read_check(input logic [3:0] select, input logic [7:0] address, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] data;
+    bist_access(select, address, 1'b0, '0, '0, data);
+    if (data != expected)
+      fail($sformatf("%s: BIST read of macro %0d port %0d address %h gave %h, expected %h",
+                     what, select[2:0], select[3], address, data, expected));
+  endtask
+
+  task automatic bist_write(input logic [3:0] select, input logic [7:0] address, input logic [31:0] data,
+                            input logic [31:0] bit_mask);
+    logic [31:0] ignored;
+    bist_access(select, address, 1'b1, data, bit_mask, ignored);
+  endtask
+
+  // readout bus: ro_out must repeat the ro_in driven two clk_ro cycles earlier
+  int ro_tick = 0;
+  int ro_assert_tick = 0;
+  int ro_release_tick = -1;
+  bit ro_reset_request = 1'b0;
+  bit ro_reset_busy = 1'b0;
+  int ro_checked = 0;
+  logic [135:0] ro_driven [8] = '{default: '0};
+
+  function automatic logic [135:0] random_bus();
+    return {$urandom(), $urandom(), $urandom(), $urandom(), 8'($urandom())};
+  endfunction
+
+  bit ro_started = 1'b0;
+
+  // around a readout reset ro_out may be zero or the delayed bus while the
+  // synchronisers act; it must be zero from four ticks after assertion until
+  // two ticks after release, and repeat the bus again from five ticks after
+  always @(negedge clk_ro) begin
+    logic [135:0] expected;
+    bit in_reset;
+    bit zero_only;
+    bit either;
+    ro_tick++;
+    expected = ro_driven[(ro_tick - 2) % 8];
+    in_reset = ro_assert_tick > ro_release_tick;
+    zero_only = 1'b0;
+    either = 1'b0;
+    if (!ro_started && rst_ro_n && ro_tick > ro_release_tick + 4)
+      ro_started = 1'b1;
+    if (ro_tick > ro_assert_tick && (in_reset || ro_tick <= ro_release_tick + 4)) begin
+      if (ro_tick <= ro_assert_tick + 3)
+        either = 1'b1;
+      else if (in_reset || ro_tick < ro_release_tick + 2)
+        zero_only = 1'b1;
+      else
+        either = 1'b1;
+    end
+    if (ro_started) begin
+      if (zero_only && ro_out != '0)
+        fail($sformatf("ro_out %h during readout reset", ro_out));
+      else if (either && ro_out != '0 && ro_out != expected)
+        fail($sformatf("ro_out %h around readout reset, expected zero or %h", ro_out, expected));
+      else if (!zero_only && !either && ro_out != expected)
+        fail($sformatf("ro_out %h, expected %h", ro_out, expected));
+      ro_checked++;
+    end
+
+    if (ro_reset_request && rst_ro_n) begin
+      rst_ro_n = 1'b0;
+      ro_assert_tick = ro_tick;
+      ro_reset_request = 1'b0;
+    end else if (!rst_ro_n && ro_tick - ro_assert_tick >= RO_RESET_CYCLES) begin
+      rst_ro_n = 1'b1;
+      ro_release_tick = ro_tick;
+      ro_reset_busy = 1'b0;
+    end
+    ro_driven[ro_tick % 8] = random_bus();
+    ro_in = ro_driven[ro_tick % 8];
+  end
+
+  // resets
+  task automatic core_reset_bookkeeping();
+    up_last_words.delete();
+    dn_last_words.delete();
+    decisions_since_reset = 0;
+    triggers_since_reset = 0;
+    overflows_since_reset = 0;
+    realigns_since_reset = 0;
+    fitted_since_reset = 0;
+    fits_since_reset = 0;
+    fits_unknown = 1'b0;
+    clear_register_images();
+  endtask
+
+  task automatic wait_quiet();
+    int quiet_since;
+    quiet_since = cycle;
+    while (cycle - quiet_since < QUIET_CYCLES) begin
+      @(negedge clk_core);
+      if (decision_valid)
+        quiet_since = cycle;
+    end
+  endtask
+
+  task automatic first_access_after_reset(input string what);
+    axi_tick();
+    read_value(ID, ID_VALUE, {"first access after ", what});
+  endtask
+
+  task automatic release_markers();
+    @(negedge clk_core);
+    for (int s = 0; s < 3; s++)
+      if (source_at_marker[s])
+        source_release[s] = 1'b1;
+    wait (source_at_marker == 3'b000);
+  endtask
+
+  // the core reset falls half a core cycle before the EVENTS read is taken;
+  // OKAY is allowed only for a response registered while hit_up_ready still
+  // showed the core out of reset, and then its data must be right
+  bit core_reset_access_done = 1'b0;
+
+  task automatic core_reset_during_access();
+    logic [31:0] data;
+    logic [1:0] response;
+    int waited;
+    int count_before;
+    bit core_was_running;
+    count_before = decisions_since_reset;
+    core_reset_access_done = 1'b1;
+    waited = 0;
+    axi_tick();
+    axi_araddr = EVENTS;
+    axi_arvalid = 1'b1;
+    while (!axi_arready) begin
+      axi_tick();
+      if (++waited > AXI_TIMEOUT) begin
+        fail("EVENTS read before the core reset not accepted");
+        axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_reset_bookkeeping();
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+    join_none
+    axi_tick();
+    axi_arvalid = 1'b0;
+    read_waiting = 1'b1;
+    axi_rready = 1'b1;
+    waited = 0;
+    while (!axi_rvalid) begin
+      axi_tick();
+      if (++waited > AXI_TIMEOUT) begin
+        fail("read accepted before the core reset never completed");
+        axi_rready = 1'b0;
+        read_waiting = 1'b0;
+        return;
+      end
+    end
+    core_was_running = ready_history[(cycle + 7) % 8];
+    data = axi_rdata;
+    response = axi_rresp;
+    axi_tick();
+    axi_rready = 1'b0;
+    read_waiting = 1'b0;
+    if (response == SLVERR)
+      $display("note: read accepted before the core reset completed with SLVERR");
+    else if (response == OKAY && core_was_running) begin
+      $display("note: read completed before the core entered reset");
+      if (data != 32'(count_before))
+        fail($sformatf("EVENTS read across the core reset gave %0d, expected %0d", data, count_before));
+    end else
+      fail($sformatf("read accepted before the core reset gave %s, expected SLVERR", response_name(response)));
+
+    wait (rst_core_n);
+    first_access_after_reset("core reset");
+    read_value(EVENTS, 32'h0, "EVENTS after core reset");
+  endtask
+
+  task automatic plain_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    core_reset_bookkeeping();
+    repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    first_access_after_reset("core reset");
+  endtask
+
+  // scenario action 0x01: every stream waits at its marker
+  int core_resets = 0;
+
+  task automatic marker_core_reset();
+    $display("note: core reset at cycle %0d, streams at last words %0d/%0d/%0d, %0d decisions",
+             cycle, accepted_lasts[0], accepted_lasts[1], accepted_lasts[2], decisions_seen);
+    wait_quiet();
+    if (test_name == "axi_reset")
+      core_reset_during_access();
+    else
+      plain_core_reset();
+    core_resets++;
+    replay_post_cfg();
+    readback_registers("post_cfg.hex readback");
+    release_markers();
+  endtask
+
+  // scenario action 0x02: one group of commit.hex, up to and including its COMMIT
+  int commit_index = 0;
+  int commits_started = 0;
+  int commit_refusals = 0;
+
+  task automatic commit_group();
+    logic [47:0] entry;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [15:0] probe_address;
+    logic [31:0] probe_value;
+    logic [31:0] old_value;
+    logic [31:0] read_data;
+    logic [31:0] status;
+    logic [1:0] response;
+    bit have_probe;
+    int paired;
+    int waited;
+    commits_started++;
+    have_probe = 1'b0;
+    probe_address = '0;
+    probe_value = '0;
+    wait_status(COMMIT_BUSY, 1'b0, "commit.hex group start");
+    while (commit_index < commit_count) begin
+      entry = commit_list[commit_index];
+      commit_index++;
+      address = entry[47:32];
+      data = entry[31:0];
+      if (address == 16'(CONTROL) && data[0]) begin
+        // commit just after an event has entered the block on both hit
+        // streams, so that it is still in progress when the probe arrives
+        paired = accepted_lasts[0] < accepted_lasts[1] ? accepted_lasts[0] : accepted_lasts[1];
+        waited = 0;
+        while ((accepted_lasts[0] < accepted_lasts[1] ? accepted_lasts[0] : accepted_lasts[1]) == paired
+               && source_done != 3'b111 && waited < STALL_LIMIT) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        write_expect(CONTROL, data, 4'hF, OKAY, "commit.hex COMMIT");
+        if (have_probe) begin
+          old_value = applied_image[probe_address[9:2]] & field_mask(probe_address);
+          axi_write(probe_address[12:0], probe_value ^ 32'h1, 4'hF, response);
+          if (response == SLVERR) begin
+            commit_refusals++;
+          end else begin
+            read_expect(STATUS, OKAY, "commit probe", status);
+            if (response != OKAY || status[COMMIT_BUSY])
+              fail($sformatf("holding write to %h during COMMIT_BUSY gave %s", probe_address,
+                             response_name(response)));
+            else
+              $display("note: commit finished before the holding write probe");
+            write_expect(probe_address[12:0], probe_value, 4'hF, OKAY, "commit probe restore");
+          end
+          read_expect(probe_address[12:0], OKAY, "register read during a commit", read_data);
+          if (read_data != old_value && read_data != (probe_value & field_mask(probe_address)))
+            fail($sformatf("%h read during a commit gave %h, expected %h or %h", probe_address, read_data,
+                           old_value, probe_value & field_mask(probe_address)));
+        end
+        wait_status(COMMIT_BUSY, 1'b0, "commit.hex commit");
+        note_commit();
+        read_expect(STATUS, OKAY, "STATUS after a commit", status);
+        $display("note: commit %0d applied at cycle %0d, STATUS %h", commits_started, cycle, status);
+        if (have_probe)
+          read_value(probe_address[12:0], probe_value & field_mask(probe_address), "value after commit");
+        return;
+      end
+      write_expect(address[12:0], data, 4'hF, OKAY, "commit.hex");
+      note_write(address, data, 4'hF);
+      if (is_processing(address)) begin
+        have_probe = 1'b1;
+        probe_address = address;
+        probe_value = holding_image[address[9:2]];
+      end
+    end
+    fail("commit.hex ran out before a COMMIT write");
+  endtask
+
+  // axi reset alone, with one access left outstanding
+  task automatic axi_reset_now();
+    rst_axi_n = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    write_waiting = 1'b0;
+    read_waiting = 1'b0;
+    repeat (AXI_RESET_CYCLES) axi_tick();
+    rst_axi_n = 1'b1;
+  endtask
+
+  task automatic axi_reset_during_read();
+    bit accepted;
+    $display("note: AXI reset during a read at cycle %0d", cycle);
+    axi_read_start(VERTEX_WINDOW, accepted);
+    if (!accepted)
+      return;
+    axi_reset_now();
+    first_access_after_reset("AXI reset");
+    repeat (16) axi_tick();
+    readback_registers("after AXI reset", 73);
+  endtask
+
+  task automatic axi_reset_during_write();
+    bit accepted;
+    $display("note: AXI reset during a write at cycle %0d", cycle);
+    axi_write_start(VERTEX_WINDOW, holding_image[VERTEX_WINDOW[9:2]], 4'hF, accepted);
+    if (!accepted)
+      return;
+    axi_reset_now();
+    first_access_after_reset("AXI reset");
+    repeat (16) axi_tick();
+    readback_registers("after AXI reset", 73);
+  endtask
+
+  // register map outcomes, before traffic
+  task automatic register_map_checks();
+    logic [31:0] original;
+    logic [31:0] data;
+    original = applied_image[VERTEX_WINDOW[9:2]];
+
+    read_value(ID, ID_VALUE, "ID");
+    write_expect(ID, 32'h0, 4'hF, SLVERR, "write to ID");
+    read_value(ID, ID_VALUE, "ID after write");
+    write_expect(STATUS, 32'hFFFF_FFFF, 4'hF, SLVERR, "write to STATUS");
+    write_expect(EVENTS, 32'h1234_5678, 4'hF, SLVERR, "write to EVENTS");
+    read_value(EVENTS, 32'h0, "EVENTS after write");
+    write_expect(FITS, 32'h1, 4'hF, SLVERR, "write to FITS");
+
+    read_expect(13'h00C, DECERR, "hole at 0x00C", data);
+    read_expect(13'h030, DECERR, "hole at 0x030", data);
+    read_expect(13'h0FC, DECERR, "hole at 0x0FC", data);
+    read_expect(13'h128, DECERR, "hole at 0x128", data);
+    read_expect(13'h1FC, DECERR, "hole at 0x1FC", data);
+    read_expect(13'h2A0, DECERR, "upstream set 5", data);
+    read_expect(13'h2FC, DECERR, "upstream set 7", data);
+    read_expect(13'h3C4, DECERR, "downstream set 6", data);
+    read_expect(13'h800, DECERR, "hole at 0x800", data);
+    read_expect(13'hFFC, DECERR, "hole at 0xFFC", data);
+    write_expect(13'h030, 32'h1, 4'hF, DECERR, "write to hole at 0x030");
+    write_expect(13'h2E0, 32'h1, 4'hF, DECERR, "write to upstream set 7");
+
+    read_expect(MASK_BASE, SLVERR, "mask read while running", data);
+    write_expect(MASK_BASE + 13'h3FC, 32'hFFFF_FFFF, 4'hF, SLVERR, "mask write while running");
+    read_expect(MAP_BASE + 13'hFFC, SLVERR, "map read while running", data);
+    write_expect(MAP_BASE, 32'h0000_FFFF, 4'hF, SLVERR, "map write while running");
+
+    // unused bits, byte strobes, HOLD with COMMIT; four commits keep the epoch
+    write_expect(VERTEX_WINDOW, 32'hFFFF_FFFF, 4'hF, OKAY, "VERTEX_WINDOW all ones");
+    note_write(16'(VERTEX_WINDOW), 32'hFFFF_FFFF, 4'hF);
+    read_value(VERTEX_WINDOW, original & field_mask(16'(VERTEX_WINDOW)), "VERTEX_WINDOW before commit");
+    config_write({16'(CONTROL), 32'h1}, "commit");
+    read_value(VERTEX_WINDOW, 32'h0000_0FFF, "VERTEX_WINDOW unused bits");
+    write_expect(VERTEX_WINDOW, 32'h0, 4'h2, OKAY, "VERTEX_WINDOW byte 1");
+    note_write(16'(VERTEX_WINDOW), 32'h0, 4'h2);
+    config_write({16'(CONTROL), 32'h1}, "commit");
+    read_value(VERTEX_WINDOW, 32'h0000_00FF, "VERTEX_WINDOW byte strobe");
+    write_expect(VERTEX_WINDOW, original, 4'hF, OKAY, "VERTEX_WINDOW restore");
+    note_write(16'(VERTEX_WINDOW), original, 4'hF);
+    config_write({16'(CONTROL), 32'h3}, "commit and hold");
+    read_value(VERTEX_WINDOW, original & field_mask(16'(VERTEX_WINDOW)), "commit taken with hold");
+    read_value(CONTROL, 32'h2, "CONTROL while held");
+    config_write({16'(CONTROL), 32'h1}, "commit and release");
+    read_value(CONTROL, 32'h0, "CONTROL after release");
+  endtask
+
+  // memory accesses and BIST while running, and a hold withdrawn before HELD
+  int attack_mask_word = 0;
+  int attack_map_word = 16 * 32 + 16;
+
+  task automatic choose_attack_words();
+    logic [39:0] entry;
+    logic [31:0] word;
+    for (int i = 0; i < stream_count[0]; i++) begin
+      entry = up_list[i];
+      word = entry[31:0];
+      if (entry[39:32] != 8'hFE && !word[30])
+        attack_mask_word = int'({1'b0, word[29:28], word[27:23]});
+    end
+  endtask
+
+  task automatic running_checks();
+    logic [31:0] data;
+    logic [31:0] status;
+    $display("note: memory and BIST accesses while running at cycle %0d", cycle);
+    write_expect(MASK_BASE + 13'(attack_mask_word * 4), 32'hFFFF_FFFF, 4'hF, SLVERR, "mask write while running");
+    read_expect(MASK_BASE + 13'(attack_mask_word * 4), SLVERR, "mask read while running", data);
+    write_expect(MAP_BASE + 13'(attack_map_word * 4), 32'h0000_FFFF, 4'hF, SLVERR, "map write while running");
+    read_expect(MAP_BASE + 13'(attack_map_word * 4), SLVERR, "map read while running", data);
+
+    @(negedge clk_core);
+    bist_en = 1'b1;
+    repeat (4) @(negedge clk_core);
+    read_expect(STATUS, OKAY, "STATUS with bist_en while running", status);
+    if (status[BIST_ACTIVE])
+      fail("BIST_ACTIVE set while the block is running");
+    bist_write(4'd0, 8'(attack_mask_word), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    bist_write(4'd1, 8'h88, 32'h0000_FFFF, 32'hFFFF_FFFF);
+    bist_write(4'd5, 8'h00, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    bist_read_check(4'd0, 8'(attack_mask_word), 32'h0, "BIST read while running");
+    bist_read_check(4'd13, 8'h00, 32'h0, "BIST read while running");
+    @(negedge clk_core);
+    bist_en = 1'b0;
+    repeat (4) @(negedge clk_core);
+
+    write_expect(CONTROL, 32'h2, 4'hF, OKAY, "hold request");
+    write_expect(CONTROL, 32'h0, 4'hF, OKAY, "hold withdrawn");
+    repeat (100) @(negedge clk_core);
+    read_expect(STATUS, OKAY, "STATUS after a withdrawn hold", status);
+    if (status[HELD] || status[3])
+      fail($sformatf("STATUS %h after the hold was withdrawn", status));
+  endtask
+
+  // hold in mid-traffic, memory and BIST work while held, then release
+  task automatic mask_word_test(input int word);
+    logic [12:0] address;
+    logic [31:0] original;
+    logic [31:0] pattern;
+    address = MASK_BASE + 13'(word * 4);
+    read_expect(address, OKAY, "mask read while held", original);
+    if (mask_known[word] && original != mask_image[word])
+      fail($sformatf("mask word %0d reads %h, written %h", word, original, mask_image[word]));
+    pattern = 32'hC3A5_5A3C ^ 32'(word);
+    write_expect(address, pattern, 4'h5, OKAY, "mask write with strobes");
+    read_value(address, (original & 32'hFF00_FF00) | (pattern & 32'h00FF_00FF), "mask byte strobes");
+    write_expect(address, original, 4'hF, OKAY, "mask restore");
+    read_value(address, original, "mask restored");
+  endtask
+
+  task automatic map_word_test(input int word);
+    logic [12:0] address;
+    logic [31:0] original;
+    logic [31:0] pattern;
+    address = MAP_BASE + 13'(word * 4);
+    read_expect(address, OKAY, "map read while held", original);
+    if (map_known[word] && original != map_image[word])
+      fail($sformatf("map word %0d reads %h, written %h", word, original, map_image[word]));
+    pattern = 32'h9E37_0000 | 32'(word * 7);
+    write_expect(address, pattern, 4'hF, OKAY, "map write");
+    read_value(address, pattern, "map write readback");
+    write_expect(address, original, 4'hF, OKAY, "map restore");
+    read_value(address, original, "map restored");
+  endtask
+
+  task automatic write_and_read_together(input int word, input logic [31:0] pattern);
+    logic [12:0] address;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit take_address;
+    bit take_data;
+    bit take_read;
+    bit have_write;
+    bit have_read;
+    int waited;
+    address = MASK_BASE + 13'(word * 4);
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    have_write = 1'b0;
+    have_read = 1'b0;
+    write_response = 2'b01;
+    read_response = 2'b01;
+    data = '0;
+    waited = 0;
+    axi_tick();
+    axi_awaddr = address;
+    axi_wdata = pattern;
+    axi_wstrb = 4'hF;
+    axi_araddr = address;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    axi_arvalid = 1'b1;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    while (!(have_write && have_read)) begin
+      take_address = axi_awvalid && axi_awready;
+      take_data = axi_wvalid && axi_wready;
+      take_read = axi_arvalid && axi_arready;
+      if (axi_bvalid && !have_write) begin
+        have_write = 1'b1;
+        write_response = axi_bresp;
+      end
+      if (axi_rvalid && !have_read) begin
+        have_read = 1'b1;
+        read_response = axi_rresp;
+        data = axi_rdata;
+      end
+      axi_tick();
+      if (take_address) begin
+        address_done = 1'b1;
+        axi_awvalid = 1'b0;
+      end
+      if (take_data) begin
+        data_done = 1'b1;
+        axi_wvalid = 1'b0;
+      end
+      if (take_read) begin
+        read_done = 1'b1;
+        axi_arvalid = 1'b0;
+      end
+      write_waiting = address_done && data_done && !have_write;
+      read_waiting = read_done && !have_read;
+      if (have_write)
+        axi_bready = 1'b0;
+      if (have_read)
+        axi_rready = 1'b0;
+      if (++waited > AXI_TIMEOUT) begin
+        fail("write and read pending together did not both complete");
+        break;
+      end
+    end
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    write_waiting = 1'b0;
+    read_waiting = 1'b0;
+    progress_cycle = cycle;
+    if (write_response != OKAY || read_response != OKAY)
+      fail($sformatf("write and read together gave %s and %s", response_name(write_response),
+                     response_name(read_response)));
+    else if (data != pattern)
+      fail($sformatf("read pending with a write returned %h, expected the written %h", data, pattern));
+  endtask
+
+  task automatic bist_memory_test(input logic [3:0] select, input logic [7:0] address, input logic [31:0] known,
+                                  input bit is_known);
+    logic [31:0] original;
+    logic [31:0] pattern;
+    bist_access(select, address, 1'b0, '0, '0, original);
+    if (is_known && original != known)
+      fail($sformatf("BIST read of macro %0d address %h gave %h, written over AXI as %h",
+                     select, address, original, known));
+    pattern = 32'h5A3C_C3A5 ^ {24'h0, address};
+    bist_write(select, address, pattern, 32'hFFFF_FFFF);
+    bist_read_check(select, address, pattern, "BIST write");
+    bist_write(select, address, ~pattern, 32'hFFFF_0000);
+    bist_read_check(select, address, {~pattern[31:16], pattern[15:0]}, "BIST bit mask");
+    bist_write(select, address, original, 32'hFFFF_FFFF);
+    bist_read_check(select, address, original, "BIST restore");
+  endtask
+
+  task automatic bist_buffer_test(input logic [2:0] macro, input logic [7:0] address);
+    logic [31:0] pattern;
+    pattern = 32'hA5C3_3C5A ^ {21'h0, macro, address};
+    bist_write({1'b0, macro}, address, pattern, 32'hFFFF_FFFF);
+    bist_read_check({1'b1, macro}, address, pattern, "BIST port A write, port B read");
+  endtask
+
+  function automatic int map_bank(input int word);
+    return 2 * (word / 32 % 2) + word % 32 % 2;
+  endfunction
+
+  function automatic logic [7:0] map_bank_address(input int word);
+    return {4'(word / 64), 4'(word % 32 / 2)};
+  endfunction
+
+  task automatic hold_and_bist();
+    logic [31:0] status;
+    logic [31:0] data;
+    int test_mask_word;
+    int map_words [3];
+    test_mask_word = attack_mask_word;
+    map_words[0] = 0;
+    map_words[1] = 5 * 32 + 6;
+    map_words[2] = 31 * 32 + 31;
+    $display("note: hold at cycle %0d, streams at words %0d/%0d/%0d, last words %0d/%0d/%0d",
+             cycle, accepted_words[0], accepted_words[1], accepted_words[2],
+             accepted_lasts[0], accepted_lasts[1], accepted_lasts[2]);
+
+    write_expect(CONTROL, 32'h2, 4'hF, OKAY, "hold");
+    wait_status(HELD, 1'b1, "hold in traffic");
+    expect_stopped = 1'b1;
+    for (int s = 0; s < 3; s++)
+      if (!last_accepted[s][31] || last_event[s] != last_event[0])
+        fail($sformatf("held with stream %0d at word %h, event %0d, other streams at event %0d", s,
+                       last_accepted[s], last_event[s], last_event[0]));
+    if (last_decision_event != last_event[0])
+      fail($sformatf("held after decision %0d, the stopping event is %0d", last_decision_event, last_event[0]));
+    $display("note: held after event %0d", last_event[0]);
+
+    mask_word_test(test_mask_word);
+    mask_word_test(255);
+    map_word_test(map_words[0]);
+    map_word_test(map_words[2]);
+    read_expect(MASK_BASE + 13'((test_mask_word ^ 1) * 4), OKAY, "mask read while held", data);
+    write_and_read_together(test_mask_word ^ 1, 32'h0F1E_2D3C);
+    write_expect(MASK_BASE + 13'((test_mask_word ^ 1) * 4), data, 4'hF, OKAY, "mask restore");
+    read_value(MASK_BASE + 13'((test_mask_word ^ 1) * 4), data, "mask restored");
+
+    @(negedge clk_core);
+    bist_en = 1'b1;
+    bist_expected_active = 1'b1;
+    @(negedge clk_core);
+    @(negedge clk_core);
+    bist_memory_test(4'd0, 8'(test_mask_word), mask_image[test_mask_word], mask_known[test_mask_word]);
+    for (int i = 0; i < 3; i++)
+      bist_memory_test(4'(1 + map_bank(map_words[i])), map_bank_address(map_words[i]), map_image[map_words[i]],
+                       map_known[map_words[i]]);
+    bist_buffer_test(3'd5, 8'h21);
+    bist_buffer_test(3'd6, 8'hFE);
+    bist_buffer_test(3'd7, 8'd180);
+    read_expect(STATUS, OKAY, "STATUS in BIST mode", status);
+    if (!status[BIST_ACTIVE])
+      fail($sformatf("BIST_ACTIVE clear in BIST mode (STATUS %h)", status));
+    read_expect(MASK_BASE + 13'(test_mask_word * 4), SLVERR, "mask read while bist_en", data);
+    write_expect(MAP_BASE, 32'hFFFF_FFFF, 4'hF, SLVERR, "map write while bist_en");
+    @(negedge clk_core);
+    bist_en = 1'b0;
+    bist_expected_active = 1'b0;
+    repeat (6) @(negedge clk_core);
+    read_expect(STATUS, OKAY, "STATUS after BIST mode", status);
+    if (status[BIST_ACTIVE])
+      fail("BIST_ACTIVE still set after bist_en fell");
+
+    mask_word_test(test_mask_word);
+    map_word_test(map_words[0]);
+    map_word_test(attack_map_word);
+
+    expect_stopped = 1'b0;
+    write_expect(CONTROL, 32'h0, 4'hF, OKAY, "release");
+    wait_status(HELD, 1'b0, "release");
+  endtask
+
+  task automatic readout_reset();
+    $display("note: readout reset at cycle %0d", cycle);
+    ro_reset_busy = 1'b1;
+    ro_reset_request = 1'b1;
+    wait (!ro_reset_busy);
+    repeat (4) @(negedge clk_ro);
+    $display("note: readout bus checked for %0d clk_ro cycles", ro_checked);
+  endtask
+
+  // bench-side actions, placed by decision count
+  bit [3:0] action_done = 4'b0000;
+
+  function automatic bit streams_apart();
+    for (int s = 0; s < 3; s++)
+      if (!last_accepted[s][31] || accepted_lasts[s] != accepted_lasts[0])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic test_actions();
+    if (test_name == "axi_reset") begin
+      if (!action_done[0] && decisions_seen >= expect_decisions / 4) begin
+        action_done[0] = 1'b1;
+        axi_reset_during_read();
+      end
+      if (!action_done[1] && decisions_seen >= expect_decisions / 2) begin
+        action_done[1] = 1'b1;
+        axi_reset_during_write();
+      end
+    end
+    if (test_name == "readout" && !action_done[0] && decisions_seen >= expect_decisions / 2) begin
+      action_done[0] = 1'b1;
+      readout_reset();
+    end
+    if (test_name == "hold_bist") begin
+      if (!action_done[0] && decisions_seen >= expect_decisions / 5) begin
+        action_done[0] = 1'b1;
+        running_checks();
+      end
+      if (!action_done[1] && decisions_seen >= 2 * expect_decisions / 5 && streams_apart()) begin
+        action_done[1] = 1'b1;
+        hold_and_bist();
+      end
+      if (!action_done[1] && decisions_seen >= 4 * expect_decisions / 5) begin
+        action_done[1] = 1'b1;
+        $display("note: the streams never stood at different events; holding anyway");
+        hold_and_bist();
+      end
+    end
+  endtask
+
+  // end of run
+  task automatic check_counters();
+    read_value(EVENTS, 32'(decisions_since_reset), "EVENTS");
+    read_value(TRIGGERS, 32'(triggers_since_reset), "TRIGGERS");
+    read_value(OVERFLOWS, 32'(overflows_since_reset), "OVERFLOWS");
+    read_value(REALIGNS, 32'(realigns_since_reset), "REALIGNS");
+    if (fits_unknown)
+      $display("note: FITS not compared, a decision after the reset had no known fit count");
+    else
+      read_value(FITS, 32'(fits_since_reset), "FITS against fits.hex");
+  endtask
+
+  task automatic workload_figures();
+    logic [31:0] fits;
+    real interval;
+    read_expect(FITS, OKAY, "FITS", fits);
+    if (decisions_seen <= STEADY_SKIP + 1 || fitted_since_reset == 0) begin
+      fail("too few decisions for the workload figures");
+      return;
+    end
+    interval = real'(last_decision_cycle - first_steady_cycle) / real'(decisions_seen - STEADY_SKIP - 1);
+    $display("FIGURE event_interval_cycles %0.2f", interval);
+    $display("FIGURE max_latency_cycles %0d", max_latency);
+    $display("FIGURE fits_per_event %0.2f", real'(fits) / real'(fitted_since_reset));
+  endtask
+
+  task automatic end_checks();
+    if (expect_index < expect_count)
+      fail($sformatf("%0d decisions seen, %0d expected", decisions_seen, expect_decisions));
+    if (test_name == "commit") begin
+      if (commits_started == 0)
+        fail("commit run without a commit action");
+      else if (commit_refusals == 0)
+        fail("no holding write met COMMIT_BUSY");
+      config_write({16'(CONTROL), 32'h1}, "final commit");
+      readback_registers("final commit readback");
+    end
+    if (test_name == "axi_reset" && !(action_done[0] && action_done[1]))
+      fail("the AXI resets did not run");
+    if (test_name == "readout" && !action_done[0])
+      fail("the readout reset did not run");
+    if (test_name == "hold_bist" && !(action_done[0] && action_done[1]))
+      fail("the hold did not run");
+    if (test_name == "core_reset" && core_resets == 0)
+      fail("the core reset action did not run");
+    check_counters();
+    if (test_name == "workload")
+      workload_figures();
+    if (test_name == "axi_reset" && !core_reset_access_done) begin
+      wait_quiet();
+      core_reset_during_access();
+    end
+    $display("%0d decisions, %0d without a latency match, max latency %0d cycles, %0d readout cycles checked",
+             decisions_seen, unmatched_latency, max_latency, ro_checked);
+  endtask
+
+  // main sequence
+  initial begin
+    logic [31:0] data;
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = "workload";
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = case_name;
+    case_dir = {"tests/cases/", case_name, "/"};
+    case (test_name)
+      "workload", "random", "burst", "worst_latency", "upstream_tracks", "empty_plane", "commit", "core_reset",
+      "axi_reset", "readout", "hold_bist", "map_edges": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+    load_case();
+    choose_attack_words();
+
+    repeat (16) @(negedge clk_core);
+    while (!clk_axi)
+      @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_axi_n = 1'b1;
+    repeat (8) axi_tick();
+    progress_cycle = cycle;
+    monitor_on = 1'b1;
+
+    read_value(ID, ID_VALUE, "ID after reset");
+    replay_cfg();
+    read_expect(STATUS, OKAY, "STATUS after cfg.hex", data);
+    $display("note: STATUS after cfg.hex %h", data);
+    readback_registers("cfg.hex readback");
+    if (test_name == "axi_reset")
+      register_map_checks();
+
+    @(negedge clk_core);
+    $display("note: traffic starts at cycle %0d", cycle);
+    source_go = 3'b111;
+    forever begin
+      @(negedge clk_core);
+      if (commit_requests > commits_started)
+        commit_group();
+      if (source_at_marker != 3'b000 && (source_at_marker | source_done) == 3'b111)
+        marker_core_reset();
+      test_actions();
+      if (source_done == 3'b111 && expect_index >= expect_count)
+        break;
+    end
+    repeat (QUIET_CYCLES) @(negedge clk_core);
+    end_checks();
+    finish_run();
+  end
+
+endmodule
