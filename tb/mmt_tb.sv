@@ -319,6 +319,7 @@ module mmt_tb;
   int commit_requests = 0;
   int accepted_words [3] = '{default: 0};
   int accepted_lasts [3] = '{default: 0};
+  int event_words [3] = '{default: 0};
   logic [31:0] last_accepted [3] = '{default: 32'h0};
   logic [7:0] last_event [3] = '{default: 8'h0};
   logic [63:0] up_last_words [$];
@@ -326,6 +327,7 @@ module mmt_tb;
 
   function automatic void note_accept(input int s, input logic [31:0] word);
     accepted_words[s]++;
+    event_words[s] = word[31] ? 0 : event_words[s] + 1;
     last_accepted[s] = word;
     progress_cycle = cycle;
     if (expect_stopped)
@@ -527,6 +529,20 @@ module mmt_tb;
   always @(negedge clk_core)
     if (monitor_on && decision_valid)
       check_decision(decision_word);
+
+  // downstream events queued ahead of the upstream stream
+  localparam int DESCRIPTOR_DEPTH = 16;
+  int max_lead = 0;
+  int full_stalls = 0;
+
+  always @(negedge clk_core) begin
+    int lead;
+    lead = accepted_lasts[1] - accepted_lasts[0];
+    if (lead > max_lead)
+      max_lead = lead;
+    if (lead >= DESCRIPTOR_DEPTH && source_valid[1] && !hit_dn_ready)
+      full_stalls++;
+  end
 
   // readies and outputs while a domain is in reset
   int core_reset_age = 0;
@@ -1003,12 +1019,16 @@ module mmt_tb;
     wait (source_at_marker == 3'b000);
   endtask
 
-  // the core reset falls half a core cycle before the EVENTS read is taken;
-  // OKAY is allowed only for a response registered while hit_up_ready still
-  // showed the core out of reset, and then its data must be right
+  // the core reset falls delay core cycles after the half cycle before the
+  // EVENTS read is taken, so that the sweep also meets a read that the core
+  // is serving; OKAY is allowed only for a response registered while
+  // hit_up_ready still showed the core out of reset, and then its data must
+  // be right
+  localparam int ACCESS_RESET_DELAYS = 6;
   bit core_reset_access_done = 1'b0;
+  bit access_reset_released = 1'b0;
 
-  task automatic core_reset_during_access();
+  task automatic core_reset_during_access(input int delay);
     logic [31:0] data;
     logic [1:0] response;
     int waited;
@@ -1028,13 +1048,15 @@ module mmt_tb;
         return;
       end
     end
-    @(negedge clk_core);
-    rst_core_n = 1'b0;
-    core_reset_bookkeeping();
+    access_reset_released = 1'b0;
     fork
       begin
+        repeat (delay + 1) @(negedge clk_core);
+        rst_core_n = 1'b0;
+        core_reset_bookkeeping();
         repeat (CORE_RESET_CYCLES) @(negedge clk_core);
         rst_core_n = 1'b1;
+        access_reset_released = 1'b1;
       end
     join_none
     axi_tick();
@@ -1058,17 +1080,22 @@ module mmt_tb;
     axi_rready = 1'b0;
     read_waiting = 1'b0;
     if (response == SLVERR)
-      $display("note: read accepted before the core reset completed with SLVERR");
+      $display("note: reset delay %0d, read accepted before the core reset completed with SLVERR", delay);
     else if (response == OKAY && core_was_running) begin
-      $display("note: read completed before the core entered reset");
+      $display("note: reset delay %0d, read completed before the core entered reset", delay);
       if (data != 32'(count_before))
         fail($sformatf("EVENTS read across the core reset gave %0d, expected %0d", data, count_before));
     end else
       fail($sformatf("read accepted before the core reset gave %s, expected SLVERR", response_name(response)));
 
-    wait (rst_core_n);
+    wait (access_reset_released);
     first_access_after_reset("core reset");
     read_value(EVENTS, 32'h0, "EVENTS after core reset");
+  endtask
+
+  task automatic core_reset_sweep();
+    for (int delay = 0; delay < ACCESS_RESET_DELAYS; delay++)
+      core_reset_during_access(delay);
   endtask
 
   task automatic plain_core_reset();
@@ -1088,7 +1115,7 @@ module mmt_tb;
              cycle, accepted_lasts[0], accepted_lasts[1], accepted_lasts[2], decisions_seen);
     wait_quiet();
     if (test_name == "axi_reset")
-      core_reset_during_access();
+      core_reset_sweep();
     else
       plain_core_reset();
     core_resets++;
@@ -1115,6 +1142,7 @@ module mmt_tb;
     bit have_probe;
     int paired;
     int waited;
+    logic [15:0] group_registers [$];
     commits_started++;
     have_probe = 1'b0;
     probe_address = '0;
@@ -1126,6 +1154,11 @@ module mmt_tb;
       address = entry[47:32];
       data = entry[31:0];
       if (address == 16'(CONTROL) && data[0]) begin
+        // written but not yet committed, so every register still reads its applied value
+        foreach (group_registers[i])
+          read_value(group_registers[i][12:0], applied_image[group_registers[i][9:2]] & field_mask(group_registers[i]),
+                     "register written before the commit");
+
         // commit just after an event has entered the block on both hit
         // streams, so that it is still in progress when the probe arrives
         paired = accepted_lasts[0] < accepted_lasts[1] ? accepted_lasts[0] : accepted_lasts[1];
@@ -1169,6 +1202,8 @@ module mmt_tb;
         have_probe = 1'b1;
         probe_address = address;
         probe_value = holding_image[address[9:2]];
+        if (address < 16'h200)
+          group_registers.push_back(address);
       end
     end
     fail("commit.hex ran out before a COMMIT write");
@@ -1237,6 +1272,8 @@ module mmt_tb;
     read_expect(13'h800, DECERR, "hole at 0x800", data);
     read_expect(13'hFFC, DECERR, "hole at 0xFFC", data);
     write_expect(13'h030, 32'h1, 4'hF, DECERR, "write to hole at 0x030");
+    write_expect(13'h04C, 32'hFFFF_FFFF, 4'hF, DECERR, "write to hole at 0x04C");
+    read_expect(13'h04C, DECERR, "hole at 0x04C", data);
     write_expect(13'h2E0, 32'h1, 4'hF, DECERR, "write to upstream set 7");
 
     read_expect(MASK_BASE, SLVERR, "mask read while running", data);
@@ -1261,6 +1298,7 @@ module mmt_tb;
     read_value(CONTROL, 32'h2, "CONTROL while held");
     config_write({16'(CONTROL), 32'h1}, "commit and release");
     read_value(CONTROL, 32'h0, "CONTROL after release");
+    readback_registers("readback after the register map checks");
   endtask
 
   // memory accesses and BIST while running, and a hold withdrawn before HELD
@@ -1565,13 +1603,16 @@ module mmt_tb;
         action_done[0] = 1'b1;
         running_checks();
       end
-      if (!action_done[1] && decisions_seen >= 2 * expect_decisions / 5 && streams_apart()) begin
+      // the hold is requested early in a tower event that ends close to T + 40,
+      // so the pending hold must not slow the tower stream
+      if (!action_done[1] && decisions_seen >= 2 * expect_decisions / 5 && streams_apart()
+          && event_words[2] >= 1 && event_words[2] <= 8) begin
         action_done[1] = 1'b1;
         hold_and_bist();
       end
       if (!action_done[1] && decisions_seen >= 4 * expect_decisions / 5) begin
         action_done[1] = 1'b1;
-        $display("note: the streams never stood at different events; holding anyway");
+        $display("note: the streams never stood apart early in a tower event; holding anyway");
         hold_and_bist();
       end
     end
@@ -1622,12 +1663,20 @@ module mmt_tb;
       fail("the hold did not run");
     if (test_name == "core_reset" && core_resets == 0)
       fail("the core reset action did not run");
+    if (test_name == "burst") begin
+      $display("note: downstream stream up to %0d events ahead, %0d cycles stalled with %0d or more queued",
+               max_lead, full_stalls, DESCRIPTOR_DEPTH);
+      if (max_lead < DESCRIPTOR_DEPTH)
+        fail($sformatf("the downstream stream never ran %0d events ahead", DESCRIPTOR_DEPTH));
+      else if (full_stalls == 0)
+        fail($sformatf("hit_dn_ready never dropped with %0d events queued", DESCRIPTOR_DEPTH));
+    end
     check_counters();
     if (test_name == "workload")
       workload_figures();
     if (test_name == "axi_reset" && !core_reset_access_done) begin
       wait_quiet();
-      core_reset_during_access();
+      core_reset_sweep();
     end
     $display("%0d decisions, %0d without a latency match, max latency %0d cycles, %0d readout cycles checked",
              decisions_seen, unmatched_latency, max_latency, ro_checked);

@@ -819,6 +819,26 @@ def case_burst():
             t = real_t + 60
             index += 1
             number = (number + 1) & 0xFF
+
+    # Twenty empty downstream events queue up, more than the descriptor FIFO holds, while the
+    # upstream side sends one slow event ahead of them. Its last word arrives 1104 cycles after
+    # the first of them, past the wrap of a 10-bit cycle stamp, so that the realign decisions of
+    # the eight spaced stale events are held back in turn while the others queue behind them.
+    # The slow event is then discarded by the next one, which both streams send empty, and
+    # whose towers trickle in until just before its upstream word.
+    stale = [(number + k) & 0xFF for k in range(20)]
+    slow_number = (number + 20) & 0xFF
+    next_number = (number + 21) & 0xFF
+    first = traffic.dn.time + 100
+    for k, stale_number in enumerate(stale):
+        start = first + 42 * k if k < 8 else traffic.dn.time + 1
+        traffic.put(1, hit_words([], stale_number), start)
+    traffic.put(1, hit_words([], next_number), traffic.dn.time + 1)
+    slow = [(plane % 4, 800 + 40 * plane) for plane in range(5)]
+    realign_t = traffic.put(0, hit_words(slow, slow_number), first + 104, spacing=249)
+    end = realign_t + 200
+    traffic.put(2, tower_words([20] * model.TOWERS, next_number), end - 10 - 44 * 30, spacing=29)
+    traffic.put(0, hit_words([], next_number), end)
     return finish("burst", setup, traffic, [registers_for(setup)], flags=flags)
 
 
@@ -1086,7 +1106,13 @@ def case_core_reset():
         skip = (0,) if n >= 253 else ()
         if n == 253:
             skip = (0, 2)
-        t = traffic.event(event, t, up_lead=rng.randint(0, 10), tower_end=-8, skip=skip) + 70
+        # event 0 has no tower event and meets the tower slots as the reset left them, with
+        # no later tower word until its decision has left
+        gap = 70
+        if n == 0:
+            skip = (2,)
+            gap = 200
+        t = traffic.event(event, t, up_lead=rng.randint(0, 10), tower_end=-8, skip=skip) + gap
     post = setup.post_reset()
     registers = [registers_for(setup), registers_after_reset(registers_for(setup), post)]
     return finish("core_reset", setup, traffic, registers, post_cfg=post)
@@ -1136,7 +1162,12 @@ def case_hold_bist():
             leads = (rng.randint(60, 130), 0)
         else:
             leads = (0, rng.randint(60, 130))
-        t = traffic.event(event, t, leads[0], leads[1], tower_end=rng.randint(-20, 0)) + 75
+        tower_end = rng.randint(-20, 0)
+        # towers end late in the first half, where a tower stream slowed by the pending hold
+        # would miss T + 40
+        if k < 22:
+            tower_end = 31 + tower_end // 4
+        t = traffic.event(event, t, leads[0], leads[1], tower_end=tower_end) + 75
         number += 1
     return finish("hold_bist", setup, traffic, [registers_for(setup)])
 
