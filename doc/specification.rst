@@ -276,6 +276,14 @@ in order with ``overflow`` set. A burst therefore never delays a later event.
 A full event that arrives at least 48 cycles after the previous one is always
 fitted.
 
+Three limits of the present design are known and open. Event control pairs
+at most one event every five cycles, so a run of empty events sent one per
+cycle decided 78 to 87 cycles after their last words in a trial run; the bound
+holds only while last words are at least five cycles apart. A realign discard
+takes pairing cycles from the next event, so a full event that follows one can
+be overflowed even 48 cycles after the previous event. Event times are kept
+modulo 1,024 cycles, so streams more than 512 cycles apart are misjudged.
+
 The final tower word of an event must be accepted no later than ``T + 40``.
 The matcher waits for the event's tower event until then, and sets
 ``tower_error`` when it has not completed.
