@@ -1,0 +1,69 @@
+ifndef MMT_ROOT
+  MMT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+export MMT_ROOT
+
+export DESIGN_NAME = mmt
+export PLATFORM = ihp-sg13g2
+
+# sram views
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# constraints
+export SDC_FILE = $(MMT_ROOT)/flow/mmt.sdc
+export MMT_SDC = $(SDC_FILE)
+
+# synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(MMT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+
+# ABC leaves about half the netlist as buffers, placed blind. The floorplan removes them all, and
+# repair after placement buffers again with real wires.
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(MMT_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(MMT_ROOT)/flow/floorplan.tcl
+export MMT_UTILIZATION = 50
+export MMT_ASPECT_RATIO = 1.6
+export MMT_PLACE_GROWTH = 1.08
+# Core width and height in um once the outline is frozen; empty derives it from the netlist.
+export MMT_OUTLINE ?=
+export MMT_HIT_GAP = 150
+export MMT_STAGE2_WIDTH = 150
+export MMT_MAP_CHANNEL = 60
+export MMT_MACRO_HALO_PINS = 7.56
+export MMT_MACRO_HALO_SIDE = 3.78
+export MMT_BUS_BAND = 30 110
+export MMT_DECISION_SPAN = 80
+export MMT_BAND_B_DEPTH = 30.24
+export MMT_BAND_B_DENSITY = 25
+export MAKE_TRACKS = $(MMT_ROOT)/flow/make_tracks.tcl
+export FASTROUTE_TCL = $(MMT_ROOT)/flow/fastroute.tcl
+export TAPCELL_TCL = $(MMT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(MMT_ROOT)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(MMT_ROOT)/flow/readout.tcl
+export POST_GLOBAL_PLACE_TCL = $(MMT_ROOT)/flow/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(MMT_ROOT)/flow/detail_place.tcl

@@ -1,0 +1,3 @@
+# supplies
+# Cells added since global placement (repair buffers) join the supply nets.
+global_connect

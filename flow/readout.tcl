@@ -1,0 +1,69 @@
+# readout stages
+# Stage 1 fills the gap between the hit buffers and stage 2 the south-east corner, in bit order
+# on the rows beside the bus pins. Both stay firm through global placement, so that the port
+# buffers settle around them, and are released after it. Stage 1 takes ro_in, stage 2 drives
+# ro_out.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc macro_box {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "*${name}?u_macro" [$inst getName]]} {
+      return [$inst getBBox]
+    }
+  }
+  utl::error FLW 921 "no macro inside $name"
+}
+
+proc bus_flops {pattern pin} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach name [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+    set bterm [$block findBTerm $name]
+    if {![string match $pattern $name] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq $pin && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+        lappend flops [$iterm getInst]
+      }
+    }
+  }
+  return $flops
+}
+
+proc place_stage {flops x0 x1 middle} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set pitch [expr {[[[lindex $flops 0] getMaster] getWidth] + $site_width}]
+  set per_row [expr {int(($x1 - $x0) * $dbu / $pitch)}]
+  set rows [expr {([llength $flops] + $per_row - 1) / $per_row}]
+  set core [$block getCoreArea]
+  set first [expr {[$core yMin] + round(($middle * $dbu - [$core yMin]) / $row_height - $rows / 2.0) * $row_height}]
+  set left [expr {[$core xMin] + int(ceil(($x0 * $dbu - [$core xMin]) / double($site_width))) * $site_width}]
+  set index 0
+  foreach inst $flops {
+    set y [expr {$first + ($index / $per_row) * $row_height}]
+    set x [expr {$left + ($index % $per_row) * $pitch}]
+    foreach row [$block getRows] {
+      if {[lindex [$row getOrigin] 1] == $y} {
+        $inst setOrient [$row getOrient]
+      }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts "readout stage: [llength $flops] flip-flops in $rows rows from [expr {$x0}] um"
+}
+
+set side_halo $::env(MMT_MACRO_HALO_SIDE)
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set bus_middle [expr {[$core yMin] / double($dbu) + ([lindex $::env(MMT_BUS_BAND) 0] + [lindex $::env(MMT_BUS_BAND) 1]) / 2.0}]
+place_stage [bus_flops {ro_in\[*\]} D] [expr {[[macro_box u_hit_buf_up] xMax] / double($dbu) + $side_halo}] \
+  [expr {[[macro_box u_hit_buf_dn] xMin] / double($dbu) - $side_halo}] $bus_middle
+place_stage [bus_flops {ro_out\[*\]} Q] [expr {$core_x1 - $::env(MMT_STAGE2_WIDTH)}] $core_x1 $bus_middle

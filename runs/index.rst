@@ -1,0 +1,61 @@
+Runs
+====
+
+Every run that decided something, failed ones included. Figures come from the
+run's own reports: the bench and mutant figures from ``signoff``'s
+``report.json``, the flow figures from OpenROAD-flow-scripts' metrics of the
+stage reached (slow corner, estimated parasitics, ideal clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS / count
+     - overflow
+     - DRC
+     - area
+     - record
+   * - bench1
+     - ``c42aeb6`` and work tree
+     - bench, 11 of 12 runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`bench_r2_latency`
+   * - bench2
+     - ``ddf2371``
+     - bench, 12 of 12 runs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`bench_r2_latency`
+   * - mut1
+     - ``ddf2371``
+     - coverage and mutants, passed with 8 survivors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`mutants`
+   * - place1
+     - ``ddf2371`` RTL, flow scripts before landing
+     - detailed placement
+     - -3.31
+     - -14,298
+     - 267 endpoints, TNS -49.4
+     - not run
+     - not run
+     - 2,018,080 um2 of cells, 536,242 um2 of macros, 50.8%
+     - :doc:`place1`
