@@ -431,3 +431,48 @@ BIST reaches each macro through its own BIST pins, and reads back through the
 capture registers. ``bist_en`` takes effect only while the processor is held,
 and no functional access is made in the cycle before or after a macro's
 ``BIST_EN`` changes.
+
+Sizes and margins
+-----------------
+
+Lane count
+~~~~~~~~~~
+
+A full event needs ``ceil(16 / L) + ceil(256 / L)`` issue cycles within 46 of
+its 48-cycle slot, so ``LANES`` must be at least 6. The first synthesis of the
+full RTL gave 84,696 cells without buffers at six lanes (19,009 flip-flops),
+against a planned 33,000; seven lanes add about 4,500 cells. ``LANES`` is
+therefore 6, and the planned size is corrected to the measured one rather than
+the function reduced.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The worst case is a full downstream side with one upstream plane emptied by
+the mask, whose terms are recomputed (review case R2). Counted from the
+handshake of the later hit stream's last word:
+
+==========================================================  ======
+step                                                        cycles
+==========================================================  ======
+input register, mask contention, mask read                  4
+buffer bypass, premultiply, recompute of the upstream hits  10
+pairing                                                     1
+issue, 2 upstream and 43 downstream cycles                  45
+lane depth, pre-sort and running best                       10
+projection, tower read, MIP compare, decision register      6
+total, against 76                                           76
+==========================================================  ======
+
+A full event without recompute decides in 70 cycles. Event control uses the
+fit core's and kick unit's fixed latencies (``FIT_TAIL`` 10, ``UP_TAIL`` 8,
+``KICK_LAT`` 10) and its own ``BACK_LAT`` of 6 in the deadline rule.
+
+Outline
+~~~~~~~
+
+The core is sized from the synthesised cell area with every flip-flop counted
+as its scan twin (1.83 mm2), 8% for placement growth, and the macros
+(0.536 mm2), at 50% utilisation and 1.6:1. That gives a core of
+2,832 x 1,773 um, against the plan's 2,400 x 1,500 um. The outline is fixed at
+RTL freeze.

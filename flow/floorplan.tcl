@@ -54,6 +54,7 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
+
 proc macro_instance {name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -197,7 +198,7 @@ place_edge west Metal3 $hit_low [expr {$hit_low + $stream_pitch * ([llength $hit
 set tower_ports [ports tower_valid tower_ready {tower_data[*]}]
 place_edge west Metal3 [expr {$west_high - $stream_pitch * ([llength $tower_ports] - 1)}] $west_high $tower_ports
 
-# north: decision next to the strip mask, west of revision B's half
+# north: decision next to the strip mask, west of revision B's band
 set decision_x0 [expr {[$mask_box xMax] / double($dbu) + $side_halo + 10.0}]
 set decision_ports [ports decision_valid {decision_word[*]}]
 place_edge north Metal2 $decision_x0 [expr {$decision_x0 + 1.44 * ([llength $decision_ports] - 1)}] $decision_ports

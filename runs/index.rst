@@ -50,7 +50,7 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - :doc:`mutants`
    * - place1
-     - ``ddf2371`` RTL, flow scripts before landing
+     - ``ddf2371`` RTL, uncommitted flow scripts
      - detailed placement
      - -3.31
      - -14,298
@@ -58,4 +58,14 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - not run
      - not run
      - 2,018,080 um2 of cells, 536,242 um2 of macros, 50.8%
+     - :doc:`place1`
+   * - place2
+     - ``e35839a``
+     - detailed placement, timed with the func SDC
+     - -2.15
+     - -693
+     - not judged (ideal clocks)
+     - not run
+     - not run
+     - 2.017 mm2 of cells, 50.9%
      - :doc:`place1`

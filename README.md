@@ -11,29 +11,51 @@ kit.
 
 ![placed layout](runs/mmt_placed.png)
 
-The picture is the placed trial netlist (run `place1`), not a routed layout.
+The picture shows the cells (light) and the eight SRAMs (dark) after global
+placement, from commit `e35839a`, drawn by `scripts/layout_picture.py`. It is
+not a routed layout.
 
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and passes
-its testbench; the flow has been run through detailed placement only. Clock
-trees, routing, GDS, the full sign-off and revision B are still open.
+its testbench, coverage and mutant checks. The flow has been run through
+detailed placement only, and placed timing misses by 2.15 ns. Clock trees,
+routing, GDS, the full sign-off run and revision B are still open.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | throughput | one event per 48 cycles | 48 cycles (`FIGURE event_interval_cycles`) | `ddf2371`, bench2 |
 | fits per event | 272 | 272 (`FIGURE fits_per_event`) | `ddf2371`, bench2 |
 | decision latency | at most 76 cycles | 70 in the workload, 76 in the R2 worst case | `ddf2371`, bench2 |
-| testbench | all runs pass | 12 of 12 | `ddf2371`, bench2 |
+| testbench | every run passes | 12 of 12 | `42fe8f5`, mutant run before it |
 | coverage | 90% of lines and branches | passed | `ddf2371`, mut1 |
-| mutants | 26 of 30 and 14 of 20 caught | passed, 8 survivors listed | `ddf2371`, mut1 |
-| size | about 33,000 cells | see below | place1 |
-| setup slack, placed, slow corner | no worse than -0.38 ns | see below | place1 |
+| mutants | 26 of 30, 14 of 20 caught | 29 of 30, 20 of 20 | `42fe8f5`, mutant run before it |
+| size | about 33,000 cells | 84,696 cells without buffers, 107,513 placed | `e35839a`, place2 |
+| outline | about 1.6:1 at 50% | 2,832 x 1,773 um core, 1.597:1, 50.9% | `e35839a`, place2 |
+| floorplan and scan targets | `scripts/check_floorplan.tcl` | 17 of 17 | `e35839a`, place2 |
+| constraints, early sign-off | `signoff run --early` | PARTIAL, lock, sdc, constrained, exceptions pass | `e35839a`, early1 |
+| setup slack, placed, slow corner | no worse than -0.38 ns | -2.15 ns (func SDC, before repair) | `e35839a`, place2 |
 | setup and hold, routed, every mode and corner | 0 ns | not run | |
 | clock insertion and skew | 2.7 ns, 0.6 ns | not run | |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 | revision B | signed off | not started | |
+
+The planned size of about 33,000 cells was an estimate; at six lanes, the
+least that meets throughput, the function synthesises to 84,696 cells. The
+locked planned size (`cells = 66000`) is twice the statement of work's figure;
+the size check allows 1.5 times it, so it does not judge the 33,000. The
+outline follows the measured area. `runs/place1.rst` gives the
+breakdown and the timing groups that miss.
+
+Known open items of the design, listed in the specification: decisions for
+events whose last words come less than five cycles apart can exceed 76 cycles,
+a realign discard can overflow the next full event, and event times wrap at
+1,024 cycles. One mutant (`fit_idle` stuck at 1) survives and is shown in
+`runs/mutants.rst` to change no output.
+
+The design is one flat level, so flat timing across a hierarchy does not
+apply.
 
 ## Running
 
