@@ -76,7 +76,8 @@ no word is offered. Both hit streams share the single-port strip mask, one
 lookup per cycle. When both send at full rate, one of them sees back-pressure
 of up to 8 cycles per event, and the front ends must allow for it. Ready is low
 while the core is in reset, while a hold stops the stream, and while the
-stream's buffer is full.
+stream's buffer is full. While a hold is pending, ready is high at most every
+other cycle, so that no word after the stopping event is accepted.
 
 ``decision_valid`` is high for one cycle with each decision word. There is no
 back-pressure.
@@ -97,6 +98,12 @@ takes effect before its response is issued. Responses are OKAY (``2'b00``),
 SLVERR (``2'b10``) and DECERR (``2'b11``, no register at the address). Byte
 strobes apply to registers and to memory words alike. The address must be
 word aligned; bits 1:0 are ignored.
+
+The slave's input flip-flops see a valid one cycle late, so ``axi_awready``,
+``axi_wready`` and ``axi_arready`` are high for single cycles, at most every
+other cycle. ``axi_bready`` and ``axi_rready`` reach the response flip-flops
+through one gate, the one exception to the rule that inputs land in a
+flip-flop, so that a response is never taken twice.
 
 Every access needs the core. While the core is in reset, ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` stay low. An access accepted before the core
