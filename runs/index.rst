@@ -69,3 +69,13 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - not run
      - 2.017 mm2 of cells, 50.9%
      - :doc:`place1`
+   * - ci1
+     - ``e35839a``
+     - ``.ci/run`` on a fresh clone: bench, coverage (96.3% lines, 93.8% branches), mutants (29 of 30, 20 of 20), flow through global placement, checks, early sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`mutants`

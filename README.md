@@ -27,9 +27,9 @@ routing, GDS, the full sign-off run and revision B are still open.
 | throughput | one event per 48 cycles | 48 cycles (`FIGURE event_interval_cycles`) | `ddf2371`, bench2 |
 | fits per event | 272 | 272 (`FIGURE fits_per_event`) | `ddf2371`, bench2 |
 | decision latency | at most 76 cycles | 70 in the workload, 76 in the R2 worst case | `ddf2371`, bench2 |
-| testbench | every run passes | 12 of 12 | `42fe8f5`, mutant run before it |
-| coverage | 90% of lines and branches | passed | `ddf2371`, mut1 |
-| mutants | 26 of 30, 14 of 20 caught | 29 of 30, 20 of 20 | `42fe8f5`, mutant run before it |
+| testbench | every run passes | 12 of 12 | `e35839a`, ci1 |
+| coverage | 90% of lines and branches | 96.3% of lines, 93.8% of branches | `e35839a`, ci1 |
+| mutants | 26 of 30, 14 of 20 caught | 29 of 30, 20 of 20 | `e35839a`, ci1 |
 | size | about 33,000 cells | 84,696 cells without buffers, 107,513 placed | `e35839a`, place2 |
 | outline | about 1.6:1 at 50% | 2,832 x 1,773 um core, 1.597:1, 50.9% | `e35839a`, place2 |
 | floorplan and scan targets | `scripts/check_floorplan.tcl` | 17 of 17 | `e35839a`, place2 |
@@ -40,6 +40,9 @@ routing, GDS, the full sign-off run and revision B are still open.
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS | clean | not run | |
 | revision B | signed off | not started | |
+
+Run ci1 is `.ci/run` on a fresh clone of `e35839a` with an empty HOME; the
+other runs are recorded in `runs/index.rst`.
 
 The planned size of about 33,000 cells was an estimate; at six lanes, the
 least that meets throughput, the function synthesises to 84,696 cells. The
