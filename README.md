@@ -57,8 +57,8 @@ a realign discard can overflow the next full event, and event times wrap at
 1,024 cycles. One mutant (`fit_idle` stuck at 1) survives and is shown in
 `runs/mutants.rst` to change no output.
 
-The design is one flat level, so flat timing across a hierarchy does not
-apply.
+Each miss stands in `signoff/pending` with its figure. The design is one flat
+level, so flat timing across a hierarchy does not apply.
 
 ## Running
 
