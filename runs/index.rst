@@ -79,3 +79,13 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - :doc:`mutants`
+   * - early1
+     - ``e35839a``
+     - ``signoff run --early`` on the global placement: lock, sdc (24 of 24), constrained (19 of 19), exceptions (3 of 3) pass; placement not applicable (the kit needs no taps)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`place1`

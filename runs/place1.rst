@@ -79,6 +79,17 @@ and the loader fix costs a cycle on the latency path that the R2 case already
 uses to its last cycle, so it needs a cycle saved elsewhere (pairing, or the
 first issue after ``fit_start``).
 
+Constraints before routing
+--------------------------
+
+Run ``early1``, ``signoff run signoff/mmt.toml --early`` on the global
+placement of ``e35839a``, passed what it judges::
+
+   PASS  exceptions   3 of 3 items passed, 201 s
+   PASS  constrained  19 of 19 items passed, 202 s
+           note: timed by set_max_delay alone, with no port budget: rst_axi_n, rst_core_n, rst_ro_n
+   PASS  sdc          24 of 24 items passed, 204 s
+
 Not run or not checked
 ----------------------
 
