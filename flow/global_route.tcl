@@ -16,6 +16,22 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 \
   -clock $::env(MIN_ROUTING_LAYER)-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
 
+# incremental global routes
+# The flow's incremental routes after each repair pass neither -allow_congestion nor an
+# iteration count, so each one repeated 50 congestion iterations on the ro_in overflow (over 45
+# minutes after repair_design in run route5) and would stop the stage on any overflow left. They
+# get the stage's leave to go on with congestion and five iterations; the detailed router, which
+# sees every Metal5 track of the band, decides.
+if {[info commands ::mmt_global_route] eq ""} {
+  rename ::global_route ::mmt_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args} {
+      lappend args -allow_congestion -congestion_iterations 5
+    }
+    ::mmt_global_route {*}$args
+  }
+}
+
 # readout input buffers
 # An ro_in port buffer that the placer left above the upstream hit buffer can reach its pin only
 # down the die edge, since the macro leaves no vertical layer, so every ro_in port buffer moves
