@@ -16,6 +16,32 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 \
   -clock $::env(MIN_ROUTING_LAYER)-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
 
+# default vias
+# The global router halves a layer over a macro's obstructions on the layer below when the
+# layer's default via is wider than 0.8 of its track pitch. Unmarked, Metal5's is TopVia1 (0.62 um
+# against a 0.42 um pitch), which no signal takes, and the readout bus band over the hit buffers
+# lost half its tracks. The single-cut vias up to Metal5 are therefore marked as the defaults.
+set max_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set marked {}
+foreach via [[ord::get_db_tech] getVias] {
+  set bottom [$via getBottomLayer]
+  set top [$via getTopLayer]
+  if {$bottom eq "NULL" || $top eq "NULL" || [$top getRoutingLevel] > $max_level || ![$via isDefault]
+      || [$bottom getName] in $marked} {
+    continue
+  }
+  set cuts [llength [lmap box [$via getBoxes] {
+    expr {[[$box getTechLayer] getType] eq "CUT" ? $box : [continue]}
+  }]]
+  if {$cuts == 1} {
+    if {[odb::dbStringProperty_find $via OR_DEFAULT] eq "NULL"} {
+      odb::dbStringProperty_create $via OR_DEFAULT 1
+    }
+    lappend marked [$bottom getName]
+  }
+}
+puts "default vias marked above [join $marked {, }]"
+
 # incremental global routes
 # The flow's incremental routes after each repair pass neither -allow_congestion nor an
 # iteration count, so each one repeated 50 congestion iterations on the ro_in overflow (over 45

@@ -2,7 +2,7 @@
 export PRE_GLOBAL_ROUTE_TCL = $(MMT_ROOT)/flow/global_route.tcl
 # Global route goes on with any overflow left, so that the detailed router, which reads the
 # real obstructions, decides; every overflow is listed in the run record.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose \
   -allow_congestion
 
 # detailed route
