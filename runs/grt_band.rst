@@ -60,3 +60,36 @@ the macro, where the router's patterns jog between the pin's track and the
 flip-flop's row. It was not adopted.
 
 Not run: detailed route of either placement.
+
+Cause and fix
+-------------
+
+The overflow came from the global router's own capacity model, not from the
+layout. With no via marked as its default, the router takes the first via in
+the technology for each layer, and for Metal5 that is TopVia1, 0.62 um wide on
+a 0.42 um track pitch::
+
+   [INFO GRT-0088] Layer Metal5  Track-Pitch = 0.4200  line-2-Via Pitch: 0.6200
+
+A layer whose default via is wider than 0.8 of its pitch is treated as a wide-via
+layer, and its capacity is halved wherever a macro obstructs the layer below.
+Over the hit buffers, whose Metal4 obstructions are stripes every 8.84 um, the
+band's Metal5 edges dropped from 17 tracks to 8, and to 6 after the 0.15
+reserve. No signal uses TopVia1, since signals end at Metal5.
+
+``flow/global_route.tcl`` now marks the single-cut vias up to Metal5 (Via1 to
+Via4) as the router's defaults, and the first global route gets up to 100
+congestion iterations. The line above then reads ``line-2-Via Pitch: 0.4100``.
+
+===========================================  ===========  ===========
+case                                         before       after
+===========================================  ===========  ===========
+ro_in nets alone, clock-tree database        572          1
+the same, 100 congestion iterations          not run      0
+whole database, flow settings (route7)       586          0
+Metal5 resource after derating               1,327,659    1,375,177
+===========================================  ===========  ===========
+
+Moving the pins to the flip-flop rows (7 or 8 flip-flops a row) had left
+about 370 overflows, and a Metal5 adjustment of 0 left 254, since neither
+touched the halving.
