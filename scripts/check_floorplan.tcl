@@ -17,6 +17,42 @@ proc microns {value} {
   return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
 
+# Layers of a routed net's segments, patches and via tops. A path that starts at a Metal1 pin
+# and leaves it by a via has no Metal1 segment, so pin access is not counted as Metal1 wiring.
+proc wire_shapes {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set layers {}
+  set last {}
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      0 - 1 - 2 - 3 {
+        set last {}
+      }
+      4 - 5 {
+        lassign [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+        set layer [[$decoder getLayer] getName]
+        if {[llength $last] && $last ne [list $x $y]} {
+          lappend segments [list $layer {*}$last $x $y]
+          dict set layers $layer 1
+        }
+        set last [list $x $y]
+      }
+      6 {
+        dict set layers [[[$decoder getVia] getTopLayer] getName] 1
+      }
+      7 {
+        dict set layers [[[$decoder getTechVia] getTopLayer] getName] 1
+      }
+      8 {
+        dict set layers [[$decoder getLayer] getName] 1
+      }
+    }
+  }
+  return [list $segments [dict keys $layers]]
+}
+
 if {![info exists ::env(MMT_CHECK_ODB)] || ![file readable $::env(MMT_CHECK_ODB)]} {
   puts "FAIL database: no readable database in MMT_CHECK_ODB"
   puts "0 passed, 1 failed"
@@ -395,10 +431,11 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || $wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set level [[$shape getTechLayer] getRoutingLevel]
-    if {![$shape isVia] && ($level > $top_level || $level < $low_level)} {
-      lappend faults "[$net getName] routed on [[$shape getTechLayer] getName]"
+
+  foreach layer [lindex [wire_shapes $wire] 1] {
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    if {$level > $top_level || $level < $low_level} {
+      lappend faults "[$net getName] routed on $layer"
       break
     }
   }

@@ -159,40 +159,6 @@ result [expr {[llength $wrong] == 0 && [llength $unplaced] == 0}] "pin sides" \
 
 # A routed net's wire decoded into segments {layer x0 y0 x1 y1}, and the layers of its patches
 # and of the tops of its vias. Each path, and each branch from a junction, starts at a point.
-proc wire_shapes {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set segments {}
-  set layers {}
-  set last {}
-  while {[set opcode [$decoder next]] != 12} {
-    switch $opcode {
-      0 - 1 - 2 - 3 {
-        set last {}
-      }
-      4 - 5 {
-        lassign [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
-        set layer [[$decoder getLayer] getName]
-        dict set layers $layer 1
-        if {[llength $last]} {
-          lappend segments [list $layer {*}$last $x $y]
-        }
-        set last [list $x $y]
-      }
-      6 {
-        dict set layers [[[$decoder getVia] getTopLayer] getName] 1
-      }
-      7 {
-        dict set layers [[[$decoder getTechVia] getTopLayer] getName] 1
-      }
-      8 {
-        dict set layers [[$decoder getLayer] getName] 1
-      }
-    }
-  }
-  return [list $segments [dict keys $layers]]
-}
-
 # layers
 set signal_range {}
 foreach layer [$tech getLayers] {
