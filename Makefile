@@ -4,7 +4,7 @@ PYTHON ?= python3
 CONFIG := signoff/mmt.toml
 CI_CORES ?= 6
 
-.PHONY: all cases model-test bench-ci early ci signoff own-checks scan-shift reset-xsim clock-tree check-routed
+.PHONY: all cases model-test bench-ci early ci signoff views own-checks scan-shift reset-xsim clock-tree check-routed
 
 all: ci
 
@@ -28,9 +28,10 @@ early: ci-flow
 ci: model-test
 	$(MAKE) -j 2 --output-sync=line bench-ci early
 
-# own checks on the final layout and netlist
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+# own checks on the final layout and netlist, after the repair on the routed database
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
+FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 OWN_CHECKS = scan-shift reset-xsim clock-tree check-routed
 
 scan-shift:
@@ -40,7 +41,7 @@ reset-xsim:
 	MMT_XSIM_WORK=build/reset_xsim tclsh scripts/reset_xsim.tcl $(FINAL_NETLIST)
 
 clock-tree:
-	MMT_CHECK_ODB=$(FINAL_ODB) MMT_CHECK_SPEF=$(wildcard build/signoff/full/parasitics/slow.spef) \
+	MMT_CHECK_ODB=$(FINAL_ODB) MMT_CHECK_SPEF=build/signoff/full/parasitics/slow_1p08V_125C.spef \
 	  openroad -no_init -exit scripts/clock_tree.tcl
 
 check-routed:
@@ -54,9 +55,33 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
-# The whole level from the checkout: the flow to GDS, every sign-off check in both modes, and
-# the project's own checks. A sign-off verdict other than PASS or OPEN stops it.
-signoff: final
+# hand-off views
+# GDS, netlist, SPEF and the mode constraints come from the flow; each corner's Liberty is written
+# in a session of its own, since a session with several corners gives the fast view slow delays.
+VIEWS = build/views
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+VIEW_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+VIEW_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+views: eco
+	mkdir -p $(VIEWS)
+	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef $(VIEWS)/
+	cp constraints/mmt_func.sdc constraints/mmt_shift.sdc $(VIEWS)/
+	set -e; for corner in slow fast; do \
+	  MMT_VIEW_CORNER=$$corner MMT_VIEW_DIR=$(VIEWS) MMT_VIEW_ODB=$(FINAL_ODB) \
+	    MMT_VIEW_SDC=constraints/mmt_func.sdc MMT_VIEW_SPEF=$(FINAL_RESULTS)/6_final.spef \
+	    MMT_VIEW_LIBS="$$(if [ $$corner = slow ]; then echo '$(VIEW_LIBS_slow)'; else echo '$(VIEW_LIBS_fast)'; fi)" \
+	    openroad -no_init -exit scripts/write_views.tcl; \
+	done
+
+# The whole level from the checkout: the flow to GDS and the repair on the routed database, every
+# sign-off check in both modes, and the project's own checks. A sign-off verdict other than PASS
+# or OPEN stops it.
+signoff: eco
 	signoff run $(CONFIG) -j $(FLOW_CORES) --out build/signoff/full
 	$(MAKE) --no-print-directory own-checks
 

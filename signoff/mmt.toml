@@ -2,10 +2,15 @@ include = "signoff/mmt.limits.toml"
 design = "design.json"
 patience = 3
 
+# The level is signed off after the repair on the routed database (variant eco); the repair
+# reads the extraction of the routed database of variant base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/mmt/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/mmt/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mmt/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/mmt/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mmt/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,124 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+set block [ord::get_db_block]
+set eco_dir $::env(RESULTS_DIR)
+set_propagated_clock [all_clocks]
+
+# parasitics
+# Sign-off's own extraction of the routed level is read, one SPEF a corner, so that the repair
+# sees the slews and slacks that sign-off judges. It is read before any net is renamed.
+foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+  read_spef -corner $corner [file join $::env(MMT_ECO_SPEF_DIR) $file]
+}
+
+# net names
+# The clock-tree hook's insert_buffer calls gave some nets exactly the names of their buffers,
+# which a Verilog netlist can't hold, so those nets get a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# state before the edits
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set signatures {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [net_pins $net]
+  }
+}
+
+# global route of the edits
+# The settings are those of the global-route stage, which live only in that session.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock $::env(MIN_ROUTING_LAYER)-TopMetal1
+set_global_routing_layer_adjustment TopMetal1 1.0
+global_route -start_incremental
+
+# repair
+# Fill comes out so that new and larger cells find room, and goes back in after legalisation.
+# The global-route stage leaves some fanout, slew and capacitance misses, so repair_design runs
+# here too.
+remove_fillers
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(MMT_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(MMT_ECO_HOLD_MARGIN) -verbose
+
+# Unchanged cells are locked around legalisation, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of the touched nets
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+set added [llength [lmap inst [$block getInsts] {expr {[dict exists $masters [$inst getName]] ? [continue] : 1}}]]
+puts "eco: $added cells added, $touched nets rerouted"
+global_route -end_incremental -allow_congestion -congestion_iterations 5
+
+# detailed route of the touched nets
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc [file join $eco_dir 6_eco_drc.rpt] -verbose 1]
+detailed_route {*}$route_args
+
+# antennas
+# The rows are still free of fill here, so diodes find room beside the gates.
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+write_db [file join $eco_dir 6_1_fill.odb]
+write_sdc [file join $eco_dir 6_1_fill.sdc]
