@@ -75,9 +75,10 @@ First review
      - An 80 um band over each hit buffer and 95 um over the south-east
        stretch, kept free of straps, supplies strapped outside it.
      - floorplan check (runs place4 and ci3: band free of straps, 80.9 um
-       over each hit buffer); global route open: the router blocks its top
-       layer over macros, worked round by naming TopMetal1 with no capacity
-       (run grt-band)
+       over each hit buffer); global route of run route7: no overflow, after
+       the router's wide default via on Metal5 was replaced (run grt-band);
+       routed check of route7: 120 and 89 of 136 nets cross the two hit
+       buffers inside the band, 66 segments outside it (open)
    * - R9
      - The latency table left out the pre-sort and the shared mask port, which
        back-pressures one stream for up to 8 cycles.
@@ -98,7 +99,8 @@ First review
      - Holding registers on ``clk_core``, ``clk_axi`` limited to the AXI slave,
        its insertion matched within 0.3 ns.
      - clock-tree run cts4: 187 AXI registers, means 0.099 ns apart, latest
-       arrivals 0.413 ns apart (a miss), 2,331 hold buffers in all
+       arrivals 0.413 ns apart (a miss), 2,331 hold buffers in all; routed
+       run route7 on the flow's extraction: 0.378 ns apart (a miss)
    * - R12
      - Interpolation at row 31 reads row 32, and bank address 256 wraps to
        row 0.

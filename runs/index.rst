@@ -259,3 +259,83 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - \-
+   * - route6
+     - ``6ea87f5``
+     - global route: 586 overflows again; stopped during repair_timing once the wide-via cause was found
+     - \-
+     - \-
+     - \-
+     - 586
+     - not run
+     - \-
+     - :doc:`route7`
+   * - route7
+     - ``0b345b3``
+     - GDS; global route 0 overflows, detailed route 0 violations, 37 antenna nets; final report on the flow's nominal extraction
+     - -1.27
+     - -81.92
+     - 92 violations
+     - 0
+     - 0
+     - 2,925,167 um2 (56%)
+     - :doc:`route7`
+   * - ci6
+     - ``cc8a93c``
+     - ``.ci/run`` on a fresh clone, passed in 1,599 s beside route7's hold repair: model, bench, coverage, mutants, flow through global placement with its checks (17 of 17), early sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - signoff7
+     - ``cc8a93c`` (configuration), route7's database
+     - sign-off of route7: 14 checks pass (LVS, routing, grid, macros among them); antenna, parasitics, electrical, slack and clocks fail; the netlist checks could not read the netlist; DRC unfinished at commit
+     - -1.827 (slow)
+     - -240.8 (slow)
+     - -0.127 (slow), 18 endpoints
+     - \-
+     - unfinished
+     - \-
+     - :doc:`signoff7`
+   * - eco1 to eco3
+     - work tree of ``ddca7d8``
+     - repair on the routed database, stopped early (nominal extraction, then ``DRT-0509``); eco2's repair reached setup +0.043 ns on the nominal extraction
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`eco4`
+   * - eco4
+     - ``ddca7d8``
+     - repair on sign-off's SPEF: setup -1.827 to +0.052 ns and hold -0.127 to +0.020 ns before rerouting (estimates for new nets); in its incremental detailed route at commit
+     - +0.052 (estimate)
+     - \-
+     - +0.020 (estimate)
+     - \-
+     - 1,704 after pass 2
+     - \-
+     - :doc:`eco4`
+   * - ci7
+     - ``ddca7d8``
+     - ``.ci/run`` on a fresh clone, passed in 1,608 s beside sign-off and eco4: model, bench, coverage, mutants, flow through global placement with its checks, early sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - cts8
+     - branch ``cts-tree``, ``37e88e4``
+     - clock-tree stage alone from place4's placement, not merged: clock gates copied by register group, SRAM pins hung on the register tree; insertion 2.590 ns, skew 0.528 ns, clk_axi 0.081 ns apart, every SRAM pin ahead of its capture registers (placement parasitics); setup -0.33 / -0.71 ns, 1,020 hold buffers
+     - -0.33
+     - -0.71
+     - 0.00
+     - \-
+     - \-
+     - \-
+     - record on the branch

@@ -33,7 +33,7 @@ for lef_file in lef_files:
 picture = pya.Layout()
 picture.dbu = design.dbu
 frame = picture.create_cell("mmt")
-layers = {name: picture.layer(number, 0) for number, name in enumerate(["die", "cell", "fill", "macro"], 1)}
+layers = {name: picture.layer(number, 0) for number, name in enumerate(["die", "cell", "fill", "macro", "metal5"], 1)}
 frame.shapes(layers["die"]).insert(top.bbox())
 for instance in top.each_inst():
     name = design.cell(instance.cell_index).name
@@ -47,13 +47,21 @@ for instance in top.each_inst():
         kind = "cell"
     frame.shapes(layers[kind]).insert(sizes[name].transformed(instance.trans))
 
+# Metal5 wiring of a routed DEF along the south edge, where the readout bus crosses the hit
+# buffers; elsewhere it would hide the cells
+south = pya.Region(pya.Box(top.bbox().left, top.bbox().bottom, top.bbox().right, round(170.0 / design.dbu)))
+for index in design.layer_indexes():
+    info = design.get_info(index)
+    if info.name == "Metal5" and info.datatype == 0:
+        frame.shapes(layers["metal5"]).insert(pya.Region(top.shapes(index)) & south)
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
 view.select_cell(view.cellview(index).layout().cell("mmt").cell_index(), index)
-colours = {"die": 0x000000, "cell": 0x4a90c8, "fill": 0xdde8f0, "macro": 0x303030}
+colours = {"die": 0x000000, "cell": 0x4a90c8, "fill": 0xdde8f0, "macro": 0x303030, "metal5": 0xe07020}
 for name, layer in layers.items():
     properties = pya.LayerPropertiesNode()
     properties.source = f"{list(layers).index(name) + 1}/0@{index + 1}"

@@ -9,20 +9,25 @@ a minimum-ionising deposit, and issues one 40-bit decision word. The block is
 one flat level, `mmt`, in IHP SG13G2 at 133 MHz, with eight SRAM macros of the
 kit.
 
-![placed layout](runs/mmt_placed.png)
+![routed layout](runs/mmt_routed.png)
 
-The picture shows the placed design of run place4 (commit `854e70a`): the
-eight SRAMs (dark) and the cells (blue), with readout stage 1 in the gap
-between the hit buffers, stage 2 in the south-east corner and the kick unit
-between the map-bank pairs. It is drawn from the DEF by
-`scripts/layout_picture.py` and is not a routed layout.
+The picture shows the routed design of run route7 (commit `0b345b3`): the
+eight SRAMs (dark), the cells (blue) and fill (light), and the Metal5 wiring
+along the south edge (orange), where the readout bus crosses the hit buffers.
+It is drawn from the routed DEF by `scripts/layout_picture.py`; other wiring
+is left out.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at `4075f40` and passes
-its testbench, coverage and mutant checks. The flow places the frozen RTL
-within the placed timing target, and clock trees and routing are being
-brought up; no routed database, GDS or full sign-off run exists yet.
+its testbench, coverage and mutant checks. Run route7 took the frozen RTL to a
+routed database and GDS with no global-route overflow and no detailed-route
+violation; it passes sign-off's placement, macro, grid, routing and LVS checks,
+and misses setup by 1.83 ns and hold by 0.13 ns at the slow corner
+(signoff7). The repair on the routed database (`make eco`) was written for
+these misses and had reached its detailed route when this revision was
+committed; its own figures are in `runs/eco4.rst`. Sign-off's DRC had not
+finished, so no sign-off verdict exists yet.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -39,18 +44,26 @@ brought up; no routed database, GDS or full sign-off run exists yet.
 | constraints, early sign-off | `signoff run --early` | PARTIAL: sdc, constrained, exceptions pass | `baf971e`, ci3 |
 | setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint) | `854e70a`, place4 |
 | control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown (synthesised netlist) | `baf971e`, xsim1 |
-| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,338 s and 1,362 s in later runs | `baf971e`, ci3; `66de550`, ci4; `75303dd`, ci5 |
-| setup and hold, routed, every mode and corner | 0 ns | not run | |
-| clock insertion and skew | 2.7 ns, 0.6 ns | 3.038 ns, 0.648 ns (placement parasitics, `scripts/clock_tree.tcl`) | `854e70a`, cts4 |
-| clk_axi insertion against clk_core | within 0.3 ns | 0.413 ns at the latest arrivals | `854e70a`, cts4 |
-| setup and hold after the clock tree | 0 ns | setup -0.34 ns, hold 0.00 ns, 2,331 hold buffers | `854e70a`, cts4 |
-| scan shift simulation | every chain shifts | 6 of 6 chains, placed netlist | `507cc4c`, scan4 |
-| global route overflow | none | 586, all on the 136 ro_in nets over the upstream hit buffer | `9cb48c7`, route5 |
-| static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s and 1,608 s beside routing and sign-off runs | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7 |
+| global route overflow | none | 0 (586 before the default-via fix) | `0b345b3`, route7 |
+| detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `0b345b3`, route7 |
+| readout bus over the hit buffers | every bus net on Metal5 inside the band | 120 of 136 over the upstream buffer and 89 of 136 over the downstream one; 66 segments outside the band | `0b345b3`, route7 |
+| setup and hold, routed, every mode and corner | 0 ns | setup -1.827 ns, hold -0.127 ns (slow corner), hold -0.091 ns (typical) | `0b345b3`, route7, signoff7 |
+| setup and hold after the repair on the routed database | 0 ns | +0.052 ns and +0.020 ns on sign-off's SPEF before rerouting; not yet judged by sign-off | `ddca7d8`, eco4 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 43 slew and 43 capacitance misses at the slow corner, SRAM outputs up to 83.6 fF against 64 at the fast corner | `0b345b3`, route7, signoff7 |
+| antenna | no violation | 37 nets, ratio up to 350 against 200 | `0b345b3`, route7, signoff7 |
+| clock insertion and skew | 2.7 ns, 0.6 ns | 2.787 ns, 0.831 ns (flow's extraction, `scripts/clock_tree.tcl`) | `0b345b3`, route7 |
+| clk_axi insertion against clk_core | within 0.3 ns | 0.378 ns at the latest arrivals | `0b345b3`, route7 |
+| SRAM clock pins against capture registers | not later | map banks 0 and 1 up to 70 ps later | `0b345b3`, route7 |
+| clock slew | 150 ps (typical corner) | 248.68 ps at 2 pins of the clk_ro reset synchroniser | `0b345b3`, route7, signoff7 |
+| scan shift simulation | every chain shifts | 6 of 6 chains on the placed netlist; the routed netlist was refused (net names) | `507cc4c`, scan4; `0b345b3`, route7 |
+| placement, macros, grid, routing, LVS | pass | pass | `0b345b3`, route7, signoff7 |
+| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | not run: 67 nets share their buffer's name, so the netlist was refused | `0b345b3`, route7, signoff7 |
+| static IR drop | 3% per rail | not run (netlist refused) | `0b345b3`, signoff7 |
+| DRC | clean | not finished when this revision was committed | `0b345b3`, signoff7 |
 | revision B | signed off | not started | |
 
-Runs ci1, ci3, ci4 and ci5 are `.ci/run` on a fresh clone with an empty HOME; every run
+Runs ci1 and ci3 to ci7 are `.ci/run` on a fresh clone with an empty HOME; every run
 is recorded in `runs/index.rst`.
 
 The planned size of about 33,000 cells was an estimate. At six lanes, the
@@ -84,11 +97,17 @@ constraint, supply, floorplan and scan checks, followed by `signoff run
 --early` on the placed database. `.ci/run` installs what is missing and calls
 it.
 
-`make signoff` rebuilds the level from the checkout to GDS, runs
-`signoff run signoff/mmt.toml` (every check, both modes) and then the
+`make signoff` rebuilds the level from the checkout to GDS, repairs it on
+the routed database (`make eco`, which reads sign-off's own extraction of the
+routed level and works in the flow variant `eco`), runs `signoff run
+signoff/mmt.toml` (every check, both modes) on the repaired level and then the
 project's own checks (`make own-checks`: scan shift simulation, four-state
 reset simulation, clock insertion and skew, routed floorplan targets). Each
 flow stage is redone only when the content of its settings or hooks changes.
+`make views` writes the hand-off views to `build/views`: GDS, netlist, SPEF,
+the two mode SDCs, an abstract LEF and one Liberty model for each of the slow
+and fast corners. Its view script has so far been run only on a clock-tree
+database with estimated parasitics (LEF and slow Liberty written).
 
 `make cases` regenerates the test cases from the reference model.
 
