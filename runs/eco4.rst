@@ -46,8 +46,15 @@ that session (``EST-0027``, wire load models), and the renamed clock nets
 lost theirs when the SPEF was read (``STA-1652``), so they are estimates until
 the rerouted level is extracted and judged.
 
-The incremental detailed route on 4 threads took about 14 minutes a pass over
-the whole die. It was in its third pass when this revision was committed, so
-antenna repair, fill, the final report, GDS and sign-off of the repaired level
-were not reached. The stage is rerun from its start next time, since its
-result was not written.
+The incremental detailed route on 4 threads went from 3,707 violations to 0
+in five passes (3,707, 1,704, 1,655, 17, 0) and 54 minutes. Antenna repair
+then found 42 violating nets and inserted 62 diodes::
+
+   [INFO GRT-0012] Found 42 antenna violations.
+   [INFO GRT-0015] Inserted 62 diodes.
+
+The second detailed route, for the diodes, was in its first pass when this
+revision was committed, so fill, the final report, GDS and sign-off of the
+repaired level were not reached. The stage is rerun from its start next time,
+since its result was not written; with 12 threads its routing should take
+about a third of the time.

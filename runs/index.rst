@@ -311,12 +311,12 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - :doc:`eco4`
    * - eco4
      - ``ddca7d8``
-     - repair on sign-off's SPEF: setup -1.827 to +0.052 ns and hold -0.127 to +0.020 ns before rerouting (estimates for new nets); in its incremental detailed route at commit
+     - repair on sign-off's SPEF: setup -1.827 to +0.052 ns and hold -0.127 to +0.020 ns before rerouting (estimates for new nets); detailed route 0 violations, 62 antenna diodes, second detailed route unfinished at commit
      - +0.052 (estimate)
      - \-
      - +0.020 (estimate)
      - \-
-     - 1,704 after pass 2
+     - 0 (before the diodes)
      - \-
      - :doc:`eco4`
    * - ci7
@@ -339,3 +339,13 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - record on the branch
+   * - ci8
+     - ``e175f58``
+     - ``.ci/run`` on a fresh clone, passed in 1,521 s beside sign-off's DRC and eco4: model, bench, coverage, mutants, flow through global placement with its checks, early sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

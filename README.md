@@ -25,8 +25,10 @@ routed database and GDS with no global-route overflow and no detailed-route
 violation; it passes sign-off's placement, macro, grid, routing and LVS checks,
 and misses setup by 1.83 ns and hold by 0.13 ns at the slow corner
 (signoff7). The repair on the routed database (`make eco`) was written for
-these misses and had reached its detailed route when this revision was
-committed; its own figures are in `runs/eco4.rst`. Sign-off's DRC had not
+these misses. Its run eco4 repaired them on sign-off's SPEF (estimates of
++0.052 ns setup and +0.020 ns hold), rerouted the changed nets with no
+detailed-route violation, and was routing its antenna diodes when this
+revision was committed; its figures are in `runs/eco4.rst`. Sign-off's DRC had not
 finished, so no sign-off verdict exists yet.
 
 | target | specification | measured | commit, run |
@@ -44,7 +46,7 @@ finished, so no sign-off verdict exists yet.
 | constraints, early sign-off | `signoff run --early` | PARTIAL: sdc, constrained, exceptions pass | `baf971e`, ci3 |
 | setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint) | `854e70a`, place4 |
 | control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown (synthesised netlist) | `baf971e`, xsim1 |
-| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s and 1,608 s beside routing and sign-off runs | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7 |
+| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8 |
 | global route overflow | none | 0 (586 before the default-via fix) | `0b345b3`, route7 |
 | detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `0b345b3`, route7 |
 | readout bus over the hit buffers | every bus net on Metal5 inside the band | 120 of 136 over the upstream buffer and 89 of 136 over the downstream one; 66 segments outside the band | `0b345b3`, route7 |
@@ -63,7 +65,7 @@ finished, so no sign-off verdict exists yet.
 | DRC | clean | not finished when this revision was committed | `0b345b3`, signoff7 |
 | revision B | signed off | not started | |
 
-Runs ci1 and ci3 to ci7 are `.ci/run` on a fresh clone with an empty HOME; every run
+Runs ci1 and ci3 to ci8 are `.ci/run` on a fresh clone with an empty HOME; every run
 is recorded in `runs/index.rst`.
 
 The planned size of about 33,000 cells was an estimate. At six lanes, the
@@ -106,8 +108,9 @@ reset simulation, clock insertion and skew, routed floorplan targets). Each
 flow stage is redone only when the content of its settings or hooks changes.
 `make views` writes the hand-off views to `build/views`: GDS, netlist, SPEF,
 the two mode SDCs, an abstract LEF and one Liberty model for each of the slow
-and fast corners. Its view script has so far been run only on a clock-tree
-database with estimated parasitics (LEF and slow Liberty written).
+and fast corners. The view script has so far been run only on a clock-tree
+database, in a copy that estimated parasitics instead of reading the SPEF
+(LEF and slow Liberty written); the target itself has not been run.
 
 `make cases` regenerates the test cases from the reference model.
 
