@@ -57,6 +57,66 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock $::env(MIN
 set_global_routing_layer_adjustment TopMetal1 1.0
 global_route -start_incremental
 
+# clock sinks on branch nets
+# The tree builder left a few registers on nets that also drive leaf buffers; such a pin sees the
+# branch's slow edge (249 ps against the specification's 150 in sign-off run signoff7). Each moves
+# to the nearest leaf net below its branch that has room, or else behind a leaf buffer of its own,
+# so it is clocked one stage later, as its neighbours are. Macro clock pins stay where the
+# clock-tree hook put them.
+proc is_leaf_buffer {iterm} {
+  return [expr {[string match "clkbuf_leaf_*" [[$iterm getInst] getName]] && [$iterm isInputSignal]}]
+}
+proc sink_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
+set moved 0
+foreach net [$block getNets] {
+  set leaves {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[is_leaf_buffer $iterm]} {
+      lappend leaves [[[$iterm getInst] findITerm X] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$leaves eq {} || $sinks eq {}} {
+    continue
+  }
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      if {[sink_count $leaf] >= 8} {
+        continue
+      }
+      lassign [[[lindex [lmap d [$leaf getITerms] {expr {[$d isOutputSignal] ? $d : [continue]}}] 0] getInst] getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      # Every leaf below is full: the register gets a leaf buffer of its own at its side.
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_sink_$moved]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set best [odb::dbNet_create $block clock_sink_${moved}_net]
+      $best setSigType CLOCK
+      [$buffer findITerm X] connect $best
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts "eco: [$inst getName]/CLK moved from [$net getName] to [$best getName]"
+    incr moved
+  }
+}
+puts "eco: $moved clock sinks moved to leaf nets"
+
 # repair
 # Fill comes out so that new and larger cells find room, and goes back in after legalisation.
 # The global-route stage leaves some fanout, slew and capacitance misses, so repair_design runs
@@ -108,10 +168,13 @@ detailed_route {*}$route_args
 
 # antennas
 # The rows are still free of fill here, so diodes find room beside the gates.
-if {[repair_antennas]} {
+# Rerouted nets can break the rule again, so the check and repair go round up to three times.
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  repair_antennas
   detailed_route {*}$route_args
+  incr round
 }
-check_antennas
 
 # fill
 filler_placement $::env(FILL_CELLS)
