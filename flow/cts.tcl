@@ -1,6 +1,75 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Splits clock pins into groups of at most size neighbours, halving the longer side each time.
+proc split_sinks {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap entry [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [$iterm getAvgXY] $axis] $iterm}]] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] [split_sinks [lrange $sorted $half end] $size]]
+}
+
+# sram clock pins off the tree builder
+# The same script serves as PRE_CTS_TCL, before the tree exists. The tree builder puts the SRAMs
+# and the clock gates on a tree of their own and pads the register tree and every gated branch
+# with delay buffers up to the slowest of them. The SRAM clock pins leave clk_core here and join
+# the register tree beside their capture registers once it is built.
+if {[$block findInst clkbuf_0_clk_core] eq "NULL"} {
+  set ::sram_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "clk_core"} {
+        lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "sram clock pins taken off clk_core: [llength $::sram_clock_pins]"
+
+  # clock gate copies
+  # The hit table's and the crossbars' gates each clock 66 to 1,056 registers spread over up to
+  # 1 mm, and the tree below such a gate took about 1 ns. A gate with more than 32 registers is
+  # copied, one copy for each group of at most 32 neighbouring registers, so that the tree
+  # builder reaches every group through a gate of its own.
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1" || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= 32 || [llength [lmap iterm $loads {expr {[[$iterm getInst] findITerm Q] eq "NULL" ? 1 : [continue]}}]]} {
+      continue
+    }
+    foreach group [lrange [split_sinks $loads 32] 1 end] {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_[incr copies]]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$copy getName]_clock]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      set x [expr {round([tcl::mathop::+ {*}[lmap iterm $group {lindex [$iterm getAvgXY] 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap iterm $group {lindex [$iterm getAvgXY] 2}]] / double([llength $group]))}]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+  puts "clock gate copies: $copies"
+  return
+}
+
 proc arrivals {pins} {
   return [lmap pin $pins {get_property $pin arrival_max_rise}]
 }
@@ -46,24 +115,6 @@ proc report_clock_tree {} {
   }
 }
 
-# Clock pins reached from a clock net through buffers, with the clock gates taken as leaves.
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [$inst findITerm X]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
-      lappend sinks {*}[clock_sinks [$output getNet]]
-    } else {
-      lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  return $sinks
-}
-
 # Registers that take an SRAM's read data, through at most three gates.
 proc capture_registers {inst} {
   set registers {}
@@ -86,6 +137,36 @@ proc capture_registers {inst} {
     set frontier $next
   }
   return [lsort -unique $registers]
+}
+
+# Register clock pins below a clock net, each as the clock gate it sits behind ("" for none), its
+# timing pin and its database pin.
+proc register_sinks {net {gate ""}} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[register_sinks $output $gate]
+      }
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend sinks {*}[register_sinks $output [$inst getName]]
+      }
+    } elseif {[$inst findITerm Q] ne "NULL"} {
+      lappend sinks [list $gate [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $iterm]
+    }
+  }
+  return $sinks
 }
 
 # Moves clock pins to the input of the buffer that drives the first of them, and removes every
@@ -152,11 +233,94 @@ foreach net [$block getNets] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# far leaf buffers
+# A few leaf buffers sit at their registers, up to 1 mm from the branch point that drives them.
+# Those more than 300 um away and behind the latest registers move to halfway along that wire.
+set latest [tcl::mathfunc::max {*}[lmap sink [register_sinks [[$block findBTerm clk_core] getNet]] {get_property [lindex $sink 1] arrival_max_rise}]]
+set moved {}
+foreach sink [register_sinks [[$block findBTerm clk_core] getNet]] {
+  if {[get_property [lindex $sink 1] arrival_max_rise] < $latest - 0.05} {
+    continue
+  }
+  set leaf [[[lindex $sink 2] getNet] getFirstOutput]
+  if {$leaf eq "NULL" || [[$leaf getInst] getName] in $moved} {
+    continue
+  }
+  set branch [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
+  if {$branch eq "NULL"} {
+    continue
+  }
+  lassign [[$leaf getInst] getLocation] leaf_x leaf_y
+  lassign [[$branch getInst] getLocation] branch_x branch_y
+  if {abs($leaf_x - $branch_x) + abs($leaf_y - $branch_y) > 300 * $dbu} {
+    [$leaf getInst] setLocation [expr {($leaf_x + $branch_x) / 2}] [expr {($leaf_y + $branch_y) / 2}]
+    lappend moved [[$leaf getInst] getName]
+  }
+}
+estimate_parasitics -placement
+puts "far leaf buffers moved: [llength $moved]"
+
+# early registers
+# Registers that the tree builder left on a branch net without a leaf buffer run a level early.
+# Those more than 0.52 ns ahead of the latest register get a buffer of their own on that net.
+set latest [tcl::mathfunc::max {*}[lmap sink [register_sinks [[$block findBTerm clk_core] getNet]] {get_property [lindex $sink 1] arrival_max_rise}]]
+set early [dict create]
+foreach sink [register_sinks [[$block findBTerm clk_core] getNet]] {
+  if {[get_property [lindex $sink 1] arrival_max_rise] < $latest - 0.52} {
+    dict lappend early [[[lindex $sink 2] getNet] getName] [lrange $sink 1 2]
+  }
+}
+dict for {net sinks} $early {
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [[lindex $sink 1] getAvgXY] 1}]] / double([llength $sinks] * $dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [[lindex $sink 1] getAvgXY] 2}]] / double([llength $sinks] * $dbu)}]
+  insert_buffer -net $net -load_pins [lmap sink $sinks {lindex $sink 0}] -buffer_cell sg13g2_buf_16 \
+    -location [list $x $y] -buffer_name clock_early -net_name clock_early
+}
+estimate_parasitics -placement
+puts "early register nets buffered: [dict size $early]"
+
 # sram clock pins
-# The tree builder balances the SRAMs with the clock gates through chains of delay buffers, which
-# can clock an SRAM after the registers beside its pins that capture its read data. Its clock
-# pins move up the chain, one buffer at a time, until they lead the earliest capture register
-# by 50 ps.
+# Each SRAM's clock pins join the register tree at the input of the leaf buffer that clocks its
+# earliest capture register, behind a buffer of their own where that net has no room. They then
+# move up the tree, one buffer at a time, until they lead that register by 50 ps.
+set sram_pins [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry name pin
+  dict lappend sram_pins $name $pin
+}
+set sram_buffers 0
+dict for {name pins} $sram_pins {
+  set inst [$block findInst $name]
+  set iterms [lmap pin $pins {$inst findITerm $pin}]
+  set captures [lsort -real -index 0 [lmap register [capture_registers $inst] {list [get_property [get_pins $register/CLK] arrival_max_rise] $register}]]
+  if {![llength $captures]} {
+    utl::error FLW 942 "$name has no capture register on clk_core"
+  }
+  set net [[[$block findInst [lindex $captures 0 1]] findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[llength [$net getITerms]] - 1 + [llength $iterms] > 8} {
+    set driver [$net getFirstOutput]
+    set net [[[$driver getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_$sram_buffers]
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block sram_clock_$sram_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    incr sram_buffers
+  }
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+}
+estimate_parasitics -placement
+puts "sram clock pins back on the register tree, $sram_buffers buffers added"
+
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -177,47 +341,24 @@ foreach inst [$block getInsts] {
     [$inst getName] $moves [tcl::mathfunc::max {*}[arrivals $clock_pins]] [expr {$limit + 0.05}]]
 }
 
-# early clock gates
-# A gate whose whole branch runs more than 0.55 ns ahead of the latest clk_core sink gets a buffer
-# at its output, as long as the branch then stays ahead of that sink.
-set latest [tcl::mathfunc::max {*}[sink_arrivals clk_core 1]]
-set delayed 0
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
-  set output [[$gate findITerm GCLK] getNet]
-  for {set step 0} {$step < 4} {incr step} {
-    set branch [arrivals [clock_sinks $output]]
-    if {[tcl::mathfunc::min {*}$branch] > $latest - 0.55 || [tcl::mathfunc::max {*}$branch] > $latest - 0.15} {
-      break
-    }
-    lassign [$gate getLocation] x y
-    insert_buffer -net [$output getName] -buffer_cell sg13g2_buf_16 \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clock_gate_delay -net_name clock_gate_delay
-    incr delayed
-  }
-}
-puts "early clock gate branches delayed: $delayed buffers"
-
 # clk_axi insertion
 # The clk_axi tree is small and far earlier than clk_core's, so a chain of buffers at its port
-# brings its mean arrival up to clk_core's. Both clocks share the edge of every second core cycle,
-# and the holding registers on clk_core take clk_axi data with little hold repair this way.
+# brings its latest arrival to within 0.15 ns of clk_core's. Both clocks share the edge of every
+# second core cycle, and the specification matches their insertion delays.
 lassign [[$block findBTerm clk_axi] getFirstPinLocation] found pin_x pin_y
-set core_mean [mean [sink_arrivals clk_core]]
+set core_latest [tcl::mathfunc::max {*}[sink_arrivals clk_core 1]]
 set stages 0
-while {$core_mean - [mean [sink_arrivals clk_axi]] > 0.1} {
+while {$core_latest - [tcl::mathfunc::max {*}[sink_arrivals clk_axi]] > 0.15} {
   if {[incr stages] > 60} {
-    utl::error FLW 941 "clk_axi stays more than 0.1 ns ahead of clk_core after 60 stages"
+    utl::error FLW 941 "clk_axi stays more than 0.15 ns ahead of clk_core after 60 stages"
   }
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 12.0 + 4.0 * ($stages % 8)}]]
   insert_buffer -net clk_axi -buffer_cell sg13g2_buf_2 -location $location \
     -buffer_name clk_axi_delay -net_name clk_axi_delay
 }
 estimate_parasitics -placement
-puts [format "clk_axi: %d delay stages at its port, mean arrival %.3f ns behind clk_core" $stages \
-  [expr {$core_mean - [mean [sink_arrivals clk_axi]]}]]
+puts [format "clk_axi: %d delay stages at its port, latest arrival %.3f ns behind clk_core" $stages \
+  [expr {$core_latest - [tcl::mathfunc::max {*}[sink_arrivals clk_axi]]}]]
 
 # constraints on the built tree
 # The port budgets count from the mean clock arrival, so the SDC is read again once the tree exists.
@@ -226,6 +367,9 @@ source $::env(MMT_SDC)
 report_clock_tree
 
 # timing repair
+# The copied clock gates share their enable nets, which now reach over up to 1 mm, so those nets
+# are buffered before timing is repaired.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,121 @@
+Clock gate copies and SRAMs on the register tree
+================================================
+
+Run ``cts8`` repeats the clock-tree stage of ``cts4`` from the same placement
+(``3_place.odb`` of ``place4``), with two threads and the flow's metrics
+report left out (``SKIP_REPORT_METRICS=1``). Figures come from
+``scripts/clock_tree.tcl`` on ``4_cts.odb`` (slow corner, placement
+parasitics, the platform's clock wire resistance of 2.49 ohm/um), so that
+they compare with ``cts4``.
+
+Cause
+-----
+
+The tree builder separates the sinks of ``clk_core`` into a tree for
+macros and a tree for registers. Every clock gate counts as a macro sink,
+so the first tree held the 387 gates and the 22 SRAM clock pins, and it was
+clustered by fours over 1.4 mm. From the log of ``cts4``::
+
+   [INFO CTS-0011]  Clock net "clk_core" for macros has 409 sinks.
+   [INFO CTS-0011]  Clock net "clk_core_regs" for registers has 9214 sinks.
+   [INFO CTS-0029]  Macro  sinks will be clustered in groups of up to 4 and with maximum cluster diameter of 1405.7 um.
+   [INFO CTS-0101]  Average sink wire length 2514.70 um
+   [INFO CTS-0033] Balancing latency for clock clk_core
+   [INFO CTS-0036]  inserted 175 delay buffers
+
+The balancer then pads the register tree and each gated branch up to the
+mean arrival of the slowest branch. In the netlist of ``cts4``, the root of
+the register tree ``clkbuf_regs_0_clk_core`` sits behind eight
+``delaybuf_167_clk_core`` to ``delaybuf_174_clk_core`` (``sg13g2_buf_16``),
+whose inputs arrive from 0.095 ns to 1.050 ns.
+
+A trial of the tree builder alone, with the SRAM clock pins disconnected
+beforehand and the macro clusters set to 8 sinks within 60 um, still
+inserted 149 delay buffers and eight of them ahead of the register tree
+(its root at 1.087 ns). The SRAMs are therefore not what the register tree
+is balanced against. The slowest branches are those behind the gates of the
+hit table and the crossbars, which carry no delay buffer at all (clock in is
+the arrival at the gate, or at the register tree's root):
+
+=============================  =======  ==========  =========
+branch (trial, no hook)        sinks    clock in    mean sink
+=============================  =======  ==========  =========
+crossbar inputs (6 gates)      1,584    1.71 ns     2.84 ns
+``u_fit_high_gate``            1,056    1.53 ns     2.81 ns
+``u_fit_low_gate``             528      1.53 ns     2.76 ns
+ungated registers              9,214    1.09 ns     2.68 ns
+=============================  =======  ==========  =========
+
+The registers behind one of these gates are spread over up to 1 mm, so the
+tree below each gate took about 1 ns. Every other branch was padded to
+their mean near 2.8 ns, and the latest registers reached 3.1 ns.
+
+Fix
+---
+
+``flow/cts.tcl`` now also serves as ``PRE_CTS_TCL``. Before the tree is
+built it takes the SRAM clock pins off ``clk_core`` and copies every clock
+gate that drives more than 32 registers, one copy for each group of at most
+32 neighbouring registers (331 copies, the enable and test enable shared
+with the original gate). The macro tree is clustered like the register
+tree (``CTS_ARGS`` in ``flow/cts.mk``). After the tree is built, the hook
+moves leaf buffers that sit more than 300 um from their branch point to
+halfway along that wire where they clock the latest registers, gives the
+registers that the tree builder left a level early a buffer of their own,
+and connects each SRAM's clock pins at the input of the leaf buffer of its
+earliest capture register. ``clk_axi`` is matched to ``clk_core`` by latest
+arrival within 0.15 ns instead of by mean. The enable nets of the copied
+gates need buffering, so ``repair_design`` now runs ahead of the timing
+repair.
+
+From the flow's log::
+
+   sram clock pins taken off clk_core: 22
+   clock gate copies: 331
+   [INFO CTS-0011]  Clock net "clk_core" for macros has 718 sinks.
+   [INFO CTS-0036]  inserted 135 delay buffers
+   far leaf buffers moved: 1
+   early register nets buffered: 33
+   clk_axi: 16 delay stages at its port, latest arrival 0.067 ns behind clk_core
+   [INFO RSZ-0038] Inserted 188 buffers in 57 nets.
+   [INFO RSZ-0032] Inserted 1014 hold buffers.
+   u_hit_front.u_ingest_up.hit_ready$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    9.15    9.48   -0.33 (VIOLATED)
+   tns max -0.71
+
+``scripts/clock_tree.tcl`` on ``4_cts.odb``::
+
+   clock     registers macro pins earliest ns  mean ns latest ns  skew ns
+   clk_core      18963         22       2.068    2.368     2.670    0.602
+   clk_axi         187          0       2.521    2.569     2.624    0.103
+   PASS clk_core insertion: 2.670 ns at u_kick.field[15]$_DFF_P_/CLK (limit 2.7)
+   FAIL clk_core skew: 0.602 ns, earliest 2.068 ns at u_map_bank0.u_macro/A_BIST_CLK (limit 0.6)
+   PASS clk_axi insertion: 2.624 ns against clk_core's 2.670 ns, -0.045 ns apart (limit 0.3)
+   PASS sram clock order: every SRAM clock pin arrives no later than the capture flip-flops of its read data
+
+=====================================  ==============  ==============  ==============
+figure                                 target          cts4            cts8
+=====================================  ==============  ==============  ==============
+clk_core insertion, every sink (ns)    2.7 at most     3.038           2.670
+clk_core skew, every sink (ns)         0.6 at most     0.648           0.602
+clk_axi latest against clk_core (ns)   0.3 at most     -0.413          -0.045
+SRAM clock pins against capture        not later       4 pins 11 to    every pin
+                                                       44 ps late      ahead
+largest clock fanout                   8               8               8
+clock gates                            \-              387             718
+balancer delay buffers                 \-              175             135
+setup WNS / TNS, slow (ns)             0               -0.34 / -0.39   -0.33 / -0.71
+hold buffers                           \-              2,331           1,014
+=====================================  ==============  ==============  ==============
+
+Insertion and the clock match now pass. Skew misses by 2 ps: the earliest
+sink is the clock pin of ``u_map_bank0``, 0.12 ns ahead of its capture
+registers, and the latest are the kick unit's field registers behind a leaf
+buffer at the far end of a long wire. A buffer ahead of the SRAM's pins
+added 0.14 ns (``sg13g2_buf_2``) or left it within 15 ps of its capture
+registers (``sg13g2_buf_16``), and moving the latest registers one level up
+the tree made them 0.09 ns later, so neither was kept.
+
+Setup TNS is worse than in ``cts4`` (-0.71 against -0.39 ns) with the same
+worst endpoint. The failing endpoints were not broken down. Not run: the
+tree on extracted parasitics, the fast corner's hold after routing, and the
+signoff equivalence check on the netlist with the copied clock gates.
