@@ -234,31 +234,60 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # far leaf buffers
-# A few leaf buffers sit at their registers, up to 1 mm from the branch point that drives them.
-# Those more than 300 um away and behind the latest registers move to halfway along that wire.
+# A few leaf buffers of the ungated tree sit at their registers, up to 1 mm from the branch
+# point that drives them. Where such a leaf clocks the latest registers from more than 300 um
+# away, it takes its clock instead from the nearest ungated tree buffer with room on its output
+# whose arrival is within 50 ps of the old branch point's.
 set latest [tcl::mathfunc::max {*}[lmap sink [register_sinks [[$block findBTerm clk_core] getNet]] {get_property [lindex $sink 1] arrival_max_rise}]]
+set branches {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_.*_clk_core(_regs)?$} [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]]} {
+    lappend branches $inst
+  }
+}
 set moved {}
 foreach sink [register_sinks [[$block findBTerm clk_core] getNet]] {
   if {[get_property [lindex $sink 1] arrival_max_rise] < $latest - 0.05} {
     continue
   }
   set leaf [[[lindex $sink 2] getNet] getFirstOutput]
-  if {$leaf eq "NULL" || [[$leaf getInst] getName] in $moved} {
+  if {$leaf eq "NULL" || [[$leaf getInst] getName] in $moved || ![regexp {^clkbuf_leaf_.*_clk_core(_regs)?$} [[$leaf getInst] getName]]} {
     continue
   }
-  set branch [[[[$leaf getInst] findITerm A] getNet] getFirstOutput]
-  if {$branch eq "NULL"} {
+  set leaf [$leaf getInst]
+  set branch [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$branch eq "NULL" || ![regexp {^clkbuf_.*_clk_core(_regs)?$} [[$branch getInst] getName]]} {
     continue
   }
-  lassign [[$leaf getInst] getLocation] leaf_x leaf_y
+  lassign [$leaf getLocation] leaf_x leaf_y
   lassign [[$branch getInst] getLocation] branch_x branch_y
-  if {abs($leaf_x - $branch_x) + abs($leaf_y - $branch_y) > 300 * $dbu} {
-    [$leaf getInst] setLocation [expr {($leaf_x + $branch_x) / 2}] [expr {($leaf_y + $branch_y) / 2}]
-    lappend moved [[$leaf getInst] getName]
+  if {abs($leaf_x - $branch_x) + abs($leaf_y - $branch_y) <= 300 * $dbu} {
+    continue
+  }
+  set arrival [get_property [get_pins [[$branch getInst] getName]/X] arrival_max_rise]
+  set nearest ""
+  foreach inst $branches {
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] > 8} {
+      continue
+    }
+    if {abs([get_property [get_pins [$inst getName]/X] arrival_max_rise] - $arrival) > 0.05} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $output]
+    }
+  }
+  if {$nearest ne "" && [lindex $nearest 0] < abs($leaf_x - $branch_x) + abs($leaf_y - $branch_y)} {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect [lindex $nearest 1]
+    lappend moved [$leaf getName]
   }
 }
 estimate_parasitics -placement
-puts "far leaf buffers moved: [llength $moved]"
+puts "far leaf buffers moved to a nearer branch point: [llength $moved]"
 
 # early registers
 # Registers that the tree builder left on a branch net without a leaf buffer run a level early.

@@ -58,12 +58,13 @@ built it takes the SRAM clock pins off ``clk_core`` and copies every clock
 gate that drives more than 32 registers, one copy for each group of at most
 32 neighbouring registers (331 copies, the enable and test enable shared
 with the original gate). The macro tree is clustered like the register
-tree (``CTS_ARGS`` in ``flow/cts.mk``). After the tree is built, the hook
-moves leaf buffers that sit more than 300 um from their branch point to
-halfway along that wire where they clock the latest registers, gives the
-registers that the tree builder left a level early a buffer of their own,
-and connects each SRAM's clock pins at the input of the leaf buffer of its
-earliest capture register. ``clk_axi`` is matched to ``clk_core`` by latest
+tree (``CTS_ARGS`` in ``flow/cts.mk``). After the tree is built, a leaf
+buffer that clocks the latest registers from more than 300 um away takes
+its clock from the nearest ungated tree buffer of about the same arrival
+(the kick unit's field registers, 2.670 ns before). Registers that the tree
+builder left a level early get a buffer of their own, and each SRAM's clock
+pins join the tree at the input of the leaf buffer of its earliest capture
+register. ``clk_axi`` is matched to ``clk_core`` by latest
 arrival within 0.15 ns instead of by mean. The enable nets of the copied
 gates need buffering, so ``repair_design`` now runs ahead of the timing
 repair.
@@ -74,46 +75,47 @@ From the flow's log::
    clock gate copies: 331
    [INFO CTS-0011]  Clock net "clk_core" for macros has 718 sinks.
    [INFO CTS-0036]  inserted 135 delay buffers
-   far leaf buffers moved: 1
-   early register nets buffered: 33
-   clk_axi: 16 delay stages at its port, latest arrival 0.067 ns behind clk_core
+   far leaf buffers moved to a nearer branch point: 1
+   early register nets buffered: 1
+   clk_axi: 15 delay stages at its port, latest arrival 0.097 ns behind clk_core
    [INFO RSZ-0038] Inserted 188 buffers in 57 nets.
-   [INFO RSZ-0032] Inserted 1014 hold buffers.
+   [INFO RSZ-0032] Inserted 1020 hold buffers.
    u_hit_front.u_ingest_up.hit_ready$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    9.15    9.48   -0.33 (VIOLATED)
    tns max -0.71
 
 ``scripts/clock_tree.tcl`` on ``4_cts.odb``::
 
    clock     registers macro pins earliest ns  mean ns latest ns  skew ns
-   clk_core      18963         22       2.068    2.368     2.670    0.602
-   clk_axi         187          0       2.521    2.569     2.624    0.103
-   PASS clk_core insertion: 2.670 ns at u_kick.field[15]$_DFF_P_/CLK (limit 2.7)
-   FAIL clk_core skew: 0.602 ns, earliest 2.068 ns at u_map_bank0.u_macro/A_BIST_CLK (limit 0.6)
-   PASS clk_axi insertion: 2.624 ns against clk_core's 2.670 ns, -0.045 ns apart (limit 0.3)
+   clk_core      18963         22       2.062    2.367     2.590    0.528
+   clk_axi         187          0       2.409    2.457     2.509    0.100
+   PASS clk_core insertion: 2.590 ns at u_fit_core.g_lane[2].u_crossbar.g_plane[2].captured[5]$_DFF_PN0_/CLK (limit 2.7)
+   PASS clk_core skew: 0.528 ns, earliest 2.062 ns at u_hit_front.u_loader_dn.u_premultiply.terms[12]$_DFF_P_/CLK (limit 0.6)
+   PASS clk_axi insertion: 2.509 ns against clk_core's 2.590 ns, -0.081 ns apart (limit 0.3)
    PASS sram clock order: every SRAM clock pin arrives no later than the capture flip-flops of its read data
+   clock tree PASS
 
 =====================================  ==============  ==============  ==============
 figure                                 target          cts4            cts8
 =====================================  ==============  ==============  ==============
-clk_core insertion, every sink (ns)    2.7 at most     3.038           2.670
-clk_core skew, every sink (ns)         0.6 at most     0.648           0.602
-clk_axi latest against clk_core (ns)   0.3 at most     -0.413          -0.045
-SRAM clock pins against capture        not later       4 pins 11 to    every pin
-                                                       44 ps late      ahead
+clk_core insertion, every sink (ns)    2.7 at most     3.038           2.590
+clk_core skew, every sink (ns)         0.6 at most     0.648           0.528
+clk_axi latest against clk_core (ns)   0.3 at most     -0.413          -0.081
+SRAM clock pins against capture        not later       4 pins 11 to    every pin 69
+                                                       44 ps late      ps or more
+                                                                       ahead
 largest clock fanout                   8               8               8
 clock gates                            \-              387             718
 balancer delay buffers                 \-              175             135
 setup WNS / TNS, slow (ns)             0               -0.34 / -0.39   -0.33 / -0.71
-hold buffers                           \-              2,331           1,014
+hold buffers                           \-              2,331           1,020
 =====================================  ==============  ==============  ==============
 
-Insertion and the clock match now pass. Skew misses by 2 ps: the earliest
-sink is the clock pin of ``u_map_bank0``, 0.12 ns ahead of its capture
-registers, and the latest are the kick unit's field registers behind a leaf
-buffer at the far end of a long wire. A buffer ahead of the SRAM's pins
-added 0.14 ns (``sg13g2_buf_2``) or left it within 15 ps of its capture
-registers (``sg13g2_buf_16``), and moving the latest registers one level up
-the tree made them 0.09 ns later, so neither was kept.
+Every figure of the clock tree now passes on this estimate. Before the far
+leaf was moved to a nearer branch point, the run gave 2.670 ns and a skew
+of 0.602 ns, the kick unit's six field registers being 80 ps later than any
+other sink. Moving that leaf buffer halfway along its wire had taken them
+only from 2.716 to 2.670 ns, and moving the registers one level up the tree
+made them 0.09 ns later.
 
 Setup TNS is worse than in ``cts4`` (-0.71 against -0.39 ns) with the same
 worst endpoint. The failing endpoints were not broken down. Not run: the
