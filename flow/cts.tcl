@@ -225,7 +225,7 @@ foreach net [$block getNets] {
       set y [expr {[tcl::mathop::+ {*}[lmap iterm $group {lindex [$iterm getAvgXY] 2}]] / [llength $group] / double($dbu)}]
       set pins [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
       insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_16 -location [list $x $y] \
-        -buffer_name clock_split -net_name clock_split
+        -buffer_name clock_split -net_name clock_split_net
     }
   }
 }
@@ -303,7 +303,7 @@ dict for {net sinks} $early {
   set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [[lindex $sink 1] getAvgXY] 1}]] / double([llength $sinks] * $dbu)}]
   set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [[lindex $sink 1] getAvgXY] 2}]] / double([llength $sinks] * $dbu)}]
   insert_buffer -net $net -load_pins [lmap sink $sinks {lindex $sink 0}] -buffer_cell sg13g2_buf_16 \
-    -location [list $x $y] -buffer_name clock_early -net_name clock_early
+    -location [list $x $y] -buffer_name clock_early -net_name clock_early_net
 }
 estimate_parasitics -placement
 puts "early register nets buffered: [dict size $early]"
@@ -383,7 +383,7 @@ while {$core_latest - [tcl::mathfunc::max {*}[sink_arrivals clk_axi]] > 0.15} {
   }
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 12.0 + 4.0 * ($stages % 8)}]]
   insert_buffer -net clk_axi -buffer_cell sg13g2_buf_2 -location $location \
-    -buffer_name clk_axi_delay -net_name clk_axi_delay
+    -buffer_name clk_axi_delay -net_name clk_axi_delay_net
 }
 estimate_parasitics -placement
 puts [format "clk_axi: %d delay stages at its port, latest arrival %.3f ns behind clk_core" $stages \
