@@ -331,14 +331,14 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
    * - cts8
      - branch ``cts-tree``, ``37e88e4``
-     - clock-tree stage alone from place4's placement, not merged: clock gates copied by register group, SRAM pins hung on the register tree; insertion 2.590 ns, skew 0.528 ns, clk_axi 0.081 ns apart, every SRAM pin ahead of its capture registers (placement parasitics); setup -0.33 / -0.71 ns, 1,020 hold buffers
+     - clock-tree stage alone from place4's placement (merged into main as ``fee8b75``): clock gates copied by register group, SRAM pins hung on the register tree; insertion 2.590 ns, skew 0.528 ns, clk_axi 0.081 ns apart, every SRAM pin ahead of its capture registers (placement parasitics); setup -0.33 / -0.71 ns, 1,020 hold buffers
      - -0.33
      - -0.71
      - 0.00
      - \-
      - \-
      - \-
-     - record on the branch
+     - :doc:`cts8`
    * - ci8
      - ``e175f58``
      - ``.ci/run`` on a fresh clone, passed in 1,521 s beside sign-off's DRC and eco4: model, bench, coverage, mutants, flow through global placement with its checks, early sign-off
@@ -349,3 +349,23 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - \-
+   * - eco5
+     - ``debe80c``
+     - repair on route7's database with register clock pins moved off branch nets (85 pins) and up to three antenna rounds; 279 cells added, 858 nets rerouted; cut off in the first detailed-route pass when the machine was shut down, and its build folder lost
+     - not reached
+     - \-
+     - not reached
+     - \-
+     - not reached
+     - \-
+     - :doc:`eco5`
+   * - route8
+     - ``debe80c``
+     - the flow from the checkout on a new machine (synthesis to detailed route, previous clock tree); placement reproduced place4's floorplan figures (17 of 17); stopped in the detailed route at 2 h 36 min to take the clock tree of cts8 instead
+     - -1.21 (placed)
+     - -69.6 (placed)
+     - \-
+     - not kept
+     - not reached
+     - 2,621,850 um2 (50.2%)
+     - :doc:`route9`
