@@ -58,6 +58,30 @@ if {[info commands ::mmt_global_route] eq ""} {
   }
 }
 
+# routes lost after antenna repair
+# In run route9 the flow's repair_antennas took three rounds (556, 38 and 1 diodes) and left the
+# global router with no routes, so the stage's next estimate_parasitics -global_routing stopped
+# it with EST-0005 before the guides were written. When that happens the nets are routed again,
+# with the stage's own settings, and the estimate is repeated; any other error still stops the
+# stage.
+if {[info commands ::mmt_estimate_parasitics] eq ""} {
+  rename ::estimate_parasitics ::mmt_estimate_parasitics
+  proc ::estimate_parasitics {args} {
+    if {"-global_routing" ni $args} {
+      return [::mmt_estimate_parasitics {*}$args]
+    }
+    if {![catch {::mmt_estimate_parasitics {*}$args} message]} {
+      return
+    }
+    if {![string match *EST-0005* $message]} {
+      error $message
+    }
+    puts "global routes lost after antenna repair, routing again"
+    global_route -congestion_iterations 100 -allow_congestion -verbose
+    ::mmt_estimate_parasitics {*}$args
+  }
+}
+
 # readout input buffers
 # An ro_in port buffer that the placer left above the upstream hit buffer can reach its pin only
 # down the die edge, since the macro leaves no vertical layer, so every ro_in port buffer moves
