@@ -78,7 +78,9 @@ First review
        over each hit buffer); global route of run route7: no overflow, after
        the router's wide default via on Metal5 was replaced (run grt-band);
        routed check of route7: 120 and 89 of 136 nets cross the two hit
-       buffers inside the band, 66 segments outside it (open)
+       buffers inside the band, 66 segments outside it; global route of run
+       route9: no overflow; routed check of route9: 111 and 79 of 136 nets,
+       137 wires outside the band (open)
    * - R9
      - The latency table left out the pre-sort and the shared mask port, which
        back-pressures one stream for up to 8 cycles.
@@ -100,7 +102,10 @@ First review
        its insertion matched within 0.3 ns.
      - clock-tree run cts4: 187 AXI registers, means 0.099 ns apart, latest
        arrivals 0.413 ns apart (a miss), 2,331 hold buffers in all; routed
-       run route7 on the flow's extraction: 0.378 ns apart (a miss)
+       run route7 on the flow's extraction: 0.378 ns apart (a miss); clock
+       tree of run cts8, routed in run route9 on the flow's extraction: latest
+       arrivals 0.006 ns apart, 1,020 hold buffers (met there; sign-off's
+       extraction of the repaired level not yet measured)
    * - R12
      - Interpolation at row 31 reads row 32, and bank address 256 wraps to
        row 0.

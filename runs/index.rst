@@ -369,3 +369,23 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - not reached
      - 2,621,850 um2 (50.2%)
      - :doc:`route9`
+   * - route9
+     - ``fee8b75`` (clock tree), ``dfeb233`` (global route)
+     - route8's placement, the clock tree of cts8, global route 0 overflow (routed twice, see record), detailed route 0 violations in 39 minutes, 219 antenna nets, GDS; clock tree on the flow's extraction: insertion 2.329 ns, skew 0.610 ns, clk_axi 0.006 ns apart; readout band 111 and 79 of 136 nets
+     - -0.698
+     - -13.78
+     - -0.025, 7 endpoints
+     - 0
+     - 0
+     - 2,931,330 um2 (56.2%)
+     - :doc:`route9`
+   * - eco6
+     - ``dfeb233``
+     - repair on route9's database with sign-off's SPEF: setup -1.123 to -0.347 ns, hold -0.036 to +0.020 ns (estimates), 55 clock sinks moved, 164 cells added; detailed route 0 violations; stopped by GRT-0232 in the antenna repair (232 nets)
+     - -0.347 (estimate)
+     - -115.6 (estimate)
+     - +0.020 (estimate)
+     - \-
+     - 0 (before the diodes)
+     - \-
+     - :doc:`route9`

@@ -11,25 +11,28 @@ kit.
 
 ![routed layout](runs/mmt_routed.png)
 
-The picture shows the routed design of run route7 (commit `0b345b3`): the
-eight SRAMs (dark), the cells (blue) and fill (light), and the Metal5 wiring
-along the south edge (orange), where the readout bus crosses the hit buffers.
-It is drawn from the routed DEF by `scripts/layout_picture.py`; other wiring
-is left out.
+The picture shows the routed design of run route9 (commits `fee8b75` and
+`dfeb233`): the eight SRAMs (dark), the cells (blue) and fill (light), and the
+Metal5 wiring along the south edge (orange), where the readout bus crosses the
+hit buffers. It is drawn from the routed DEF by `scripts/layout_picture.py`;
+other wiring is left out.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at `4075f40` and passes
-its testbench, coverage and mutant checks. Run route7 took the frozen RTL to a
-routed database and GDS with no global-route overflow and no detailed-route
-violation; it passes sign-off's placement, macro, grid, routing and LVS checks,
-and misses setup by 1.83 ns and hold by 0.13 ns at the slow corner
-(signoff7). The repair on the routed database (`make eco`) was written for
-these misses. Its run eco4 repaired them on sign-off's SPEF (estimates of
-+0.052 ns setup and +0.020 ns hold), rerouted the changed nets with no
-detailed-route violation, and was routing its antenna diodes when this
-revision was committed; its figures are in `runs/eco4.rst`. Sign-off's DRC had not
-finished, so no sign-off verdict exists yet.
+The design is **not signed off**, and no sign-off verdict on a routed GDS
+exists yet. The RTL is frozen at `4075f40` and passes its testbench, coverage
+and mutant checks. The build folder of route7, signoff7 and eco5 was lost
+with a machine, and run route9 rebuilt the level from the checkout with the
+reworked clock tree: no global-route overflow, no detailed-route violation,
+GDS, clock insertion 2.329 ns and clk_axi matched within 6 ps on the flow's
+extraction, skew 0.610 ns against 0.6. On sign-off's extraction the routed
+level misses setup by 1.123 ns and hold by 0.036 ns. The repair on the routed
+database (run eco6) brought these to -0.347 ns and +0.020 ns (estimates) and
+rerouted with no violation, then stopped in its antenna repair on a global
+route congestion error (`GRT-0232`), so the repaired level, its GDS and the
+full sign-off run were not reached. Figures are in `runs/route9.rst`.
+Figures of route7 and signoff7 below are those of the previous clock tree,
+kept where no later run has measured the target.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -41,28 +44,28 @@ finished, so no sign-off verdict exists yet.
 | mutants | 26 of 30, 14 of 20 caught | 28 of 30, 19 of 20 | `baf971e`, ci3 |
 | size | about 33,000 cells | 94,471 logic cells after synthesis, buffers and ties aside (size check passes at most 99,000) | `9cb48c7`, size1 |
 | outline | about 1.6:1 at 50% | 2,889.12 x 1,806.84 um core, 1.599:1, 50.2% | `854e70a`, place4 |
-| floorplan and scan targets | `scripts/check_floorplan.tcl` | 17 of 17 | `854e70a`, place4 |
+| floorplan and scan targets | `scripts/check_floorplan.tcl` | 17 of 17 | `854e70a`, place4; `debe80c`, route8 (placement of route9) |
 | scan chains | 6, equal within 5% | 3,237 to 3,238 flip-flops, 2 lockup latches | `854e70a`, place4 |
 | constraints, early sign-off | `signoff run --early` | PARTIAL: sdc, constrained, exceptions pass | `baf971e`, ci3 |
 | setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint) | `854e70a`, place4 |
 | control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown (synthesised netlist) | `baf971e`, xsim1 |
 | CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8 |
-| global route overflow | none | 0 (586 before the default-via fix) | `0b345b3`, route7 |
-| detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `0b345b3`, route7 |
-| readout bus over the hit buffers | every bus net on Metal5 inside the band | 120 of 136 over the upstream buffer and 89 of 136 over the downstream one; 66 segments outside the band | `0b345b3`, route7 |
-| setup and hold, routed, every mode and corner | 0 ns | setup -1.827 ns, hold -0.127 ns (slow corner), hold -0.091 ns (typical) | `0b345b3`, route7, signoff7 |
-| setup and hold after the repair on the routed database | 0 ns | +0.052 ns and +0.020 ns on sign-off's SPEF before rerouting; not yet judged by sign-off | `ddca7d8`, eco4 |
+| global route overflow | none | 0 | `dfeb233`, route9 |
+| detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `dfeb233`, route9 |
+| readout bus over the hit buffers | every bus net on Metal5 inside the band | 111 of 136 over the upstream buffer and 79 of 136 over the downstream one; 137 wires cross a buffer outside the band | `dfeb233`, route9 |
+| setup and hold, routed, every mode and corner | 0 ns | setup -1.123 ns, hold -0.036 ns on sign-off's SPEF (slow corner, read by the repair); route7: -1.827 and -0.127 ns (signoff7) | `dfeb233`, route9, eco6 |
+| setup and hold after the repair on the routed database | 0 ns | -0.347 ns (16 endpoints at u_config clock gate enables) and +0.020 ns, estimates before rerouting; stage stopped at its antenna repair | `dfeb233`, eco6 |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | 43 slew and 43 capacitance misses at the slow corner, SRAM outputs up to 83.6 fF against 64 at the fast corner | `0b345b3`, route7, signoff7 |
-| antenna | no violation | 37 nets, ratio up to 350 against 200 | `0b345b3`, route7, signoff7 |
-| clock insertion and skew | 2.7 ns, 0.6 ns | 2.787 ns, 0.831 ns (flow's extraction, `scripts/clock_tree.tcl`) | `0b345b3`, route7 |
-| clk_axi insertion against clk_core | within 0.3 ns | 0.378 ns at the latest arrivals | `0b345b3`, route7 |
-| SRAM clock pins against capture registers | not later | map banks 0 and 1 up to 70 ps later | `0b345b3`, route7 |
-| clock slew | 150 ps (typical corner) | 248.68 ps at 2 pins of the clk_ro reset synchroniser | `0b345b3`, route7, signoff7 |
+| antenna | no violation | 219 nets after detailed routing (route9), 232 after the repair's reroute, not repaired (eco6 stopped) | `dfeb233`, route9, eco6 |
+| clock insertion and skew | 2.7 ns, 0.6 ns | 2.329 ns, 0.610 ns (flow's extraction, `scripts/clock_tree.tcl`; two SRAM clock nets without parasitics); 2.590 ns, 0.528 ns at the clock-tree stage | `fee8b75`, route9 |
+| clk_axi insertion against clk_core | within 0.3 ns | 0.006 ns at the latest arrivals | `fee8b75`, route9 |
+| SRAM clock pins against capture registers | not later | every pin no later (two SRAM clock nets without parasitics) | `fee8b75`, route9 |
+| clock slew | 150 ps (typical corner) | route7: 248.68 ps at 2 pins of the clk_ro reset synchroniser (signoff7); not judged on route9; the repair moved 55 such pins to leaf nets (eco6) | `0b345b3`, signoff7; `dfeb233`, eco6 |
 | scan shift simulation | every chain shifts | 6 of 6 chains on the placed netlist; the routed netlist was refused (net names) | `507cc4c`, scan4; `0b345b3`, route7 |
 | placement, macros, grid, routing, LVS | pass | pass | `0b345b3`, route7, signoff7 |
 | sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | not run: 67 nets share their buffer's name, so the netlist was refused | `0b345b3`, route7, signoff7 |
 | static IR drop | 3% per rail | not run (netlist refused) | `0b345b3`, signoff7 |
-| DRC | clean | not finished when this revision was committed | `0b345b3`, signoff7 |
+| DRC | clean | not run on route9; the kit's deck did not finish on route7 | `0b345b3`, signoff7 |
 | revision B | signed off | not started | |
 
 Runs ci1 and ci3 to ci8 are `.ci/run` on a fresh clone with an empty HOME; every run
