@@ -389,3 +389,13 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - 0 (before the diodes)
      - \-
      - :doc:`route9`
+   * - ci10
+     - ``4955dea``
+     - ``.ci/run`` on a fresh clone with an empty HOME, passed in 620 s: model, bench, coverage, mutants, flow through global placement with its checks (17 of 17), early sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
