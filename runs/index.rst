@@ -389,6 +389,16 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - 0 (before the diodes)
      - \-
      - :doc:`route9`
+   * - ci9
+     - ``fee8b75``
+     - ``.ci/run`` on a fresh clone, exit 0 in 731 s, not counted: the sign-off process of an earlier trial in the same folder survived its stop and wrote into this trial's mutant folder and log
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - ci10
      - ``4955dea``
      - ``.ci/run`` on a fresh clone with an empty HOME, passed in 620 s: model, bench, coverage, mutants, flow through global placement with its checks (17 of 17), early sign-off

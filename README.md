@@ -55,11 +55,11 @@ kept where no later run has measured the target.
 | readout bus over the hit buffers | every bus net on Metal5 inside the band | 111 of 136 over the upstream buffer and 79 of 136 over the downstream one; 137 wires cross a buffer outside the band | `dfeb233`, route9 |
 | setup and hold, routed, every mode and corner | 0 ns | setup -1.123 ns, hold -0.036 ns on sign-off's SPEF (slow corner, read by the repair); route7: -1.827 and -0.127 ns (signoff7) | `dfeb233`, route9, eco6 |
 | setup and hold after the repair on the routed database | 0 ns | -0.347 ns (16 endpoints at u_config clock gate enables) and +0.020 ns, estimates before rerouting; stage stopped at its antenna repair | `dfeb233`, eco6 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 43 slew and 43 capacitance misses at the slow corner, SRAM outputs up to 83.6 fF against 64 at the fast corner | `0b345b3`, route7, signoff7 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | route9 on sign-off's SPEF, as counted by the repair before it ran: 18 slew, 39 fanout and 63 capacitance misses (72 buffers inserted; not judged by sign-off since). route7: 43 slew and 43 capacitance misses at the slow corner, SRAM outputs up to 83.6 fF against 64 at the fast corner | `dfeb233`, eco6; `0b345b3`, signoff7 |
 | antenna | no violation | 219 nets after detailed routing (route9), 232 after the repair's reroute, not repaired (eco6 stopped) | `dfeb233`, route9, eco6 |
-| clock insertion and skew | 2.7 ns, 0.6 ns | 2.329 ns, 0.610 ns (flow's extraction, `scripts/clock_tree.tcl`; two SRAM clock nets without parasitics); 2.590 ns, 0.528 ns at the clock-tree stage | `fee8b75`, route9 |
-| clk_axi insertion against clk_core | within 0.3 ns | 0.006 ns at the latest arrivals | `fee8b75`, route9 |
-| SRAM clock pins against capture registers | not later | every pin no later (two SRAM clock nets without parasitics) | `fee8b75`, route9 |
+| clock insertion and skew | 2.7 ns, 0.6 ns | 2.329 ns, 0.610 ns (flow's extraction, `scripts/clock_tree.tcl`; two SRAM clock nets without parasitics); 2.590 ns, 0.528 ns at the clock-tree stage | `dfeb233`, route9 (clock tree of `fee8b75`) |
+| clk_axi insertion against clk_core | within 0.3 ns | 0.006 ns at the latest arrivals | `dfeb233`, route9 |
+| SRAM clock pins against capture registers | not later | every pin no later (two SRAM clock nets without parasitics) | `dfeb233`, route9 |
 | clock slew | 150 ps (typical corner) | route7: 248.68 ps at 2 pins of the clk_ro reset synchroniser (signoff7); not judged on route9; the repair moved 55 such pins to leaf nets (eco6) | `0b345b3`, signoff7; `dfeb233`, eco6 |
 | scan shift simulation | every chain shifts | 6 of 6 chains on the placed netlist; the routed netlist was refused (net names) | `507cc4c`, scan4; `0b345b3`, route7 |
 | placement, macros, grid, routing, LVS | pass | pass | `0b345b3`, route7, signoff7 |
@@ -68,7 +68,7 @@ kept where no later run has measured the target.
 | DRC | clean | not run on route9; the kit's deck did not finish on route7 | `0b345b3`, signoff7 |
 | revision B | signed off | not started | |
 
-Runs ci1 and ci3 to ci8 are `.ci/run` on a fresh clone with an empty HOME; every run
+Runs ci1, ci3 to ci8 and ci10 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
 is recorded in `runs/index.rst`.
 
 The planned size of about 33,000 cells was an estimate. At six lanes, the
