@@ -186,7 +186,8 @@ proc move_up {iterms} {
       incr emptied
     }
   }
-  if {[llength [$upper getITerms]] - 1 + [llength $iterms] - $emptied > 8} {
+  # An SRAM clock pin counts twice: the global-route hook puts an antenna diode beside it.
+  if {[llength [$upper getITerms]] - 1 + 2 * [llength $iterms] - $emptied > 8} {
     return 0
   }
   foreach iterm $iterms {
@@ -330,7 +331,9 @@ dict for {name pins} $sram_pins {
   if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {[llength [$net getITerms]] - 1 + [llength $iterms] > 8} {
+  # The global-route hook puts an antenna diode beside each SRAM input pin, clock pins too, so
+  # each pin takes two loads of the net's fanout limit of 8.
+  if {[llength [$net getITerms]] - 1 + 2 * [llength $iterms] > 8} {
     set driver [$net getFirstOutput]
     set net [[[$driver getInst] findITerm A] getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_$sram_buffers]
@@ -338,7 +341,7 @@ dict for {name pins} $sram_pins {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block sram_clock_$sram_buffers]
+    set net [odb::dbNet_create $block sram_clock_${sram_buffers}_net]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     incr sram_buffers

@@ -48,13 +48,9 @@ foreach net [$block getNets] {
 }
 
 # global route of the edits
-# The settings are those of the global-route stage, which live only in that session.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1 -clock $::env(MIN_ROUTING_LAYER)-TopMetal1
-set_global_routing_layer_adjustment TopMetal1 1.0
+# The settings are those of the global-route stage, which live only in that session, so the
+# stage's settings file is sourced here too.
+source $::env(MMT_ROOT)/flow/grt_settings.tcl
 global_route -start_incremental
 
 # clock sinks on branch nets
@@ -161,20 +157,24 @@ puts "eco: $added cells added, $touched nets rerouted"
 global_route -end_incremental -allow_congestion -congestion_iterations 5
 
 # detailed route of the touched nets
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+::mmt_detail_layers
 set route_args [list -output_drc [file join $eco_dir 6_eco_drc.rpt] -verbose 1]
 detailed_route {*}$route_args
 
 # antennas
-# The rows are still free of fill here, so diodes find room beside the gates.
-# Rerouted nets can break the rule again, so the check and repair go round up to three times.
+# The rows are still free of fill here, so diodes find room beside the gates. The repair's own
+# global routes take the stage's layers (TopMetal1 above the SRAMs, see grt_settings.tcl) and the
+# detailed route Metal2 to Metal5. Rerouted nets can break the rule again, so the check and repair
+# go round up to three times; what is left is in the log's last check_antennas.
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
+  ::mmt_global_layers
   repair_antennas
+  ::mmt_detail_layers
   detailed_route {*}$route_args
   incr round
 }
+check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
 
 # fill
 filler_placement $::env(FILL_CELLS)

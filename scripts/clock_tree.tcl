@@ -128,6 +128,8 @@ foreach clock $clocks {
         set next [$inst findITerm GCLK]
       } elseif {[$master isBlock] || ([register $master] && [[$iterm getMTerm] getName] in {CLK GATE GATE_N})} {
         lappend sinks $iterm
+      } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
+        # An antenna diode is no sink; it counts toward the net's fanout only.
       } else {
         lappend others [pin_name $iterm]
       }
