@@ -409,3 +409,33 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - \-
+   * - route10
+     - ``8f42da3``
+     - detailed route and final report, from a new machine's empty build folder
+     - -0.728
+     - -19.75
+     - -0.051 / 16
+     - 0
+     - 0
+     - 56.2%
+     - :doc:`route10`
+   * - bench11a
+     - ``fc0f272`` before its bench change
+     - ``signoff run --only lock,design,bench,coverage,mutants``: pass; mutants 28 of 30 and 19 of 20, new survivor 104
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`mutants`
+   * - bench11b
+     - ``fc0f272``
+     - the same checks: pass; bench 17 of 17, coverage 3 of 3, mutants 28 of 30 and 19 of 20, survivor 104 killed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`mutants`
