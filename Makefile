@@ -4,7 +4,7 @@ PYTHON ?= python3
 CONFIG := signoff/mmt.toml
 CI_CORES ?= 6
 
-.PHONY: all cases model-test bench-ci early ci signoff views own-checks scan-shift reset-xsim clock-tree check-routed
+.PHONY: all cases model-test coef-pick-proof bench-ci early ci signoff views own-checks scan-shift reset-xsim clock-tree check-routed
 
 all: ci
 
@@ -14,6 +14,18 @@ cases:
 
 model-test:
 	$(PYTHON) model/test_model.py
+
+# The coefficient holding registers' clock gates take a registered word select in place of the
+# decode of op_addr; the proof shows the two equal at every cycle, and its variant that compares
+# the wrong word must fail.
+coef-pick-proof:
+	@mkdir -p build
+	yosys -q -l build/coef_pick.log -c scripts/coef_pick.tcl
+	@if COEF_PICK_VARIANT=bad yosys -q -l build/coef_pick_bad.log -c scripts/coef_pick.tcl >/dev/null 2>&1; then \
+	  echo "coef-pick-proof: the variant bad passed, so the proof shows nothing"; exit 1; fi
+	@grep -q "model found for base case: FAIL" build/coef_pick_bad.log || \
+	  { echo "coef-pick-proof: the variant bad stopped without a counterexample"; exit 1; }
+	@echo "coef-pick-proof: select equals decode (induction); variant bad fails as it must"
 
 # bench, coverage and mutants on the RTL
 bench-ci:
@@ -25,7 +37,7 @@ early: ci-flow
 
 # The bench checks and the flow share no files, so they run side by side: the flow on
 # FLOW_CORES threads, mutants on CI_CORES.
-ci: model-test
+ci: model-test coef-pick-proof
 	$(MAKE) -j 2 --output-sync=line bench-ci early
 
 # own checks on the final layout and netlist, after the repair on the routed database

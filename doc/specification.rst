@@ -558,6 +558,18 @@ The RTL is frozen at commit ``4075f40``, the last commit that changed
 the run record of ``place3``. From here on an RTL change needs a reason from a
 report, a review finding or a failing test, named in its commit.
 
+Changes after freeze:
+
+* The coefficient holding registers' clock gates take their enables from the
+  registered one-hot word select (``coef_pick_up``, ``coef_pick_dn``) that
+  the read-back already used, instead of decoding ``op_addr``. Reason: the
+  repair on the routed database of run ``route9`` (run ``eco6``) ended 0.347
+  ns short at 16 of these enables, and after clock tree synthesis in run
+  ``route10`` the worst was 0.358 ns short, 14 gates deep from ``op_addr`` to
+  320 gates whose clock arrives about 0.7 ns before that of the launching
+  register. ``make coef-pick-proof`` proves by induction that the select
+  equals the decode at every cycle, so the enables are unchanged.
+
 Revision B
 ~~~~~~~~~~
 

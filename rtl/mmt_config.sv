@@ -185,6 +185,11 @@ module mmt_config (
   // A register read takes one cycle more than a write, which the AXI side
   // does not see. The coefficient word is picked first, by a one-hot select
   // decoded when the request is taken, and the register group second (timing).
+  // The same select enables the coefficient holding registers' clock gates on
+  // a write. It is loaded with op_addr, on the same condition and from the
+  // same reset, so coef_pick_up[w] equals coef_valid & ~coef_side &
+  // (coef_word == w) at every cycle, and coef_pick_dn[w] the same with
+  // coef_side set.
   logic [39:0] coef_pick_up;
   logic [39:0] coef_pick_dn;
   logic [29:0] coef_gather;
@@ -489,6 +494,10 @@ module mmt_config (
   assign cfg_mip_hi = proc_hold[288 + 16 +: 12];
 
   // coefficient holding registers, one clock gate per byte of a word
+  // Each gate's enable takes the registered word select instead of decoding
+  // op_addr: the decode ran 14 gates deep to 320 gates, and the gates' clock
+  // arrives about 0.7 ns ahead of the registers that launch it, which left
+  // their enables 0.36 ns short at the slow corner after clock tree synthesis.
   for (genvar side = 0; side < 2; side++) begin : g_coef_side
     for (genvar word = 0; word < 40; word++) begin : g_word
       for (genvar b = 0; b < 4; b++) begin : g_byte
@@ -498,7 +507,7 @@ module mmt_config (
 
         mmt_clock_gate u_gate (
           .clk         (clk),
-          .enable      (holding_write & coef_valid & (coef_side == 1'(side)) & (coef_word == 6'(word)) & op_wstrb[b]),
+          .enable      (holding_write & (side == 0 ? coef_pick_up[word] : coef_pick_dn[word]) & op_wstrb[b]),
           .test_enable (scan_en),
           .gated_clk   (gated_clk)
         );

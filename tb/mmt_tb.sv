@@ -1318,6 +1318,37 @@ module mmt_tb;
     readback_registers("readback after the register map checks");
   endtask
 
+  // byte strobes of every coefficient word, before cfg.hex: each word is
+  // written whole, then bytes 0 and 2 with one value and bytes 1 and 3 with
+  // another, so that a byte whose strobe is lost or inverted reads back wrong
+  // after the commit. Every word is then cleared and committed again, which
+  // leaves the reset state and the epoch as they were.
+  task automatic coefficient_strobes();
+    logic [15:0] address;
+    for (int side = 0; side < 2; side++) begin
+      for (int word = 0; word < 40; word++) begin
+        address = 16'h200 + 16'(side * 256 + word * 4);
+        write_expect(address[12:0], 32'h1111_1111 * 32'(word % 15 + 1), 4'hF, OKAY, "coefficient word whole");
+        note_write(address, 32'h1111_1111 * 32'(word % 15 + 1), 4'hF);
+        write_expect(address[12:0], 32'h5A5A_5A5A ^ 32'(word), 4'h5, OKAY, "coefficient bytes 0 and 2");
+        note_write(address, 32'h5A5A_5A5A ^ 32'(word), 4'h5);
+        write_expect(address[12:0], 32'hA5C3_A5C3 ^ {32'(word), 8'h0}, 4'hA, OKAY, "coefficient bytes 1 and 3");
+        note_write(address, 32'hA5C3_A5C3 ^ {32'(word), 8'h0}, 4'hA);
+      end
+    end
+    config_write({16'(CONTROL), 32'h1}, "commit of the coefficient strobes");
+    readback_registers("coefficient strobes");
+    for (int side = 0; side < 2; side++) begin
+      for (int word = 0; word < 40; word++) begin
+        address = 16'h200 + 16'(side * 256 + word * 4);
+        write_expect(address[12:0], 32'h0, 4'hF, OKAY, "coefficient word cleared");
+        note_write(address, 32'h0, 4'hF);
+      end
+    end
+    config_write({16'(CONTROL), 32'h1}, "commit of the cleared coefficients");
+    readback_registers("coefficients cleared");
+  endtask
+
   // memory accesses and BIST while running, and a hold withdrawn before HELD
   int attack_mask_word = 0;
   int attack_map_word = 16 * 32 + 16;
@@ -1750,6 +1781,8 @@ module mmt_tb;
     monitor_on = 1'b1;
 
     read_value(ID, ID_VALUE, "ID after reset");
+    if (test_name == "axi_reset")
+      coefficient_strobes();
     replay_cfg();
     read_expect(STATUS, OKAY, "STATUS after cfg.hex", data);
     $display("note: STATUS after cfg.hex %h", data);
