@@ -123,3 +123,23 @@ by ``hold_bist``, and 7, 24 and 111 remain. The bench run on that commit
 passed all twelve runs in 15.2 s of simulation, with the workload's interval
 of 48 cycles, 272 fits per event and latency of 70 cycles, and 76 cycles in
 ``worst_latency``.
+
+Draw after the coefficient clock gate change
+-------------------------------------------
+
+The change of the coefficient holding registers' clock gate enables (commit
+``fc0f272``) changed the mutant draw. ``signoff run signoff/mmt.toml --only
+lock,design,bench,coverage,mutants`` on the change before the bench was
+extended (run ``bench11a``) passed its bars with four survivors: 7, 24 and
+110 (the ``dropped`` survivor above, now numbered 110), and a new one::
+
+   survivor 104 (control): rtl/mmt_config.sv:510: u_config.op_wstrb[0] inverted in 'holding_write & (side == 0 ? coef_pick_up[word] : coef_pick_dn[word]) & op_wstrb[b]', in the logic of u_config.g_coef_side[1].g_word[21].g_byte[0].u_gate.enable
+
+No run wrote that coefficient byte with a value other than the one it held.
+The ``axi_reset`` run now writes every coefficient word of both sides whole
+and then by byte pairs, commits, reads each word back, and clears them again
+before ``cfg.hex``. The mutant, written into a copy of the RTL by hand, fails
+that run (``coefficient strobes: 0354 reads 255ab0c3, expected 255ab04f``).
+The same check on the extended bench (run ``bench11b``) caught 28 of 30 and
+19 of 20, with survivors 7, 24 and 110 left, as described above.
+
