@@ -334,8 +334,17 @@ dict for {name pins} $sram_pins {
   # The global-route hook puts an antenna diode beside each SRAM input pin, clock pins too, so
   # each pin takes two loads of the net's fanout limit of 8.
   if {[llength [$net getITerms]] - 1 + 2 * [llength $iterms] > 8} {
+    # The SRAM's own buffer goes on the nearest net up the tree with room for one more load
+    # (route10 put it on a full branch net, which then drove 9 loads).
     set driver [$net getFirstOutput]
     set net [[[$driver getInst] findITerm A] getNet]
+    while {[llength [$net getITerms]] - 1 >= 8} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        utl::error FLW 943 "$name: no net up the clock tree has room for the SRAM's clock buffer"
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_$sram_buffers]
     lassign [[$driver getInst] getLocation] x y
     $buffer setLocation $x $y
