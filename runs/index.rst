@@ -409,3 +409,13 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - \-
+   * - route11
+     - ``fc0f272``
+     - global route, stopped there as planned (three threads beside route10)
+     - -0.65
+     - -4.12
+     - \-
+     - 0
+     - \-
+     - \-
+     - :doc:`route11`
