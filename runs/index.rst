@@ -449,3 +449,23 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - :doc:`route11`
+   * - eco7
+     - ``8f42da3`` (pending list of ``e31e49a``)
+     - repair on route10's routed database, antenna repair, fill, final report and GDS
+     - -2.247
+     - -21.58
+     - +0.008 / 0
+     - \-
+     - 0
+     - 56.3%
+     - :doc:`route10`
+   * - signoff10
+     - ``e4b95ea`` (flow of ``8f42da3``)
+     - ``signoff run signoff/mmt.toml -j 10`` on eco7, every check in both modes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`signoff10`

@@ -11,61 +11,67 @@ kit.
 
 ![routed layout](runs/mmt_routed.png)
 
-The picture shows the routed design of run route9 (commits `fee8b75` and
-`dfeb233`): the eight SRAMs (dark), the cells (blue) and fill (light), and the
-Metal5 wiring along the south edge (orange), where the readout bus crosses the
-hit buffers. It is drawn from the routed DEF by `scripts/layout_picture.py`;
-other wiring is left out.
+The picture shows the routed and repaired design of run eco7 (commit
+`e4b95ea`, flow of `8f42da3`): the eight SRAMs (dark), the cells (blue) and
+fill (light), and the Metal5 wiring along the south edge (orange), where the
+readout bus crosses the hit buffers. It is drawn from the routed DEF by
+`scripts/layout_picture.py`; other wiring is left out.
 
 ## Status
 
-The design is **not signed off**, and no sign-off verdict on a routed GDS
-exists yet. The RTL is frozen at `4075f40` and passes its testbench, coverage
-and mutant checks. The build folder of route7, signoff7 and eco5 was lost
-with a machine, and run route9 rebuilt the level from the checkout with the
-reworked clock tree: no global-route overflow, no detailed-route violation,
-GDS, clock insertion 2.329 ns and clk_axi matched within 6 ps on the flow's
-extraction, skew 0.610 ns against 0.6. On sign-off's extraction the routed
-level misses setup by 1.123 ns and hold by 0.036 ns. The repair on the routed
-database (run eco6) brought these to -0.347 ns and +0.020 ns (estimates) and
-rerouted with no violation, then stopped in its antenna repair on a global
-route congestion error (`GRT-0232`), so the repaired level, its GDS and the
-full sign-off run were not reached. Figures are in `runs/route9.rst`.
-Figures of route7 and signoff7 below are those of the previous clock tree,
-kept where no later run has measured the target.
+The design is **not signed off**. The RTL was frozen at `4075f40`; one
+change followed, with its reason from a run (`fc0f272`, the coefficient clock
+gate enables, see the specification's RTL freeze section), and passes its
+testbench, coverage, mutant checks and the proof `make coef-pick-proof`.
+
+Run route10 rebuilt the level on a new machine from the checkout at
+`8f42da3`: no global-route overflow, antenna repair at global route kept its
+routes (0 violations on the global routes), detailed route with no violation,
+40 antenna nets after it. The repair on the routed database (run eco7) read
+sign-off's extraction (setup -1.247 ns, hold -0.034 ns), repaired, rerouted
+with no violation, cleared every antenna violation in two rounds and wrote
+the GDS. Its own fanout buffers, placed while the changed nets had no
+parasitics, made setup worse on the flow's extraction (-2.247 ns), so the
+repair needs parasitics for the nets it changes before it is run again.
+`signoff run` on eco7 is in `runs/signoff10.rst`, where it has run. The RTL
+change was judged through global route in run route11 (the `u_config` gate
+enables left the worst list at the clock tree); the full route of that RTL
+is next. Figures are in `runs/route10.rst` and `runs/route11.rst`.
+Figures of older runs below are kept where no later run has measured the
+target.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | throughput | one event per 48 cycles | 48 cycles (`FIGURE event_interval_cycles`) | `baf971e`, ci3 |
 | fits per event | 272 | 272 (`FIGURE fits_per_event`) | `baf971e`, ci3 |
 | decision latency | at most 76 cycles | 70 in the workload, 76 in the R2 worst case | `baf971e`, ci3 |
-| testbench | every run passes | 12 of 12 | `baf971e`, ci3 |
-| coverage | 90% of lines and branches | 96.96% of lines, 94.89% of branches | `baf971e`, ci3 |
-| mutants | 26 of 30, 14 of 20 caught | 28 of 30, 19 of 20 | `baf971e`, ci3 |
+| testbench | every run passes | 12 of 12 runs (17 of 17 bench items) | `fc0f272`, bench11b |
+| coverage | 90% of lines and branches | 96.96% of lines, 94.89% of branches | `fc0f272`, bench11b |
+| mutants | 26 of 30, 14 of 20 caught | 28 of 30, 19 of 20 | `fc0f272`, bench11b |
 | size | about 33,000 cells | 94,471 logic cells after synthesis, buffers and ties aside (size check passes at most 99,000) | `9cb48c7`, size1 |
 | outline | about 1.6:1 at 50% | 2,889.12 x 1,806.84 um core, 1.599:1, 50.2% | `854e70a`, place4 |
-| floorplan and scan targets | `scripts/check_floorplan.tcl` | 17 of 17 | `854e70a`, place4; `debe80c`, route8 (placement of route9) |
+| floorplan and scan targets | `scripts/check_floorplan.tcl` | 17 of 17 | `854e70a`, place4; `8f42da3`, route10; `fc0f272`, route11 |
 | scan chains | 6, equal within 5% | 3,237 to 3,238 flip-flops, 2 lockup latches | `854e70a`, place4 |
 | constraints, early sign-off | `signoff run --early` | PARTIAL: sdc, constrained, exceptions pass | `baf971e`, ci3 |
 | setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint) | `854e70a`, place4 |
 | control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown (synthesised netlist) | `baf971e`, xsim1 |
 | CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea` | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10 |
-| global route overflow | none | 0 | `dfeb233`, route9 |
-| detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `dfeb233`, route9 |
-| readout bus over the hit buffers | every bus net on Metal5 inside the band | 111 of 136 over the upstream buffer and 79 of 136 over the downstream one; 137 wires cross a buffer outside the band | `dfeb233`, route9 |
-| setup and hold, routed, every mode and corner | 0 ns | setup -1.123 ns, hold -0.036 ns on sign-off's SPEF (slow corner, read by the repair); route7: -1.827 and -0.127 ns (signoff7) | `dfeb233`, route9, eco6 |
-| setup and hold after the repair on the routed database | 0 ns | -0.347 ns (16 endpoints at u_config clock gate enables) and +0.020 ns, estimates before rerouting; stage stopped at its antenna repair | `dfeb233`, eco6 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | route9 on sign-off's SPEF, as counted by the repair before it ran: 18 slew, 39 fanout and 63 capacitance misses (72 buffers inserted; not judged by sign-off since). route7: 43 slew and 43 capacitance misses at the slow corner, SRAM outputs up to 83.6 fF against 64 at the fast corner | `dfeb233`, eco6; `0b345b3`, signoff7 |
-| antenna | no violation | 219 nets after detailed routing (route9), 232 after the repair's reroute, not repaired (eco6 stopped) | `dfeb233`, route9, eco6 |
-| clock insertion and skew | 2.7 ns, 0.6 ns | 2.329 ns, 0.610 ns (flow's extraction, `scripts/clock_tree.tcl`; two SRAM clock nets without parasitics); 2.590 ns, 0.528 ns at the clock-tree stage | `dfeb233`, route9 (clock tree of `fee8b75`) |
-| clk_axi insertion against clk_core | within 0.3 ns | 0.006 ns at the latest arrivals | `dfeb233`, route9 |
-| SRAM clock pins against capture registers | not later | every pin no later (two SRAM clock nets without parasitics) | `dfeb233`, route9 |
-| clock slew | 150 ps (typical corner) | route7: 248.68 ps at 2 pins of the clk_ro reset synchroniser (signoff7); not judged on route9; the repair moved 55 such pins to leaf nets (eco6) | `0b345b3`, signoff7; `dfeb233`, eco6 |
+| global route overflow | none | 0 | `8f42da3`, route10; `fc0f272`, route11 |
+| detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `8f42da3`, route10, eco7 |
+| readout bus over the hit buffers | every bus net on Metal5 inside the band | 106 of 136 over the upstream buffer and 87 of 136 over the downstream one; 130 wires cross a buffer outside the band | `8f42da3`, route10, eco7 |
+| setup and hold, routed, every mode and corner | 0 ns | setup -1.247 ns, hold -0.034 ns on sign-off's SPEF before the repair (slow corner, read by the repair); sign-off's own figures in `runs/signoff10.rst` | `8f42da3`, route10, eco7 |
+| setup and hold after the repair on the routed database | 0 ns | flow's extraction: setup -2.247 ns (26 endpoints, through the repair's own fanout buffers), hold +0.008 ns; the repair's estimate before rerouting was -0.337 ns at 14 `u_config` clock gate enables, the reason for `fc0f272` | `8f42da3`, eco7 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | eco7, flow's extraction: 0 slew, 20 capacitance and 17 fanout misses; before the repair 13 slew, 39 fanout and 51 capacitance misses on sign-off's SPEF | `8f42da3`, eco7 |
+| antenna | no violation | 0 after the repair (OpenROAD's check_antennas); 40 nets after detailed routing (route10), 0 on the global routes | `8f42da3`, route10, eco7 |
+| clock insertion and skew | 2.7 ns, 0.6 ns | 2.341 ns, 0.635 ns (flow's extraction, `scripts/clock_tree.tcl`; earliest sink an SRAM clock pin); one branch net with 9 loads against 8 | `8f42da3`, eco7 |
+| clk_axi insertion against clk_core | within 0.3 ns | 0.002 ns at the latest arrivals | `8f42da3`, eco7 |
+| SRAM clock pins against capture registers | not later | every pin no later (eco7); route11's tree has one SRAM 23 ps late, listed as pending | `8f42da3`, eco7; `fc0f272`, route11 |
+| clock slew | 150 ps (typical corner) | route7: 248.68 ps at 2 pins of the clk_ro reset synchroniser (signoff7); eco7's in `runs/signoff10.rst` where sign-off has run; the repair moved 55 such pins to leaf nets (eco7) | `0b345b3`, signoff7; `8f42da3`, eco7 |
 | scan shift simulation | every chain shifts | 6 of 6 chains on the placed netlist; the routed netlist was refused (net names) | `507cc4c`, scan4; `0b345b3`, route7 |
 | placement, macros, grid, routing, LVS | pass | pass | `0b345b3`, route7, signoff7 |
-| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | not run: 67 nets share their buffer's name, so the netlist was refused | `0b345b3`, route7, signoff7 |
-| static IR drop | 3% per rail | not run (netlist refused) | `0b345b3`, signoff7 |
-| DRC | clean | not run on route9; the kit's deck did not finish on route7 | `0b345b3`, signoff7 |
+| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | route7's netlist was refused for 67 net names; eco7's netlist has none (0 renamed by the repair); its checks are in `runs/signoff10.rst` where sign-off has run | `0b345b3`, signoff7; `e4b95ea`, signoff10 |
+| static IR drop | 3% per rail | flow's own analysis on eco7: 0.79% on VDD, 1.01% on VSS; sign-off's in `runs/signoff10.rst` where it has run | `8f42da3`, eco7 |
+| DRC | clean | the kit's deck did not finish on route7; eco7's in `runs/signoff10.rst` where sign-off has run | `0b345b3`, signoff7; `e4b95ea`, signoff10 |
 | revision B | signed off | not started | |
 
 Runs ci1, ci3 to ci8 and ci10 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
@@ -94,8 +100,9 @@ the IHP SG13G2 platform, Yosys with read_slang, Verilator, Icarus Verilog,
 KLayout and Python 3. The kit is read from `$PDK_ROOT/ihp-sg13g2`; no kit file
 is copied into the repository.
 
-The test command is `make ci`. It runs the reference model's self-checks,
-then side by side `signoff run signoff/mmt.toml --only
+The test command is `make ci`. It runs the reference model's self-checks
+and the proof of the coefficient word select (`make coef-pick-proof`, with
+its failing variant), then side by side `signoff run signoff/mmt.toml --only
 lock,design,bench,coverage,mutants` and the flow through global placement
 (in a variant of its own, without the timing-driven passes) with its
 constraint, supply, floorplan and scan checks, followed by `signoff run
