@@ -469,3 +469,13 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - :doc:`signoff10`
+   * - ci11
+     - ``54df5db``
+     - ``.ci/run`` on a fresh clone with an empty HOME, passed in 1,220 s beside the sign-off run signoff10 (ten threads): model, coefficient select proof, bench, coverage, mutants, flow through global placement with its checks (17 of 17), early sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
