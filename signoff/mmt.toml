@@ -42,3 +42,8 @@ reason = "each reset pin is synchronised in its own domain for assertion and rel
 what = "latch"
 names = ["scan*_lockup*"]
 reason = "lockup latches where a scan chain passes from one clock to the next, added by the flow's stitcher"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "hit_up_data[8]", "hit_up_data[9]", "hit_up_data[10]", "hit_up_data[11]", "hit_up_data[12]", "hit_up_data[13]", "hit_up_data[14]", "hit_up_data[15]", "hit_dn_data[8]", "hit_dn_data[9]", "hit_dn_data[10]", "hit_dn_data[11]", "hit_dn_data[12]", "hit_dn_data[13]", "hit_dn_data[14]", "hit_dn_data[15]"]
+reason = "the AXI slave's addresses are word aligned and ignore bits 1:0 (interface, AXI4-Lite slave); bits 15:8 of a hit word are reserved and ignored (specification, word formats)"
