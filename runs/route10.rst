@@ -200,5 +200,19 @@ with the flow's SPEF::
    PASS sram clock order: every SRAM clock pin arrives no later than the capture flip-flops of its read data
 
 ``scripts/check_routed.tcl``: 4 of 5, the readout band as in ``route10``
-(106, 87 and 130). The scan shift and reset simulations were not run on the
-repaired netlist in this session.
+(106, 87 and 130).
+
+``make scan-shift`` and ``make reset-xsim`` on the repaired netlist
+(``eco/6_final.v``, from a work tree at ``e4b95ea``, beside the sign-off
+run)::
+
+   chain 0: 3238 flip-flops, 673 bits compared
+   ...
+   chain 5: 3237 flip-flops, 674 bits compared
+   netlist: 19424 scan flip-flops, 1556 latches
+   time: models and build 209 s, shift of 3911 cycles 0 s
+   scan_shift: PASS
+   netlist 6_final.v, 19434 registers and macros, compiled in 22 s, simulated in 26 s
+   PASS reset x simulation: 1650 control output samples after reset, none unknown
+
+Both pass; they are the first runs of these checks on a routed netlist.

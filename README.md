@@ -54,7 +54,7 @@ target.
 | scan chains | 6, equal within 5% | 3,237 to 3,238 flip-flops, 2 lockup latches | `854e70a`, place4 |
 | constraints, early sign-off | `signoff run --early` | PARTIAL: sdc, constrained, exceptions pass | `baf971e`, ci3 |
 | setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint) | `854e70a`, place4 |
-| control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown (synthesised netlist) | `baf971e`, xsim1 |
+| control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown, on the repaired netlist | `e4b95ea`, eco7 (`make reset-xsim`) |
 | CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11 |
 | global route overflow | none | 0 | `8f42da3`, route10; `fc0f272`, route11 |
 | detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `8f42da3`, route10, eco7 |
@@ -67,7 +67,7 @@ target.
 | clk_axi insertion against clk_core | within 0.3 ns | 0.002 ns at the latest arrivals | `8f42da3`, eco7 |
 | SRAM clock pins against capture registers | not later | every pin no later (eco7); route11's tree has one SRAM 23 ps late, listed as pending | `8f42da3`, eco7; `fc0f272`, route11 |
 | clock slew | 150 ps (typical corner) | route7: 248.68 ps at 2 pins of the clk_ro reset synchroniser (signoff7); eco7's in `runs/signoff10.rst` where sign-off has run; the repair moved 55 such pins to leaf nets (eco7) | `0b345b3`, signoff7; `8f42da3`, eco7 |
-| scan shift simulation | every chain shifts | 6 of 6 chains on the placed netlist; the routed netlist was refused (net names) | `507cc4c`, scan4; `0b345b3`, route7 |
+| scan shift simulation | every chain shifts | 6 of 6 chains (3,237 to 3,238 flip-flops, 3,911 shift cycles) on the repaired netlist | `e4b95ea`, eco7 (`make scan-shift`) |
 | placement, macros, grid, routing, LVS | pass | pass | `0b345b3`, route7, signoff7 |
 | sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | route7's netlist was refused for 67 net names; eco7's netlist has none (0 renamed by the repair); its checks are in `runs/signoff10.rst` where sign-off has run | `0b345b3`, signoff7; `e4b95ea`, signoff10 |
 | static IR drop | 3% per rail | flow's own analysis on eco7: 0.79% on VDD, 1.01% on VSS; sign-off's in `runs/signoff10.rst` where it has run | `8f42da3`, eco7 |
