@@ -33,7 +33,12 @@ with no violation, cleared every antenna violation in two rounds and wrote
 the GDS. Its own fanout buffers, placed while the changed nets had no
 parasitics, made setup worse on the flow's extraction (-2.247 ns), so the
 repair needs parasitics for the nets it changes before it is run again.
-`signoff run` on eco7 is in `runs/signoff10.rst`, where it has run. The RTL
+`signoff run` on eco7 (run signoff10) passes the netlist checks (equivalence,
+gate-level simulation, crossings, power, IR), LVS, clocks and hold; setup
+misses by 2.876 ns and some slew, capacitance and fanout limits are missed,
+all listed as pending; `structure` failed on 20 unread inputs that the
+specification ignores, listed since. DRC and the verdict are in
+`runs/signoff10.rst` where the run has ended. The RTL
 change was judged through global route in run route11 (the `u_config` gate
 enables left the worst list at the clock tree); the full route of that RTL
 is next. Figures are in `runs/route10.rst` and `runs/route11.rst`.
@@ -59,19 +64,19 @@ target.
 | global route overflow | none | 0 | `8f42da3`, route10; `fc0f272`, route11 |
 | detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `8f42da3`, route10, eco7 |
 | readout bus over the hit buffers | every bus net on Metal5 inside the band | 106 of 136 over the upstream buffer and 87 of 136 over the downstream one; 130 wires cross a buffer outside the band | `8f42da3`, route10, eco7 |
-| setup and hold, routed, every mode and corner | 0 ns | setup -1.247 ns, hold -0.034 ns on sign-off's SPEF before the repair (slow corner, read by the repair); sign-off's own figures in `runs/signoff10.rst` | `8f42da3`, route10, eco7 |
+| setup and hold, routed, every mode and corner | 0 ns | sign-off on eco7: setup -2.876 ns at the slow corner (111 endpoints), hold met at every corner and mode; before the repair -1.247 ns and -0.034 ns on sign-off's SPEF | `e4b95ea`, signoff10; `8f42da3`, route10 |
 | setup and hold after the repair on the routed database | 0 ns | flow's extraction: setup -2.247 ns (26 endpoints, through the repair's own fanout buffers), hold +0.008 ns; the repair's estimate before rerouting was -0.337 ns at 14 `u_config` clock gate enables, the reason for `fc0f272` | `8f42da3`, eco7 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | eco7, flow's extraction: 0 slew, 20 capacitance and 17 fanout misses; before the repair 13 slew, 39 fanout and 51 capacitance misses on sign-off's SPEF | `8f42da3`, eco7 |
-| antenna | no violation | 0 after the repair (OpenROAD's check_antennas); 40 nets after detailed routing (route10), 0 on the global routes | `8f42da3`, route10, eco7 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | sign-off on eco7: 11 slew pins (2.576 ns against 2.507), 44 capacitance pins (396.4 fF against 300) and one fanout of 9 at the slow corner; an SRAM output 69.46 fF against 64 at the fast corner | `e4b95ea`, signoff10 |
+| antenna | no violation | pass (sign-off's antenna check on eco7); 40 nets after detailed routing (route10), cleared by the repair | `e4b95ea`, signoff10; `8f42da3`, route10, eco7 |
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.341 ns, 0.635 ns (flow's extraction, `scripts/clock_tree.tcl`; earliest sink an SRAM clock pin); one branch net with 9 loads against 8 | `8f42da3`, eco7 |
 | clk_axi insertion against clk_core | within 0.3 ns | 0.002 ns at the latest arrivals | `8f42da3`, eco7 |
 | SRAM clock pins against capture registers | not later | every pin no later (eco7); route11's tree has one SRAM 23 ps late, listed as pending | `8f42da3`, eco7; `fc0f272`, route11 |
-| clock slew | 150 ps (typical corner) | route7: 248.68 ps at 2 pins of the clk_ro reset synchroniser (signoff7); eco7's in `runs/signoff10.rst` where sign-off has run; the repair moved 55 such pins to leaf nets (eco7) | `0b345b3`, signoff7; `8f42da3`, eco7 |
+| clock slew | 150 ps (typical corner) | met (sign-off's clocks check, 22 of 22) | `e4b95ea`, signoff10 |
 | scan shift simulation | every chain shifts | 6 of 6 chains (3,237 to 3,238 flip-flops, 3,911 shift cycles) on the repaired netlist | `e4b95ea`, eco7 (`make scan-shift`) |
-| placement, macros, grid, routing, LVS | pass | pass | `0b345b3`, route7, signoff7 |
-| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | route7's netlist was refused for 67 net names; eco7's netlist has none (0 renamed by the repair); its checks are in `runs/signoff10.rst` where sign-off has run | `0b345b3`, signoff7; `e4b95ea`, signoff10 |
-| static IR drop | 3% per rail | flow's own analysis on eco7: 0.79% on VDD, 1.01% on VSS; sign-off's in `runs/signoff10.rst` where it has run | `8f42da3`, eco7 |
-| DRC | clean | the kit's deck did not finish on route7; eco7's in `runs/signoff10.rst` where sign-off has run | `0b345b3`, signoff7; `e4b95ea`, signoff10 |
+| placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `e4b95ea`, signoff10 |
+| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | equiv, rtl, crossings, gatesim (24 of 24), power and ir pass; structure fails on 20 unread inputs that the specification ignores, listed under `[[allow]]` since (`daccadd`) | `e4b95ea`, signoff10 |
+| static IR drop | 3% per rail | pass (sign-off's ir check); flow's own analysis 0.79% on VDD, 1.01% on VSS | `e4b95ea`, signoff10; `8f42da3`, eco7 |
+| DRC | clean | running in signoff10 when this was written; the kit's deck did not finish on route7 | `e4b95ea`, signoff10 |
 | revision B | signed off | not started | |
 
 Runs ci1, ci3 to ci8, ci10 and ci11 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
