@@ -1,4 +1,4 @@
-// Proof wrapper for scripts/coef_pick.ys, read by Yosys's own parser with -formal: the
+// Proof wrapper for scripts/coef_pick.tcl, read by Yosys's own parser with -formal: the
 // coefficient word select of mmt_config, which enables the holding registers' clock gates, equals
 // the decode of op_addr at every cycle. With BAD set, the select of word w is compared with the
 // decode of word w ^ 1, which must fail.

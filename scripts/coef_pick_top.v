@@ -1,4 +1,4 @@
-// Top of the proof in scripts/coef_pick.ys; mmt_config's other ports are left free.
+// Top of the proof in scripts/coef_pick.tcl; mmt_config's other ports are left free.
 module coef_pick_top;
   parameter BAD = 0;
   wire [39:0] coef_pick_up;
