@@ -48,3 +48,18 @@ bits 15:8 of both hit words, which the specification reserves and ignores.
 Sign-off could not judge this before, since the netlist was refused. They
 are now listed under ``[[allow]]`` with that reason (``daccadd``); this run
 still carries the failure, since it read the configuration at its start.
+
+DRC, where it stood at the end of the session
+---------------------------------------------
+
+The ``drc`` check runs the kit's KLayout decks in parts. At 01:23 UTC the
+parts that had ended each reported 0 errors: ``front`` and ``back`` (the main
+tables), ``wells``, and ``extra1`` to ``extra5`` (``extra4`` took 101
+minutes). ``extra0``, started at 23:32, was still running, so sign-off's
+``drc`` check had not reported and the run had no verdict. The session ended
+before it did; the stop ends the run. This is not a DRC pass: the next
+sign-off run has to be let finish (DRC alone took over two hours here, with
+the other checks beside it).
+
+The verdict of this run would have been FAIL in any case, through
+``structure`` (since listed) and with ``slack`` and ``electrical`` open.

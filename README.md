@@ -37,8 +37,9 @@ repair needs parasitics for the nets it changes before it is run again.
 gate-level simulation, crossings, power, IR), LVS, clocks and hold; setup
 misses by 2.876 ns and some slew, capacitance and fanout limits are missed,
 all listed as pending; `structure` failed on 20 unread inputs that the
-specification ignores, listed since. DRC and the verdict are in
-`runs/signoff10.rst` where the run has ended. The RTL
+specification ignores, listed since. Its DRC did not finish in
+the session (one deck part of nine still running, the others with 0 errors),
+so the run has no verdict; see `runs/signoff10.rst`. The RTL
 change was judged through global route in run route11 (the `u_config` gate
 enables left the worst list at the clock tree); the full route of that RTL
 is next. Figures are in `runs/route10.rst` and `runs/route11.rst`.
@@ -76,7 +77,7 @@ target.
 | placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `e4b95ea`, signoff10 |
 | sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | equiv, rtl, crossings, gatesim (24 of 24), power and ir pass; structure fails on 20 unread inputs that the specification ignores, listed under `[[allow]]` since (`daccadd`) | `e4b95ea`, signoff10 |
 | static IR drop | 3% per rail | pass (sign-off's ir check); flow's own analysis 0.79% on VDD, 1.01% on VSS | `e4b95ea`, signoff10; `8f42da3`, eco7 |
-| DRC | clean | running in signoff10 when this was written; the kit's deck did not finish on route7 | `e4b95ea`, signoff10 |
+| DRC | clean | not judged: in signoff10 every deck part that ended (front, back, wells, extra1 to extra5) reported 0 errors, and extra0 was still running after 111 minutes when the session ended | `e4b95ea`, signoff10 |
 | revision B | signed off | not started | |
 
 Runs ci1, ci3 to ci8, ci10 and ci11 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
