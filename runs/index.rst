@@ -479,3 +479,13 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - \-
+   * - ci12
+     - ``4fd2fdf``
+     - ``.ci/run`` on a fresh clone with an empty HOME, passed in 1,179 s beside the last DRC deck part of signoff10 (one thread)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

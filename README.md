@@ -61,7 +61,7 @@ target.
 | constraints, early sign-off | `signoff run --early` | PARTIAL: sdc, constrained, exceptions pass | `baf971e`, ci3 |
 | setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint) | `854e70a`, place4 |
 | control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown, on the repaired netlist | `e4b95ea`, eco7 (`make reset-xsim`) |
-| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11 |
+| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run; 1,179 s on a fresh clone of `4fd2fdf` | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11; `4fd2fdf`, ci12 |
 | global route overflow | none | 0 | `8f42da3`, route10; `fc0f272`, route11 |
 | detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `8f42da3`, route10, eco7 |
 | readout bus over the hit buffers | every bus net on Metal5 inside the band | 106 of 136 over the upstream buffer and 87 of 136 over the downstream one; 130 wires cross a buffer outside the band | `8f42da3`, route10, eco7 |
@@ -80,7 +80,7 @@ target.
 | DRC | clean | not judged: in signoff10 every deck part that ended (front, back, wells, extra1 to extra5) reported 0 errors, and extra0 was still running after 111 minutes when the session ended | `e4b95ea`, signoff10 |
 | revision B | signed off | not started | |
 
-Runs ci1, ci3 to ci8, ci10 and ci11 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
+Runs ci1, ci3 to ci8 and ci10 to ci12 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
 is recorded in `runs/index.rst`.
 
 The planned size of about 33,000 cells was an estimate. At six lanes, the
