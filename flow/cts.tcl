@@ -169,40 +169,99 @@ proc register_sinks {net {gate ""}} {
   return $sinks
 }
 
-# Moves clock pins to the input of the buffer that drives the first of them, and removes every
-# buffer that is left driving nothing. Returns 0 where no buffer drives that net or where the
-# move would break the fanout limit of 8.
+# Removes a clock net that drives nothing any more, with its driver.
+proc remove_if_empty {net} {
+  if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+}
+
+# The buffer that drives a clock net, or "" where a port, a gate or nothing drives it.
+proc clock_buffer {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Loads on a net, its driver left out.
+proc load_count {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+
+# An SRAM's own clock buffer, driving net from the input net above; placed at that net's driver.
+proc new_sram_buffer {above} {
+  set block [ord::get_db_block]
+  set name sram_clock_$::sram_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set driver [$above getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+  }
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $above
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  incr ::sram_buffers
+  return $net
+}
+
+# Moves an SRAM's clock pins one buffer level up the clock tree. Returns 0 where no buffer is
+# left above them or where no net up there has room.
+# - Pins behind the SRAM's own buffer: that buffer's input moves one level up, which takes one
+#   load on the net above.
+# - Pins on a shared net: they move to the input of the buffer that drives it where that net has
+#   room for them; otherwise they go behind an own buffer whose input sits one level higher
+#   still, which gives the same gain for one load (route11 had u_hit_buf_up's pins 23 ps late
+#   when the pins alone were tried).
+# An SRAM clock pin counts twice: the global-route hook puts an antenna diode beside it.
 proc move_up {iterms} {
   set net [[lindex $iterms 0] getNet]
-  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+  set driver [clock_buffer $net]
+  if {$driver eq ""} {
     return 0
   }
   set upper [[$driver findITerm A] getNet]
-  set nets [lsort -unique [lmap iterm $iterms {$iterm getNet}]]
-  set emptied 0
-  foreach old $nets {
-    if {[llength [$old getITerms]] == [llength [lmap iterm $iterms {expr {[$iterm getNet] eq $old ? 1 : [continue]}}]] + 1} {
-      incr emptied
+  if {[string match sram_clock_* [$driver getName]] && [load_count $net] == [llength $iterms]} {
+    set above [clock_buffer $upper]
+    if {$above eq ""} {
+      return 0
     }
+    set top [[$above findITerm A] getNet]
+    if {[load_count $top] + 1 > 8} {
+      return 0
+    }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $top
+    remove_if_empty $upper
+    return 1
   }
-  # An SRAM clock pin counts twice: the global-route hook puts an antenna diode beside it.
-  if {[llength [$upper getITerms]] - 1 + 2 * [llength $iterms] - $emptied > 8} {
-    return 0
+  set emptied [expr {[load_count $net] == [llength $iterms]}]
+  if {[load_count $upper] + 2 * [llength $iterms] - $emptied <= 8} {
+    set target $upper
+  } else {
+    set above [clock_buffer $upper]
+    if {$above eq ""} {
+      return 0
+    }
+    set top [[$above findITerm A] getNet]
+    if {[load_count $top] + 1 > 8} {
+      return 0
+    }
+    set target [new_sram_buffer $top]
   }
   foreach iterm $iterms {
     $iterm disconnect
-    $iterm connect $upper
+    $iterm connect $target
   }
-  foreach old $nets {
-    set loads [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {![llength $loads]} {
-      foreach iterm [$old getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $old
-    }
-  }
+  remove_if_empty $net
   return 1
 }
 
@@ -318,7 +377,7 @@ foreach entry $::sram_clock_pins {
   lassign $entry name pin
   dict lappend sram_pins $name $pin
 }
-set sram_buffers 0
+set ::sram_buffers 0
 dict for {name pins} $sram_pins {
   set inst [$block findInst $name]
   set iterms [lmap pin $pins {$inst findITerm $pin}]
@@ -345,22 +404,14 @@ dict for {name pins} $sram_pins {
       }
       set net [[[$driver getInst] findITerm A] getNet]
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] sram_clock_$sram_buffers]
-    lassign [[$driver getInst] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block sram_clock_${sram_buffers}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    incr sram_buffers
+    set net [new_sram_buffer $net]
   }
   foreach iterm $iterms {
     $iterm connect $net
   }
 }
 estimate_parasitics -placement
-puts "sram clock pins back on the register tree, $sram_buffers buffers added"
+puts "sram clock pins back on the register tree, $::sram_buffers buffers added"
 
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
