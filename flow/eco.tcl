@@ -118,9 +118,33 @@ puts "eco: $moved clock sinks moved to leaf nets"
 # The global-route stage leaves some fanout, slew and capacitance misses, so repair_design runs
 # here too.
 remove_fillers
+
+# parasitics of the nets that the repair changes
+# Every net keeps sign-off's extraction; a net that the repair makes or changes gets the
+# placement estimate (Steiner tree and the platform's wire RC). With no source named, the
+# repair took no wire at all on such nets (EST-0027 in run eco7: fanout buffers of
+# sg13g2_buf_1 on 0.28 pF, setup -1.247 ns before and -2.876 ns at sign-off after). The global
+# routes that -start_incremental builds on the routed database miss pins on some nets, so the
+# global-route source fails here (RSZ-0074 in repair_design; 385 RSZ-0075 in eco7's
+# repair_timing, which names that source itself on a routed database). repair_timing's choice
+# is therefore held at the placement estimate too. In a probe on eco7's input (slow corner,
+# sign-off's SPEF) the repair then ended at -0.145 ns, against -1.247 ns before it.
+est::set_parasitics_src placement
+if {[info commands ::est::mmt_set_parasitics_src] eq ""} {
+  rename ::est::set_parasitics_src ::est::mmt_set_parasitics_src
+  proc ::est::set_parasitics_src {source} {
+    if {$source eq "detailed_routing"} {
+      set source placement
+    }
+    ::est::mmt_set_parasitics_src $source
+  }
+}
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(MMT_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(MMT_ECO_HOLD_MARGIN) -verbose
+puts "eco: after the repair, before rerouting"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Unchanged cells are locked around legalisation, so that only new and resized cells move.
 set locked {}
