@@ -61,5 +61,16 @@ before it did; the stop ends the run. This is not a DRC pass: the next
 sign-off run has to be let finish (DRC alone took over two hours here, with
 the other checks beside it).
 
+Read in the next session: ``extra0``'s own log in the run's folder
+(``drc/extra0.log``) ends with the deck's lines::
+
+   Number of DRC errors for maximum rule set: 0
+   2026-12-23 01:43:57 +0000: ... KLayout DRC run for maximum ruleSet completed in 7878.45 seconds
+
+so that part ended with 0 errors seven minutes before the stop, and the stop
+came before sign-off read it and wrote its verdict. ``drc`` therefore still
+has no verdict from this run. The figure that matters for planning: the deck
+took 2 h 11 min here, so a full sign-off run needs about 2 h 40 min.
+
 The verdict of this run would have been FAIL in any case, through
 ``structure`` (since listed) and with ``slack`` and ``electrical`` open.

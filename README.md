@@ -77,7 +77,7 @@ target.
 | placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `e4b95ea`, signoff10 |
 | sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | equiv, rtl, crossings, gatesim (24 of 24), power and ir pass; structure fails on 20 unread inputs that the specification ignores, listed under `[[allow]]` since (`daccadd`) | `e4b95ea`, signoff10 |
 | static IR drop | 3% per rail | pass (sign-off's ir check); flow's own analysis 0.79% on VDD, 1.01% on VSS | `e4b95ea`, signoff10; `8f42da3`, eco7 |
-| DRC | clean | not judged: in signoff10 every deck part that ended (front, back, wells, extra1 to extra5) reported 0 errors, and extra0 was still running after 111 minutes when the session ended | `e4b95ea`, signoff10 |
+| DRC | clean | not judged: in signoff10 every deck part that ended (front, back, wells, extra1 to extra5) reported 0 errors, and extra0's own log ends with 0 errors after 7,878 s, seven minutes before the session ended and before sign-off wrote its verdict | `e4b95ea`, signoff10 |
 | revision B | signed off | not started | |
 
 Runs ci1, ci3 to ci8 and ci10 to ci12 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
