@@ -4,7 +4,8 @@ PYTHON ?= python3
 CONFIG := signoff/mmt.toml
 CI_CORES ?= 6
 
-.PHONY: all cases model-test coef-pick-proof bench-ci early ci signoff views own-checks scan-shift reset-xsim clock-tree check-routed
+.PHONY: all cases model-test coef-pick-proof bench-ci early ci signoff views own-checks scan-shift reset-xsim clock-tree check-routed \
+  revision-b
 
 all: ci
 
@@ -58,6 +59,18 @@ clock-tree:
 
 check-routed:
 	MMT_CHECK_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_routed.tcl
+
+# Revision A's layout held to what revision B needs: tower input registers, the north band and
+# the port reach. The variant moves one tower register 500 um west in its session and must fail.
+revision-b:
+	@mkdir -p build
+	MMT_CHECK_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/revision_b.tcl
+	@if MMT_CHECK_ODB=$(FINAL_ODB) MMT_REVB_VARIANT=moved openroad -no_init -exit scripts/revision_b.tcl \
+	    >build/revision_b_moved.log 2>&1; then \
+	  echo "revision-b: the variant moved passed, so the check shows nothing"; exit 1; fi
+	@grep -q "^FAIL tower input registers" build/revision_b_moved.log || \
+	  { echo "revision-b: the variant moved stopped without failing the register check"; exit 1; }
+	@echo "revision-b: the layout passes; variant moved fails as it must"
 
 # Each own check runs even when another fails, and the target fails if any did.
 own-checks:
