@@ -576,20 +576,71 @@ Revision B
 Revision B moves the tower stream's 34 pins to the east half of the north
 edge at 3.4 ns input delay, raises the hit streams' input delay to 3.4 ns and
 the decision's output delay to 3.8 ns, without touching the clock tree, the
-SRAMs or the grid. Revision A prepares for it as follows:
+SRAMs or the grid. Every stream input lands in a flip-flop and every output
+leaves one, so the tighter budgets are spent on wire and repeaters alone. The
+stream budgets apply on both sides, so ``tower_ready`` leaves at 3.4 ns output
+delay.
 
-* Every stream input lands in a flip-flop and every output leaves one, so the
-  tighter budgets are wire delay alone.
-* The tower input registers stand at the east end of the tower buffer, at
-  about x = 593 to 713 um and y = 1,606 to 1,629 um. From there the west edge
-  of the north-east half (x = 1,455 um, y = 1,829.52 um) is about 940 um away
-  in Manhattan distance, and its east end about 2,400 um.
-* With 3.4 ns of the 7.518 ns cycle taken outside, 0.2 ns of uncertainty and
-  about 0.15 ns of setup, a tower input has about 3.7 ns for its wire and
-  repeaters. The pins should therefore be placed at the west end of the
-  north-east half, where about 1 mm of buffered wire remains.
-* East of the decision pins, the north band (30 um deep) is held at 25%
-  placement density, so that revision B's repeaters find sites there.
-* The decision flip-flops drive the north pins directly and are left to the
-  placer. Their distance from the pins, against the 3.8 ns output budget, has
-  not been checked yet.
+.. table:: Revision B port budgets
+
+   ===============================  ========  ===========  ===============
+   ns                               decision  tower input  ``tower_ready``
+   ===============================  ========  ===========  ===============
+   clock period                     7.518     7.518        7.518
+   port delay                       3.8       3.4          3.4
+   setup uncertainty                0.2       0.2          0.2
+   clock to output, or setup        0.45      0.35         0.45
+   left for wire and repeaters      3.068     3.568        3.468
+   reach at 0.65 ns per mm (mm)     4.72      5.49         5.34
+   ===============================  ========  ===========  ===============
+
+Clock to output and setup are those of ``sg13g2_sdfrbpq_1`` in the slow
+Liberty (1.08 V, 125 C) at 0.2 ns clock and data slews, 0.41 ns and 0.35 ns,
+with the clock to output raised by the 5% late derate and rounded up. The port
+delays are referred to the layout's mean clock arrival, so insertion delay
+does not enter the budgets. Repeated wire is taken at 0.65 ns per mm of
+Manhattan distance. That is a chain of ``sg13g2_buf_4`` about 0.9 mm apart on
+the platform's mean signal wire (2.07 ohm and 0.173 fF per um), for which the
+slow Liberty's delay tables and an Elmore estimate of the wire give 0.61 ns per
+mm, or 0.64 ns with the derate.
+
+The tower input registers are the 33 flip-flops that take ``tower_valid`` and
+``tower_data`` through the port buffers and the one that drives
+``tower_ready``. They are placed in rows over the 120 um west of the tower
+buffer's east edge, 20 um below its pin keep-out. Their rows reach about
+165 um from that edge, and every register must lie within 200 um of it in
+Manhattan distance, which leaves room for the legaliser and the repair.
+
+East of the decision pins (x = 1,189.5 um), the north band of eight rows
+(30.24 um) is held at 25% placement density, so that revision B's repeaters
+find sites there. The density counts logic cells only. Fill cells count as
+free sites, antenna diodes as taken, and the block has no tap cells.
+
+``make revision-b`` measures these figures with ``scripts/revision_b.tcl``.
+It was run on the repaired routed database of run ``eco7``, which holds the
+RTL before the coefficient clock-gate change, and on the clock-tree database
+of the current RTL, whose placement is final apart from the tree and the
+repair.
+
+.. table:: Revision B figures of revision A
+
+   ===================================================  =======  ==================  ========================
+   figure                                               limit    eco7 (routed)       current RTL (clock tree)
+   ===================================================  =======  ==================  ========================
+   tower register box, x (um)                                    577.4 to 696.5      576.5 to 696.5
+   tower register box, y (um)                                    1,636.7 to 1,663.2  1,640.5 to 1,667.0
+   farthest tower register from the buffer's edge (um)  200      157.7               163.1
+   north-east half from the register box (um)           5,335    925 to 2,525        921 to 2,521
+   logic cell density of the north band                 25%      0%                  0%
+   free sites in the north band (um2)                            51,700              51,686
+   longest decision register to its pin (um)            4,720    965                 538
+   ===================================================  =======  ==================  ========================
+
+Every figure is within its limit on both databases. The farthest point of the
+east half is well inside the tower stream's reach, so the order of revision
+B's tower pins along the east half is free as far as timing goes. At one
+repeater per 0.9 mm the 34 tower nets need about 100 repeaters at most, well
+inside revision B's 1,500 cells. The decision flip-flops drive the north pins
+through their port buffers and are left to the placer. Their longest distance
+to a pin is about a fifth of the reach that the 3.8 ns output delay leaves,
+so they need not move in revision B.
