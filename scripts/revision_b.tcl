@@ -36,7 +36,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# Buffers and hold delay cells pass a signal on unchanged; the flow puts them at the ports.
+# Buffers and hold delay cells pass a signal on unchanged, and the flow puts them at the ports.
 proc is_repeater {inst} {
   set master [$inst getMaster]
   return [expr {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dly* [$master getName]]}]
@@ -233,8 +233,8 @@ if {[dict size $decision] != 41 || [llength $faults]} {
 set pins_x1 [tcl::mathfunc::max {*}[lmap bterm [dict keys $decision] {[[lindex [$bterm getBPins] 0] getBBox] xMax}]]
 set band_depth 30.24
 set band_density_limit 25.0
-set band [list $pins_x1 [expr {[$core yMax] - round($band_depth * $dbu)}] [$core xMax] [$core yMax]]
-lassign $band band_x0 band_y0 band_x1 band_y1
+lassign [list $pins_x1 [expr {[$core yMax] - round($band_depth * $dbu)}] [$core xMax] [$core yMax]] \
+  band_x0 band_y0 band_x1 band_y1
 set area [dict create logic 0.0 fill 0.0 tap 0.0 antenna 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -288,7 +288,7 @@ set tower_input_budget [expr {$period - 3.4 - $uncertainty - $setup}]
 set tower_ready_budget [expr {$period - 3.4 - $uncertainty - $clock_to_output}]
 
 # A chain of sg13g2_buf_4 about 0.9 mm apart on the platform's mean signal wire is 0.61 ns per
-# mm at the slow corner, or 0.64 ns with the late derate; distances are Manhattan.
+# mm of Manhattan distance at the slow corner, or 0.64 ns with the late derate.
 set ns_per_mm 0.65
 
 set longest 0.0
