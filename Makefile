@@ -45,7 +45,7 @@ ci: model-test coef-pick-proof
 FINAL_RESULTS = $(ECO_RESULTS)
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
-OWN_CHECKS = scan-shift reset-xsim clock-tree check-routed
+OWN_CHECKS = scan-shift reset-xsim clock-tree check-routed revision-b
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --work build/scan_shift --threads $(CI_CORES)
