@@ -113,42 +113,6 @@ foreach net [$block getNets] {
 }
 puts "eco: $moved clock sinks moved to leaf nets"
 
-# sram clock buffers
-# The clock-tree hook of run route12 left each SRAM's own clock buffer where the tree net that
-# feeds it has its driver, up to 2 mm from the SRAM, so the SRAM's clock pins saw a slew of up
-# to 1 ns (placement estimate). Such a buffer moves beside the SRAM's clock pins, two rows
-# beyond the pin halo, so that only its single input runs the distance.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set offset [expr {round($::env(MMT_MACRO_HALO_PINS) * $dbu) + 2 * $row_height}]
-set relocated {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pins [lmap iterm [$inst getITerms] {expr {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
-  if {![llength $pins]} {
-    continue
-  }
-  set own [[[lindex $pins 0] getNet] getFirstOutput]
-  if {$own eq "NULL" || ![string match sram_clock_* [[$own getInst] getName]]} {
-    continue
-  }
-  set own [$own getInst]
-  set x [expr {round([tcl::mathop::+ {*}[lmap iterm $pins {lindex [$iterm getAvgXY] 1}]] / double([llength $pins]))}]
-  set y [lindex [[lindex $pins 0] getAvgXY] 2]
-  set box [$inst getBBox]
-  set y [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? [$box yMin] - $offset : [$box yMax] + $offset - $row_height}]
-  lassign [$own getLocation] own_x own_y
-  if {abs($own_x - $x) + abs($own_y - $y) <= 100 * $dbu} {
-    continue
-  }
-  puts [format "eco: %s moved %.0f um, beside %s" [$own getName] [expr {(abs($own_x - $x) + abs($own_y - $y)) / double($dbu)}] [$inst getName]]
-  $own setLocation $x $y
-  lappend relocated [$own getName]
-}
-puts "eco: [llength $relocated] sram clock buffers moved"
-
 # repair
 # Fill comes out so that new and larger cells find room, and goes back in after legalisation.
 # The global-route stage leaves some fanout, slew and capacitance misses, so repair_design runs
@@ -181,9 +145,7 @@ if {[info commands ::est::mmt_set_parasitics_src] eq ""} {
 # clk_core (route10: skew 0.635 ns against 0.6, an SRAM clock pin earliest). An added buffer
 # costs about 0.2 ns here, too much, so where an SRAM with its own clock buffer leads its
 # earliest capture register by more than 0.15 ns, that buffer is made smaller, one size at a
-# time, as long as the SRAM stays 0.05 ns ahead and its clock slew within 0.15 ns. A buffer
-# moved above is left as it is, since its nets still carry the extraction of their old shape
-# until they are routed again.
+# time, as long as the SRAM stays 0.05 ns ahead and its clock slew within 0.15 ns.
 proc sram_lead {name} {
   set captures {}
   foreach pin [get_fanout -from [get_pins $name/*DOUT*] -endpoints_only -flat] {
@@ -213,7 +175,7 @@ foreach inst [$block getInsts] {
   }
   set own [$own getInst]
   set before [sram_lead $name]
-  if {$before eq "" || [$own getName] in $relocated} {
+  if {$before eq ""} {
     continue
   }
   set lead $before
@@ -248,7 +210,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED" && $name ni $relocated} {
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
