@@ -489,3 +489,33 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - \-
+   * - route12
+     - ``41f5db5`` (RTL of ``fc0f272``)
+     - clock tree to detailed route and final report; synthesis and placement of route11
+     - -0.580
+     - -1.47
+     - -0.051 / 5
+     - 0
+     - 0
+     - 56.2%
+     - :doc:`route12`
+   * - cts13
+     - ``0caf742`` (branch ``cts-sram-buffer``)
+     - clock tree on route12's placement, three threads, stopped at global route; not merged
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`cts13`
+   * - signoff12
+     - ``5e36f8f`` (flow of ``41f5db5``)
+     - ``signoff run signoff/mmt.toml -D variant=base -j 6`` on route12 before its repair, every check in both modes
+     - -1.238
+     - \-
+     - -0.022 / 9
+     - \-
+     - see record
+     - \-
+     - :doc:`route12`

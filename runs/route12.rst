@@ -1,0 +1,108 @@
+The coefficient clock gate change, routed
+=========================================
+
+Run ``route12`` routes the RTL of ``fc0f272`` with the flow files of
+``41f5db5`` on twelve threads. Synthesis, floorplan and placement were taken
+from ``route11``'s build folder, whose stage inputs hash the same; the clock
+tree and every later stage ran again, since the clock-tree hook had changed
+(``41f5db5``: an SRAM's clock pins move up behind a buffer of their own when a
+net has no room).
+
+Clock tree
+----------
+
+From the stage's log::
+
+   sram clock pins back on the register tree, 7 buffers added
+   u_hit_buf_up.u_macro: clock pins moved up 2 buffers, 2.024 ns against 2.156 ns at its earliest capture register
+   clk_axi: 15 delay stages at its port, latest arrival 0.073 ns behind clk_core
+   clock clk_core with SRAM pins: 18996 sinks, insertion 2.582 ns, skew 0.557 ns
+   hold buffers: 880
+       final | ... |   -0.081 | ... |      7 | u_config.g_coef_side\[0\].g_word\[29\].g_byte\[0\].u_gate.u_cell/GATE
+
+Every SRAM now leads its earliest capture register (route11: ``u_hit_buf_up``
+23 ps late). The two earliest sinks of ``clk_core`` are SRAM clock pins
+(``u_hit_buf_up`` at 2.024 ns, ``u_tower_buf`` at 2.044 ns); the earliest
+register is at 2.117 ns (probe of ``4_cts.odb``, placement parasitics). The
+same probe read a clock slew of 1.008 ns at ``u_hit_buf_up``'s clock pins:
+once the pins had moved up two levels, their own buffer stood at the driver
+of the tree net above, about 2 mm from the SRAM. Run ``cts13`` tried the
+buffer beside the SRAM instead and made the tree worse.
+
+Global route
+------------
+
+No overflow (``Total 3517330 1228923 34.94% 0 / 0 / 0``). The stage's
+repair ended at -0.072 ns on one endpoint for setup and took 55 minutes to
+bring hold to its 0.03 ns margin with 573 buffers. The antenna repair found
+499 violations and took five rounds (106 and 2 jumpers, 553, 27, 3, 1 and 1
+diodes, 585 in all) and left one net. The stage's metrics after it: setup WNS -0.257 ns,
+TNS -0.55 ns, hold +0.023 ns, utilization 56.2%.
+
+Detailed route and final report
+-------------------------------
+
+Detailed routing took 57 minutes on twelve threads and ended with 0
+violations at its seventh pass (42,659, 9,255, 7,824, 325, 133, 76, 0), 8,856
+mm of wire. 43 nets break an antenna rule after it (route10: 40); the repair
+on the routed database repairs them. The flow's final report on its own
+extraction: setup WNS -0.580 ns, TNS -1.47 ns, hold -0.051 ns; 48 slew, 28
+capacitance and 38 fanout pins over their limits; utilization 56.2%; IR drop
+1.01%. ``make eco`` later merged the GDS of this variant once more, since the
+flow copies the technology LEF again and so renews the merge's inputs; the
+file came out the same size.
+
+The project's checks on the routed database (``6_final.odb``; the clock
+script on sign-off's extraction of it, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/check_routed.tcl``
+     - 4 of 5: routing, outline, pin sides, layers pass; the readout bus
+       crosses on Metal5 inside the band 110 of 136 times over
+       ``u_hit_buf_up`` and 82 over ``u_hit_buf_dn``, 82 wires outside it
+       (route10: 106, 87 and 130)
+   * - ``scripts/clock_tree.tcl``
+     - 8 of 9: insertion 2.428 ns, clk_axi 0.067 ns apart, largest fanout 8,
+       every SRAM ahead of its capture registers; skew 0.804 ns fails, with
+       ``u_hit_buf_up``'s clock pins at 1.624 ns, 0.417 ns ahead of their
+       earliest capture register
+   * - ``scripts/revision_b.tcl``
+     - 4 of 4 (tower registers at most 163.1 um from the tower buffer's east
+       edge, the north band free of logic, decision registers at most 538.4 um
+       from their pins)
+
+On sign-off's extraction ``u_hit_buf_up``'s clock arrives 0.4 ns earlier
+than the placement estimate had it, since the 2 mm wire from its buffer is
+routed on the upper layers. The repair on the routed database therefore puts
+delay buffers in front of that buffer (run ``eco8``).
+
+Sign-off before the repair (signoff12)
+--------------------------------------
+
+``signoff run signoff/mmt.toml -D variant=base -j 6`` on route12's routed
+level, beside the repair run ``eco8``. It judges the level as routed, so its
+misses are those that the repair on the routed database is there to take.
+From its log::
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 43 nets break an antenna rule: net42035 on Metal4 at place42035/A (ratio 418.93, at most 200.00), ...
+   OPEN  electrical   11 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 89 pins over; worst place34967/A 2.935 ns (at most 2.507), ...
+           fail capacitance/func/slow_1p08V_125C: 49 pins over; worst u_map_bank3.q[27]$_DFF_P_/Q 395.7 fF (at most 300), ...
+           fail capacitance/func/fast_1p32V_m40C: 11 pins over; worst u_map_bank2.u_macro/A_DOUT[19] 80.93 fF (at most 64), ...
+   OPEN  slack        31 of 36 items passed
+           fail setup/func/slow_1p08V_125C: -1.2381 ns (at least 0), u_bist.read_sel_d2[5]$_DFF_PN0_/Q to u_bist.bist_dout[7]$_DFF_PN0_/D; 71 of 40892 endpoints miss, by 14.9 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.02174 ns (at least 0), u_back_end.u_tower_ingest.tw_a_din[0]$_DFF_P_/Q to u_tower_buf.u_macro/A_DIN[0]; 9 of 40887 endpoints miss
+   FAIL  clocks       20 of 22 items passed
+           fail slew/func/typ_1p20V_25C: 260.11 ps (at most 150), u_config.coef_read[19]$_DFF_P_/CLK; 2 of 19426 pins over
+
+Lock, design, size, structure (with the 20 listed unread inputs), bench,
+placement, crossings, equiv, coverage, grid, parasitics, corners, macros,
+power, exceptions, constrained, sdc, routing, LVS (11 of 11), IR, gatesim (24
+of 24), rtl and mutants pass. The coefficient clock gate enables, eco7's
+worst paths, are gone from the setup misses; the worst is now the BIST read
+data select.
