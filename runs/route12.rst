@@ -106,3 +106,43 @@ power, exceptions, constrained, sdc, routing, LVS (11 of 11), IR, gatesim (24
 of 24), rtl and mutants pass. The coefficient clock gate enables, eco7's
 worst paths, are gone from the setup misses; the worst is now the BIST read
 data select.
+
+Repair on the routed database (eco8)
+------------------------------------
+
+``make eco`` on route12, eight threads, with the repair's parasitics source
+named (``b457d3a``) and the SRAM clock delay step (``5e36f8f``). A first
+start with the SRAM clock buffers moved beside their SRAMs was stopped before
+its repair, once ``cts13`` had shown what that move does to the tree. From
+the log::
+
+   worst slack max -1.238
+   worst slack min -0.022
+   eco: 65 clock sinks moved to leaf nets
+   eco: u_hit_buf_up.u_macro leads its capture registers by 0.436 ns, by 0.124 ns with sg13g2_buf_16 and 2 delay buffers
+   eco: u_map_bank2.u_macro leads its capture registers by 0.157 ns, by 0.141 ns with sg13g2_buf_8 and 0 delay buffers
+   eco: u_strip_mask.u_macro leads its capture registers by 0.227 ns, by 0.227 ns with sg13g2_buf_16 and 0 delay buffers
+   eco: u_tower_buf.u_macro leads its capture registers by 0.293 ns, by 0.079 ns with sg13g2_buf_8 and 2 delay buffers
+   [INFO RSZ-0038] Inserted 81 buffers in 109 nets.
+       final | ... |    0.028 | ... |      1 | u_hit_front.u_loader_dn.stage_coefficients\[43\]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 72 hold buffers.
+   eco: after the repair, before rerouting
+   worst slack max 0.028
+   worst slack min 0.020
+   eco: 171 cells added, 606 nets rerouted
+   [INFO ANT-0002] Found 62 net violations.
+   [INFO GRT-0015] Inserted 145 diodes.
+   [INFO ANT-0002] Found 6 net violations.
+   [INFO GRT-0015] Inserted 27 diodes.
+   [INFO ANT-0002] Found 1 net violations.
+   [INFO GRT-0015] Inserted 2 diodes.
+
+With a source named, the repair's buffers see wire: setup went from -1.238
+ns to +0.028 ns and hold from -0.022 ns to +0.020 ns on its mix of
+sign-off's extraction and the placement estimate, where eco7 had ended at
+-0.337 ns and made sign-off's setup worse. ``u_strip_mask`` stays 0.227 ns
+ahead, since one more buffer would have put it behind its capture registers,
+and ``u_map_bank3``'s pins share a tree net and were not looked at.
+Detailed routing after the repair ended with 0 violations each time (5, 4
+and 4 passes before the third antenna round). The repair's detailed routes took about 100 minutes on eight
+threads beside the sign-off run, against about 60 for eco7 on twelve.

@@ -11,10 +11,10 @@ kit.
 
 ![routed layout](runs/mmt_routed.png)
 
-The picture shows the routed and repaired design of run eco7 (commit
-`e4b95ea`, flow of `8f42da3`): the eight SRAMs (dark), the cells (blue) and
-fill (light), and the Metal5 wiring along the south edge (orange), where the
-readout bus crosses the hit buffers. It is drawn from the routed DEF by
+The picture shows the routed design of run route12 before its repair (flow
+of `41f5db5`): the eight SRAMs (dark), the cells (blue) and fill (light), and
+the Metal5 wiring along the south edge (orange), where the readout bus
+crosses the hit buffers. It is drawn from the routed DEF by
 `scripts/layout_picture.py`; other wiring is left out.
 
 ## Status
@@ -24,27 +24,26 @@ change followed, with its reason from a run (`fc0f272`, the coefficient clock
 gate enables, see the specification's RTL freeze section), and passes its
 testbench, coverage, mutant checks and the proof `make coef-pick-proof`.
 
-Run route10 rebuilt the level on a new machine from the checkout at
-`8f42da3`: no global-route overflow, antenna repair at global route kept its
-routes (0 violations on the global routes), detailed route with no violation,
-40 antenna nets after it. The repair on the routed database (run eco7) read
-sign-off's extraction (setup -1.247 ns, hold -0.034 ns), repaired, rerouted
-with no violation, cleared every antenna violation in two rounds and wrote
-the GDS. Its own fanout buffers, placed while the changed nets had no
-parasitics, made setup worse on the flow's extraction (-2.247 ns), so the
-repair needs parasitics for the nets it changes before it is run again.
-`signoff run` on eco7 (run signoff10) passes the netlist checks (equivalence,
-gate-level simulation, crossings, power, IR), LVS, clocks and hold; setup
-misses by 2.876 ns and some slew, capacitance and fanout limits are missed,
-all listed as pending; `structure` failed on 20 unread inputs that the
-specification ignores, listed since. Its DRC did not finish in
-the session (one deck part of nine still running, the others with 0 errors),
-so the run has no verdict; see `runs/signoff10.rst`. The RTL
-change was judged through global route in run route11 (the `u_config` gate
-enables left the worst list at the clock tree); the full route of that RTL
-is next. Figures are in `runs/route10.rst` and `runs/route11.rst`.
-Figures of older runs below are kept where no later run has measured the
-target.
+Run route12 routed that RTL with the flow of `41f5db5`: no global-route
+overflow, detailed route with no violation, 43 antenna nets after it, every
+SRAM clocked ahead of its capture registers. `signoff run` on this routed
+level before its repair (run signoff12, variant `base`) passes the netlist
+checks, LVS, IR, power, routing and the bench checks; it fails antenna (the
+43 nets, which the repair on the routed database takes) and clocks (two
+register clock pins at 260 ps against 150), and setup (-1.238 ns, 71
+endpoints, worst in `u_bist`), hold (-0.022 ns at one SRAM input) and the
+electrical limits stay open; its DRC is reported below. The repair on the
+routed database now gives the nets it changes a placement estimate (run eco7
+gave them none, which made setup 2.876 ns short at sign-off), and puts delay
+buffers in front of the clock buffer of an SRAM far ahead of its capture
+registers (`u_hit_buf_up` by 0.436 ns on sign-off's extraction, behind the
+skew of 0.804 ns). Its run on route12 (run eco8) repaired to +0.028 ns setup
+and +0.020 ns hold on its estimate before rerouting, and took the SRAM far
+ahead from 0.436 to 0.124 ns; it had not ended its last antenna round when
+these figures were written, so nothing of it is measured after rerouting.
+Figures are in `runs/route12.rst`, `runs/cts13.rst` and
+`runs/signoff10.rst`. Figures of older runs below are kept where no later
+run has measured the target.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -62,23 +61,23 @@ target.
 | setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint) | `854e70a`, place4 |
 | control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown, on the repaired netlist | `e4b95ea`, eco7 (`make reset-xsim`) |
 | CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run; 1,179 s on a fresh clone of `4fd2fdf` | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11; `4fd2fdf`, ci12 |
-| global route overflow | none | 0 | `8f42da3`, route10; `fc0f272`, route11 |
-| detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `8f42da3`, route10, eco7 |
-| readout bus over the hit buffers | every bus net on Metal5 inside the band | 106 of 136 over the upstream buffer and 87 of 136 over the downstream one; 130 wires cross a buffer outside the band | `8f42da3`, route10, eco7 |
-| setup and hold, routed, every mode and corner | 0 ns | sign-off on eco7: setup -2.876 ns at the slow corner (111 endpoints), hold met at every corner and mode; before the repair -1.247 ns and -0.034 ns on sign-off's SPEF | `e4b95ea`, signoff10; `8f42da3`, route10 |
-| setup and hold after the repair on the routed database | 0 ns | flow's extraction: setup -2.247 ns (26 endpoints, through the repair's own fanout buffers), hold +0.008 ns; the repair's estimate before rerouting was -0.337 ns at 14 `u_config` clock gate enables, the reason for `fc0f272` | `8f42da3`, eco7 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | sign-off on eco7: 11 slew pins (2.576 ns against 2.507), 44 capacitance pins (396.4 fF against 300) and one fanout of 9 at the slow corner; an SRAM output 69.46 fF against 64 at the fast corner | `e4b95ea`, signoff10 |
-| antenna | no violation | pass (sign-off's antenna check on eco7); 40 nets after detailed routing (route10), cleared by the repair | `e4b95ea`, signoff10; `8f42da3`, route10, eco7 |
-| clock insertion and skew | 2.7 ns, 0.6 ns | 2.341 ns, 0.635 ns (flow's extraction, `scripts/clock_tree.tcl`; earliest sink an SRAM clock pin); one branch net with 9 loads against 8 | `8f42da3`, eco7 |
-| clk_axi insertion against clk_core | within 0.3 ns | 0.002 ns at the latest arrivals | `8f42da3`, eco7 |
-| SRAM clock pins against capture registers | not later | every pin no later (eco7); route11's tree has one SRAM 23 ps late, listed as pending | `8f42da3`, eco7; `fc0f272`, route11 |
-| clock slew | 150 ps (typical corner) | met (sign-off's clocks check, 22 of 22) | `e4b95ea`, signoff10 |
+| global route overflow | none | 0 | `8f42da3`, route10; `41f5db5`, route12 |
+| detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `41f5db5`, route12 |
+| readout bus over the hit buffers | every bus net on Metal5 inside the band | 110 of 136 over the upstream buffer and 82 of 136 over the downstream one; 82 wires cross a buffer outside the band | `41f5db5`, route12 |
+| setup and hold, routed, every mode and corner | 0 ns | sign-off on route12 before its repair: setup -1.238 ns at the slow corner (71 endpoints, worst `u_bist.read_sel_d2` to `bist_dout`), hold -0.022 ns at the fast corner (9 endpoints at `u_tower_buf` data inputs) | `41f5db5`, signoff12 |
+| setup and hold after the repair on the routed database | 0 ns | the repair's own estimate before rerouting (sign-off's extraction, placement estimate on the nets it changed): setup +0.028 ns, hold +0.020 ns, from -1.238 ns and -0.022 ns; not yet measured after rerouting | `5e36f8f`, eco8 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | sign-off on route12 before its repair: 89 slew pins (2.935 ns against 2.507) and 49 capacitance pins (395.7 fF against 300) at the slow corner, an SRAM output 80.93 fF against 64 at the fast corner; no fanout miss | `41f5db5`, signoff12 |
+| antenna | no violation | sign-off on route12 before its repair: 43 nets; the repair on the routed database takes them | `41f5db5`, signoff12 |
+| clock insertion and skew | 2.7 ns, 0.6 ns | 2.428 ns, 0.804 ns on route12 before its repair (`scripts/clock_tree.tcl`, sign-off's extraction, slow corner; earliest sink `u_hit_buf_up`'s clock pins, 0.417 ns ahead of their capture registers); largest clock fanout 8 | `41f5db5`, route12 |
+| clk_axi insertion against clk_core | within 0.3 ns | 0.067 ns at the latest arrivals | `41f5db5`, route12 |
+| SRAM clock pins against capture registers | not later | every pin ahead, by 0.071 to 0.444 ns | `41f5db5`, route12 |
+| clock slew | 150 ps (typical corner) | sign-off on route12 before its repair: 2 register clock pins over, 260.11 ps at `u_config.coef_read[19]` | `41f5db5`, signoff12 |
 | scan shift simulation | every chain shifts | 6 of 6 chains (3,237 to 3,238 flip-flops, 3,911 shift cycles) on the repaired netlist | `e4b95ea`, eco7 (`make scan-shift`) |
-| placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `e4b95ea`, signoff10 |
-| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | equiv, rtl, crossings, gatesim (24 of 24), power and ir pass; structure fails on 20 unread inputs that the specification ignores, listed under `[[allow]]` since (`daccadd`) | `e4b95ea`, signoff10 |
-| static IR drop | 3% per rail | pass (sign-off's ir check); flow's own analysis 0.79% on VDD, 1.01% on VSS | `e4b95ea`, signoff10; `8f42da3`, eco7 |
-| DRC | clean | not judged: in signoff10 every deck part that ended (front, back, wells, extra1 to extra5) reported 0 errors, and extra0's own log ends with 0 errors after 7,878 s, seven minutes before the session ended and before sign-off wrote its verdict | `e4b95ea`, signoff10 |
-| revision B | signed off | not started | |
+| placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `41f5db5`, signoff12 |
+| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | pass, gatesim 24 of 24, structure with the 20 listed unread inputs | `41f5db5`, signoff12 |
+| static IR drop | 3% per rail | pass (sign-off's ir check); flow's own analysis 1.01% | `41f5db5`, signoff12, route12 |
+| DRC | clean | not judged yet: in signoff12 (route12 before its repair) eight of nine deck parts (front, back, wells, extra1 to extra5) ended with 0 errors, and extra0, which took 7,878 s in signoff10, was still running | `5e36f8f`, signoff12 |
+| revision B | signed off | not started; revision A holds its tower registers, north band and port reach (`scripts/revision_b.tcl`, 4 of 4 on route12) | `41f5db5`, route12 |
 
 Runs ci1, ci3 to ci8 and ci10 to ci12 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
 is recorded in `runs/index.rst`.
@@ -120,7 +119,8 @@ the routed database (`make eco`, which reads sign-off's own extraction of the
 routed level and works in the flow variant `eco`), runs `signoff run
 signoff/mmt.toml` (every check, both modes) on the repaired level and then the
 project's own checks (`make own-checks`: scan shift simulation, four-state
-reset simulation, clock insertion and skew, routed floorplan targets). Each
+reset simulation, clock insertion and skew, routed floorplan targets, and
+revision B's tower registers, north band and port reach with `make revision-b`). Each
 flow stage is redone only when the content of its settings or hooks changes.
 `make views` writes the hand-off views to `build/views`: GDS, netlist, SPEF,
 the two mode SDCs, an abstract LEF and one Liberty model for each of the slow
