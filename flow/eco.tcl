@@ -145,7 +145,10 @@ if {[info commands ::est::mmt_set_parasitics_src] eq ""} {
 # clk_core (route10: skew 0.635 ns against 0.6, an SRAM clock pin earliest). An added buffer
 # costs about 0.2 ns here, too much, so where an SRAM with its own clock buffer leads its
 # earliest capture register by more than 0.15 ns, that buffer is made smaller, one size at a
-# time, as long as the SRAM stays 0.05 ns ahead and its clock slew within 0.15 ns.
+# time, as long as the SRAM stays 0.05 ns ahead and its clock slew within 0.15 ns. An SRAM
+# still more than 0.15 ns ahead gets up to four sg13g2_buf_2 in front of that buffer, on the
+# same terms (route12 on sign-off's extraction: u_hit_buf_up 0.436 ns ahead, its buffer 2 mm
+# away and too slow an edge to size down).
 proc sram_lead {name} {
   set captures {}
   foreach pin [get_fanout -from [get_pins $name/*DOUT*] -endpoints_only -flat] {
@@ -163,7 +166,9 @@ proc sram_lead {name} {
 proc sram_clock_slew {name} {
   return [tcl::mathfunc::max {*}[lmap pin [get_pins $name/*CLK] {get_property $pin slew_max_rise}]]
 }
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set resized 0
+set delays 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -193,10 +198,31 @@ foreach inst [$block getInsts] {
     }
     incr resized
   }
-  puts [format "eco: %s leads its capture registers by %.3f ns, by %.3f ns with %s" $name $before $lead \
-    [[$own getMaster] getName]]
+  set added 0
+  while {$lead > 0.15 && $added < 4} {
+    set input [[$own findITerm A] getNet]
+    lassign [$own getLocation] x y
+    insert_buffer -net [$input getName] -load_pins [list [get_pins [$own getName]/A]] -buffer_cell sg13g2_buf_2 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+    set trial [sram_lead $name]
+    if {$trial < 0.05} {
+      set delay_net [[$own findITerm A] getNet]
+      set buffer [[$delay_net getFirstOutput] getInst]
+      [$own findITerm A] disconnect
+      [$own findITerm A] connect $input
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delay_net
+      break
+    }
+    set lead $trial
+    incr added
+  }
+  incr delays $added
+  puts [format "eco: %s leads its capture registers by %.3f ns, by %.3f ns with %s and %d delay buffers" \
+    $name $before $lead [[$own getMaster] getName] $added]
 }
-puts "eco: $resized sram clock buffer size steps"
+puts "eco: $resized sram clock buffer size steps, $delays delay buffers"
 
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(MMT_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
