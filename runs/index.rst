@@ -519,3 +519,13 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - see record
      - \-
      - :doc:`route12`
+   * - eco8
+     - ``700c09b`` (flow of ``41f5db5``)
+     - repair on route12's routed database, reroute and antenna rounds; the figures are the repair's estimate before rerouting
+     - +0.028
+     - \-
+     - +0.020 / 0
+     - \-
+     - 0 after each reroute
+     - \-
+     - :doc:`route12`

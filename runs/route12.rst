@@ -111,7 +111,7 @@ Repair on the routed database (eco8)
 ------------------------------------
 
 ``make eco`` on route12, eight threads, with the repair's parasitics source
-named (``b457d3a``) and the SRAM clock delay step (``5e36f8f``). A first
+named (``b457d3a``) and the SRAM clock delay step (``700c09b``). A first
 start with the SRAM clock buffers moved beside their SRAMs was stopped before
 its repair, once ``cts13`` had shown what that move does to the tree. From
 the log::

@@ -65,7 +65,7 @@ run has measured the target.
 | detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `41f5db5`, route12 |
 | readout bus over the hit buffers | every bus net on Metal5 inside the band | 110 of 136 over the upstream buffer and 82 of 136 over the downstream one; 82 wires cross a buffer outside the band | `41f5db5`, route12 |
 | setup and hold, routed, every mode and corner | 0 ns | sign-off on route12 before its repair: setup -1.238 ns at the slow corner (71 endpoints, worst `u_bist.read_sel_d2` to `bist_dout`), hold -0.022 ns at the fast corner (9 endpoints at `u_tower_buf` data inputs) | `41f5db5`, signoff12 |
-| setup and hold after the repair on the routed database | 0 ns | the repair's own estimate before rerouting (sign-off's extraction, placement estimate on the nets it changed): setup +0.028 ns, hold +0.020 ns, from -1.238 ns and -0.022 ns; not yet measured after rerouting | `5e36f8f`, eco8 |
+| setup and hold after the repair on the routed database | 0 ns | the repair's own estimate before rerouting (sign-off's extraction, placement estimate on the nets it changed): setup +0.028 ns, hold +0.020 ns, from -1.238 ns and -0.022 ns; not yet measured after rerouting | `700c09b`, eco8 |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | sign-off on route12 before its repair: 89 slew pins (2.935 ns against 2.507) and 49 capacitance pins (395.7 fF against 300) at the slow corner, an SRAM output 80.93 fF against 64 at the fast corner; no fanout miss | `41f5db5`, signoff12 |
 | antenna | no violation | sign-off on route12 before its repair: 43 nets; the repair on the routed database takes them | `41f5db5`, signoff12 |
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.428 ns, 0.804 ns on route12 before its repair (`scripts/clock_tree.tcl`, sign-off's extraction, slow corner; earliest sink `u_hit_buf_up`'s clock pins, 0.417 ns ahead of their capture registers); largest clock fanout 8 | `41f5db5`, route12 |
