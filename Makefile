@@ -107,7 +107,7 @@ views: eco
 # sign-off check in both modes, and the project's own checks. A sign-off verdict other than PASS
 # or OPEN stops it.
 signoff: eco
-	signoff run $(CONFIG) -j $(FLOW_CORES) --out build/signoff/full
+	signoff run $(CONFIG) -j $(FLOW_CORES) --record --out build/signoff/full
 	$(MAKE) --no-print-directory own-checks
 
 include Makefile.flow

@@ -516,7 +516,7 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - -0.022 / 9
      - \-
-     - see record
+     - 0 (SIGNOFF FAIL: antenna, clocks, record)
      - \-
      - :doc:`route12`
    * - eco8

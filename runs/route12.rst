@@ -100,7 +100,16 @@ From its log::
    FAIL  clocks       20 of 22 items passed
            fail slew/func/typ_1p20V_25C: 260.11 ps (at most 150), u_config.coef_read[19]$_DFF_P_/CLK; 2 of 19426 pins over
 
-Lock, design, size, structure (with the 20 listed unread inputs), bench,
+   PASS  drc          3 of 3 items passed, 10278 s
+           note: density was not checked
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for mmt: run once with --record, and commit it
+   SIGNOFF FAIL mmt (not signed off): 25 passed; failed: antenna, clocks, record; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+DRC passes on the GDS of route12, SRAMs as the kit's black boxes; its longest
+deck part (``extra0``) took 8,870 s beside the repair run. ``record`` asks for
+the figures of a run written with ``--record`` and committed, which ``make
+signoff`` now does. Lock, design, size, structure (with the 20 listed unread inputs), bench,
 placement, crossings, equiv, coverage, grid, parasitics, corners, macros,
 power, exceptions, constrained, sdc, routing, LVS (11 of 11), IR, gatesim (24
 of 24), rtl and mutants pass. The coefficient clock gate enables, eco7's

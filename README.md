@@ -28,11 +28,12 @@ Run route12 routed that RTL with the flow of `41f5db5`: no global-route
 overflow, detailed route with no violation, 43 antenna nets after it, every
 SRAM clocked ahead of its capture registers. `signoff run` on this routed
 level before its repair (run signoff12, variant `base`) passes the netlist
-checks, LVS, IR, power, routing and the bench checks; it fails antenna (the
-43 nets, which the repair on the routed database takes) and clocks (two
-register clock pins at 260 ps against 150), and setup (-1.238 ns, 71
-endpoints, worst in `u_bist`), hold (-0.022 ns at one SRAM input) and the
-electrical limits stay open; its DRC is reported below. The repair on the
+checks, LVS, IR, power, routing, DRC and the bench checks. Its verdict is
+SIGNOFF FAIL: antenna (the 43 nets, which the repair on the routed database
+takes), clocks (two register clock pins at 260 ps against 150) and record
+(no `runs/signoff.csv` yet, which `make signoff` now writes with `--record`)
+fail, and setup (-1.238 ns, 71 endpoints, worst in `u_bist`), hold (-0.022 ns
+at one SRAM input) and the electrical limits stay open. The repair on the
 routed database now gives the nets it changes a placement estimate (run eco7
 gave them none, which made setup 2.876 ns short at sign-off), and puts delay
 buffers in front of the clock buffer of an SRAM far ahead of its capture
@@ -76,7 +77,7 @@ run has measured the target.
 | placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `41f5db5`, signoff12 |
 | sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | pass, gatesim 24 of 24, structure with the 20 listed unread inputs | `41f5db5`, signoff12 |
 | static IR drop | 3% per rail | pass (sign-off's ir check); flow's own analysis 1.01% | `41f5db5`, signoff12, route12 |
-| DRC | clean | not judged yet: in signoff12 (route12 before its repair) eight of nine deck parts (front, back, wells, extra1 to extra5) ended with 0 errors, and extra0, which took 7,878 s in signoff10, was still running | `5e36f8f`, signoff12 |
+| DRC | clean | pass on route12's GDS before its repair (sign-off's drc, 3 of 3; SRAMs as the kit's black boxes, density not checked); the repaired GDS is not checked yet | `5e36f8f`, signoff12 |
 | revision B | signed off | not started; revision A holds its tower registers, north band and port reach (`scripts/revision_b.tcl`, 4 of 4 on route12) | `41f5db5`, route12 |
 
 Runs ci1, ci3 to ci8 and ci10 to ci12 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
@@ -117,7 +118,8 @@ it.
 `make signoff` rebuilds the level from the checkout to GDS, repairs it on
 the routed database (`make eco`, which reads sign-off's own extraction of the
 routed level and works in the flow variant `eco`), runs `signoff run
-signoff/mmt.toml` (every check, both modes) on the repaired level and then the
+signoff/mmt.toml --record` (every check, both modes; its figures go to
+`runs/signoff.csv`, which is committed with the run) on the repaired level and then the
 project's own checks (`make own-checks`: scan shift simulation, four-state
 reset simulation, clock insertion and skew, routed floorplan targets, and
 revision B's tower registers, north band and port reach with `make revision-b`). Each
