@@ -529,3 +529,13 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - 0 after each reroute
      - \-
      - :doc:`route12`
+   * - ci13
+     - ``64f571a``
+     - ``.ci/run`` on a fresh clone with an empty HOME, passed in 1,417 s beside eco8 (eight threads) and signoff12's last DRC deck part
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
