@@ -142,13 +142,13 @@ if {[info commands ::est::mmt_set_parasitics_src] eq ""} {
 # sram clock delay
 # The clock-tree hook moves an SRAM's clock pins up the tree a whole buffer level at a time, so
 # an SRAM can end up 0.1 to 0.2 ns ahead of its capture registers and be the earliest sink of
-# clk_core (route10: skew 0.635 ns against 0.6, an SRAM clock pin earliest). An added buffer
-# costs about 0.2 ns here, too much, so where an SRAM with its own clock buffer leads its
-# earliest capture register by more than 0.15 ns, that buffer is made smaller, one size at a
-# time, as long as the SRAM stays 0.05 ns ahead and its clock slew within 0.15 ns. An SRAM
-# still more than 0.15 ns ahead gets up to four sg13g2_buf_2 in front of that buffer, on the
-# same terms (route12 on sign-off's extraction: u_hit_buf_up 0.436 ns ahead, its buffer 2 mm
-# away and too slow an edge to size down).
+# clk_core (route10: skew 0.635 ns against 0.6, an SRAM clock pin earliest). Where an SRAM with
+# its own clock buffer leads its earliest capture register by more than 0.15 ns, that buffer is
+# made smaller, one size at a time, as long as the SRAM stays 0.05 ns ahead and its clock slew
+# within 0.15 ns. An SRAM still more than 0.15 ns ahead gets up to four sg13g2_buf_2 in front of
+# that buffer, each kept only if the SRAM stays 0.05 ns ahead (route12 on sign-off's
+# extraction: u_hit_buf_up 0.436 ns ahead, its buffer 2 mm away with too slow an edge to size
+# down).
 proc sram_lead {name} {
   set captures {}
   foreach pin [get_fanout -from [get_pins $name/*DOUT*] -endpoints_only -flat] {
