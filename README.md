@@ -77,8 +77,8 @@ run has measured the target.
 | placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `41f5db5`, signoff12 |
 | sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | pass, gatesim 24 of 24, structure with the 20 listed unread inputs | `41f5db5`, signoff12 |
 | static IR drop | 3% per rail | pass (sign-off's ir check); flow's own analysis 1.01% | `41f5db5`, signoff12, route12 |
-| DRC | clean | pass on route12's GDS before its repair (sign-off's drc, 3 of 3; SRAMs as the kit's black boxes, density not checked); the repaired GDS is not checked yet | `5e36f8f`, signoff12 |
-| revision B | signed off | not started; revision A holds its tower registers, north band and port reach (`scripts/revision_b.tcl`, 4 of 4 on route12) | `41f5db5`, route12 |
+| DRC | clean | pass on route12's GDS before its repair (sign-off's drc, 3 of 3; SRAMs as the kit's black boxes, density not checked); the repaired GDS is not checked yet | `41f5db5`, signoff12 |
+| revision B | signed off | not started; revision A holds its tower registers, north band and port reach (`scripts/revision_b.tcl`, 4 of 4 on route12) | `5e36f8f` (script), `41f5db5` (layout), route12 |
 
 Runs ci1, ci3 to ci8 and ci10 to ci13 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
 is recorded in `runs/index.rst`.
