@@ -539,3 +539,63 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - \-
+   * - eco9
+     - ``d931e32`` (flow of ``41f5db5``)
+     - repair on route12 again (eco8 was ended by a stop), reroute, three antenna rounds, final report and GDS; flow report on its nominal extraction
+     - +0.11
+     - 0.00
+     - -0.04 / 3
+     - \-
+     - 0
+     - 56%
+     - :doc:`route12`
+   * - signoff13
+     - ``d931e32``
+     - ``make signoff FLOW_CORES=8`` on eco9, every check in both modes, ``--record``
+     - -0.437
+     - -3.207
+     - -0.037 / 2
+     - \-
+     - 0 (SIGNOFF FAIL: antenna)
+     - \-
+     - :doc:`route12`
+   * - own13
+     - ``d931e32``
+     - own checks on eco9 by hand: clock tree 8 of 9 (skew 0.607 ns), check_routed 4 of 5, reset-xsim and revision-b pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`route12`
+   * - rcfit1
+     - ``85f0f96``
+     - probe: flow wire estimates against sign-off's extraction on route12, fitted values written to ``flow/layer_rc.tcl``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`rcfit1`
+   * - route13
+     - ``85f0f96``
+     - floorplan to detailed route and final report with the fitted wire values; 0 DRT violations, 48 antenna nets after it; flow report on its nominal extraction
+     - -0.27
+     - -0.62
+     - \-
+     - 0
+     - 0
+     - \-
+     - :doc:`route13`
+   * - ci14
+     - ``f472f5a``
+     - ``.ci/run`` on a fresh clone with an empty HOME, passed in 1,349 s beside route13 and signoff13
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

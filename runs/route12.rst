@@ -155,3 +155,97 @@ and ``u_map_bank3``'s pins share a tree net and were not looked at.
 Detailed routing after the repair ended with 0 violations each time (5, 4
 and 4 passes before the third antenna round). The repair's detailed routes took about 100 minutes on eight
 threads beside the sign-off run, against about 60 for eco7 on twelve.
+
+Repair on the routed database, repeated (eco9)
+----------------------------------------------
+
+eco8 was ended by the session's stop in its last antenna round, so ``make
+eco`` ran again on twelve threads with the same files. Its repair came out
+the same as eco8's line for line (the same 65 sink moves, SRAM delays, 81 and
+72 buffers, +0.028 and +0.020 ns). Detailed routing ended with 0 violations
+after the repair and after each of three antenna rounds (62, 6, 1 and 1 nets
+found); one net is left. The script took 94 minutes, the final report and GDS
+16 more. The flow's final report on its own nominal extraction: setup
++0.11 ns, hold -0.04 ns at the slow corner (``u_tower_buf`` data inputs), 4
+slew pins (``u_hit_buf_up``'s clock pins, 0.40 ns against 0.38), 17
+capacitance pins, utilization 56%.
+
+Sign-off of the repaired level (signoff13)
+------------------------------------------
+
+``make signoff FLOW_CORES=8``: the flow and the repair were up to date, and
+``signoff run signoff/mmt.toml -j 8 --record`` ran every check in both modes
+on eco9's GDS. From its log::
+
+   FAIL  antenna      0 of 1 items passed, 285 s
+           fail nets: 1 nets break an antenna rule: net46698 on Metal3 at u_fit_core.g_lane[1].u_crossbar.u_gate.u_cell_copy_104/GATE (ratio 266.86, at most 200.00)
+   OPEN  electrical   11 of 19 items passed, 773 s
+           fail slew/func/slow_1p08V_125C: 9 pins over; worst u_hit_front.u_loader_up.u_premultiply.g_term[4].low_shifted[4]$_DFF_P_/SCD 2.544 ns (at most 2.507), ...
+           fail capacitance/func/slow_1p08V_125C: 34 pins over; worst u_map_bank3.q[27]$_DFF_P_/Q 396.3 fF (at most 300), ...
+           fail capacitance/func/fast_1p32V_m40C: 5 pins over; worst u_map_bank2.u_macro/A_DOUT[19] 80.98 fF (at most 64), ...
+   OPEN  slack        31 of 36 items passed, 788 s
+           fail setup/func/slow_1p08V_125C: -0.43669 ns (at least 0), u_bist.read_sel_d2[5]$_DFF_PN0_/Q to u_bist.bist_dout[10]$_DFF_PN0_/D; 30 of 40892 endpoints miss, by 3.207 ns in all
+           fail hold/func/slow_1p08V_125C: -0.026194 ns (at least 0), u_back_end.u_tower_ingest.tw_a_din[19]$_DFF_P_/Q to u_tower_buf.u_macro/A_DIN[19]; 2 of 40887 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.036975 ns (at least 0), u_back_end.u_calo_matcher.tw_b_addr[7]$_DFFE_PN0P_/Q to u_tower_buf.u_macro/B_ADDR[7]; 2 of 40887 endpoints miss
+   PASS  clocks       22 of 22 items passed, 1606 s
+   PASS  drc          3 of 3 items passed, 8092 s
+           note: density was not checked
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mmt (not signed off): 26 passed; failed: antenna; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff12 (before the repair)
+     - signoff13 (after it)
+   * - setup WNS, slow corner (ns)
+     - -1.238, 71 endpoints
+     - -0.437, 30 endpoints
+   * - hold WNS (ns)
+     - -0.022 fast, 9 endpoints
+     - -0.026 slow and -0.037 fast, 2 endpoints each
+   * - antenna nets
+     - 43
+     - 1
+   * - clock pin slew, typical corner
+     - 2 pins over (260 ps)
+     - pass
+   * - slew and capacitance pins over, slow corner
+     - 89 and 49
+     - 9 and 34
+
+The repair's own estimate (+0.028 ns) was 0.46 ns better than sign-off's
+figure. The nets that it changed were estimated with the platform's wire
+values, which read Metal5 at 0.086 fF/um where sign-off has 0.213 (probe
+``rcfit1``), and the worst paths, the BIST read data gathered from the eight
+SRAMs and the coefficient loader, run long on Metal5. The largest
+capacitance misses (``u_map_bank3.q[27]`` at 396 fF) are nets that the repair
+left alone for the same reason. Lock, design, size, bench, structure,
+placement, crossings, coverage, equiv, grid, macros, parasitics, corners,
+exceptions, constrained, clocks, sdc, power, routing, gatesim, LVS (11 of
+11), rtl, mutants, IR, DRC (SRAMs as the kit's black boxes, density not
+checked) and goals pass. ``make signoff`` stops at a failed verdict, so the
+own checks below were started by hand on the same files.
+
+Own checks on eco9
+------------------
+
+``scripts/clock_tree.tcl`` on eco9's database and signoff13's slow SPEF (run
+by hand with the same inputs as ``make clock-tree``): 8 of 9. Insertion
+2.436 ns, clk_axi 0.076 ns apart, largest fanout 8, every SRAM ahead of its
+capture registers (by 0.034 to 0.277 ns); skew 0.607 ns fails by 7 ps, the
+earliest sink now a register (``u_fit_core.u_hit_table.g_fit_plane[1].slot1[60]``
+at 1.829 ns) and the latest 2.436 ns. ``u_hit_buf_up``'s clock moved from
+1.624 to 1.908 ns.
+
+A stricter copy of the kit's antenna deck (a diode counts only where it sits
+on the gate's own lower-metal wiring; ``signoff help closing``), run by hand
+with KLayout on route12's GDS and on eco9's, found gates at 124 places (worst
+ratio 855) before the repair and 3 after it: one at 268.1, the net above,
+and two at 200.0.
+
+``scripts/check_routed.tcl`` on eco9: 4 of 5, the readout bus as on route12
+(110 and 82 of 136 crossings inside the band, 86 wires over a hit buffer
+outside it). ``make reset-xsim``: 1,650 control output samples, none unknown.
+``make revision-b``: 4 of 4, the variant fails as it must.

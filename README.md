@@ -11,11 +11,11 @@ kit.
 
 ![routed layout](runs/mmt_routed.png)
 
-The picture shows the routed design of run route12 before its repair (flow
-of `41f5db5`): the eight SRAMs (dark), the cells (blue) and fill (light), and
-the Metal5 wiring along the south edge (orange), where the readout bus
-crosses the hit buffers. It is drawn from the routed DEF by
-`scripts/layout_picture.py`; other wiring is left out.
+The picture shows the routed design after its repair on the routed database
+(run eco9, flow of `d931e32` on route12): the eight SRAMs (dark), the cells
+(blue) and fill (light), and the Metal5 wiring along the south edge (orange),
+where the readout bus crosses the hit buffers. It is drawn from the routed
+DEF by `scripts/layout_picture.py`; other wiring is left out.
 
 ## Status
 
@@ -24,27 +24,25 @@ change followed, with its reason from a run (`fc0f272`, the coefficient clock
 gate enables, see the specification's RTL freeze section), and passes its
 testbench, coverage, mutant checks and the proof `make coef-pick-proof`.
 
-Run route12 routed that RTL with the flow of `41f5db5`: no global-route
-overflow, detailed route with no violation, 43 antenna nets after it, every
-SRAM clocked ahead of its capture registers. `signoff run` on this routed
-level before its repair (run signoff12, variant `base`) passes the netlist
-checks, LVS, IR, power, routing, DRC and the bench checks. Its verdict is
-SIGNOFF FAIL: antenna (the 43 nets, which the repair on the routed database
-takes), clocks (two register clock pins at 260 ps against 150) and record
-(no `runs/signoff.csv` yet, which `make signoff` now writes with `--record`)
-fail, and setup (-1.238 ns, 71 endpoints, worst in `u_bist`), hold (-0.022 ns
-at one SRAM input) and the electrical limits stay open. The repair on the
-routed database now gives the nets it changes a placement estimate (run eco7
-gave them none, which made setup 2.876 ns short at sign-off), and puts delay
-buffers in front of the clock buffer of an SRAM far ahead of its capture
-registers (`u_hit_buf_up` by 0.436 ns on sign-off's extraction, behind the
-skew of 0.804 ns). Its run on route12 (run eco8) repaired to +0.028 ns setup
-and +0.020 ns hold on its estimate before rerouting, and took the SRAM far
-ahead from 0.436 to 0.124 ns; it had not ended its last antenna round when
-these figures were written, so nothing of it is measured after rerouting.
-Figures are in `runs/route12.rst`, `runs/cts13.rst` and
-`runs/signoff10.rst`. Figures of older runs below are kept where no later
-run has measured the target.
+Run route12 routed that RTL with the flow of `41f5db5`, and run eco9 repaired
+it on the routed database (`d931e32`). `make signoff` on eco9 (run signoff13,
+every check in both modes, `--record`) gives SIGNOFF FAIL: one antenna net
+fails, and setup (-0.437 ns, 30 endpoints, the BIST read data), hold
+(-0.037 ns, two SRAM inputs) and 9 slew and 34 capacitance pins stay open;
+DRC, LVS, clocks, IR, power, routing, gatesim, equivalence and the bench
+checks pass. Of the own checks, clock skew misses by 7 ps (0.607 ns) and the
+readout bus leaves its band in places; the others pass.
+
+The repair had estimated +0.028 ns. A fit of route12's routed nets against
+sign-off's extraction (probe rcfit1) showed the platform's wire values far
+off on this kit (Metal2 and Metal3 resistance five and three times too high,
+Metal5 capacitance less than half, vias 2 ohm against 20). The flow now reads
+fitted values (`85f0f96`); run route13 with them is routed to 0 violations,
+with a clock-tree estimate of 2.035 ns insertion and 0.397 ns skew and less
+than half the hold buffers. Its repair and sign-off are the next runs.
+Figures are in `runs/route12.rst`, `runs/rcfit1.rst` and `runs/route13.rst`.
+Figures of older runs below are kept where no later run has measured the
+target.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -60,27 +58,27 @@ run has measured the target.
 | scan chains | 6, equal within 5% | 3,237 to 3,238 flip-flops, 2 lockup latches | `854e70a`, place4 |
 | constraints, early sign-off | `signoff run --early` | PARTIAL: sdc, constrained, exceptions pass | `baf971e`, ci3 |
 | setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint) | `854e70a`, place4 |
-| control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown, on the repaired netlist | `e4b95ea`, eco7 (`make reset-xsim`) |
-| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run; 1,179 s on a fresh clone of `4fd2fdf`; 1,417 s on a fresh clone of `64f571a` beside a repair and a sign-off run | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11; `4fd2fdf`, ci12; `64f571a`, ci13 |
+| control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown, on the repaired netlist | `d931e32`, eco9 (`make reset-xsim`) |
+| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run; 1,179 s on a fresh clone of `4fd2fdf`; 1,417 s on a fresh clone of `64f571a` beside a repair and a sign-off run; 1,349 s on a fresh clone of `f472f5a` beside a routing and a sign-off run | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11; `4fd2fdf`, ci12; `64f571a`, ci13; `f472f5a`, ci14 |
 | global route overflow | none | 0 | `8f42da3`, route10; `41f5db5`, route12 |
 | detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `41f5db5`, route12 |
-| readout bus over the hit buffers | every bus net on Metal5 inside the band | 110 of 136 over the upstream buffer and 82 of 136 over the downstream one; 82 wires cross a buffer outside the band | `41f5db5`, route12 |
-| setup and hold, routed, every mode and corner | 0 ns | sign-off on route12 before its repair: setup -1.238 ns at the slow corner (71 endpoints, worst `u_bist.read_sel_d2` to `bist_dout`), hold -0.022 ns at the fast corner (9 endpoints at `u_tower_buf` data inputs) | `41f5db5`, signoff12 |
-| setup and hold after the repair on the routed database | 0 ns | the repair's own estimate before rerouting (sign-off's extraction, placement estimate on the nets it changed): setup +0.028 ns, hold +0.020 ns, from -1.238 ns and -0.022 ns; not yet measured after rerouting | `700c09b`, eco8 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | sign-off on route12 before its repair: 89 slew pins (2.935 ns against 2.507) and 49 capacitance pins (395.7 fF against 300) at the slow corner, an SRAM output 80.93 fF against 64 at the fast corner; no fanout miss | `41f5db5`, signoff12 |
-| antenna | no violation | sign-off on route12 before its repair: 43 nets; the repair on the routed database takes them | `41f5db5`, signoff12 |
-| clock insertion and skew | 2.7 ns, 0.6 ns | 2.428 ns, 0.804 ns on route12 before its repair (`scripts/clock_tree.tcl`, sign-off's extraction, slow corner; earliest sink `u_hit_buf_up`'s clock pins, 0.417 ns ahead of their capture registers); largest clock fanout 8 | `41f5db5`, route12 |
-| clk_axi insertion against clk_core | within 0.3 ns | 0.067 ns at the latest arrivals | `41f5db5`, route12 |
-| SRAM clock pins against capture registers | not later | every pin ahead, by 0.071 to 0.444 ns | `41f5db5`, route12 |
-| clock slew | 150 ps (typical corner) | sign-off on route12 before its repair: 2 register clock pins over, 260.11 ps at `u_config.coef_read[19]` | `41f5db5`, signoff12 |
+| readout bus over the hit buffers | every bus net on Metal5 inside the band | 110 of 136 over the upstream buffer and 82 of 136 over the downstream one; 86 wires cross a buffer outside the band, just above it | `d931e32`, eco9 |
+| setup and hold, routed, every mode and corner | 0 ns | sign-off after the repair: setup -0.437 ns at the slow corner (30 endpoints, worst `u_bist.read_sel_d2` to `bist_dout`), hold -0.026 ns slow and -0.037 ns fast (2 endpoints each, `u_tower_buf` inputs); before the repair -1.238 ns and -0.022 ns (signoff12) | `d931e32`, signoff13 on eco9 |
+| setup and hold, flow estimates | 0 ns | route13 (fitted wire values) after global route: setup -0.82 ns, TNS -17.28 ns; the repair on eco9 estimated +0.028 ns with the platform values | `85f0f96`, route13; `d931e32`, eco9 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | sign-off after the repair: 9 slew pins (2.544 ns against 2.507) and 34 capacitance pins (396.3 fF against 300) at the slow corner, an SRAM output 80.98 fF against 64 at the fast corner; no fanout miss | `d931e32`, signoff13 |
+| antenna | no violation | sign-off after the repair: 1 net (ratio 266.86 against 200); 43 before it | `d931e32`, signoff13 |
+| clock insertion and skew | 2.7 ns, 0.6 ns | 2.436 ns, 0.607 ns after the repair (`scripts/clock_tree.tcl`, signoff13's extraction, slow corner; earliest a register at 1.829 ns); 0.804 ns before it; route13 estimates 2.035 ns and 0.397 ns at its clock-tree stage | `d931e32`, eco9; `85f0f96`, route13 |
+| clk_axi insertion against clk_core | within 0.3 ns | 0.076 ns at the latest arrivals | `d931e32`, eco9 |
+| SRAM clock pins against capture registers | not later | every pin ahead, by 0.034 to 0.277 ns | `d931e32`, eco9 |
+| clock slew | 150 ps (typical corner) | sign-off after the repair: pass (2 pins over before it) | `d931e32`, signoff13 |
 | scan shift simulation | every chain shifts | 6 of 6 chains (3,237 to 3,238 flip-flops, 3,911 shift cycles) on the repaired netlist | `e4b95ea`, eco7 (`make scan-shift`) |
-| placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `41f5db5`, signoff12 |
-| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | pass, gatesim 24 of 24, structure with the 20 listed unread inputs | `41f5db5`, signoff12 |
+| placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `d931e32`, signoff13 |
+| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | pass, gatesim 24 of 24, structure with the 20 listed unread inputs | `d931e32`, signoff13 |
 | static IR drop | 3% per rail | pass (sign-off's ir check); flow's own analysis 1.01% | `41f5db5`, signoff12, route12 |
-| DRC | clean | pass on route12's GDS before its repair (sign-off's drc, 3 of 3; SRAMs as the kit's black boxes, density not checked); the repaired GDS is not checked yet | `41f5db5`, signoff12 |
-| revision B | signed off | not started; revision A holds its tower registers, north band and port reach (`scripts/revision_b.tcl`, 4 of 4 on route12) | `5e36f8f` (script), `41f5db5` (layout), route12 |
+| DRC | clean | pass on the repaired GDS (sign-off's drc, 3 of 3; SRAMs as the kit's black boxes, density not checked) | `d931e32`, signoff13 |
+| revision B | signed off | not started; revision A holds its tower registers, north band and port reach (`scripts/revision_b.tcl`, 4 of 4 on eco9) | `d931e32`, eco9 |
 
-Runs ci1, ci3 to ci8 and ci10 to ci13 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
+Runs ci1, ci3 to ci8 and ci10 to ci14 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
 is recorded in `runs/index.rst`.
 
 The planned size of about 33,000 cells was an estimate. At six lanes, the
@@ -142,6 +140,6 @@ database, in a copy that estimated parasitics instead of reading the SPEF
 | `tb/`, `tests/` | testbench, case generator and generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, the layout picture and the wire parasitics fit |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | run table, run records, layout picture |
