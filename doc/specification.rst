@@ -497,6 +497,20 @@ arrives no later than the registers that capture its read data, and the
 repair. ``scripts/clock_tree.tcl`` measures these figures on the routed
 database.
 
+Wire parasitics
+---------------
+
+The flow estimates wires with values fitted to sign-off's extraction of a
+routed run (``flow/layer_rc.tcl``, written by ``scripts/fit_layer_rc.py``).
+Sign-off's extraction of route12 gives about 0.44 ohm/um on every layer from
+Metal2 to Metal5 and 20 ohm a via, and at the slow corner 0.16 to 0.21 fF/um,
+Metal5 the highest. The platform's values have 2.5 and 1.5 ohm/um on Metal2 and
+Metal3, 0.086 fF/um on Metal5 and 2 ohm a via, which made long clock wires
+slow and long Metal5 nets light in every estimate. On route12's placement the
+fitted values put the earliest SRAM clock pin at 1.596 ns and the latest
+register at 2.448 ns, against 1.610 and 2.400 ns in sign-off's extraction; the
+platform's values gave 2.042 and 2.582 ns.
+
 Sizes and margins
 -----------------
 

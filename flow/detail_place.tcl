@@ -1,3 +1,7 @@
+# The stage script sources the platform's parasitics after its PRE hook, so the flow's own are
+# read again here.
+source $::env(LAYER_PARASITICS_FILE)
+
 # setup repair
 # The paths that remain after the RTL changes are long wires driven by small cells, so they are
 # sized and buffered here, against placement parasitics and ideal clocks, ahead of the tree.

@@ -121,7 +121,7 @@ remove_fillers
 
 # parasitics of the nets that the repair changes
 # Every net keeps sign-off's extraction; a net that the repair makes or changes gets the
-# placement estimate (Steiner tree and the platform's wire RC). With no source named, the
+# placement estimate (Steiner tree and the flow's wire RC). With no source named, the
 # repair took no wire at all on such nets (EST-0027 in run eco7: fanout buffers of
 # sg13g2_buf_1 on 0.28 pF, setup -1.247 ns before and -2.876 ns at sign-off after). The global
 # routes that -start_incremental builds on the routed database miss pins on some nets, so the

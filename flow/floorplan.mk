@@ -1,3 +1,10 @@
+# wire parasitics
+# The platform's values miss sign-off's extraction on this level: Metal2 and Metal3 at five and
+# three times the resistance, Metal5 at less than half the capacitance, vias at 2 ohm against 20,
+# and no corner scaling. Every stage from here on, and the repair on the routed database, takes
+# the values fitted to sign-off's extraction of a routed run instead.
+export LAYER_PARASITICS_FILE = $(MMT_ROOT)/flow/layer_rc.tcl
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(MMT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(MMT_ROOT)/flow/floorplan.tcl
