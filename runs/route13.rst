@@ -79,6 +79,15 @@ at the clock-tree stage: clock 1.119 ns at the gate, 1.930 ns at
 ``u_config.op_addr[3]``; a ``sg13g2_nor3_1`` drives 81 fF into the gate's
 enable with a 1.58 ns slew).
 
-Not yet run: the detailed route was in progress when this record was
-written; the repair on the routed database, sign-off and the project's checks
-on route13 are the next runs.
+Detailed route and final report
+-------------------------------
+
+Detailed routing took 86 minutes on six threads and ended with 0 violations
+at its eighth pass (42,946, 8,992, 7,931, 420, 81, 3, 3, 0), 8,758 mm of
+wire; 48 nets break an antenna rule after it (route12: 43). The flow's final
+report on its own nominal extraction: setup WNS -0.27 ns, TNS -0.62 ns, hold
+-0.10 ns (77 endpoints), 42 slew and 6 capacitance pins over, utilization
+56% (route12: -0.580, -1.47, -0.051, 48 and 28).
+
+Not yet run: the repair on the routed database, sign-off and the project's
+checks on route13.
