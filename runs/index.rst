@@ -584,7 +584,7 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - floorplan to detailed route and final report with the fitted wire values; 0 DRT violations, 48 antenna nets after it; flow report on its nominal extraction
      - -0.27
      - -0.62
-     - \-
+     - -0.10 / 77
      - 0
      - 0
      - \-
