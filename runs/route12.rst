@@ -248,4 +248,5 @@ and two at 200.0.
 ``scripts/check_routed.tcl`` on eco9: 4 of 5, the readout bus as on route12
 (110 and 82 of 136 crossings inside the band, 86 wires over a hit buffer
 outside it). ``make reset-xsim``: 1,650 control output samples, none unknown.
-``make revision-b``: 4 of 4, the variant fails as it must.
+``make revision-b``: 4 of 4, the variant fails as it must. ``make scan-shift``:
+every chain shifts on eco9's netlist (3,911 shift cycles).

@@ -71,7 +71,7 @@ target.
 | clk_axi insertion against clk_core | within 0.3 ns | 0.076 ns at the latest arrivals | `d931e32`, eco9 |
 | SRAM clock pins against capture registers | not later | every pin ahead, by 0.034 to 0.277 ns | `d931e32`, eco9 |
 | clock slew | 150 ps (typical corner) | sign-off after the repair: pass (2 pins over before it) | `d931e32`, signoff13 |
-| scan shift simulation | every chain shifts | 6 of 6 chains (3,237 to 3,238 flip-flops, 3,911 shift cycles) on the repaired netlist | `e4b95ea`, eco7 (`make scan-shift`) |
+| scan shift simulation | every chain shifts | 6 of 6 chains (3,237 to 3,238 flip-flops, 3,911 shift cycles) on the repaired netlist | `d931e32`, eco9 (`make scan-shift`) |
 | placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `d931e32`, signoff13 |
 | sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | pass, gatesim 24 of 24, structure with the 20 listed unread inputs | `d931e32`, signoff13 |
 | static IR drop | 3% per rail | pass (sign-off's ir check); flow's own analysis 1.01% | `41f5db5`, signoff12, route12 |
