@@ -599,3 +599,13 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - \-
+   * - strict13
+     - ``d931e32``
+     - probe: the stricter antenna deck of ``signoff help closing`` with KLayout on route12's and eco9's GDS, 124 and 3 gate places over the ratio
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`route12`

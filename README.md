@@ -57,7 +57,7 @@ target.
 | floorplan and scan targets | `scripts/check_floorplan.tcl` | 17 of 17 | `854e70a`, place4; `8f42da3`, route10; `fc0f272`, route11 |
 | scan chains | 6, equal within 5% | 3,237 to 3,238 flip-flops, 2 lockup latches | `854e70a`, place4 |
 | constraints, early sign-off | `signoff run --early` | PARTIAL: sdc, constrained, exceptions pass | `baf971e`, ci3 |
-| setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint) | `854e70a`, place4 |
+| setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint); not measured this way on the placement with the fitted wire values, whose flow report reads -0.93 ns after detailed placement (route12: -0.80) | `854e70a`, place4; `85f0f96`, route13 |
 | control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown, on the repaired netlist | `d931e32`, eco9 (`make reset-xsim`) |
 | CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run; 1,179 s on a fresh clone of `4fd2fdf`; 1,417 s on a fresh clone of `64f571a` beside a repair and a sign-off run; 1,349 s on a fresh clone of `f472f5a` beside a routing and a sign-off run | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11; `4fd2fdf`, ci12; `64f571a`, ci13; `f472f5a`, ci14 |
 | global route overflow | none | 0 | `8f42da3`, route10; `41f5db5`, route12 |
