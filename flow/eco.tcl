@@ -113,6 +113,96 @@ foreach net [$block getNets] {
 }
 puts "eco: $moved clock sinks moved to leaf nets"
 
+# electrical misses on routed wires
+# A routed net can be much longer than its placement estimate (route13: u_map_bank3.q[27], a
+# scan flip-flop driving 900 um to two loads, 396 fF on sign-off's extraction against 300). The
+# repair below judges changed nets on the estimate, and left 34 capacitance and 9 slew pins open
+# on eco9 (sign-off run signoff13), all on nets that it had not changed. So, while every net still
+# has sign-off's extraction, each driver of a capacitance or slew miss at either corner is made
+# one size larger (sg13g2_X_1 to _2 and so on), or, for an SRAM output, which has no size, gets a
+# sg13g2_buf_4 at its pin. The check and the fix go round up to three times. (In a probe on
+# route13 with sign-off's extraction: 70 drivers, then 10, then 7, of which 6 buffered SRAM
+# outputs and one cell with no larger size.)
+proc electrical_miss_drivers {} {
+  set block [ord::get_db_block]
+  set drivers {}
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -max_slew -violators -max_count 100000 -corner $corner
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
+        continue
+      }
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name in an electrical report line: $line"
+      }
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName]/[[$driver getMTerm] getName] $driver
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+proc next_size {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} {
+    return NULL
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [lsearch $::env(DONT_USE_CELLS) ${family}_$larger] < 0} {
+      set candidate [[ord::get_db] findMaster ${family}_$larger]
+      if {$candidate ne "NULL"} {
+        return $candidate
+      }
+    }
+  }
+  return NULL
+}
+set upsized 0
+set dout_buffers 0
+set unfixed {}
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [electrical_miss_drivers]
+  puts "eco: electrical round $round, [llength $drivers] drivers of misses"
+  if {![llength $drivers]} {
+    break
+  }
+  set unfixed {}
+  foreach driver $drivers {
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      # A buffered output's net keeps its old extraction until it is rerouted, so it is not
+      # judged again here.
+      if {$round > 0} {
+        continue
+      }
+      lassign [$driver getAvgXY] ok x y
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      insert_buffer -net [sta::find_net [[$driver getNet] getName]] \
+        -buffer_cell sg13g2_buf_4 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_output_buffer -net_name sram_output_net
+      incr dout_buffers
+    } else {
+      set larger [next_size $master]
+      if {$larger eq "NULL"} {
+        lappend unfixed [$inst getName]/[[$driver getMTerm] getName]
+        continue
+      }
+      $inst swapMaster $larger
+      incr upsized
+    }
+  }
+}
+puts "eco: $upsized drivers made larger, $dout_buffers SRAM outputs buffered, left: [lsort -unique $unfixed]"
+
 # repair
 # Fill comes out so that new and larger cells find room, and goes back in after legalisation.
 # The global-route stage leaves some fanout, slew and capacitance misses, so repair_design runs
@@ -274,11 +364,14 @@ detailed_route {*}$route_args
 # The rows are still free of fill here, so diodes find room beside the gates. The repair's own
 # global routes take the stage's layers (TopMetal1 above the SRAMs, see grt_settings.tcl) and the
 # detailed route Metal2 to Metal5. Rerouted nets can break the rule again, so the check and repair
-# go round up to three times; what is left is in the log's last check_antennas.
+# go round up to five times; what is left is in the log's last check_antennas. On eco9 one net
+# was left after three rounds, at a ratio of 266.86 against 200 in sign-off run signoff13, and the
+# stricter deck of 'signoff help closing' found two more at 200.0; the repair therefore aims 10%
+# under the rule.
 set round 0
-while {[check_antennas] > 0 && $round < 3} {
+while {[check_antennas] > 0 && $round < 5} {
   ::mmt_global_layers
-  repair_antennas
+  repair_antennas -ratio_margin 10
   ::mmt_detail_layers
   detailed_route {*}$route_args
   incr round
