@@ -41,8 +41,9 @@ early: ci-flow
 ci: model-test coef-pick-proof
 	$(MAKE) -j 2 --output-sync=line bench-ci early
 
-# own checks on the final layout and netlist, after the repair on the routed database
-FINAL_RESULTS = $(ECO_RESULTS)
+# own checks on the final layout and netlist, after the repair on the routed database and its
+# electrical touch-up
+FINAL_RESULTS = $(TOUCHUP_RESULTS)
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 OWN_CHECKS = scan-shift reset-xsim clock-tree check-routed revision-b
@@ -92,7 +93,7 @@ VIEW_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V
   $(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-views: eco
+views: touchup
 	mkdir -p $(VIEWS)
 	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef $(VIEWS)/
 	cp constraints/mmt_func.sdc constraints/mmt_shift.sdc $(VIEWS)/
@@ -106,7 +107,7 @@ views: eco
 # The whole level from the checkout: the flow to GDS and the repair on the routed database, every
 # sign-off check in both modes, and the project's own checks. A sign-off verdict other than PASS
 # or OPEN stops it.
-signoff: eco
+signoff: touchup
 	signoff run $(CONFIG) -j $(FLOW_CORES) --record --out build/signoff/full
 	$(MAKE) --no-print-directory own-checks
 

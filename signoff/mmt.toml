@@ -2,10 +2,11 @@ include = "signoff/mmt.limits.toml"
 design = "design.json"
 patience = 3
 
-# The level is signed off after the repair on the routed database (variant eco); the repair
-# reads the extraction of the routed database of variant base.
+# The level is signed off after the repair on the routed database (variant eco) and its electrical
+# touch-up (variant touchup); the repair reads the extraction of the routed database of variant
+# base, the touch-up that of variant eco.
 [vars]
-variant = "eco"
+variant = "touchup"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/mmt/base/1_2_yosys.v"
