@@ -492,9 +492,13 @@ sinks on any clock net (Liberty's fanout limit). ``clk_core`` must reach every
 register and SRAM clock pin within 2.7 ns, with at most 0.6 ns between the
 earliest and the latest. Each SRAM clock pin is moved up the tree until it
 arrives no later than the registers that capture its read data, and the
-``clk_axi`` tree is delayed at its root until its mean arrival is within
-0.3 ns of ``clk_core``'s, so that the synchronous requests need little hold
-repair. ``scripts/clock_tree.tcl`` measures these figures on the routed
+``clk_axi`` tree is delayed at its root so that its latest arrival is within
+0.3 ns of ``clk_core``'s, and the synchronous requests need little hold
+repair. The delay is a chain of buffers at the port, built at the clock-tree
+stage until ``clk_axi``'s latest arrival on the placement estimate is 0.15 ns
+behind ``clk_core``'s. The estimate read this difference 0.395 ns later than
+sign-off's extraction of the repaired route13, so the chain aims at about
+0.2 ns ahead on the routed level. ``scripts/clock_tree.tcl`` measures these figures on the routed
 database.
 
 Wire parasitics
@@ -510,6 +514,20 @@ slow and long Metal5 nets light in every estimate. On route12's placement the
 fitted values put the earliest SRAM clock pin at 1.596 ns and the latest
 register at 2.448 ns, against 1.610 and 2.400 ns in sign-off's extraction; the
 platform's values gave 2.042 and 2.582 ns.
+
+Repair on the routed level
+--------------------------
+
+Timing and electrical misses are fixed on the routed database, in two scripted
+stages that read sign-off's own extraction of their input. The repair
+(``flow/eco.tcl``, variant ``eco``) moves clock sinks off branch nets, slows
+SRAM clocks that lead their capture registers by more than 0.15 ns, sizes up
+the driver of every capacitance or slew miss, runs the resizer's design,
+setup and hold repair, reroutes the changed nets and repairs antennas to 10%
+under the rule. Its antenna diodes add load after its electrical fixes, so the
+touch-up (``flow/eco_touchup.tcl``, variant ``touchup``) reads the extraction
+of the repaired level and sizes up the drivers of what still misses, with no
+other timing repair. Sign-off judges the touch-up's level.
 
 Sizes and margins
 -----------------

@@ -435,14 +435,18 @@ foreach inst [$block getInsts] {
 
 # clk_axi insertion
 # The clk_axi tree is small and far earlier than clk_core's, so a chain of buffers at its port
-# brings its latest arrival to within 0.15 ns of clk_core's. Both clocks share the edge of every
-# second core cycle, and the specification matches their insertion delays.
+# delays it. Both clocks share the edge of every second core cycle, and the specification matches
+# their insertion delays within 0.3 ns. The placement estimate reads the chain slower and the core
+# tree faster than sign-off's extraction does: on route13 the estimate put clk_axi's latest arrival
+# 0.052 ns behind clk_core's, and sign-off's extraction of the repaired level 0.343 ns ahead
+# (clock-tree script, run signoff14). So the chain ends with clk_axi at least 0.15 ns behind
+# clk_core at the estimate, which aims at about 0.2 ns ahead on the extracted layout.
 lassign [[$block findBTerm clk_axi] getFirstPinLocation] found pin_x pin_y
 set core_latest [tcl::mathfunc::max {*}[sink_arrivals clk_core 1]]
 set stages 0
-while {$core_latest - [tcl::mathfunc::max {*}[sink_arrivals clk_axi]] > 0.15} {
+while {$core_latest - [tcl::mathfunc::max {*}[sink_arrivals clk_axi]] > -0.15} {
   if {[incr stages] > 60} {
-    utl::error FLW 941 "clk_axi stays more than 0.15 ns ahead of clk_core after 60 stages"
+    utl::error FLW 941 "clk_axi stays less than 0.15 ns behind clk_core after 60 stages"
   }
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 12.0 + 4.0 * ($stages % 8)}]]
   insert_buffer -net clk_axi -buffer_cell sg13g2_buf_2 -location $location \
