@@ -496,9 +496,9 @@ arrives no later than the registers that capture its read data, and the
 0.3 ns of ``clk_core``'s, and the synchronous requests need little hold
 repair. The delay is a chain of buffers at the port, built at the clock-tree
 stage until ``clk_axi``'s latest arrival on the placement estimate is 0.15 ns
-behind ``clk_core``'s. The estimate read this difference 0.395 ns later than
-sign-off's extraction of the repaired route13, so the chain aims at about
-0.2 ns ahead on the routed level. ``scripts/clock_tree.tcl`` measures these figures on the routed
+behind ``clk_core``'s. On route13 the estimate read ``clk_axi`` 0.052 ns
+ahead and sign-off's extraction of the repaired level 0.343 ns ahead, so the
+chain aims at about 0.14 ns ahead on the routed level. ``scripts/clock_tree.tcl`` measures these figures on the routed
 database.
 
 Wire parasitics

@@ -438,9 +438,9 @@ foreach inst [$block getInsts] {
 # delays it. Both clocks share the edge of every second core cycle, and the specification matches
 # their insertion delays within 0.3 ns. The placement estimate reads the chain slower and the core
 # tree faster than sign-off's extraction does: on route13 the estimate put clk_axi's latest arrival
-# 0.052 ns behind clk_core's, and sign-off's extraction of the repaired level 0.343 ns ahead
+# 0.052 ns ahead of clk_core's, and sign-off's extraction of the repaired level 0.343 ns ahead
 # (clock-tree script, run signoff14). So the chain ends with clk_axi at least 0.15 ns behind
-# clk_core at the estimate, which aims at about 0.2 ns ahead on the extracted layout.
+# clk_core at the estimate, which aims at about 0.14 ns ahead on the extracted layout.
 lassign [[$block findBTerm clk_axi] getFirstPinLocation] found pin_x pin_y
 set core_latest [tcl::mathfunc::max {*}[sink_arrivals clk_core 1]]
 set stages 0
@@ -454,7 +454,7 @@ while {$core_latest - [tcl::mathfunc::max {*}[sink_arrivals clk_axi]] > -0.15} {
 }
 estimate_parasitics -placement
 puts [format "clk_axi: %d delay stages at its port, latest arrival %.3f ns behind clk_core" $stages \
-  [expr {$core_latest - [tcl::mathfunc::max {*}[sink_arrivals clk_axi]]}]]
+  [expr {[tcl::mathfunc::max {*}[sink_arrivals clk_axi]] - $core_latest}]]
 
 # constraints on the built tree
 # The port budgets count from the mean clock arrival, so the SDC is read again once the tree exists.

@@ -26,16 +26,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # state before the edits
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+# The procedures shared with the touch-up (net_pins, electrical_miss_drivers, next_size,
+# mmt_fix_electrical) are in flow/eco_procs.tcl.
+source $::env(MMT_ROOT)/flow/eco_procs.tcl
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -123,85 +116,7 @@ puts "eco: $moved clock sinks moved to leaf nets"
 # sg13g2_buf_4 at its pin. The check and the fix go round up to three times. (In a probe on
 # route13 with sign-off's extraction: 70 drivers, then 10, then 7, of which 6 buffered SRAM
 # outputs and one cell with no larger size.)
-proc electrical_miss_drivers {} {
-  set block [ord::get_db_block]
-  set drivers {}
-  foreach corner {slow fast} {
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -max_slew -violators -max_count 100000 -corner $corner
-    set text [sta::redirect_string_end]
-    foreach line [split $text "\n"] {
-      if {![regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-        continue
-      }
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance $inst_name in an electrical report line: $line"
-      }
-      set iterm [$inst findITerm $pin_name]
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL"} {
-        dict set drivers [[$driver getInst] getName]/[[$driver getMTerm] getName] $driver
-      }
-    }
-  }
-  return [dict values $drivers]
-}
-proc next_size {master} {
-  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} {
-    return NULL
-  }
-  foreach larger {2 4 8 16} {
-    if {$larger > $size && [lsearch $::env(DONT_USE_CELLS) ${family}_$larger] < 0} {
-      set candidate [[ord::get_db] findMaster ${family}_$larger]
-      if {$candidate ne "NULL"} {
-        return $candidate
-      }
-    }
-  }
-  return NULL
-}
-set upsized 0
-set dout_buffers 0
-set unfixed {}
-for {set round 0} {$round < 3} {incr round} {
-  set drivers [electrical_miss_drivers]
-  puts "eco: electrical round $round, [llength $drivers] drivers of misses"
-  if {![llength $drivers]} {
-    break
-  }
-  set unfixed {}
-  foreach driver $drivers {
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      # A buffered output's net keeps its old extraction until it is rerouted, so it is not
-      # judged again here.
-      if {$round > 0} {
-        continue
-      }
-      lassign [$driver getAvgXY] ok x y
-      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-      insert_buffer -net [sta::find_net [[$driver getNet] getName]] \
-        -buffer_cell sg13g2_buf_4 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name sram_output_buffer -net_name sram_output_net
-      incr dout_buffers
-    } else {
-      set larger [next_size $master]
-      if {$larger eq "NULL"} {
-        lappend unfixed [$inst getName]/[[$driver getMTerm] getName]
-        continue
-      }
-      $inst swapMaster $larger
-      incr upsized
-    }
-  }
-}
-puts "eco: $upsized drivers made larger, $dout_buffers SRAM outputs buffered, left: [lsort -unique $unfixed]"
+mmt_fix_electrical
 
 # repair
 # Fill comes out so that new and larger cells find room, and goes back in after legalisation.

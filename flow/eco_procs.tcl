@@ -1,6 +1,5 @@
-# Procedures of the touch-up on the repaired level (flow/eco_touchup.tcl). The repair itself
-# (flow/eco.tcl) holds the same electrical procedures inline; they move here when that script
-# next changes, since a change to it redoes the repair.
+# Procedures of the repair on the routed database (flow/eco.tcl) and of the touch-up on the
+# repaired level (flow/eco_touchup.tcl).
 
 # pins of a net, with their cells' masters and places: a net whose list changes is rerouted
 proc net_pins {net} {
@@ -17,17 +16,50 @@ proc net_pins {net} {
 # electrical misses on routed wires
 # Each driver of a capacitance or slew miss at either corner, judged on sign-off's extraction, is
 # made one size larger, or, for an SRAM output, gets a sg13g2_buf_4 at its pin; up to three rounds.
-proc electrical_miss_drivers {} {
+# A pin counts as a miss when its slack is less than margin times its limit (margin 0: a violation).
+proc electrical_miss_drivers {{margin 0.0}} {
   set block [ord::get_db_block]
   set drivers {}
   foreach corner {slow fast} {
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -max_slew -violators -max_count 100000 -corner $corner
-    set text [sta::redirect_string_end]
-    foreach line [split $text "\n"] {
-      if {![regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} {
-        continue
+    # With a margin the report lists every pin, worst slack first, so it is cut at a count that
+    # is raised until each section's last pin is clear of the margin at that section's largest
+    # limit (a report of every pin takes minutes on this level).
+    set count 2000
+    while 1 {
+      sta::redirect_string_begin
+      if {$margin > 0} {
+        report_check_types -max_capacitance -max_slew -max_count $count -digits 5 -corner $corner
+      } else {
+        report_check_types -max_capacitance -max_slew -violators -max_count 100000 -digits 5 -corner $corner
       }
+      set text [sta::redirect_string_end]
+      set pins {}
+      set cut 0
+      set section ""
+      foreach line [split $text "\n"] {
+        if {[regexp {^max (slew|capacitance)} $line -> section]} {
+          set listed($section) 0
+          set largest($section) 0.0
+          continue
+        }
+        if {![regexp {^(\S+)/([^/\s]+)\s+([0-9.]+)\s+[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> inst_name pin_name limit slack tag]} {
+          continue
+        }
+        incr listed($section)
+        set largest($section) [expr {max($largest($section), $limit)}]
+        if {$margin > 0 && $listed($section) == $count && $slack < $margin * $largest($section)} {
+          set cut 1
+        }
+        if {$tag eq "VIOLATED" || $slack < $margin * $limit} {
+          lappend pins $inst_name $pin_name $line
+        }
+      }
+      if {!$cut} {
+        break
+      }
+      set count [expr {$count * 4}]
+    }
+    foreach {inst_name pin_name line} $pins {
       set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
       if {$inst eq "NULL"} {
         error "eco: no instance $inst_name in an electrical report line: $line"
@@ -59,12 +91,12 @@ proc next_size {master} {
   }
   return NULL
 }
-proc mmt_fix_electrical {} {
+proc mmt_fix_electrical {{margin 0.0}} {
   set upsized 0
   set dout_buffers 0
   set unfixed {}
   for {set round 0} {$round < 3} {incr round} {
-    set drivers [electrical_miss_drivers]
+    set drivers [electrical_miss_drivers $margin]
     puts "eco: electrical round $round, [llength $drivers] drivers of misses"
     if {![llength $drivers]} {
       break

@@ -31,7 +31,10 @@ foreach net [$block getNets] {
 source $::env(MMT_ROOT)/flow/grt_settings.tcl
 global_route -start_incremental
 
-mmt_fix_electrical
+# A pin within 3% of its limit is fixed too: after the first touch-up (sign-off run signoff15),
+# u_config.op_wstrb[0] read 300.7 fF against 300 once nets beside it were rerouted, having been
+# under the limit before.
+mmt_fix_electrical 0.03
 
 puts "eco: after the touch-up, on sign-off's extraction of unchanged wires"
 report_worst_slack -max -digits 3

@@ -609,3 +609,93 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - :doc:`route12`
+   * - eco10
+     - ``2c119a1``
+     - ``make eco FLOW_CORES=12`` on route13: electrical pre-pass on sign-off's extraction (66 drivers larger, 6 SRAM outputs buffered), repair, 81 hold buffers, antenna rounds 66, 11, 0 nets; DRT 0; flow report on its own extraction
+     - 0.37
+     - 0
+     - no miss
+     - \-
+     - 0
+     - \-
+     - :doc:`route13`
+   * - signoff14
+     - ``2c119a1``
+     - ``make signoff FLOW_CORES=8`` on eco10; setup, hold and antennas pass, 3 slew and 1 capacitance pin open; cut off in drc by the machine's shutdown, no verdict
+     - pass
+     - \-
+     - pass
+     - \-
+     - not known
+     - \-
+     - :doc:`route13`
+   * - own14
+     - ``2c119a1``
+     - own checks on eco10 by hand: clock tree 8 of 9 (skew 0.577 ns passes, ``clk_axi`` 0.343 ns ahead)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`route13`
+   * - touchup1
+     - ``3fb19cb``
+     - ``make touchup FLOW_CORES=8`` on eco10: 3 drivers larger, 6 nets rerouted, DRT 0, 0 antenna nets; flow report on its own extraction
+     - 0.37
+     - 0
+     - no miss
+     - \-
+     - 0
+     - \-
+     - :doc:`route13`
+   * - touchup2
+     - ``3fb19cb`` and work tree
+     - trial: two more ``clk_axi`` port stages in the touch-up; setup +0.014 to -0.179 ns on the extraction, stopped before routing
+     - -0.179
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`route13`
+   * - signoff15
+     - ``3fb19cb``
+     - ``signoff run`` every check on touchup1 by hand; slack 36 of 36 and antenna pass, electrical 1 capacitance pin (300.7 fF against 300); cut off in drc by the machine's shutdown, no verdict
+     - pass
+     - \-
+     - pass
+     - \-
+     - not known
+     - \-
+     - :doc:`route13`
+   * - own15
+     - ``3fb19cb``
+     - own checks on touchup1 by hand: clock tree 8 of 9, check_routed 4 of 5 (band), revision-b 4 of 4, reset-xsim and scan-shift pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`route13`
+   * - ci15
+     - ``2c119a1``
+     - ``.ci/run`` on a fresh clone with an empty HOME, passed in 1,083 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ci16
+     - ``3fb19cb``
+     - ``.ci/run`` on a fresh clone, cut off by the machine's shutdown before it ended
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

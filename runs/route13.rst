@@ -157,7 +157,7 @@ nothing under them any more. What is left of the electrical misses are 3 SRAM
 BIST data inputs, 1.3% over their slew limit, and one fanout buffer whose net
 gained diodes in the antenna rounds after the electrical pass.
 
-The drc check was still running, about 2 h 30 min into the run, when the
+The drc check was still running (8,092 s in signoff13, 10,278 s in signoff12) when the
 machine that held the build was shut down. signoff14 has therefore no verdict
 and no ``report.json``; the lines above were read from its log while it ran,
 and drc, design-rule and the rest of the checks that print after it are not
@@ -176,7 +176,7 @@ Own checks on eco10
    8 passed, 1 failed
 
 Skew passes for the first time (eco9: 0.607 ns). ``clk_axi`` misses its match:
-the clock-tree stage had put it 0.052 ns behind ``clk_core`` on its estimate,
+the clock-tree stage had put it 0.052 ns ahead of ``clk_core`` on its estimate,
 and ``clk_core``'s latest register reads 0.16 ns later on sign-off's
 extraction. A trial in the touch-up below added two more ``sg13g2_buf_2``
 stages at the ``clk_axi`` port, which brought it to 2.027 ns against 2.169 ns
@@ -224,6 +224,13 @@ its limit on eco10 and went over it once nets beside it were rerouted, so
 the touch-up now also sizes up the driver of any pin within 3% of its limit
 (``mmt_fix_electrical 0.03``). signoff15 has no verdict either.
 
+A report of every pin takes about four minutes a corner on this level (probe
+``margin1``, placement estimate of route14's placed database), so with a
+margin the procedure reads the worst 2,000 pins of each section and reads more
+only while the last is still within the margin. In probe ``margin2`` on the
+same database it found 3 drivers with no margin, 12 at 3% and 242 at 30%, in
+13, 3 and 5 s.
+
 Own checks on touchup1, by hand with signoff15's slow SPEF: the clock tree as
 on eco10 (8 of 9, ``clk_axi`` -0.343 ns apart), ``scripts/check_routed.tcl``
 4 of 5 (the readout band, as on eco9), revision-b 4 of 4 with its variant
@@ -239,7 +246,8 @@ margin on paths from the AXI slave into the core. The chain at the
 ``clk_axi`` port is therefore built longer at the clock-tree stage, where every
 later repair sees it: ``flow/cts.tcl`` now ends it with ``clk_axi``'s latest
 arrival at least 0.15 ns behind ``clk_core``'s on the placement estimate, in
-place of at most 0.15 ns ahead. On route13 the estimate and sign-off's
-extraction disagreed by 0.395 ns in this difference, so the aim is about
-0.2 ns ahead on the extracted layout. The rebuild (route14) shows whether it
-holds.
+place of at most 0.15 ns ahead. On route13 the estimate read ``clk_axi``
+0.052 ns ahead and sign-off's extraction of the repaired level 0.343 ns ahead,
+so the aim is about 0.14 ns ahead on the extracted layout. (The stage's log
+line printed the difference with its sign turned: route13's "latest arrival
+0.052 ns behind clk_core" meant 0.052 ns ahead.)
