@@ -699,3 +699,93 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - \-
+   * - route14
+     - ``5b8336e``
+     - ``make final FLOW_CORES=12`` on a new machine, synthesis to GDS in 88 minutes, ``clk_axi`` chain 0.15 ns behind ``clk_core`` at the clock-tree stage; 0 DRT violations, 57 antenna nets after it; flow report on its own extraction
+     - -0.14
+     - -0.14
+     - -0.07 / 66
+     - 0
+     - 0
+     - 55.8%
+     - :doc:`route14`
+   * - margin1
+     - ``5b8336e`` and work tree
+     - probe: a report of every pin's slew and capacitance on route14's placed database, about four minutes a corner; stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`route13`
+   * - margin2
+     - ``bc28438``
+     - probe: ``electrical_miss_drivers`` on route14's placed database, 3, 12 and 242 drivers at margins 0, 3% and 30%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`route13`
+   * - drc_base14
+     - ``bc28438``
+     - ``signoff run --only drc -D variant=base -j 3`` on route14's GDS before the repair: PASS, 3 of 3, 5,308 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - :doc:`route14`
+   * - eco11
+     - ``bc28438``
+     - ``make eco FLOW_CORES=12`` on route14: 58 drivers larger, 2 SRAM outputs buffered, 93 hold buffers, antenna rounds 74, 9, 0 nets; DRT 0; flow report on its own extraction
+     - 0.23
+     - 0
+     - 0.005 / 0
+     - \-
+     - 0
+     - 55.9%
+     - :doc:`route14`
+   * - touchup3
+     - ``bc28438``
+     - ``make touchup FLOW_CORES=12`` on eco11: 16 drivers larger, 4 SRAM outputs buffered, 59 nets rerouted, DRT 0, 0 antenna nets; flow report on its own extraction
+     - 0.23
+     - 0
+     - 0.005 / 0
+     - \-
+     - 0
+     - 55.9%
+     - :doc:`route14`
+   * - path14
+     - ``bc28438``
+     - probe: eco11 on sign-off's extraction, slow corner: setup -0.159 ns, TNS -0.83 ns, the hit table's clock gate enables
+     - -0.159
+     - -0.83
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`route14`
+   * - own16
+     - ``bc28438``
+     - own checks on touchup3 by hand with signoff16's extraction: clock tree 9 of 9 (``clk_axi`` 0.088 ns ahead, skew 0.544 ns), check_routed 4 of 5 (band), revision-b 4 of 4, reset-xsim passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`route14`
+   * - ci17
+     - ``bc28438``
+     - ``.ci/run`` on a fresh clone with an empty HOME, passed in 704 s beside the repair run eco11
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -1,0 +1,190 @@
+Rebuild on a new machine, clk_axi matched at the clock-tree stage
+==================================================================
+
+The machine that held route13's build was replaced, and the build folder with
+it. Run ``route14`` rebuilds the level from the checkout, ``make final
+FLOW_CORES=12`` in one run on twelve threads with nothing else running, with
+the flow of ``5b8336e``: route13's RTL and flow, except that
+``flow/cts.tcl`` ends the ``clk_axi`` port chain 0.15 ns behind ``clk_core``
+on the placement estimate (see route13's record). The stage hashes in the
+build were written by the make that ran; the clock-tree stage's hash was
+written again by hand for ``bc28438``, whose ``flow/cts.tcl`` differs from the
+one that ran only in a comment and in the sign of the ``clk_axi`` log line.
+
+Stage figures
+-------------
+
+From the stages' logs and metrics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route13
+     - route14
+   * - global placement (s)
+     - 732 on three threads
+     - 338 on twelve threads
+   * - setup WNS after detailed placement, ideal clocks (ns)
+     - -0.93
+     - -0.93
+   * - ``clk_core`` insertion and skew with the SRAM pins, clock-tree stage estimate (ns)
+     - 2.035, 0.397
+     - 2.035, 0.397
+   * - ``clk_axi`` delay stages at its port, latest arrival against ``clk_core``'s on the estimate
+     - 10, 0.052 ns ahead
+     - 12, 0.152 ns behind
+   * - hold buffers after the clock-tree stage
+     - 385
+     - 388
+   * - global route overflow
+     - 0
+     - 0
+   * - hold buffers at global route
+     - 218
+     - 111
+   * - antenna violations at global route, left
+     - 0
+     - 0
+   * - setup WNS and TNS after the global-route stage (ns)
+     - -0.82, -17.28
+     - -0.40, -1.11
+   * - global-route stage (min)
+     - 62 on six threads
+     - 22 on twelve threads
+   * - detailed route (min), passes to 0 violations
+     - 86 on six threads, 8
+     - 31 on twelve threads, 24 (from the 8th pass 1 or 2 violations, 0 at the 24th)
+   * - antenna nets after detailed route
+     - 48
+     - 57
+   * - final report: setup WNS, TNS (ns); hold WNS (ns), endpoints
+     - -0.27, -0.62; -0.10, 77
+     - -0.14, -0.14; -0.07, 66
+   * - final report: slew and capacitance pins over; utilization
+     - 42, 6; 56%
+     - 43, 5; 55.8%
+   * - flow from synthesis to GDS (min)
+     - \-
+     - 88
+
+From the clock-tree stage's log::
+
+   u_hit_buf_up.u_macro: clock pins moved up 1 buffers, 1.736 ns against 1.925 ns at its earliest capture register
+   clk_axi: 12 delay stages at its port, latest arrival -0.152 ns behind clk_core
+   clock clk_axi: 187 registers, late arrival min 2.152 mean 2.158 max 2.194 ns
+   clock clk_core with SRAM pins: 18996 sinks, insertion 2.035 ns, skew 0.397 ns
+   hold buffers: 388
+
+The log line prints ``clk_core`` minus ``clk_axi``, so -0.152 ns means
+``clk_axi`` 0.152 ns later; ``bc28438`` prints it the right way round.
+
+Placement and the clock-tree estimate repeat route13's figures. The
+global-route stage ends 0.42 ns better than route13's with half the hold
+buffers, although ``clk_axi`` is now later; the cause was not looked into
+(route14 ran on twelve threads where route13's clock tree and routing ran on
+six).
+
+Repair on the routed database (eco11)
+-------------------------------------
+
+``make eco FLOW_CORES=12`` of ``bc28438``, the first run of the repair with
+the procedures of ``flow/eco_procs.tcl``, ran in 66 minutes from 20:54 to
+22:00, sign-off's extraction of route14 and the final report and GDS
+included. From its log::
+
+   worst slack max -0.623
+   worst slack min -0.041
+   eco: 50 clock sinks moved to leaf nets
+   eco: electrical round 0, 58 drivers of misses
+   eco: electrical round 1, 6 drivers of misses
+   eco: electrical round 2, 3 drivers of misses
+   eco: 58 drivers made larger, 2 SRAM outputs buffered, left: _252363_/Y
+   eco: u_map_bank0.u_macro leads its capture registers by 0.156 ns, by 0.136 ns with sg13g2_buf_8 and 0 delay buffers
+   eco: 1 sram clock buffer size steps, 0 delay buffers
+   [INFO RSZ-0094] Found 106 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 93 hold buffers.
+   eco: after the repair, before rerouting
+   worst slack max 0.051
+   worst slack min 0.020
+   eco: 166 cells added, 537 nets rerouted
+   [INFO ANT-0002] Found 74 net violations.
+   [INFO ANT-0002] Found 9 net violations.
+   [INFO ANT-0002] Found 0 net violations.
+
+Detailed routing ended with 0 violations after the repair and after each
+antenna round (164 and 18 diodes). The other SRAMs lead their capture
+registers by 0.104 to 0.131 ns. The flow's final report on its own
+extraction: setup +0.23 ns, hold +0.005 ns, no setup or hold miss, 4 slew pins
+over (47 ps at worst), no capacitance pin, 20 fanout pins (antenna diodes),
+utilization 55.9%. eco10 on route13 had started from -0.649 and -0.067 ns and
+sized up 66 drivers.
+
+Touch-up (touchup3)
+-------------------
+
+``make touchup FLOW_CORES=12`` of ``bc28438`` (margin 3%) read sign-off's
+extraction of eco11 and ran from 22:00 to 22:38, extraction, final report and
+GDS included. From its log::
+
+   eco: before the touch-up
+   worst slack max -0.159
+   worst slack min 0.019
+   eco: electrical round 0, 21 drivers of misses
+   eco: electrical round 1, 5 drivers of misses
+   eco: electrical round 2, 5 drivers of misses
+   eco: 16 drivers made larger, 4 SRAM outputs buffered, left: _252363_/Y
+   eco: 59 nets rerouted
+   [INFO ANT-0002] Found 3 net violations.
+   [INFO ANT-0002] Found 0 net violations.
+
+Detailed routing ended with 0 violations, and again after the antenna round
+(14 diodes). The flow's final report on its own extraction: setup +0.23 ns,
+hold +0.005 ns, 4 slew pins over (66 ps at worst), no capacitance pin.
+
+On sign-off's extraction eco11 misses setup by 0.159 ns, where the repair had
+estimated +0.051 ns and the flow's own extraction reads +0.23 ns. A probe
+(``path14``: eco11's database, sign-off's SPEF of eco11, slow corner) lists
+the misses, TNS -0.83 ns, all ``clk_core`` to ``clk_core``::
+
+   u_fit_core.u_hit_table.u_fit_low_gate.u_cell_copy_315/GATE (sg13g2_slgcp_1)    8.29    8.45   -0.16 (VIOLATED)
+   u_fit_core.u_hit_table.u_fit_low_gate.u_cell_copy_314/GATE (sg13g2_slgcp_1)    8.34    8.44   -0.11 (VIOLATED)
+   u_hit_front.u_loader_up.stage_coefficients[21]$_DFF_P_/D (sg13g2_sdfrbpq_1)    8.57    8.67   -0.10 (VIOLATED)
+   u_bist.bist_dout[29]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    8.45    8.51   -0.07 (VIOLATED)
+
+The worst is the enable of the hit table's clock gate copies: launched at
+1.887 ns by ``u_fit_core.u_enumerator.issue_active``, it passes eleven stages
+and a chain of five fanout buffers (``fanout45904`` to ``fanout46655``, up to
+0.39 pF each) to a gate whose clock arrives at 1.176 ns, 0.71 ns before the
+launch. The eight worst endpoints are such gate copies, loader coefficient
+registers and BIST read data; paths captured by ``clk_axi`` have +1.86 ns or
+more, and the worst path from a ``clk_axi`` register into ``clk_core``
+(``u_axi_slave.req_valid`` to a coefficient clock gate) +0.400 ns, so the
+later ``clk_axi`` costs no miss. The touch-up does no timing repair, so the miss stands in
+touchup3.
+
+DRC before the repair (drc_base14)
+----------------------------------
+
+``signoff run signoff/mmt.toml --only drc -D variant=base -j 3 --out
+build/signoff/drc_base`` on route14's GDS, beside eco11::
+
+   PASS  drc          3 of 3 items passed, 5308 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Sign-off of touchup3 (signoff16)
+--------------------------------
+
+``make signoff FLOW_CORES=8`` of ``bc28438`` started at 22:39 on touchup3.
+From its log so far::
+
+   FAIL  slack        35 of 36 items passed, 416 s
+           fail setup/func/slow_1p08V_125C: -0.16043 ns (at least 0), u_fit_core.u_enumerator.issue_active$_DFFE_PN0P_/Q to u_fit_core.u_hit_table.u_fit_low_gate.u_cell_copy_315/GATE; 10 of 40892 endpoints miss, by 0.8222 ns in all
+   PASS  macros       11 of 11 items passed, 557 s
+   PASS  exceptions   3 of 3 items passed, 893 s
+   PASS  clocks       22 of 22 items passed, 893 s
+   PASS  constrained  19 of 19 items passed, 894 s
+   PASS  sdc          24 of 24 items passed, 894 s
+
+SIGNOFF16_RECORD

@@ -12,10 +12,11 @@ kit.
 ![routed layout](runs/mmt_routed.png)
 
 The picture shows the routed design after its repair on the routed database
-(run eco9, flow of `d931e32` on route12): the eight SRAMs (dark), the cells
-(blue) and fill (light), and the Metal5 wiring along the south edge (orange),
-where the readout bus crosses the hit buffers. It is drawn from the routed
-DEF by `scripts/layout_picture.py`; other wiring is left out.
+and the touch-up (run touchup3, flow of `bc28438` on route14): the eight SRAMs
+(dark; the two hit buffers lie under the wiring along the south edge), the
+cells (blue) and fill (light), and the Metal5 wiring along the south edge
+(orange), where the readout bus crosses the hit buffers. It is drawn from the
+routed DEF by `scripts/layout_picture.py`; other wiring is left out.
 
 ## Status
 
@@ -24,25 +25,30 @@ change followed, with its reason from a run (`fc0f272`, the coefficient clock
 gate enables, see the specification's RTL freeze section), and passes its
 testbench, coverage, mutant checks and the proof `make coef-pick-proof`.
 
-Run route12 routed that RTL with the flow of `41f5db5`, and run eco9 repaired
-it on the routed database (`d931e32`). `make signoff` on eco9 (run signoff13,
-every check in both modes, `--record`) gives SIGNOFF FAIL: one antenna net
-fails, and setup (-0.437 ns, 30 endpoints, the BIST read data), hold
-(-0.037 ns, two SRAM inputs) and 9 slew and 34 capacitance pins stay open;
-DRC, LVS, clocks, IR, power, routing, gatesim, equivalence and the bench
-checks pass. Of the own checks, clock skew misses by 7 ps (0.607 ns) and the
-readout bus leaves its band in places; the others pass.
+Run route13 routed that RTL with wire values fitted to sign-off's extraction
+(flow of `85f0f96`), run eco10 repaired it on the routed database (`2c119a1`)
+and run touchup1 sized up the drivers of what still missed (`3fb19cb`).
+`make signoff` on eco10 (run signoff14) and `signoff run` on touchup1 (run
+signoff15) were both cut off in their drc check when the machine that held the
+build was shut down, so neither has a verdict. Their logs show setup and hold
+passing in every mode and corner and no antenna miss; LVS, IR, clocks,
+routing, gatesim, equivalence and the bench checks passed in signoff14, and
+one capacitance pin is left 0.7 fF over its limit on touchup1. The last
+complete verdict is signoff13's on eco9: SIGNOFF FAIL. Of the own checks,
+`clk_axi` arrives 0.343 ns ahead of `clk_core` (limit 0.3) and the readout bus
+leaves its band in places; clock skew (0.577 ns) and the others pass.
 
-The repair had estimated +0.028 ns. A fit of route12's routed nets against
-sign-off's extraction (probe rcfit1) showed the platform's wire values far
-off on this kit (Metal2 and Metal3 resistance five and three times too high,
-Metal5 capacitance less than half, vias 2 ohm against 20). The flow now reads
-fitted values (`85f0f96`); run route13 with them is routed to 0 violations,
-with a clock-tree estimate of 2.035 ns insertion and 0.397 ns skew and less
-than half the hold buffers. Its repair and sign-off are the next runs.
-Figures are in `runs/route12.rst`, `runs/rcfit1.rst` and `runs/route13.rst`.
-Figures of older runs below are kept where no later run has measured the
-target.
+The machine that held those builds was replaced, so run route14 rebuilt the
+level from the checkout (`5b8336e`, 88 minutes from synthesis to GDS on
+twelve threads), with the `clk_axi` chain now built at the clock-tree stage
+0.15 ns behind `clk_core` on the placement estimate. Run eco11 repaired it
+and run touchup3 sized up the drivers of what still missed (`bc28438`). On
+touchup3, `clk_axi` is 0.088 ns ahead of `clk_core` (limit 0.3 ns) and every
+clock-tree target passes (own16). `make signoff` on touchup3 (run signoff16)
+SIGNOFF16_STATUS
+
+Figures are in `runs/route13.rst` and the run table `runs/index.rst`. Figures
+of older runs below are kept where no later run has measured the target.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
@@ -58,27 +64,27 @@ target.
 | scan chains | 6, equal within 5% | 3,237 to 3,238 flip-flops, 2 lockup latches | `854e70a`, place4 |
 | constraints, early sign-off | `signoff run --early` | PARTIAL: sdc, constrained, exceptions pass | `baf971e`, ci3 |
 | setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint); not measured this way on the placement with the fitted wire values, whose flow report reads -0.93 ns after detailed placement (route12: -0.80) | `854e70a`, place4; `85f0f96`, route13 |
-| control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown, on the repaired netlist | `d931e32`, eco9 (`make reset-xsim`) |
-| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run; 1,179 s on a fresh clone of `4fd2fdf`; 1,417 s on a fresh clone of `64f571a` beside a repair and a sign-off run; 1,349 s on a fresh clone of `f472f5a` beside a routing and a sign-off run | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11; `4fd2fdf`, ci12; `64f571a`, ci13; `f472f5a`, ci14 |
-| global route overflow | none | 0 | `8f42da3`, route10; `41f5db5`, route12 |
-| detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 to Metal5 only, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `41f5db5`, route12 |
-| readout bus over the hit buffers | every bus net on Metal5 inside the band | 110 of 136 over the upstream buffer and 82 of 136 over the downstream one; 86 wires cross a buffer outside the band, just above it | `d931e32`, eco9 |
-| setup and hold, routed, every mode and corner | 0 ns | sign-off after the repair: setup -0.437 ns at the slow corner (30 endpoints, worst `u_bist.read_sel_d2` to `bist_dout`), hold -0.026 ns slow and -0.037 ns fast (2 endpoints each, `u_tower_buf` inputs); before the repair -1.238 ns and -0.022 ns (signoff12) | `d931e32`, signoff13 on eco9 |
-| setup and hold, flow estimates | 0 ns | route13 (fitted wire values) after global route: setup -0.82 ns, TNS -17.28 ns; the repair on eco9 estimated +0.028 ns with the platform values | `85f0f96`, route13; `d931e32`, eco9 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | sign-off after the repair: 9 slew pins (2.544 ns against 2.507) and 34 capacitance pins (396.3 fF against 300) at the slow corner, an SRAM output 80.98 fF against 64 at the fast corner; no fanout miss | `d931e32`, signoff13 |
-| antenna | no violation | sign-off after the repair: 1 net (ratio 266.86 against 200); 43 before it | `d931e32`, signoff13 |
-| clock insertion and skew | 2.7 ns, 0.6 ns | 2.436 ns, 0.607 ns after the repair (`scripts/clock_tree.tcl`, signoff13's extraction, slow corner; earliest a register at 1.829 ns); 0.804 ns before it; route13 estimates 2.035 ns and 0.397 ns at its clock-tree stage | `d931e32`, eco9; `85f0f96`, route13 |
-| clk_axi insertion against clk_core | within 0.3 ns | 0.076 ns at the latest arrivals | `d931e32`, eco9 |
-| SRAM clock pins against capture registers | not later | every pin ahead, by 0.034 to 0.277 ns | `d931e32`, eco9 |
-| clock slew | 150 ps (typical corner) | sign-off after the repair: pass (2 pins over before it) | `d931e32`, signoff13 |
-| scan shift simulation | every chain shifts | 6 of 6 chains (3,237 to 3,238 flip-flops, 3,911 shift cycles) on the repaired netlist | `d931e32`, eco9 (`make scan-shift`) |
-| placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `d931e32`, signoff13 |
-| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | pass, gatesim 24 of 24, structure with the 20 listed unread inputs | `d931e32`, signoff13 |
-| static IR drop | 3% per rail | pass (sign-off's ir check); flow's own analysis 1.01% | `41f5db5`, signoff12, route12 |
-| DRC | clean | pass on the repaired GDS (sign-off's drc, 3 of 3; SRAMs as the kit's black boxes, density not checked) | `d931e32`, signoff13 |
-| revision B | signed off | not started; revision A holds its tower registers, north band and port reach (`scripts/revision_b.tcl`, 4 of 4 on eco9) | `d931e32`, eco9 |
+| control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown, on the touched-up netlist | `bc28438`, touchup3 (own16, `make reset-xsim`) |
+| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run; 1,179 s on a fresh clone of `4fd2fdf`; 1,417 s on a fresh clone of `64f571a` beside a repair and a sign-off run; 1,349 s on a fresh clone of `f472f5a` beside a routing and a sign-off run; 1,083 s on a fresh clone of `2c119a1` | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11; `4fd2fdf`, ci12; `64f571a`, ci13; `f472f5a`, ci14; `2c119a1`, ci15 |
+| global route overflow | none | 0 | `8f42da3`, route10; `41f5db5`, route12; `5b8336e`, route14 |
+| detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 1,669 mm, Metal3 2,894 mm, Metal4 1,689 mm, Metal5 2,522 mm, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `bc28438`, touchup3 (own16) |
+| readout bus over the hit buffers | every bus net on Metal5 inside the band | 115 wires over the downstream buffer and 112 over the upstream one inside the band, 51 over a hit buffer outside it (353.6 of 414.8 mm of bus wiring on Metal5), a miss | `bc28438`, touchup3 (own16) |
+| setup and hold, routed, every mode and corner | 0 ns | pass in every mode and corner on sign-off's extraction after the repair (slack 36 of 36 items on touchup1; on eco10 the one failing item is the pending row left from eco9); no verdict, both runs cut off in drc. eco9: setup -0.437 ns, hold -0.037 ns (signoff13) | `2c119a1`, signoff14 on eco10; `3fb19cb`, signoff15 on touchup1; `d931e32`, signoff13 |
+| setup and hold, flow estimates | 0 ns | repair on route13 from sign-off's extraction: -0.649 / -0.067 ns before, +0.062 / +0.020 ns estimated after; flow's final report +0.37 ns, no hold miss | `2c119a1`, eco10 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | after the touch-up: 1 capacitance pin, `u_config.op_wstrb[0]` 300.7 fF against 300 at the slow corner; before it (eco10) 3 slew pins (SRAM BIST data inputs, 0.6028 ns against 0.5952) and 1 capacitance pin (338.4 fF); no fanout miss | `3fb19cb`, signoff15; `2c119a1`, signoff14 |
+| antenna | no violation | pass, 0 nets, after the repair and after the touch-up | `2c119a1`, signoff14; `3fb19cb`, signoff15 |
+| clock insertion and skew | 2.7 ns, 0.6 ns | 2.155 ns, 0.544 ns after the repair and touch-up (`scripts/clock_tree.tcl`, signoff16's extraction, slow corner; earliest an SRAM clock pin at 1.611 ns); eco10: 2.199 ns, 0.577 ns | `bc28438`, touchup3 (own16); `2c119a1`, eco10 (own14) |
+| clk_axi insertion against clk_core | within 0.3 ns | 0.088 ns ahead at the latest arrivals (2.066 ns against 2.155 ns), with the chain built 0.15 ns behind at the clock-tree stage; eco10 0.343 ns ahead, a miss | `bc28438`, touchup3 (own16); `2c119a1`, eco10 (own14) |
+| SRAM clock pins against capture registers | not later | every pin ahead; the repair read 0.104 to 0.136 ns; the clock-tree script passes | `bc28438`, eco11 and touchup3 (own16) |
+| clock slew | 150 ps (typical corner) | pass (sign-off's clocks check, 22 of 22 items) | `2c119a1`, signoff14 |
+| scan shift simulation | every chain shifts | 6 of 6 chains, 19,424 flip-flops, on the touched-up netlist | `3fb19cb`, own15 (`make scan-shift`) |
+| placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `2c119a1`, signoff14 |
+| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | pass, gatesim 24 of 24, structure with the 20 listed unread inputs | `2c119a1`, signoff14 |
+| static IR drop | 3% per rail | pass (sign-off's ir check, 2 of 2 items) | `2c119a1`, signoff14 |
+| DRC | clean | not known after the repair of route13: signoff14 and signoff15 were cut off in drc; passed on eco9's GDS (3 of 3; SRAMs as the kit's black boxes, density not checked) | `d931e32`, signoff13 |
+| revision B | signed off | not started; revision A holds its tower registers (at most 163.1 um from the tower buffer), north band (no logic) and port reach (`scripts/revision_b.tcl`, 4 of 4) | `bc28438`, touchup3 (own16) |
 
-Runs ci1, ci3 to ci8 and ci10 to ci14 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
+Runs ci1, ci3 to ci8 and ci10 to ci15 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
 is recorded in `runs/index.rst`.
 
 The planned size of about 33,000 cells was an estimate. At six lanes, the
@@ -115,9 +121,11 @@ it.
 
 `make signoff` rebuilds the level from the checkout to GDS, repairs it on
 the routed database (`make eco`, which reads sign-off's own extraction of the
-routed level and works in the flow variant `eco`), runs `signoff run
-signoff/mmt.toml --record` (every check, both modes; its figures go to
-`runs/signoff.csv`, which is committed with the run) on the repaired level and then the
+routed level and works in the flow variant `eco`), sizes up the drivers of
+electrical misses that the repair's antenna rounds leave (`make touchup`,
+variant `touchup`, on sign-off's extraction of the repaired level), runs
+`signoff run signoff/mmt.toml --record` (every check, both modes; its figures
+go to `runs/signoff.csv`, which is committed with the run) on that level and then the
 project's own checks (`make own-checks`: scan shift simulation, four-state
 reset simulation, clock insertion and skew, routed floorplan targets, and
 revision B's tower registers, north band and port reach with `make revision-b`). Each
