@@ -524,10 +524,12 @@ stages that read sign-off's own extraction of their input. The repair
 SRAM clocks that lead their capture registers by more than 0.15 ns, sizes up
 the driver of every capacitance or slew miss, runs the resizer's design,
 setup and hold repair, reroutes the changed nets and repairs antennas to 10%
-under the rule. Its antenna diodes add load after its electrical fixes, so the
-touch-up (``flow/eco_touchup.tcl``, variant ``touchup``) reads the extraction
-of the repaired level and sizes up the drivers of what still misses, with no
-other timing repair. Sign-off judges the touch-up's level.
+under the rule. Its antenna diodes add load after its electrical fixes, and
+it judges the nets it changes on the placement estimate, so the touch-up
+(``flow/eco_touchup.tcl``, variant ``touchup``) reads the extraction of the
+repaired level, sizes up the drivers of every pin within 3% of its
+capacitance or slew limit, and repairs setup and hold once more on that
+extraction. Sign-off judges the touch-up's level.
 
 Sizes and margins
 -----------------

@@ -1,10 +1,13 @@
-# electrical touch-up on the repaired level
+# touch-up on the repaired level
 # The repair (flow/eco.tcl) fixes sign-off's electrical misses on the routed level before its
 # antenna rounds, and those rounds then add diodes and reroute nets. On eco10 sign-off found 3 slew
 # pins (SRAM BIST data inputs, 0.603 ns against 0.595) and 1 capacitance pin (a fanout buffer,
-# 338 fF against 300, diodes included) in run signoff14. This pass reads sign-off's extraction of
-# the repaired level, sizes up the drivers of what misses, legalises, reroutes the nets it touched
-# and repairs their antennas, with no other timing repair.
+# 338 fF against 300, diodes included) in run signoff14. The repair also judges the nets it changes
+# on the placement estimate: eco11 estimated +0.051 ns of setup and read -0.160 ns on sign-off's
+# extraction (run signoff16, clock gate enables of the hit table). This pass reads sign-off's
+# extraction of the repaired level, sizes up the drivers of electrical misses, repairs setup and
+# hold once more on that extraction, legalises, reroutes the nets it touched and repairs their
+# antennas.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
 source $::env(MMT_ROOT)/flow/eco_procs.tcl
@@ -35,6 +38,24 @@ global_route -start_incremental
 # u_config.op_wstrb[0] read 300.7 fF against 300 once nets beside it were rerouted, having been
 # under the limit before.
 mmt_fix_electrical 0.03
+
+# setup and hold on sign-off's extraction
+# Nets that the repair changes get the placement estimate, as in flow/eco.tcl (see there why the
+# global-route source is not used). In trial touchup4 on eco11 this pass ended at +0.049 ns on its
+# own reading, and sign-off's slack check then passed in every mode and corner (setup +0.056 ns,
+# hold +0.022 ns), against -0.160 ns without it.
+est::set_parasitics_src placement
+if {[info commands ::est::mmt_set_parasitics_src] eq ""} {
+  rename ::est::set_parasitics_src ::est::mmt_set_parasitics_src
+  proc ::est::set_parasitics_src {source} {
+    if {$source eq "detailed_routing"} {
+      set source placement
+    }
+    ::est::mmt_set_parasitics_src $source
+  }
+}
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
 
 puts "eco: after the touch-up, on sign-off's extraction of unchanged wires"
 report_worst_slack -max -digits 3
