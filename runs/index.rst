@@ -771,7 +771,7 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - :doc:`route14`
    * - own16
      - ``bc28438``
-     - own checks on touchup3 by hand with signoff16's extraction: clock tree 9 of 9 (``clk_axi`` 0.088 ns ahead, skew 0.544 ns), check_routed 4 of 5 (band), revision-b 4 of 4, reset-xsim passes
+     - own checks on touchup3 by hand with signoff16's extraction: clock tree 9 of 9 (``clk_axi`` 0.088 ns ahead, skew 0.544 ns), check_routed 4 of 5 (band), revision-b 4 of 4, reset-xsim and scan-shift (6 of 6 chains) pass
      - \-
      - \-
      - \-
@@ -782,6 +782,46 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
    * - ci17
      - ``bc28438``
      - ``.ci/run`` on a fresh clone with an empty HOME, passed in 704 s beside the repair run eco11
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - touchup4
+     - ``bc28438`` and work tree
+     - trial: the touch-up with setup and hold repair on sign-off's extraction of eco11, variant ``trial4``; 10 setup endpoints repaired, 4 hold buffers, 78 nets rerouted, DRT 0, 0 antenna nets
+     - 0.049
+     - \-
+     - 0.021
+     - \-
+     - 0
+     - \-
+     - :doc:`route14`
+   * - trial4
+     - ``bc28438``
+     - ``signoff run --only parasitics,slack,electrical,antenna -D variant=trial4``: slack 36 of 36, antenna pass, electrical fails only on its stale pending row
+     - 0.056
+     - \-
+     - 0.022
+     - \-
+     - \-
+     - \-
+     - :doc:`route14`
+   * - signoff16
+     - ``bc28438``
+     - ``make signoff FLOW_CORES=8`` on touchup3, every check in both modes, ``--record``: SIGNOFF FAIL on slack (setup, 10 endpoints) and electrical (a stale pending row); 27 checks pass, DRC among them
+     - -0.160
+     - -0.822
+     - 0.018 / 0
+     - \-
+     - 0
+     - \-
+     - :doc:`route14`
+   * - ci18
+     - ``8526388``
+     - ``.ci/run`` on a fresh clone with an empty HOME, passed in 595 s beside sign-off run signoff16
      - \-
      - \-
      - \-

@@ -176,15 +176,73 @@ build/signoff/drc_base`` on route14's GDS, beside eco11::
 Sign-off of touchup3 (signoff16)
 --------------------------------
 
-``make signoff FLOW_CORES=8`` of ``bc28438`` started at 22:39 on touchup3.
-From its log so far::
+``make signoff FLOW_CORES=8`` of ``bc28438`` on touchup3, from 22:39 to 00:02
+(``signoff run signoff/mmt.toml -j 8 --record``, every check in both modes;
+``runs/signoff.csv`` is its record). From its log::
 
+   PASS  antenna      1 of 1 items passed, 139 s
+   PASS  parasitics   3 of 3 items passed, 409 s
+   FAIL  electrical   19 of 20 items passed, 410 s
+           fail pending/*: nothing fails under the pending row mmt:electrical: remove the row
+   PASS  corners      12 of 12 items passed, 416 s
    FAIL  slack        35 of 36 items passed, 416 s
            fail setup/func/slow_1p08V_125C: -0.16043 ns (at least 0), u_fit_core.u_enumerator.issue_active$_DFFE_PN0P_/Q to u_fit_core.u_hit_table.u_fit_low_gate.u_cell_copy_315/GATE; 10 of 40892 endpoints miss, by 0.8222 ns in all
-   PASS  macros       11 of 11 items passed, 557 s
-   PASS  exceptions   3 of 3 items passed, 893 s
    PASS  clocks       22 of 22 items passed, 893 s
-   PASS  constrained  19 of 19 items passed, 894 s
-   PASS  sdc          24 of 24 items passed, 894 s
+   PASS  power        5 of 5 items passed, 1200 s
+   PASS  lvs          11 of 11 items passed, 1227 s
+   PASS  routing      6 of 6 items passed, 1277 s
+   PASS  gatesim      24 of 24 items passed, 1296 s
+   PASS  mutants      2 of 2 items passed, 1465 s
+   PASS  ir           2 of 2 items passed, 1668 s
+   PASS  drc          3 of 3 items passed, 4956 s
+   figures: ... setup_slack_ns=-0.16043 hold_slack_ns=0.018481 ... power_mw=131.84 ...
+   SIGNOFF FAIL mmt (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-SIGNOFF16_RECORD
+Lock, design, bench (17 of 17), size (94,445 cells), structure, placement,
+crossings, grid, equiv, coverage (96.96% of lines, 94.89% of branches),
+macros, exceptions, constrained, sdc, rtl and goals passed too. The only
+timing miss is the setup miss that path14 had shown on eco11; hold passes
+(+0.018 ns). No capacitance, slew or fanout pin misses, so the touch-up's 3%
+margin closed what signoff15 had left, and the electrical check fails only on
+the pending row written for it, which is now removed. IR drop is 0.11% on
+VSS and 0.08% on VDD. DRC passes on the final GDS, SRAMs as the kit's black
+boxes, density not checked.
+
+``make signoff`` stops after a verdict other than PASS or OPEN, so the own
+checks ran by hand: own16 above, and ``make scan-shift`` on touchup3's netlist
+(PASS: 6 of 6 chains of 3,237 to 3,238 flip-flops shift, 19,424 scan
+flip-flops in all).
+
+Setup repair in the touch-up (touchup4, trial4)
+-----------------------------------------------
+
+The touch-up of ``bc28438`` with ``repair_timing`` for setup (margin 0.05 ns)
+and hold (margin 0.02 ns) added after its electrical pass, on sign-off's
+extraction of eco11 and with changed nets on the placement estimate as in
+the repair, ran by hand as variant ``trial4`` on four threads beside
+signoff16 (22:39 to 23:41). From its log::
+
+   eco: 16 drivers made larger, 4 SRAM outputs buffered, left: _252363_/Y
+   [INFO RSZ-0094] Found 10 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 4 hold buffers.
+   eco: after the touch-up, on sign-off's extraction of unchanged wires
+   worst slack max 0.049
+   worst slack min 0.021
+   eco: 78 nets rerouted
+
+Detailed routing ended with 0 violations, and 0 antenna nets after one round.
+``signoff run signoff/mmt.toml --only parasitics,slack,electrical,antenna -D
+variant=trial4`` on its database (``6_1_fill.odb`` copied as
+``6_final.odb``, no final report or GDS)::
+
+   PASS  antenna      1 of 1 items passed, 92 s
+   FAIL  electrical   19 of 20 items passed, 272 s
+           fail pending/*: nothing fails under the pending row mmt:electrical: remove the row
+   PASS  parasitics   3 of 3 items passed, 275 s
+   PASS  slack        36 of 36 items passed, 276 s
+   figures: period_ns=7.518 setup_slack_ns=0.055581 hold_slack_ns=0.021558
+
+So setup and hold pass in every mode and corner once the touch-up repairs
+them on the extraction, and no electrical miss is left. ``8526388`` makes
+this the touch-up; the level it gives has not been signed off as a whole.
+

@@ -20,7 +20,8 @@ routed DEF by `scripts/layout_picture.py`; other wiring is left out.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at `4075f40`; one
+The design is **not signed off**: the last whole sign-off run (signoff16)
+fails on setup by 0.160 ns, and the readout bus leaves its band in places. The RTL was frozen at `4075f40`; one
 change followed, with its reason from a run (`fc0f272`, the coefficient clock
 gate enables, see the specification's RTL freeze section), and passes its
 testbench, coverage, mutant checks and the proof `make coef-pick-proof`.
@@ -45,9 +46,18 @@ twelve threads), with the `clk_axi` chain now built at the clock-tree stage
 and run touchup3 sized up the drivers of what still missed (`bc28438`). On
 touchup3, `clk_axi` is 0.088 ns ahead of `clk_core` (limit 0.3 ns) and every
 clock-tree target passes (own16). `make signoff` on touchup3 (run signoff16)
-SIGNOFF16_STATUS
+gives SIGNOFF FAIL: setup misses by 0.160 ns at 10 of 40,892 endpoints (the
+hit table's clock gate enables, loader coefficient registers and BIST read
+data), which the repair had estimated at +0.051 ns, and the electrical check
+fails only on a pending row that had nothing left under it. Hold, antennas,
+slew and capacitance, DRC, LVS, IR, clocks, routing, power, gatesim,
+equivalence and the bench checks pass (27 checks). The touch-up now also
+repairs setup and hold on sign-off's extraction (`8526388`); on eco11 that
+passed sign-off's slack, electrical and antenna checks (trial4, +0.056 ns
+setup, +0.022 ns hold), but the level it gives has not had a whole sign-off
+run. Of the own checks, only the readout bus band misses.
 
-Figures are in `runs/route13.rst` and the run table `runs/index.rst`. Figures
+Figures are in `runs/route13.rst`, `runs/route14.rst` and the run table `runs/index.rst`. Figures
 of older runs below are kept where no later run has measured the target.
 
 | target | specification | measured | commit, run |
@@ -55,36 +65,36 @@ of older runs below are kept where no later run has measured the target.
 | throughput | one event per 48 cycles | 48 cycles (`FIGURE event_interval_cycles`) | `baf971e`, ci3 |
 | fits per event | 272 | 272 (`FIGURE fits_per_event`) | `baf971e`, ci3 |
 | decision latency | at most 76 cycles | 70 in the workload, 76 in the R2 worst case | `baf971e`, ci3 |
-| testbench | every run passes | 12 of 12 runs (17 of 17 bench items) | `fc0f272`, bench11b |
-| coverage | 90% of lines and branches | 96.96% of lines, 94.89% of branches | `fc0f272`, bench11b |
-| mutants | 26 of 30, 14 of 20 caught | 28 of 30, 19 of 20 | `fc0f272`, bench11b |
-| size | about 33,000 cells | 94,471 logic cells after synthesis, buffers and ties aside (size check passes at most 99,000) | `9cb48c7`, size1 |
+| testbench | every run passes | 17 of 17 bench items | `bc28438`, signoff16 |
+| coverage | 90% of lines and branches | 96.96% of lines, 94.89% of branches | `bc28438`, signoff16 |
+| mutants | 26 of 30, 14 of 20 caught | 28 of 30, 19 of 20 | `bc28438`, signoff16 |
+| size | about 33,000 cells | 94,445 cells in the synthesised netlist, buffers and ties aside (size check passes at most 99,000); 94,471 logic cells in run size1 | `bc28438`, signoff16; `9cb48c7`, size1 |
 | outline | about 1.6:1 at 50% | 2,889.12 x 1,806.84 um core, 1.599:1, 50.2% | `854e70a`, place4 |
 | floorplan and scan targets | `scripts/check_floorplan.tcl` | 17 of 17 | `854e70a`, place4; `8f42da3`, route10; `fc0f272`, route11 |
 | scan chains | 6, equal within 5% | 3,237 to 3,238 flip-flops, 2 lockup latches | `854e70a`, place4 |
 | constraints, early sign-off | `signoff run --early` | PARTIAL: sdc, constrained, exceptions pass | `baf971e`, ci3 |
 | setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint); not measured this way on the placement with the fitted wire values, whose flow report reads -0.93 ns after detailed placement (route12: -0.80) | `854e70a`, place4; `85f0f96`, route13 |
 | control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown, on the touched-up netlist | `bc28438`, touchup3 (own16, `make reset-xsim`) |
-| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run; 1,179 s on a fresh clone of `4fd2fdf`; 1,417 s on a fresh clone of `64f571a` beside a repair and a sign-off run; 1,349 s on a fresh clone of `f472f5a` beside a routing and a sign-off run; 1,083 s on a fresh clone of `2c119a1` | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11; `4fd2fdf`, ci12; `64f571a`, ci13; `f472f5a`, ci14; `2c119a1`, ci15 |
+| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run; 1,179 s on a fresh clone of `4fd2fdf`; 1,417 s on a fresh clone of `64f571a` beside a repair and a sign-off run; 1,349 s on a fresh clone of `f472f5a` beside a routing and a sign-off run; 1,083 s on a fresh clone of `2c119a1`; 704 s on a fresh clone of `bc28438` beside a repair run; 595 s on a fresh clone of `8526388` beside a sign-off run | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11; `4fd2fdf`, ci12; `64f571a`, ci13; `f472f5a`, ci14; `2c119a1`, ci15; `bc28438`, ci17; `8526388`, ci18 |
 | global route overflow | none | 0 | `8f42da3`, route10; `41f5db5`, route12; `5b8336e`, route14 |
 | detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 1,669 mm, Metal3 2,894 mm, Metal4 1,689 mm, Metal5 2,522 mm, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `bc28438`, touchup3 (own16) |
 | readout bus over the hit buffers | every bus net on Metal5 inside the band | 115 wires over the downstream buffer and 112 over the upstream one inside the band, 51 over a hit buffer outside it (353.6 of 414.8 mm of bus wiring on Metal5), a miss | `bc28438`, touchup3 (own16) |
-| setup and hold, routed, every mode and corner | 0 ns | pass in every mode and corner on sign-off's extraction after the repair (slack 36 of 36 items on touchup1; on eco10 the one failing item is the pending row left from eco9); no verdict, both runs cut off in drc. eco9: setup -0.437 ns, hold -0.037 ns (signoff13) | `2c119a1`, signoff14 on eco10; `3fb19cb`, signoff15 on touchup1; `d931e32`, signoff13 |
-| setup and hold, flow estimates | 0 ns | repair on route13 from sign-off's extraction: -0.649 / -0.067 ns before, +0.062 / +0.020 ns estimated after; flow's final report +0.37 ns, no hold miss | `2c119a1`, eco10 |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | after the touch-up: 1 capacitance pin, `u_config.op_wstrb[0]` 300.7 fF against 300 at the slow corner; before it (eco10) 3 slew pins (SRAM BIST data inputs, 0.6028 ns against 0.5952) and 1 capacitance pin (338.4 fF); no fanout miss | `3fb19cb`, signoff15; `2c119a1`, signoff14 |
-| antenna | no violation | pass, 0 nets, after the repair and after the touch-up | `2c119a1`, signoff14; `3fb19cb`, signoff15 |
+| setup and hold, routed, every mode and corner | 0 ns | sign-off on touchup3: setup -0.160 ns at the slow corner in mode func (10 of 40,892 endpoints, worst `u_fit_core.u_enumerator.issue_active` to a hit table clock gate enable), hold +0.018 ns; with the touch-up's setup and hold repair on eco11 (`--only` run, not a whole sign-off): +0.056 ns and +0.022 ns | `bc28438`, signoff16; `bc28438` and work tree, trial4 |
+| setup and hold, flow estimates | 0 ns | repair on route14 from sign-off's extraction: -0.623 / -0.041 ns before, +0.051 / +0.020 ns estimated after; flow's final report +0.23 ns, hold +0.005 ns | `bc28438`, eco11 |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over any limit after the touch-up (sign-off's electrical items all pass; the check fails only on its stale pending row); before the 3% margin, touchup1 left 1 capacitance pin 0.7 fF over | `bc28438`, signoff16; `3fb19cb`, signoff15 |
+| antenna | no violation | pass, 0 nets | `bc28438`, signoff16 |
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.155 ns, 0.544 ns after the repair and touch-up (`scripts/clock_tree.tcl`, signoff16's extraction, slow corner; earliest an SRAM clock pin at 1.611 ns); eco10: 2.199 ns, 0.577 ns | `bc28438`, touchup3 (own16); `2c119a1`, eco10 (own14) |
 | clk_axi insertion against clk_core | within 0.3 ns | 0.088 ns ahead at the latest arrivals (2.066 ns against 2.155 ns), with the chain built 0.15 ns behind at the clock-tree stage; eco10 0.343 ns ahead, a miss | `bc28438`, touchup3 (own16); `2c119a1`, eco10 (own14) |
 | SRAM clock pins against capture registers | not later | every pin ahead; the repair read 0.104 to 0.136 ns; the clock-tree script passes | `bc28438`, eco11 and touchup3 (own16) |
-| clock slew | 150 ps (typical corner) | pass (sign-off's clocks check, 22 of 22 items) | `2c119a1`, signoff14 |
-| scan shift simulation | every chain shifts | 6 of 6 chains, 19,424 flip-flops, on the touched-up netlist | `3fb19cb`, own15 (`make scan-shift`) |
-| placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `2c119a1`, signoff14 |
-| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | pass, gatesim 24 of 24, structure with the 20 listed unread inputs | `2c119a1`, signoff14 |
-| static IR drop | 3% per rail | pass (sign-off's ir check, 2 of 2 items) | `2c119a1`, signoff14 |
-| DRC | clean | not known after the repair of route13: signoff14 and signoff15 were cut off in drc; passed on eco9's GDS (3 of 3; SRAMs as the kit's black boxes, density not checked) | `d931e32`, signoff13 |
+| clock slew | 150 ps (typical corner) | pass (sign-off's clocks check, 22 of 22 items) | `bc28438`, signoff16 |
+| scan shift simulation | every chain shifts | 6 of 6 chains, 19,424 flip-flops, on the touched-up netlist | `bc28438`, touchup3 (own16, `make scan-shift`) |
+| placement, macros, grid, routing, LVS | pass | pass (LVS 11 of 11, SRAMs as black boxes) | `bc28438`, signoff16 |
+| sign-off's netlist checks (equiv, rtl, structure, crossings, gatesim, power, ir) | pass | pass, gatesim 24 of 24, power 131.8 mW on the workload (typical corner) | `bc28438`, signoff16 |
+| static IR drop | 3% per rail | 0.109% on VSS, 0.082% on VDD (sign-off's ir check) | `bc28438`, signoff16 |
+| DRC | clean | pass on the final GDS (3 of 3; SRAMs as the kit's black boxes, density not checked); also on route14's GDS before the repair | `bc28438`, signoff16; drc_base14 |
 | revision B | signed off | not started; revision A holds its tower registers (at most 163.1 um from the tower buffer), north band (no logic) and port reach (`scripts/revision_b.tcl`, 4 of 4) | `bc28438`, touchup3 (own16) |
 
-Runs ci1, ci3 to ci8 and ci10 to ci15 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, see the run table); every run
+Runs ci1, ci3 to ci8, ci10 to ci15, ci17 and ci18 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, and ci16 was cut off by a machine shutdown; see the run table); every run
 is recorded in `runs/index.rst`.
 
 The planned size of about 33,000 cells was an estimate. At six lanes, the
@@ -128,7 +138,9 @@ variant `touchup`, on sign-off's extraction of the repaired level), runs
 go to `runs/signoff.csv`, which is committed with the run) on that level and then the
 project's own checks (`make own-checks`: scan shift simulation, four-state
 reset simulation, clock insertion and skew, routed floorplan targets, and
-revision B's tower registers, north band and port reach with `make revision-b`). Each
+revision B's tower registers, north band and port reach with `make revision-b`). A
+sign-off verdict other than PASS or OPEN stops it before the own checks, which
+then run by `make own-checks`. Each
 flow stage is redone only when the content of its settings or hooks changes.
 `make views` writes the hand-off views to `build/views`: GDS, netlist, SPEF,
 the two mode SDCs, an abstract LEF and one Liberty model for each of the slow
