@@ -829,3 +829,23 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - \-
      - \-
      - \-
+   * - ci19
+     - ``293f5ae``
+     - ``.ci/run`` on a fresh clone with an empty HOME, passed in 675 s beside the touch-up run touchup5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - touchup5
+     - ``293f5ae``
+     - ``make touchup FLOW_CORES=8`` on eco11 with the touch-up of ``8526388`` (setup and hold repair on sign-off's extraction): as trial4, DRT 0, 0 antenna nets; flow report on its own extraction; not signed off
+     - 0.42
+     - 0
+     - 0.005 / 0
+     - \-
+     - 0
+     - 55.9%
+     - :doc:`route14`

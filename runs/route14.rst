@@ -246,3 +246,14 @@ So setup and hold pass in every mode and corner once the touch-up repairs
 them on the extraction, and no electrical miss is left. ``8526388`` makes
 this the touch-up; the level it gives has not been signed off as a whole.
 
+The touch-up of ``8526388`` (touchup5)
+--------------------------------------
+
+``make touchup FLOW_CORES=8`` of ``293f5ae`` (touch-up of ``8526388``) on
+eco11, 00:08 to 00:47, gave the same log figures as trial4: 10 setup
+endpoints repaired, 4 hold buffers, +0.049 and +0.021 ns on its own reading,
+78 nets rerouted, 0 DRT violations, 0 antenna nets after one round. The
+flow's final report: setup +0.42 ns, hold +0.005 ns, 4 slew pins, no
+capacitance pin, utilization 55.9%. No sign-off run has read it yet; it
+replaced touchup3 in the build.
+

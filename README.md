@@ -54,8 +54,8 @@ slew and capacitance, DRC, LVS, IR, clocks, routing, power, gatesim,
 equivalence and the bench checks pass (27 checks). The touch-up now also
 repairs setup and hold on sign-off's extraction (`8526388`); on eco11 that
 passed sign-off's slack, electrical and antenna checks (trial4, +0.056 ns
-setup, +0.022 ns hold), but the level it gives has not had a whole sign-off
-run. Of the own checks, only the readout bus band misses.
+setup, +0.022 ns hold), and run touchup5 built that level in the flow
+(`293f5ae`), but it has not had a sign-off run. Of the own checks, only the readout bus band misses.
 
 Figures are in `runs/route13.rst`, `runs/route14.rst` and the run table `runs/index.rst`. Figures
 of older runs below are kept where no later run has measured the target.
@@ -75,7 +75,7 @@ of older runs below are kept where no later run has measured the target.
 | constraints, early sign-off | `signoff run --early` | PARTIAL: sdc, constrained, exceptions pass | `baf971e`, ci3 |
 | setup slack, placed, slow corner | no worse than -0.38 ns | -0.24 ns (func SDC, one endpoint); not measured this way on the placement with the fitted wire values, whose flow report reads -0.93 ns after detailed placement (route12: -0.80) | `854e70a`, place4; `85f0f96`, route13 |
 | control outputs after reset | none unknown (Icarus, four-state) | 1,650 samples, none unknown, on the touched-up netlist | `bc28438`, touchup3 (own16, `make reset-xsim`) |
-| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run; 1,179 s on a fresh clone of `4fd2fdf`; 1,417 s on a fresh clone of `64f571a` beside a repair and a sign-off run; 1,349 s on a fresh clone of `f472f5a` beside a routing and a sign-off run; 1,083 s on a fresh clone of `2c119a1`; 704 s on a fresh clone of `bc28438` beside a repair run; 595 s on a fresh clone of `8526388` beside a sign-off run | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11; `4fd2fdf`, ci12; `64f571a`, ci13; `f472f5a`, ci14; `2c119a1`, ci15; `bc28438`, ci17; `8526388`, ci18 |
+| CI time | about 20 minutes | 1,185 s on a fresh clone; 1,599 s, 1,608 s and 1,521 s beside routing and sign-off runs; 620 s on a fresh clone of `4955dea`; 1,220 s on a fresh clone of `54df5db` beside a sign-off run; 1,179 s on a fresh clone of `4fd2fdf`; 1,417 s on a fresh clone of `64f571a` beside a repair and a sign-off run; 1,349 s on a fresh clone of `f472f5a` beside a routing and a sign-off run; 1,083 s on a fresh clone of `2c119a1`; 704 s on a fresh clone of `bc28438` beside a repair run; 595 s on a fresh clone of `8526388` beside a sign-off run; 675 s on a fresh clone of `293f5ae` beside a touch-up run | `baf971e`, ci3; `cc8a93c`, ci6; `ddca7d8`, ci7; `e175f58`, ci8; `4955dea`, ci10; `54df5db`, ci11; `4fd2fdf`, ci12; `64f571a`, ci13; `f472f5a`, ci14; `2c119a1`, ci15; `bc28438`, ci17; `8526388`, ci18; `293f5ae`, ci19 |
 | global route overflow | none | 0 | `8f42da3`, route10; `41f5db5`, route12; `5b8336e`, route14 |
 | detailed route | no violation, signals on Metal2 to Metal5 | 0 violations; Metal2 1,669 mm, Metal3 2,894 mm, Metal4 1,689 mm, Metal5 2,522 mm, nothing on TopMetal2 (`scripts/check_routed.tcl`) | `bc28438`, touchup3 (own16) |
 | readout bus over the hit buffers | every bus net on Metal5 inside the band | 115 wires over the downstream buffer and 112 over the upstream one inside the band, 51 over a hit buffer outside it (353.6 of 414.8 mm of bus wiring on Metal5), a miss | `bc28438`, touchup3 (own16) |
@@ -94,7 +94,7 @@ of older runs below are kept where no later run has measured the target.
 | DRC | clean | pass on the final GDS (3 of 3; SRAMs as the kit's black boxes, density not checked); also on route14's GDS before the repair | `bc28438`, signoff16; drc_base14 |
 | revision B | signed off | not started; revision A holds its tower registers (at most 163.1 um from the tower buffer), north band (no logic) and port reach (`scripts/revision_b.tcl`, 4 of 4) | `bc28438`, touchup3 (own16) |
 
-Runs ci1, ci3 to ci8, ci10 to ci15, ci17 and ci18 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, and ci16 was cut off by a machine shutdown; see the run table); every run
+Runs ci1, ci3 to ci8, ci10 to ci15 and ci17 to ci19 are `.ci/run` on a fresh clone with an empty HOME (ci9 is not counted, and ci16 was cut off by a machine shutdown; see the run table); every run
 is recorded in `runs/index.rst`.
 
 The planned size of about 33,000 cells was an estimate. At six lanes, the
