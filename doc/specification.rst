@@ -580,9 +580,10 @@ and, with the 10.08 um and 11.34 um margins, a die of 2,909.28 x 1,829.52 um,
 or 5,322,586 um2. The placed design fills 50.4% of that core. The plan's
 2,400 x 1,500 um core assumed 33,000 cells.
 
-This outline is proposed as the limit on ``die_area_um2`` from RTL freeze on.
-The floorplan script still derives it from the netlist (``MMT_OUTLINE`` is
-empty) until the limit is locked.
+This outline is the specification's limit on ``die_area_um2`` (at most
+5,322,586 um2) from RTL freeze on. The floorplan takes the core as the fixed
+figure ``MMT_OUTLINE`` (2,889.12 x 1,806.84 um) and no longer derives it from
+the netlist, so later netlist changes move no edge, pin or macro.
 
 RTL freeze
 ~~~~~~~~~~

@@ -11,8 +11,8 @@ export POST_FLOORPLAN_TCL = $(MMT_ROOT)/flow/floorplan.tcl
 export MMT_UTILIZATION = 50
 export MMT_ASPECT_RATIO = 1.6
 export MMT_PLACE_GROWTH = 1.08
-# Core width and height in um once the outline is frozen; empty derives it from the netlist.
-export MMT_OUTLINE ?=
+# Core width and height in um, frozen at RTL freeze; empty derives them from the netlist.
+export MMT_OUTLINE ?= 2889.12 1806.84
 export MMT_HIT_GAP = 150
 export MMT_MAP_CHANNEL = 200
 export MMT_MACRO_HALO_PINS = 7.56

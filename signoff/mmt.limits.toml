@@ -104,3 +104,7 @@ max = 76
 [[goal]]
 figure = "bench_fits_per_event"
 min = 272
+
+[[goal]]
+figure = "die_area_um2"
+max = 5322586
