@@ -4,7 +4,7 @@ PYTHON ?= python3
 CONFIG := signoff/mmt.toml
 CI_CORES ?= 6
 
-.PHONY: all cases model-test coef-pick-proof bench-ci early ci signoff views own-checks scan-shift reset-xsim clock-tree check-routed \
+.PHONY: all cases model-test coef-pick-proof side-switch-proof bench-ci early ci signoff views own-checks scan-shift reset-xsim clock-tree check-routed \
   revision-b
 
 all: ci
@@ -28,6 +28,15 @@ coef-pick-proof:
 	  { echo "coef-pick-proof: the variant bad stopped without a counterexample"; exit 1; }
 	@echo "coef-pick-proof: select equals decode (induction); variant bad fails as it must"
 
+side-switch-proof:
+	@mkdir -p build
+	yosys -q -l build/side_switch.log -c scripts/side_switch.tcl
+	@if SIDE_SWITCH_VARIANT=bad yosys -q -l build/side_switch_bad.log -c scripts/side_switch.tcl >/dev/null 2>&1; then \
+	  echo "side-switch-proof: the variant bad passed, so the proof shows nothing"; exit 1; fi
+	@grep -q "model found for base case: FAIL" build/side_switch_bad.log || \
+	  { echo "side-switch-proof: the variant bad stopped without a counterexample"; exit 1; }
+	@echo "side-switch-proof: register equals decode (induction); variant bad fails as it must"
+
 # bench, coverage and mutants on the RTL
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci
@@ -38,7 +47,7 @@ early: ci-flow
 
 # The bench checks and the flow share no files, so they run side by side: the flow on
 # FLOW_CORES threads, mutants on CI_CORES.
-ci: model-test coef-pick-proof
+ci: model-test coef-pick-proof side-switch-proof
 	$(MAKE) -j 2 --output-sync=line bench-ci early
 
 # own checks on the final layout and netlist, after the repair on the routed database and its

@@ -604,6 +604,17 @@ Changes after freeze:
   320 gates whose clock arrives about 0.7 ns before that of the launching
   register. ``make coef-pick-proof`` proves by induction that the select
   equals the decode at every cycle, so the enables are unchanged.
+* The enumerator's side switch (``side_switch``), which selects the 528 fit
+  bank registers of slots 0 and 1 and enables the gate copies of
+  ``u_fit_low_gate``, comes from a register of its own loaded with the decode
+  one cycle ahead, instead of decoding ``active``, ``side`` and ``remaining``.
+  Reason: sign-off's timing of run ``touchup3`` (run ``signoff16``) ended
+  0.160 ns short at these gate copies' enables, on a path that took 3.9 ns from
+  ``issue_active`` through the decode and the select's buffer tree before the
+  enable's own tree of 2.5 ns, to gates whose clock arrives 0.71 ns before
+  that of the launching register. ``make side-switch-proof`` proves by
+  induction that the register equals the decode at every cycle, so every
+  other register keeps its function.
 
 Revision B
 ~~~~~~~~~~

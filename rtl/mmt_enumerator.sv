@@ -107,8 +107,9 @@ module mmt_enumerator #(
   logic [3:0]  up_present;
   logic [3:0]  dn_present;
 
+  logic        switch_next;
+
   assign last_cycle = remaining == 6'd1;
-  assign side_switch = active && !side && last_cycle;
   assign fit_ready = !active || (side && last_cycle);
 
   assign radix = side ? dn_radix(dn_counts) : up_radix(up_counts);
@@ -116,10 +117,10 @@ module mmt_enumerator #(
   assign dn_start_radix = dn_radix(dn_counts);
   assign step = side ? dn_step : up_step;
 
-  // Every register but active is loaded for a start in each cycle in which
-  // a start would be accepted, so that the late fit_start drives a single
-  // flip-flop. While the enumerator is idle, every user of its other
-  // outputs is gated by issue_active or lane_valid.
+  // Every register but active and the switch register is loaded for a start
+  // in each cycle in which a start would be accepted, so that the late
+  // fit_start drives two flip-flops only. While the enumerator is idle, every
+  // user of its other outputs is gated by issue_active or lane_valid.
 
   // event operands
   always_ff @(posedge clk or negedge rst_n) begin
@@ -169,6 +170,23 @@ module mmt_enumerator #(
       remaining <= dn_issue;
     end
   end
+
+  // side switch register
+  // The switch (active, upstream side, last cycle) is decoded one cycle
+  // ahead into a flip-flop of its own, because it selects 528 hit table
+  // registers and enables the hit table's gate copies, whose clock arrives
+  // early. It equals active && !side && last_cycle in every cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_next <= 1'b0;
+    end else if (fit_ready) begin
+      switch_next <= fit_start && fit_issue_up == 4'd1;
+    end else begin
+      switch_next <= !side && remaining == 6'd2;
+    end
+  end
+
+  assign side_switch = switch_next;
 
   // lane l starts at combination l and steps by LANES
   for (genvar l = 0; l < LANES; l++) begin : g_lane
