@@ -1,68 +1,13 @@
 # usage: MMT_CHECK_ODB=FILE openroad -no_init -exit scripts/check_floorplan.tcl
 
-set passed 0
-set failed 0
-proc result {ok name detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
+# The common file is sourced on the same line as a proc, because revision_b.tcl evals only the
+# proc commands of this file and needs result and microns from it.
+proc common_file {} {return [file join [file dirname [file normalize [info script]]] check_common.tcl]}; source [common_file]
 
-proc microns {value} {
-  return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-}
-
-# Layers of a routed net's segments, patches and via tops. A path that starts at a Metal1 pin
-# and leaves it by a via has no Metal1 segment, so pin access is not counted as Metal1 wiring.
-proc wire_shapes {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set segments {}
-  set layers {}
-  set last {}
-  while {[set opcode [$decoder next]] != 12} {
-    switch $opcode {
-      0 - 1 - 2 - 3 {
-        set last {}
-      }
-      4 - 5 {
-        lassign [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
-        set layer [[$decoder getLayer] getName]
-        if {[llength $last] && $last ne [list $x $y]} {
-          lappend segments [list $layer {*}$last $x $y]
-          dict set layers $layer 1
-        }
-        set last [list $x $y]
-      }
-      6 {
-        dict set layers [[[$decoder getVia] getTopLayer] getName] 1
-      }
-      7 {
-        dict set layers [[[$decoder getTechVia] getTopLayer] getName] 1
-      }
-      8 {
-        dict set layers [[$decoder getLayer] getName] 1
-      }
-    }
-  }
-  return [list $segments [dict keys $layers]]
-}
-
-if {![info exists ::env(MMT_CHECK_ODB)] || ![file readable $::env(MMT_CHECK_ODB)]} {
-  puts "FAIL database: no readable database in MMT_CHECK_ODB"
-  puts "0 passed, 1 failed"
-  exit 1
-}
-read_db $::env(MMT_CHECK_ODB)
+read_check_db
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 
 # targets
 set target_utilization 50.0
@@ -78,27 +23,9 @@ set signal_layers {Metal2 Metal5}
 set supply_layer TopMetal1
 set reserved_layer TopMetal2
 set macro_names {u_hit_buf_up u_hit_buf_dn u_tower_buf u_strip_mask u_map_bank0 u_map_bank1 u_map_bank2 u_map_bank3}
-set edges {
-  west {hit_up_* hit_dn_* tower_* ro_in* clk_ro rst_ro_n}
-  east {ro_out*}
-  north {decision_*}
-  south {axi_* bist_* scan_* clk_core clk_axi rst_core_n rst_axi_n}
-}
 
 # utilization and outline
-set cell_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match sg13g2_fill* [$master getName]] \
-        || [string match sg13g2_decap* [$master getName]]} {
-    continue
-  }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    lappend macros $inst
-  }
-}
+lassign [placed_cells] cell_area macros
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
@@ -345,53 +272,7 @@ if {[dict exists $named u_hit_buf_up] && [dict exists $named u_hit_buf_dn]} {
   }
 }
 
-# pins
-set wrong {}
-set unplaced {}
-set bus_span {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set side ""
-  foreach {edge patterns} $edges {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set side $edge
-      }
-    }
-  }
-  set bpins [$bterm getBPins]
-  if {[llength $bpins] == 0 || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    lappend unplaced $name
-    continue
-  }
-  set box [[lindex $bpins 0] getBBox]
-  set layer [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
-  if {[$box xMin] == [$die xMin]} {
-    set at west
-  } elseif {[$box xMax] == [$die xMax]} {
-    set at east
-  } elseif {[$box yMin] == [$die yMin]} {
-    set at south
-  } elseif {[$box yMax] == [$die yMax]} {
-    set at north
-  } else {
-    set at inside
-  }
-  if {$side eq "" || $at ne $side} {
-    lappend wrong "$name on $at"
-  }
-  if {[string match ro_* $name]} {
-    if {$layer ne "Metal5"} {
-      lappend wrong "$name on $layer"
-    }
-    dict lappend bus_span [string range $name 0 4] [$box yMin] [$box yMax]
-  }
-}
-result [expr {[llength $wrong] == 0 && [llength $unplaced] == 0}] "pin sides" \
-  [expr {[llength $wrong] + [llength $unplaced] ? "[join [lrange [concat $wrong $unplaced] 0 5] {, }] ([llength $wrong] misplaced, [llength $unplaced] without a pin)" : "every signal pin on its interface's edge, readout bus on Metal5"}]
+set bus_span [check_pin_sides Metal5]
 
 # routing layers
 set min_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
@@ -418,26 +299,14 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq $reserved_layer} {
-        lappend faults "[$net getName] on $reserved_layer"
-        break
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-
-  foreach layer [lindex [wire_shapes $wire] 1] {
-    set level [[$tech findLayer $layer] getRoutingLevel]
-    if {$level > $top_level || $level < $low_level} {
-      lappend faults "[$net getName] routed on $layer"
-      break
-    }
+set reported {}
+foreach fault [dict get [signal_wiring {*}$signal_layers $reserved_layer] faults] {
+  lassign $fault net layer special
+  if {$special} {
+    lappend faults "[$net getName] on $layer"
+  } elseif {![dict exists $reported $net]} {
+    dict set reported $net 1
+    lappend faults "[$net getName] routed on $layer"
   }
 }
 result [expr {[llength $faults] == 0 && $supply_pins > 0}] "routing layers" \
@@ -642,7 +511,4 @@ if {$stitched > 0} {
   puts "NOTE scan chains: not stitched at this stage, every SCD pin is open; counted once chains exist"
 }
 
-puts "$passed passed, $failed failed"
-if {$failed} {
-  exit 1
-}
+finish

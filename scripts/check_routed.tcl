@@ -1,49 +1,8 @@
 # usage: MMT_CHECK_ODB=FILE openroad -no_init -exit scripts/check_routed.tcl
 
-# procs of the floorplan check (result, microns), read without running its checks
-set floorplan_check [open [file join [file dirname [file normalize [info script]]] check_floorplan.tcl]]
-set command ""
-while {[gets $floorplan_check line] >= 0} {
-  append command $line "\n"
-  if {[info complete $command]} {
-    if {[regexp {^\s*proc\s} $command]} {
-      eval $command
-    }
-    set command ""
-  }
-}
-close $floorplan_check
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
 
-set passed 0
-set failed 0
-proc stop {name detail} {
-  global passed failed
-  puts "FAIL $name: $detail"
-  puts "$passed passed, [expr {$failed + 1}] failed"
-  exit 1
-}
-
-# Settings of the flow, from the environment or else from the flow's make files.
-proc flow_setting {name} {
-  if {[info exists ::env($name)]} {
-    return $::env($name)
-  }
-  set flow [file join [file dirname [file dirname [file normalize [info script]]]] flow]
-  foreach file [lsort [glob -nocomplain -directory $flow *.mk]] {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    if {[regexp -line "^export\[ \t\]+$name\[ \t\]*\\??=\[ \t\]*(.*)\$" $text -> value]} {
-      return [string trim $value]
-    }
-  }
-  stop settings "$name is set in none of the make files in $flow"
-}
-
-if {![info exists ::env(MMT_CHECK_ODB)] || ![file readable $::env(MMT_CHECK_ODB)]} {
-  stop database "no readable database in MMT_CHECK_ODB"
-}
-read_db $::env(MMT_CHECK_ODB)
+read_check_db
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
@@ -57,12 +16,6 @@ set bus_layer Metal5
 set reserved_layer TopMetal2
 set outline [flow_setting MMT_OUTLINE]
 lassign [flow_setting MMT_BUS_BAND] band_low band_high
-set edges {
-  west {hit_up_* hit_dn_* tower_* ro_in* clk_ro rst_ro_n}
-  east {ro_out*}
-  north {decision_*}
-  south {axi_* bist_* scan_* clk_core clk_axi rst_core_n rst_axi_n}
-}
 
 # Routed: every signal net with more than one pin has wiring.
 set open_nets {}
@@ -87,19 +40,7 @@ result [expr {[llength $open_nets] == 0}] routing \
   "$routed signal nets routed, [llength $open_nets] without wiring[expr {[llength $open_nets] ? ": [join [lrange $open_nets 0 4] {, }]" : ""}]"
 
 # utilization and outline
-set cell_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match sg13g2_fill* [$master getName]] \
-        || [string match sg13g2_decap* [$master getName]]} {
-    continue
-  }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    lappend macros $inst
-  }
-}
+lassign [placed_cells] cell_area macros
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 puts [format "NOTE utilization: %.1f%% of the core, cells and macros without fill, decap and antenna cells" \
@@ -116,85 +57,15 @@ if {$outline ne ""} {
   puts "NOTE outline: not frozen yet (MMT_OUTLINE is empty)"
 }
 
-# pins
-set wrong {}
-set unplaced {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set side ""
-  foreach {edge patterns} $edges {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set side $edge
-      }
-    }
-  }
-  set bpins [$bterm getBPins]
-  if {[llength $bpins] == 0 || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
-    lappend unplaced $name
-    continue
-  }
-  set box [[lindex $bpins 0] getBBox]
-  set at inside
-  foreach {edge touching} [list west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
-      south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]] {
-    if {$touching} {
-      set at $edge
-      break
-    }
-  }
-  if {$side eq "" || $at ne $side} {
-    lappend wrong "$name on $at"
-  }
-  set layer [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
-  if {[string match ro_* $name] && $layer ne $bus_layer} {
-    lappend wrong "$name on $layer"
-  }
-}
-result [expr {[llength $wrong] == 0 && [llength $unplaced] == 0}] "pin sides" \
-  [expr {[llength $wrong] + [llength $unplaced] ? "[join [lrange [concat $wrong $unplaced] 0 5] {, }] ([llength $wrong] misplaced, [llength $unplaced] without a pin)" : "every signal pin on its interface's edge, readout bus on $bus_layer"}]
+check_pin_sides $bus_layer
 
-# A routed net's wire decoded into segments {layer x0 y0 x1 y1}, and the layers of its patches
-# and of the tops of its vias. Each path, and each branch from a junction, starts at a point.
 # layers
-set signal_range {}
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel] \
-        && [$layer getRoutingLevel] <= [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]} {
-    lappend signal_range [$layer getName]
-  }
-}
-set length {}
-set faults {}
-set wiring {}
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq $reserved_layer} {
-        lappend faults "[$net getName] on $reserved_layer"
-        break
-      }
-    }
-  }
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  lassign [wire_shapes $wire] segments layers
-  dict set wiring $net $segments
-  foreach segment $segments {
-    lassign $segment layer x0 y0 x1 y1
-    dict incr length $layer [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  }
-  foreach layer $layers {
-    if {$layer ni $signal_range} {
-      lappend faults "[$net getName] on $layer"
-    }
-  }
-}
+set found [signal_wiring {*}$signal_layers $reserved_layer]
+set wiring [dict get $found wiring]
+set faults [lmap fault [dict get $found faults] {
+  lassign $fault net layer
+  format "%s on %s" [$net getName] $layer
+}]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -204,7 +75,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set lengths [lmap {layer units} [lsort -stride 2 -index 0 $length] {format "%s %.0f mm" $layer [expr {[microns $units] / 1000.0}]}]
+set lengths [wiring_lengths $found]
 result [expr {[llength $faults] == 0}] "routing layers" \
   [expr {[llength $faults] ? "[llength $faults] shapes outside [join $signal_layers -] or on $reserved_layer: [join [lrange $faults 0 5] {; }]" : "signal wiring [join $lengths {, }], nothing on $reserved_layer"}]
 
@@ -342,7 +213,4 @@ dict for {net segments} $wiring {
 puts [format "NOTE readout bus band: %d other nets with %.1f mm of %s wiring inside it" [dict size $others] \
   [expr {[microns $other_length] / 1000.0}] $bus_layer]
 
-puts "$passed passed, $failed failed"
-if {$failed} {
-  exit 1
-}
+finish

@@ -1,25 +1,7 @@
 # usage: MMT_CHECK_ODB=FILE [MMT_CHECK_SPEF=FILE] [MMT_CHECK_SDC=FILE] openroad -no_init -exit scripts/clock_tree.tcl
 
-set passed 0
-set failed 0
-proc result {ok name detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
-
-proc stop {name detail} {
-  global passed failed
-  puts "FAIL $name: $detail"
-  puts "$passed passed, [expr {$failed + 1}] failed"
-  puts "clock tree FAIL"
-  exit 1
-}
+source [file join [file dirname [file normalize [info script]]] check_common.tcl]
+set check_verdict "clock tree"
 
 # targets
 set insertion_limit 2.7
@@ -29,13 +11,12 @@ set fanout_limit 8
 set clocks {clk_core clk_axi clk_ro}
 
 # inputs
-set root [file dirname [file dirname [file normalize [info script]]]]
 foreach name {MMT_CHECK_ODB PDK_ROOT FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop inputs "$name is not set"
   }
 }
-set sdc [expr {[info exists ::env(MMT_CHECK_SDC)] ? $::env(MMT_CHECK_SDC) : "$root/constraints/mmt_func.sdc"}]
+set sdc [expr {[info exists ::env(MMT_CHECK_SDC)] ? $::env(MMT_CHECK_SDC) : "$check_root/constraints/mmt_func.sdc"}]
 set library_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set set_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 foreach file [list $::env(MMT_CHECK_ODB) $sdc $set_rc $library_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib] {
@@ -409,9 +390,4 @@ if {[dict exists $summary clk_ro]} {
   result 0 "clk_ro arrivals" "no measured sinks"
 }
 
-puts "$passed passed, $failed failed"
-if {$failed} {
-  puts "clock tree FAIL"
-  exit 1
-}
-puts "clock tree PASS"
+finish
