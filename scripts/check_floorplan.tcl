@@ -275,10 +275,14 @@ if {[dict exists $named u_hit_buf_up] && [dict exists $named u_hit_buf_dn]} {
 set bus_span [check_pin_sides Metal5]
 
 # routing layers
-set min_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
-set max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+# Wiring is read when the database has any, which is from detailed routing on.
 set faults {}
-if {[list $min_layer $max_layer] ne $signal_layers} {
+set settings [lmap level [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]] {
+  set layer [$tech findRoutingLayer $level]
+  expr {$layer eq "NULL" ? "none" : [$layer getName]}
+}]
+lassign $settings min_layer max_layer
+if {$settings ne $signal_layers} {
   lappend faults "signals set to $min_layer-$max_layer"
 }
 set top_level [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
@@ -299,18 +303,24 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set reported {}
-foreach fault [dict get [signal_wiring {*}$signal_layers $reserved_layer] faults] {
-  lassign $fault net layer special
-  if {$special} {
-    lappend faults "[$net getName] on $layer"
-  } elseif {![dict exists $reported $net]} {
-    dict set reported $net 1
-    lappend faults "[$net getName] routed on $layer"
+if {[catch {signal_wiring {*}$signal_layers $reserved_layer} found]} {
+  result 0 "routing layers" "routed wiring could not be read: $found"
+} else {
+  set reported {}
+  foreach fault [dict get $found faults] {
+    lassign $fault net layer special
+    if {$special} {
+      lappend faults "[$net getName] on $layer"
+    } elseif {![dict exists $reported $net]} {
+      dict set reported $net 1
+      lappend faults "[$net getName] routed on $layer"
+    }
   }
+  set routed [dict size [dict get $found wiring]]
+  set wiring [expr {$routed ? "routed wiring of $routed nets on [join [wiring_lengths $found] {, }]" : "no routed wiring yet"}]
+  result [expr {[llength $faults] == 0 && $supply_pins > 0}] "routing layers" \
+    [expr {[llength $faults] ? "[join [lrange $faults 0 5] {; }] ($wiring)" : "signals $min_layer-$max_layer, $supply_pins supply pins on $supply_layer, nothing on $reserved_layer, $wiring"}]
 }
-result [expr {[llength $faults] == 0 && $supply_pins > 0}] "routing layers" \
-  [expr {[llength $faults] ? [join [lrange $faults 0 5] {; }] : "signals $min_layer-$max_layer, $supply_pins supply pins on $supply_layer, nothing on $reserved_layer"}]
 
 # Readout bus band: the strap-free stretch of Metal5 around the bus pins over each hit buffer
 # and over the south-east stretch.
