@@ -4,6 +4,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # layers, capacities, default vias, incremental routes and antenna repair
 source $::env(MMT_ROOT)/flow/grt_settings.tcl
 
+# readout bus band
+source $::env(MMT_ROOT)/flow/bus_band.tcl
+
 # Detailed routing moves wires off the global route's estimate, and once the rows are filled ahead
 # of detailed routing no diode can be added in this stage (route.mk), so the stage's repair keeps a
 # margin of 30% below each antenna ratio limit. In run route9, without one, 219 nets broke the rule

@@ -4,11 +4,14 @@
 
 # layer capacity
 # Crowding Metal2 and Metal3 slows detailed routing most, so they keep more of their tracks in
-# reserve than the layers above.
+# reserve than the layers above. Metal5 keeps none: the readout bus pins come one a track, 17 to a
+# grid cell, and with 14 of them counted the band's overflow went round the north edge of the hit
+# buffers (run band1). A region adjustment can't be used for the band alone, since it left Metal5
+# with 14,200,164 derated against 1,653,484 tracks.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0
 
 # The global router takes its top layer as blocked over every macro, so Metal5 over the SRAMs,
 # where the readout bus runs, would have no capacity. TopMetal1 is therefore named as the top

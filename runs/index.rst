@@ -849,3 +849,13 @@ stage reached (slow corner, estimated parasitics, ideal clocks).
      - 0
      - 55.9%
      - :doc:`route14`
+   * - band1
+     - flow files of the commit that adds this record, on touchup5's database
+     - global and detailed route of the south strip (250 um) with the bus band blockages and no Metal5 reserve, three threads; routed check: 131 and 130 of 136 across in the band, 0 wires outside it, 11 round the north edge
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - :doc:`band1`

@@ -1,0 +1,32 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# routing blockages beside the bus band
+# The global router does not know the band, and over a hit buffer Metal5 above and below it is
+# as cheap as inside it, so bus guides left the band there and the detailed router followed them.
+# Over each hit buffer Metal5 is therefore blocked outside the band, and Metal2 to Metal5 are
+# blocked in the die margin below it. The blockages stay in the database, so that the repair's
+# incremental routes keep to the band too.
+lassign $::env(MMT_BUS_BAND) band_low band_high
+set band_y0 [expr {[$core yMin] + round($band_low * $dbu)}]
+set band_y1 [expr {[$core yMin] + round($band_high * $dbu)}]
+set blocked 0
+foreach inst [$block getInsts] {
+  if {![string match *u_hit_buf_up?u_macro [$inst getName]] && ![string match *u_hit_buf_dn?u_macro [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block [$tech findLayer Metal5] [$box xMin] [$die yMin] [$box xMax] $band_y0
+  odb::dbObstruction_create $block [$tech findLayer Metal5] [$box xMin] $band_y1 [$box xMax] [$box yMax]
+  foreach layer {Metal2 Metal3 Metal4} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$die yMin] [$box xMax] [$box yMin]
+  }
+  incr blocked
+}
+if {$blocked != 2} {
+  utl::error FLW 931 "readout bus band: found $blocked hit buffers, not 2"
+}
+puts "readout bus band: Metal5 blocked outside [join $::env(MMT_BUS_BAND) { to }] um over $blocked hit buffers"
