@@ -342,4 +342,10 @@ touchup5      ``293f5ae``           ``make touchup FLOW_CORES=8`` on eco11      
                                     as trial4, DRT 0, 0 antenna nets; flow
                                     report on its own extraction; not signed
                                     off
+band1         ``342611c``           global and detailed route of the south                                                  0             0                                 `band1 <band1.rst>`__
+                                    strip (250 um) of touchup5 with the bus
+                                    band blockages and no Metal5 reserve,
+                                    three threads: 131 and 130 of 136 across
+                                    in the band, 0 wires off it, 11 round the
+                                    north edge
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================
