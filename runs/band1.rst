@@ -104,3 +104,22 @@ touch-up. The strip lacks the nets that leave it, among them the clock nets of
 both readout stages. The outline item of the routed check fails on touchup5's
 database for another reason (core 2888.64 um wide against the frozen 2889.12
 um).
+
+Second strip test (band2)
+-------------------------
+
+The 11 nets that went round the buffers' north edge did so because Metal5 was
+blocked only up to that edge, just above the band's last rows. In band2 the
+Metal5 blockage over each buffer goes on 150 um above its top edge, so that
+the detour is longer than any place in the band. The same strip, routed the
+same way with the flow files of the commit that adds this section::
+
+   [INFO GRT-0096] Final congestion report:
+   Metal5         1585016         70235            4.43%             0 /  0 /  0
+   Total          3877027        151950            3.92%             0 /  0 /  0
+   [INFO DRT-0199]   Number of violations = 0.
+   PASS readout bus wiring: 817 nets from 136 + 136 stage flip-flops, 365.5 of 411.0 mm on Metal5, crossing on Metal5 inside the band 30 to 110 um above the core: 136 over u_hit_buf_dn.u_macro, 136 over u_hit_buf_up.u_macro, 0 wires over a hit buffer outside it
+
+Global route needed 3 extra iterations. Other nets' Metal5 in the band is
+5.0 mm. The test still lacks the rest of the design, so whether the whole
+level routes the same way is left to the next full run.
