@@ -257,3 +257,26 @@ flow's final report: setup +0.42 ns, hold +0.005 ns, 4 slew pins, no
 capacitance pin, utilization 55.9%. No sign-off run has read it yet; it
 replaced touchup3 in the build.
 
+
+Sign-off of touchup5 (signoff17)
+--------------------------------
+
+``signoff run signoff/mmt.toml -j 5 --record`` from a checkout of
+``7d6f59d`` (the locked outline limit copied in, flow unchanged) on touchup5,
+01:35 to 03:00, beside other runs::
+
+   PASS  electrical   19 of 19 items passed, 433 s
+   FAIL  slack        36 of 37 items passed, 449 s
+           fail pending/*: nothing fails under the pending row mmt:slack: remove the row
+   PASS  lvs          11 of 11 items passed, 1727 s
+   PASS  drc          3 of 3 items passed, 5082 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... die_area_um2=5.3217e+06 ... power_mw=131.84 period_ns=7.518 setup_slack_ns=0.055581 hold_slack_ns=0.021558
+   SIGNOFF FAIL mmt (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check passes on touchup5, and the one failing item is the pending row
+``mmt:slack``, which has nothing left under it, so the row was removed.
+Setup is +0.056 ns and hold +0.022 ns on sign-off's extraction. The level is
+still not the signed-off one: its core is 2,888.64 um wide, one site less than
+the outline that is now frozen, so it fails the outline item of the routed
+check, and its readout bus leaves the band. The own checks were not run on it.
