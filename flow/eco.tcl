@@ -1,15 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
+source $::env(MMT_ROOT)/flow/eco_procs.tcl
 set block [ord::get_db_block]
 set eco_dir $::env(RESULTS_DIR)
 set_propagated_clock [all_clocks]
 
 # parasitics
-# Sign-off's own extraction of the routed level is read, one SPEF a corner, so that the repair
-# sees the slews and slacks that sign-off judges. It is read before any net is renamed.
-foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
-  read_spef -corner $corner [file join $::env(MMT_ECO_SPEF_DIR) $file]
-}
+# Sign-off's own extraction of the routed level is read, so that the repair sees the slews and
+# slacks that sign-off judges. It is read before any net is renamed.
+mmt_read_signoff_spef
 
 # net names
 # The clock-tree hook's insert_buffer calls gave some nets exactly the names of their buffers,
@@ -26,19 +25,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # state before the edits
-# The procedures shared with the touch-up (net_pins, electrical_miss_drivers, next_size,
-# mmt_fix_electrical) are in flow/eco_procs.tcl.
-source $::env(MMT_ROOT)/flow/eco_procs.tcl
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set signatures {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set signatures [$net getName] [net_pins $net]
-  }
-}
+mmt_snapshot
 
 # global route of the edits
 # The settings are those of the global-route stage, which live only in that session, so the
@@ -124,26 +111,8 @@ mmt_fix_electrical
 # here too.
 remove_fillers
 
-# parasitics of the nets that the repair changes
-# Every net keeps sign-off's extraction; a net that the repair makes or changes gets the
-# placement estimate (Steiner tree and the flow's wire RC). With no source named, the
-# repair took no wire at all on such nets (EST-0027 in run eco7: fanout buffers of
-# sg13g2_buf_1 on 0.28 pF, setup -1.247 ns before and -2.876 ns at sign-off after). The global
-# routes that -start_incremental builds on the routed database miss pins on some nets, so the
-# global-route source fails here (RSZ-0074 in repair_design; 385 RSZ-0075 in eco7's
-# repair_timing, which names that source itself on a routed database). repair_timing's choice
-# is therefore held at the placement estimate too. In a probe on eco7's input (slow corner,
-# sign-off's SPEF) the repair then ended at -0.145 ns, against -1.247 ns before it.
-est::set_parasitics_src placement
-if {[info commands ::est::mmt_set_parasitics_src] eq ""} {
-  rename ::est::set_parasitics_src ::est::mmt_set_parasitics_src
-  proc ::est::set_parasitics_src {source} {
-    if {$source eq "detailed_routing"} {
-      set source placement
-    }
-    ::est::mmt_set_parasitics_src $source
-  }
-}
+mmt_estimate_changed_nets
+
 # sram clock delay
 # The clock-tree hook moves an SRAM's clock pins up the tree a whole buffer level at a time, so
 # an SRAM can end up 0.1 to 0.2 ns ahead of its capture registers and be the earliest sink of
@@ -236,62 +205,8 @@ puts "eco: after the repair, before rerouting"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Unchanged cells are locked around legalisation, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of the touched nets
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-set added [llength [lmap inst [$block getInsts] {expr {[dict exists $masters [$inst getName]] ? [continue] : 1}}]]
-puts "eco: $added cells added, $touched nets rerouted"
-global_route -end_incremental -allow_congestion -congestion_iterations 5
-
-# detailed route of the touched nets
-::mmt_detail_layers
-set route_args [list -output_drc [file join $eco_dir 6_eco_drc.rpt] -verbose 1]
-detailed_route {*}$route_args
-
-# antennas
-# The rows are still free of fill here, so diodes find room beside the gates. The repair's own
-# global routes take the stage's layers (TopMetal1 above the SRAMs, see grt_settings.tcl) and the
-# detailed route Metal2 to Metal5. Rerouted nets can break the rule again, so the check and repair
-# go round up to five times; what is left is in the log's last check_antennas. On eco9 one net
-# was left after three rounds, at a ratio of 266.86 against 200 in sign-off run signoff13, and the
-# stricter deck of 'signoff help closing' found two more at 200.0; the repair therefore aims 10%
-# under the rule.
-set round 0
-while {[check_antennas] > 0 && $round < 5} {
-  ::mmt_global_layers
-  repair_antennas -ratio_margin 10
-  ::mmt_detail_layers
-  detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
+mmt_legalize_changed
+mmt_reroute_changed
 
 # fill
 filler_placement $::env(FILL_CELLS)

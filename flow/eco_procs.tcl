@@ -130,3 +130,108 @@ proc mmt_fix_electrical {{margin 0.0}} {
   }
   puts "eco: $upsized drivers made larger, $dout_buffers SRAM outputs buffered, left: [lsort -unique $unfixed]"
 }
+
+# sign-off's extraction, one SPEF a corner
+proc mmt_read_signoff_spef {} {
+  foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+    read_spef -corner $corner [file join $::env(MMT_ECO_SPEF_DIR) $file]
+  }
+}
+
+# masters of the cells and pins of the nets before the edits
+proc mmt_snapshot {} {
+  set block [ord::get_db_block]
+  set ::mmt_masters {}
+  foreach inst [$block getInsts] {
+    dict set ::mmt_masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set ::mmt_signatures {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::mmt_signatures [$net getName] [net_pins $net]
+    }
+  }
+}
+
+# parasitics of the nets that a repair changes
+# Every net keeps sign-off's extraction; a net that the repair makes or changes gets the
+# placement estimate (Steiner tree and the flow's wire RC). With no source named, the repair took
+# no wire at all on such nets (EST-0027 in run eco7: fanout buffers of sg13g2_buf_1 on 0.28 pF,
+# setup -1.247 ns before and -2.876 ns at sign-off after). The global routes that
+# -start_incremental builds on the routed database miss pins on some nets, so the global-route
+# source fails here (RSZ-0074 in repair_design; 385 RSZ-0075 in eco7's repair_timing, which names
+# that source itself on a routed database). repair_timing's choice is therefore held at the
+# placement estimate too. In a probe on eco7's input (slow corner, sign-off's SPEF) the repair
+# then ended at -0.145 ns, against -1.247 ns before it.
+proc mmt_estimate_changed_nets {} {
+  est::set_parasitics_src placement
+  if {[info commands ::est::mmt_set_parasitics_src] eq ""} {
+    rename ::est::set_parasitics_src ::est::mmt_set_parasitics_src
+    proc ::est::set_parasitics_src {source} {
+      if {$source eq "detailed_routing"} {
+        set source placement
+      }
+      ::est::mmt_set_parasitics_src $source
+    }
+  }
+}
+
+# Unchanged cells are locked around legalisation, so that only new and resized cells move.
+proc mmt_legalize_changed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::mmt_masters $name] && [dict get $::mmt_masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# reroute of the touched nets, then antennas
+# The rows are still free of fill here, so diodes find room beside the gates. The repair's own
+# global routes take the stage's layers (TopMetal1 above the SRAMs, see grt_settings.tcl) and the
+# detailed route Metal2 to Metal5. Rerouted nets can break the rule again, so the check and repair
+# go round up to five times; what is left is in the log's last check_antennas. On eco9 one net
+# was left after three rounds, at a ratio of 266.86 against 200 in sign-off run signoff13, and the
+# stricter deck of 'signoff help closing' found two more at 200.0; the repair therefore aims 10%
+# under the rule.
+proc mmt_reroute_changed {} {
+  set block [ord::get_db_block]
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::mmt_signatures $name] || [dict get $::mmt_signatures $name] ne [net_pins $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  set added [llength [lmap inst [$block getInsts] {expr {[dict exists $::mmt_masters [$inst getName]] ? [continue] : 1}}]]
+  puts "eco: $added cells added, $touched nets rerouted"
+  global_route -end_incremental -allow_congestion -congestion_iterations 5
+
+  ::mmt_detail_layers
+  set route_args [list -output_drc [file join $::env(RESULTS_DIR) 6_eco_drc.rpt] -verbose 1]
+  detailed_route {*}$route_args
+
+  set round 0
+  while {[check_antennas] > 0 && $round < 5} {
+    ::mmt_global_layers
+    repair_antennas -ratio_margin 10
+    ::mmt_detail_layers
+    detailed_route {*}$route_args
+    incr round
+  }
+  check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
+}

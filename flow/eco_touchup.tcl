@@ -14,23 +14,12 @@ source $::env(MMT_ROOT)/flow/eco_procs.tcl
 set block [ord::get_db_block]
 set eco_dir $::env(RESULTS_DIR)
 set_propagated_clock [all_clocks]
-foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
-  read_spef -corner $corner [file join $::env(MMT_ECO_SPEF_DIR) $file]
-}
+mmt_read_signoff_spef
 puts "eco: before the touch-up"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set signatures {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set signatures [$net getName] [net_pins $net]
-  }
-}
+mmt_snapshot
 source $::env(MMT_ROOT)/flow/grt_settings.tcl
 global_route -start_incremental
 
@@ -40,73 +29,21 @@ global_route -start_incremental
 mmt_fix_electrical 0.03
 
 # setup and hold on sign-off's extraction
-# Nets that the repair changes get the placement estimate, as in flow/eco.tcl (see there why the
-# global-route source is not used). In trial touchup4 on eco11 this pass ended at +0.049 ns on its
-# own reading, and sign-off's slack check then passed in every mode and corner (setup +0.056 ns,
-# hold +0.022 ns), against -0.160 ns without it.
-est::set_parasitics_src placement
-if {[info commands ::est::mmt_set_parasitics_src] eq ""} {
-  rename ::est::set_parasitics_src ::est::mmt_set_parasitics_src
-  proc ::est::set_parasitics_src {source} {
-    if {$source eq "detailed_routing"} {
-      set source placement
-    }
-    ::est::mmt_set_parasitics_src $source
-  }
-}
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.02 -verbose
+# Nets that the repair changes get the placement estimate, as in the repair. In trial touchup4 on
+# eco11 this pass ended at +0.049 ns on its own reading, and sign-off's slack check then passed in
+# every mode and corner (setup +0.056 ns, hold +0.022 ns), against -0.160 ns without it.
+mmt_estimate_changed_nets
+repair_timing -setup -setup_margin $::env(MMT_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(MMT_ECO_HOLD_MARGIN) -verbose
 
 puts "eco: after the touch-up, on sign-off's extraction of unchanged wires"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Fill comes out so that larger cells find room; unchanged cells are locked around legalisation.
+# Fill comes out so that larger cells find room.
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-puts "eco: $touched nets rerouted"
-global_route -end_incremental -allow_congestion -congestion_iterations 5
-::mmt_detail_layers
-set route_args [list -output_drc [file join $eco_dir 6_eco_drc.rpt] -verbose 1]
-detailed_route {*}$route_args
-
-# antennas, as in the repair
-set round 0
-while {[check_antennas] > 0 && $round < 5} {
-  ::mmt_global_layers
-  repair_antennas -ratio_margin 10
-  ::mmt_detail_layers
-  detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
+mmt_legalize_changed
+mmt_reroute_changed
 
 filler_placement $::env(FILL_CELLS)
 global_connect

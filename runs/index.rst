@@ -348,8 +348,8 @@ band1         ``342611c``           global and detailed route of the south      
                                     three threads: 131 and 130 of 136 across
                                     in the band, 0 wires off it, 11 round the
                                     north edge
-band2         ``3202c66``            strip test as band1 with the Metal5                                                     0             0                                 `band1 <band1.rst>`__
-              record                blockage 150 um above each hit buffer: 136
+band2         ``3202c66``           strip test as band1 with the Metal5                                                     0             0                                 `band1 <band1.rst>`__
+                                    blockage 150 um above each hit buffer: 136
                                     and 136 of 136 across in the band, 0 off
                                     it, 0 round the north edge, routed check
                                     item passes
