@@ -23,6 +23,68 @@ mmt_snapshot
 source $::env(MMT_ROOT)/flow/grt_settings.tcl
 global_route -start_incremental
 
+# detoured nets
+# A few nets leave detailed routing several times longer than their pins' span, where Metal5 is
+# kept free over the hit buffers (route15: _099593_, an sg13g2_xor2_1 output routed 1,950 um
+# for 243 um of span, 0.39 pF, -1.43 ns on sign-off's extraction). The repair judges them on
+# that extraction but has no larger cell for such a driver, so each gets a sg13g2_buf_4 at its
+# driver here; the net is then rerouted with the others and judged on the estimate until then.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set detoured {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2 || [llength [$net getBTerms]]} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > 1500 * $dbu} {
+    continue
+  }
+  set length 0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set last {}
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode <= 3} {
+      set last {}
+    } elseif {$opcode == 4 || $opcode == 5} {
+      set point [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}]
+      if {[llength $last]} {
+        incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last [lrange $point 0 1]
+    }
+  }
+  if {$length > 3 * $span + 300 * $dbu} {
+    lappend detoured [list $net $driver $length $span]
+  }
+}
+foreach entry $detoured {
+  lassign $entry net driver length span
+  set sta_net [sta::find_net [$net getName]]
+  set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+  lassign [$driver getAvgXY] ok x y
+  puts [format "eco: %s routed %.0f um for %.0f um of span, buffered at its driver" [$net getName] \
+    [expr {$length / double($dbu)}] [expr {$span / double($dbu)}]]
+  insert_buffer -net $sta_net -load_pins $loads -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name detour_buffer -net_name detour_net
+}
+puts "eco: [llength $detoured] detoured nets buffered"
+
 # A pin within 3% of its limit is fixed too: after the first touch-up (sign-off run signoff15),
 # u_config.op_wstrb[0] read 300.7 fF against 300 once nets beside it were rerouted, having been
 # under the limit before.
