@@ -2,10 +2,11 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 PYTHON ?= python3
 CONFIG := signoff/mmt.toml
+CONFIG_B := signoff/mmt_b.toml
 CI_CORES ?= 6
 
 .PHONY: all cases model-test coef-pick-proof bench-ci early ci signoff views own-checks scan-shift reset-xsim clock-tree check-routed \
-  revision-b
+  revision-b revision-b-compare
 
 all: ci
 
@@ -32,9 +33,10 @@ coef-pick-proof:
 bench-ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci
 
-# constraints and taps on the globally placed database
+# constraints and taps on the globally placed database, with revision A's and B's constraints
 early: ci-flow
 	signoff run $(CONFIG) --early $(CI_PLACED_ODB) -j $(CI_CORES) --out build/signoff/early
+	signoff run $(CONFIG_B) --early $(CI_PLACED_ODB) -j $(CI_CORES) --out build/signoff/early_b
 
 # The bench checks and the flow share no files, so they run side by side: the flow on
 # FLOW_CORES threads, mutants on CI_CORES.
@@ -46,7 +48,9 @@ ci: model-test coef-pick-proof
 FINAL_RESULTS = $(TOUCHUP_RESULTS)
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
+SIGNOFF_OUT = build/signoff/full
 OWN_CHECKS = scan-shift reset-xsim clock-tree check-routed revision-b
+OWN_CHECKS_B = scan-shift reset-xsim clock-tree check-routed revision-b-compare
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --work build/scan_shift --threads $(CI_CORES)
@@ -55,7 +59,7 @@ reset-xsim:
 	MMT_XSIM_WORK=build/reset_xsim tclsh scripts/reset_xsim.tcl $(FINAL_NETLIST)
 
 clock-tree:
-	MMT_CHECK_ODB=$(FINAL_ODB) MMT_CHECK_SPEF=build/signoff/full/parasitics/slow_1p08V_125C.spef \
+	MMT_CHECK_ODB=$(FINAL_ODB) MMT_CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  openroad -no_init -exit scripts/clock_tree.tcl
 
 check-routed:
@@ -72,6 +76,24 @@ revision-b:
 	@grep -q "^FAIL tower input registers" build/revision_b_moved.log || \
 	  { echo "revision-b: the variant moved stopped without failing the register check"; exit 1; }
 	@echo "revision-b: the layout passes; variant moved fails as it must"
+
+# Revision B's final database against A's: SRAMs, the grid's Metal5 and TopMetal1 shapes, the other
+# pins, the tower pins' edge and order, and B's budgets. Each variant spoils B's database or
+# constraints in its session and must fail its own item.
+REVB_VARIANTS = sram:srams strap:grid pin:other-pins order:tower-pins budget:budgets
+revision-b-compare:
+	@mkdir -p build
+	MMT_CHECK_ODB=$(TOUCHUP_RESULTS)/6_final.odb MMT_REVB_ODB=$(REVB_RESULTS)/6_final.odb \
+	  openroad -no_init -exit scripts/revision_b.tcl
+	@for pair in $(REVB_VARIANTS); do \
+	  variant=$${pair%%:*}; item="revision B $$(echo $${pair#*:} | tr - ' ')"; \
+	  if MMT_CHECK_ODB=$(TOUCHUP_RESULTS)/6_final.odb MMT_REVB_ODB=$(REVB_RESULTS)/6_final.odb MMT_REVB_VARIANT=$$variant \
+	      openroad -no_init -exit scripts/revision_b.tcl >build/revision_b_$$variant.log 2>&1; then \
+	    echo "revision-b-compare: the variant $$variant passed, so the check shows nothing"; exit 1; fi; \
+	  grep -q "^FAIL $$item:" build/revision_b_$$variant.log || \
+	    { echo "revision-b-compare: the variant $$variant stopped without failing $$item"; exit 1; }; \
+	done
+	@echo "revision-b-compare: revision B passes; variants $(REVB_VARIANTS) fail their items as they must"
 
 # Each own check runs even when another fails, and the target fails if any did.
 own-checks:
@@ -104,11 +126,14 @@ views: touchup
 	    openroad -no_init -exit scripts/write_views.tcl; \
 	done
 
-# The whole level from the checkout: the flow to GDS and the repair on the routed database, every
-# sign-off check in both modes, and the project's own checks. A sign-off verdict other than PASS
-# or OPEN stops it.
-signoff: touchup
+# Both levels from the checkout: the flow to GDS, the repair on the routed database and revision
+# B on its result, every sign-off check in both modes, and the project's own checks. A sign-off
+# verdict other than PASS or OPEN stops it.
+signoff: touchup revb
 	signoff run $(CONFIG) -j $(FLOW_CORES) --record --out build/signoff/full
+	signoff run $(CONFIG_B) -j $(FLOW_CORES) --record --out build/signoff/revb
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks FINAL_RESULTS=$(REVB_RESULTS) SIGNOFF_OUT=build/signoff/revb \
+	  OWN_CHECKS="$(OWN_CHECKS_B)"
 
 include Makefile.flow

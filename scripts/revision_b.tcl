@@ -1,4 +1,5 @@
-# usage: MMT_CHECK_ODB=FILE [MMT_REVB_VARIANT=moved] openroad -no_init -exit scripts/revision_b.tcl
+# usage: MMT_CHECK_ODB=FILE [MMT_REVB_ODB=FILE] [MMT_REVB_VARIANT=moved|sram|strap|pin|order|budget]
+#   openroad -no_init -exit scripts/revision_b.tcl
 
 # procs of the floorplan check (result, microns), read without running its checks
 set floorplan_check [open [file join [file dirname [file normalize [info script]]] check_floorplan.tcl]]
@@ -27,8 +28,15 @@ if {![info exists ::env(MMT_CHECK_ODB)] || ![file readable $::env(MMT_CHECK_ODB)
   stop database "no readable database in MMT_CHECK_ODB"
 }
 set variant [expr {[info exists ::env(MMT_REVB_VARIANT)] ? $::env(MMT_REVB_VARIANT) : ""}]
-if {$variant ni {"" moved}} {
+if {$variant ni {"" moved sram strap pin order budget}} {
   stop variant "unknown MMT_REVB_VARIANT $variant"
+}
+set revision_b [expr {[info exists ::env(MMT_REVB_ODB)] ? $::env(MMT_REVB_ODB) : ""}]
+if {$variant ni {"" moved} && $revision_b eq ""} {
+  stop variant "MMT_REVB_VARIANT $variant needs MMT_REVB_ODB"
+}
+if {$revision_b ne "" && ![file readable $revision_b]} {
+  stop database "no readable database in MMT_REVB_ODB"
 }
 read_db $::env(MMT_CHECK_ODB)
 set block [ord::get_db_block]
@@ -317,6 +325,244 @@ set farthest [microns [expr {[$die xMax] - $x0 + [$die yMax] - $y0}]]
 result [expr {$farthest <= $reach}] "tower reach" \
   [format "east half of the north edge %.1f to %.1f um from the register box, reach %.0f um in %.3f ns at %.2f ns/mm (inputs %.3f ns)" \
     $nearest $farthest $reach $tower_budget $ns_per_mm $tower_input_budget]
+
+if {$revision_b ne ""} {
+
+  # revision B against this database
+  set other [odb::dbDatabase_create]
+  odb::read_db $other $revision_b
+  set block_b [[$other getChip] getBlock]
+  set tech_b [$other getTech]
+  set tower_order [concat tower_valid tower_ready [lmap index [lsort -integer [lmap bterm [$block getBTerms] {
+    expr {[regexp {^tower_data\[([0-9]+)\]$} [$bterm getName] -> index] ? $index : [continue]}
+  }]] {string cat "tower_data\[" $index "\]"}]]
+
+  # The variants spoil revision B's database in this session only, each so that one item below
+  # must fail.
+  switch $variant {
+    sram {
+      foreach inst [$block_b getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+          lassign [$inst getLocation] x y
+          $inst setPlacementStatus PLACED
+          $inst setLocation [expr {$x + 10 * $dbu}] $y
+          puts "NOTE variant sram: [$inst getName] 10 um east"
+          break
+        }
+      }
+    }
+    strap {
+      set net [$block_b findNet VDD]
+      foreach swire [$net getSWires] {
+        set box [lindex [lmap box [$swire getWires] {expr {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal1" ? $box : [continue]}}] 0]
+        if {$box ne ""} {
+          set rect [list [expr {[$box xMin] + $dbu}] [$box yMin] [expr {[$box xMax] + $dbu}] [$box yMax]]
+          set layer [$box getTechLayer]
+          odb::dbSBox_destroy $box
+          odb::dbSBox_create $swire $layer {*}$rect STRIPE
+          puts "NOTE variant strap: a TopMetal1 strap of VDD 1 um east"
+          break
+        }
+      }
+    }
+  }
+
+  # pin shapes as {layer x0 y0 x1 y1} lists
+  proc pin_shapes {bterm} {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    return [lsort $shapes]
+  }
+  proc move_pin {bterm dx} {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set rect [list [expr {[$box xMin] + $dx}] [$box yMin] [expr {[$box xMax] + $dx}] [$box yMax]]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $layer {*}$rect
+      }
+    }
+  }
+  switch $variant {
+    pin {
+      move_pin [$block_b findBTerm decision_valid] [expr {round(0.48 * $dbu)}]
+      puts "NOTE variant pin: decision_valid one track east"
+    }
+    order {
+      set first [$block_b findBTerm [lindex $tower_order 2]]
+      set second [$block_b findBTerm [lindex $tower_order 3]]
+      set dx [expr {[[[lindex [$second getBPins] 0] getBBox] xMin] - [[[lindex [$first getBPins] 0] getBBox] xMin]}]
+      move_pin $first $dx
+      move_pin $second [expr {-$dx}]
+      puts "NOTE variant order: [$first getName] and [$second getName] swapped"
+    }
+  }
+
+  # srams
+  set faults {}
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr count
+    set twin [$block_b findInst [$inst getName]]
+    if {$twin eq "NULL"} {
+      lappend faults "[$inst getName] missing"
+    } elseif {[$twin getLocation] ne [$inst getLocation] || [$twin getOrient] ne [$inst getOrient]
+              || [[$twin getMaster] getName] ne [[$inst getMaster] getName]} {
+      lappend faults "[$inst getName] at [$twin getLocation] [$twin getOrient], was [$inst getLocation] [$inst getOrient]"
+    }
+  }
+  result [expr {$count == 8 && ![llength $faults]}] "revision B srams" \
+    "$count SRAMs of revision A[expr {[llength $faults] ? ": [join $faults {; }]" : " in the same places and orientations"}]"
+
+  # grid
+  proc grid_shapes {block} {
+    set shapes {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] in {Metal5 TopMetal1}} {
+            lappend shapes [list [$net getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+    return [lsort $shapes]
+  }
+  set grid_a [grid_shapes $block]
+  set grid_b [grid_shapes $block_b]
+  set lost [lmap shape $grid_a {expr {$shape in $grid_b ? [continue] : $shape}}]
+  set gained [lmap shape $grid_b {expr {$shape in $grid_a ? [continue] : $shape}}]
+  result [expr {[llength $grid_a] > 0 && $grid_a eq $grid_b}] "revision B grid" \
+    [format "%d Metal5 and TopMetal1 supply shapes in revision A, %d in B, %d not in B, %d new%s" \
+      [llength $grid_a] [llength $grid_b] [llength $lost] [llength $gained] \
+      [expr {[llength $lost] ? ", first lost: [lindex $lost 0]" : ""}]]
+
+  # other pins
+  set faults {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in $tower_order} {
+      continue
+    }
+    incr count
+    set twin [$block_b findBTerm $name]
+    if {$twin eq "NULL"} {
+      lappend faults "$name missing"
+    } elseif {[pin_shapes $twin] ne [pin_shapes $bterm]} {
+      lappend faults "$name at [pin_shapes $twin], was [pin_shapes $bterm]"
+    }
+  }
+  result [expr {$count > 0 && ![llength $faults]}] "revision B other pins" \
+    "$count pins besides the tower stream's[expr {[llength $faults] ? ": [join [lrange $faults 0 3] {; }]" : " with revision A's shapes"}]"
+
+  # tower pins
+  # The order from west to east is the one that the specification's pin table gives.
+  set die_b [$block_b getDieArea]
+  set half [expr {([$die_b xMin] + [$die_b xMax]) / 2.0}]
+  set faults {}
+  set placed {}
+  foreach name $tower_order {
+    set bterm [$block_b findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] != 1} {
+      lappend faults "$name without one pin"
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {[$box yMax] != [$die_b yMax] || $x <= $half} {
+      lappend faults [format "%s at x %.2f um, y %.2f um, off the east half of the north edge" $name [microns $x] [microns [$box yMax]]]
+    }
+    lappend placed [list $name $x]
+  }
+  set by_x [lmap entry [lsort -real -index 1 $placed] {lindex $entry 0}]
+  if {$by_x ne $tower_order} {
+    set index 0
+    while {[lindex $by_x $index] eq [lindex $tower_order $index]} {
+      incr index
+    }
+    lappend faults "position [expr {$index + 1}] from the west holds [lindex $by_x $index], not [lindex $tower_order $index]"
+  }
+  set xs [lmap entry [lsort -real -index 1 $placed] {lindex $entry 1}]
+  result [expr {[llength $placed] == 34 && ![llength $faults]}] "revision B tower pins" \
+    [format "%d tower pins%s" [llength $placed] [expr {[llength $faults] ? ": [join [lrange $faults 0 3] {; }]" :
+      [format " on the north edge, x %.2f to %.2f um in the written order (the east half starts at %.2f um)" \
+        [microns [lindex $xs 0]] [microns [lindex $xs end]] [microns $half]]}]]
+
+  # port budgets
+  # Both SDCs are read against this database's ports and written out again, so that the lines
+  # can be compared. Revision B's may differ from A's only in the -max delays of the tower and hit
+  # inputs, tower_ready and the decision outputs, which must carry B's numbers.
+  foreach lib [concat [glob $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+      [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_*_256x32_c2_bm_bist_slow_1p08V_125C.lib]] {
+    read_liberty $lib
+  }
+  set constraints [file join [file dirname [file dirname [file normalize [info script]]]] constraints]
+  proc written_sdc {label} {
+    set path [file join [pwd] build revision_b_$label.sdc]
+    file mkdir [file dirname $path]
+    write_sdc -no_timestamp $path
+    set channel [open $path]
+    set lines [lmap line [split [read $channel] "\n"] {expr {[string match #* $line] || $line eq "" ? [continue] : $line}}]
+    close $channel
+    return $lines
+  }
+  read_sdc [file join $constraints mmt_func.sdc]
+  set lines_a [written_sdc a]
+  read_sdc [file join $constraints mmt_b_func.sdc]
+  if {$variant eq "budget"} {
+    set_input_delay 3.0 -clock clk_core -max [get_ports {tower_data[7]}]
+    puts "NOTE variant budget: tower_data\[7\] at 3.0 ns"
+  }
+  set lines_b [written_sdc b]
+  set expected {}
+  foreach {kind delay names} [list \
+      input 3.4 [concat [lrange $tower_order 0 0] [lrange $tower_order 2 end]] \
+      output 3.4 tower_ready \
+      input 3.4 [lmap bterm [$block getBTerms] {expr {[string match hit_*_valid [$bterm getName]] || [string match hit_*_data* [$bterm getName]] ? [$bterm getName] : [continue]}}] \
+      output 3.8 [lmap bterm [$block getBTerms] {expr {[string match decision_* [$bterm getName]] ? [$bterm getName] : [continue]}}]] {
+    foreach name $names {
+      dict set expected "set_${kind}_delay [format %.4f $delay] -clock \[get_clocks {clk_core}\] -max -add_delay \[get_ports {$name}\]" $name
+    }
+  }
+  set faults {}
+  set replaced 0
+  foreach line $lines_a {
+    if {$line in $lines_b} {
+      continue
+    }
+    if {[regexp {^set_(input|output)_delay \S+ -clock \[get_clocks \{clk_core\}\] -max -add_delay \[get_ports \{([^\}]+)\}\]$} $line -> kind name]
+        && $name in [dict values $expected]} {
+      incr replaced
+    } else {
+      lappend faults "lost: $line"
+    }
+  }
+  foreach line $lines_b {
+    if {$line ni $lines_a && ![dict exists $expected $line]} {
+      lappend faults "new: $line"
+    }
+  }
+  dict for {line name} $expected {
+    if {$line ni $lines_b} {
+      lappend faults "missing: $line"
+    }
+  }
+  result [expr {[dict size $expected] == 141 && $replaced == 141 && ![llength $faults]}] "revision B budgets" \
+    [format "%d of %d port delays replaced (33 tower and 66 hit inputs at 3.4 ns, tower_ready at 3.4 ns, 41 decision outputs at 3.8 ns), %d other lines as revision A's%s" \
+      $replaced [dict size $expected] [expr {[llength $lines_b] - [dict size $expected]}] [expr {[llength $faults] ? ": [join [lrange $faults 0 3] {; }]" : ""}]]
+}
 
 puts "$passed passed, $failed failed"
 if {$failed} {
