@@ -44,7 +44,7 @@ edge       pins
 west       hit streams, tower stream (revision A), ``ro_in`` on Metal5 low on
            the edge, ``clk_ro``, ``rst_ro_n``
 east       ``ro_out`` on Metal5 low on the edge
-north      decision; revision B moves the tower stream to the east half
+north      decision; in revision B also the tower stream, on the east half
 south      AXI4-Lite, SRAM BIST, scan, ``clk_core``, ``clk_axi``,
            ``rst_core_n``, ``rst_axi_n``
 =========  ==================================================================
@@ -59,3 +59,52 @@ The block's supply pins are the TopMetal1 straps. The chip's TopMetal2 straps
 must cross them and feed them where they cross. The block's static IR-drop
 limit of 3% per rail is its share of the chip's budget, measured from those
 feed points.
+
+Revision B
+----------
+
+Revision B differs from revision A in the places of the tower stream's 34 pins
+and in four port budgets. Every other pin, the supply straps and the clocks are
+those of revision A.
+
+The tower pins are on Metal2 at the north edge, 1.44 um apart, from west to
+east in the order of the table below, so that a straight bus from the north
+reaches them in bit order. The pins are 0.2 x 1.0 um.
+
+.. table:: Revision B tower pins, centres at y = 1,829.02 um
+
+   ===================  ========  ===================  ========
+   pin                  x (um)    pin                  x (um)
+   ===================  ========  ===================  ========
+   ``tower_valid``      1,464.48  ``tower_data[15]``   1,488.96
+   ``tower_ready``      1,465.92  ``tower_data[16]``   1,490.40
+   ``tower_data[0]``    1,467.36  ``tower_data[17]``   1,491.84
+   ``tower_data[1]``    1,468.80  ``tower_data[18]``   1,493.28
+   ``tower_data[2]``    1,470.24  ``tower_data[19]``   1,494.72
+   ``tower_data[3]``    1,471.68  ``tower_data[20]``   1,496.16
+   ``tower_data[4]``    1,473.12  ``tower_data[21]``   1,497.60
+   ``tower_data[5]``    1,474.56  ``tower_data[22]``   1,499.04
+   ``tower_data[6]``    1,476.00  ``tower_data[23]``   1,500.48
+   ``tower_data[7]``    1,477.44  ``tower_data[24]``   1,501.92
+   ``tower_data[8]``    1,478.88  ``tower_data[25]``   1,503.36
+   ``tower_data[9]``    1,480.32  ``tower_data[26]``   1,504.80
+   ``tower_data[10]``   1,481.76  ``tower_data[27]``   1,506.24
+   ``tower_data[11]``   1,483.20  ``tower_data[28]``   1,507.68
+   ``tower_data[12]``   1,484.64  ``tower_data[29]``   1,509.12
+   ``tower_data[13]``   1,486.08  ``tower_data[30]``   1,510.56
+   ``tower_data[14]``   1,487.52  ``tower_data[31]``   1,512.00
+   ===================  ========  ===================  ========
+
+.. table:: Revision B port budgets (maximum, against ``clk_core``)
+
+   ==============================================  ==========  ==========
+   ports                                           A (ns)      B (ns)
+   ==============================================  ==========  ==========
+   hit-stream inputs (valid and data)              2.6         3.4
+   tower-stream inputs (valid and data)            3.0         3.4
+   ``tower_ready``                                 3.0         3.4
+   ``decision_valid``, ``decision_word``           3.0         3.8
+   ==============================================  ==========  ==========
+
+The minimum delays and the budgets of every other port, ``hit_up_ready`` and
+``hit_dn_ready`` among them, are those of revision A.

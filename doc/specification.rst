@@ -679,3 +679,93 @@ inside revision B's 1,500 cells. The decision flip-flops drive the north pins
 through their port buffers and are left to the placer. Their longest distance
 to a pin is about a fifth of the reach that the 3.8 ns output delay leaves,
 so they need not move in revision B.
+
+Revision B layout
+-----------------
+
+Revision B is made from revision A's final database by one stage of the flow,
+``make revb``, which runs ``flow/revision_b.tcl``. The script finds the tower
+ports, their port buffers and their registers by query. It moves the 34 tower
+pins and leaves the other pins, the SRAMs, the grid and the clock tree as they
+are.
+
+Tower pins
+~~~~~~~~~~
+
+The tower pins are on Metal2 (0.2 x 1.0 um) at the north edge, three tracks
+(1.44 um) apart, from 10 um inside the east half of the edge. From west to east
+they are ``tower_valid``, ``tower_ready`` and ``tower_data[0]`` to
+``tower_data[31]``. The handshake pins take the west end, nearest the tower
+registers, because ``tower_ready`` has the stream's tightest budget. The data
+bits rise towards the east, so the bus keeps revision A's bit order when it is
+turned from the west edge to the north edge. The chip's bus comes straight
+down to the pins, 275 um east of the last decision pin.
+
+.. table:: Revision B tower pins, centres at y = 1,829.02 um
+
+   ===================  ========  ===================  ========
+   pin                  x (um)    pin                  x (um)
+   ===================  ========  ===================  ========
+   ``tower_valid``      1,464.48  ``tower_data[15]``   1,488.96
+   ``tower_ready``      1,465.92  ``tower_data[16]``   1,490.40
+   ``tower_data[0]``    1,467.36  ``tower_data[17]``   1,491.84
+   ``tower_data[1]``    1,468.80  ``tower_data[18]``   1,493.28
+   ``tower_data[2]``    1,470.24  ``tower_data[19]``   1,494.72
+   ``tower_data[3]``    1,471.68  ``tower_data[20]``   1,496.16
+   ``tower_data[4]``    1,473.12  ``tower_data[21]``   1,497.60
+   ``tower_data[5]``    1,474.56  ``tower_data[22]``   1,499.04
+   ``tower_data[6]``    1,476.00  ``tower_data[23]``   1,500.48
+   ``tower_data[7]``    1,477.44  ``tower_data[24]``   1,501.92
+   ``tower_data[8]``    1,478.88  ``tower_data[25]``   1,503.36
+   ``tower_data[9]``    1,480.32  ``tower_data[26]``   1,504.80
+   ``tower_data[10]``   1,481.76  ``tower_data[27]``   1,506.24
+   ``tower_data[11]``   1,483.20  ``tower_data[28]``   1,507.68
+   ``tower_data[12]``   1,484.64  ``tower_data[29]``   1,509.12
+   ``tower_data[13]``   1,486.08  ``tower_data[30]``   1,510.56
+   ``tower_data[14]``   1,487.52  ``tower_data[31]``   1,512.00
+   ===================  ========  ===================  ========
+
+Tower paths and repair
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each tower port buffer is made a ``sg13g2_buf_4`` and placed in the top row
+beside its pin. The wire from there to its register, about 1 mm, gets a further
+``sg13g2_buf_4`` every 0.9 mm along a path that runs south from the pin and
+then west, the chain for which the port budgets above were derived. That is
+one repeater on each tower path.
+
+The repair then runs as the repair of revision A does, on sign-off's
+extraction of revision A's final database, with the nets that it changes on
+the placement estimate: ``repair_design``, then setup to a margin of 0.05 ns
+and hold to 0.02 ns. The masters of registers and clock gates are dont_use
+while it runs, the resizer leaves clock nets alone, and the stage stops if any
+register or clock-tree cell has changed. Unchanged cells are locked while the
+new and changed ones are legalised, and only the nets whose pins changed are
+routed again.
+
+At most 1,500 cells may be added, resized or moved. Sign-off's ``[frozen]``
+check counts them against revision A's final database and holds the clock
+tree, the logic, the outline and every pin but the tower pins to it.
+
+Revision B checks
+~~~~~~~~~~~~~~~~~
+
+``make revision-b-compare`` holds revision B's final database to revision A's
+with ``scripts/revision_b.tcl`` for what the ``[frozen]`` check does not
+cover. Each item has a variant that spoils revision B in the check's session
+and must make that item fail.
+
+.. table:: Revision B against revision A
+
+   ==============  ==========================================================  =========================
+   item            holds                                                       variant
+   ==============  ==========================================================  =========================
+   srams           every SRAM's master, place and orientation                  one SRAM 10 um east
+   grid            every Metal5 and TopMetal1 supply shape                     one TopMetal1 strap 1 um
+                                                                               east
+   other pins      the shapes of every pin but the tower stream's              ``decision_valid`` one
+                                                                               track east
+   tower pins      north edge, east half, the order of the table above         two data pins swapped
+   budgets         B's functional SDC equals A's but for the maximum delays    ``tower_data[7]`` at
+                   of the 141 ports that revision B changes                    3.0 ns
+   ==============  ==========================================================  =========================
