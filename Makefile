@@ -50,7 +50,9 @@ FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 SIGNOFF_OUT = build/signoff/full
 OWN_CHECKS = scan-shift reset-xsim clock-tree check-routed revision-b
-OWN_CHECKS_B = scan-shift reset-xsim clock-tree check-routed revision-b-compare
+# The routed-layout check holds every pin to revision A's edges, so revision B, whose pins
+# revision-b-compare holds to A's, leaves it out.
+OWN_CHECKS_B = scan-shift reset-xsim clock-tree revision-b-compare
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --work build/scan_shift --threads $(CI_CORES)

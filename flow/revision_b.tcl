@@ -71,9 +71,9 @@ foreach net [$block getNets] {
 # frozen cells
 # No register or cell of the clock tree may be sized, moved or removed. The resizer leaves clock
 # nets alone, and the masters of registers and clock gates are made dont_use, so that no register
-# can be swapped to another size. dont_touch would serve too, but then repair_design stops on the
-# first long net into a register (RSZ-3006). The tree's cells are the drivers of clock nets, and
-# all of them are compared again after the repair.
+# can be swapped to another size. dont_touch is not used, because repair_design then stops on the
+# first net that it must buffer in front of a register (RSZ-3006 in a trial of this stage). The
+# tree's cells are the drivers of clock nets, and all of them are compared again after the repair.
 set registers {}
 foreach inst [all_registers] {
   dict set registers [[sta::sta_to_db_inst $inst] getName] 1
@@ -98,7 +98,7 @@ set_dont_use [get_lib_cells [lsort -unique [lmap name [dict keys $frozen] {
   set master [dict get $frozen $name]
   expr {[string match sg13g2_buf_* [lindex $master 0]] || [string match sg13g2_inv_* [lindex $master 0]] ? [continue] : "*/[lindex $master 0]"}
 }]]]
-puts "revb: [dict size $frozen] registers and clock tree cells frozen, of which [dict size $registers] registers"
+puts "revb: [dict size $frozen] registers and clock tree cells frozen"
 
 source $::env(MMT_ROOT)/flow/grt_settings.tcl
 global_route -start_incremental

@@ -160,15 +160,33 @@ input registers, north band, decision reach, tower reach) pass on
    NOTE variant budget: tower_data[7] at 3.0 ns
    FAIL revision B budgets: 140 of 141 port delays replaced (...): missing: set_input_delay 3.4000 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {tower_data[7]}]
 
+``make clock-tree`` on the stage's result with sign-off's extraction of it
+(``FINAL_RESULTS`` and ``SIGNOFF_OUT`` set to revision B's) passes 9 of 9, as
+revision A's tree must: ``clk_core`` insertion 2.154 ns (limit 2.7), skew
+0.546 ns (limit 0.6), ``clk_axi`` 0.088 ns ahead of ``clk_core``.
+
+``make check-routed`` on the stage's result passes 3 of 6. Its outline and
+readout bus items fail exactly as on ``touchup5`` (core 2,888.64 um wide
+against the frozen 2,889.12 um, and the bus wiring of the pending row
+``readout_band_route``). Its pin-side item fails on the 34 tower pins, which
+it holds to revision A's west edge::
+
+   FAIL pin sides: tower_data[0] on north, tower_data[10] on north, ... (34 misplaced, 0 without a pin)
+
+That is revision B's design, so revision B's own checks in ``make signoff``
+leave this script out, and ``revision-b-compare`` holds the pins instead.
+
 Not run
 -------
 
 Revision B is not signed off. Sign-off's DRC and LVS, equivalence, the
-netlist checks (structure, crossings, gate-level simulation), the bench and
-its coverage and mutants, placement, routing, macros, grid, power and IR drop
-were not run on it, nor were the own checks scan-shift, reset-xsim,
-clock-tree and check-routed on its netlist and layout. The flow's own reports
-of the stage (its final IR drop of 0.14% on VDD among them) are not sign-off
-figures. The stage ran on a copy of ``touchup5`` under this work tree's build
-folder, which is the database the flow of ``7d6f59d`` makes; revision A is to
-be rebuilt, and revision B must then be made again from that database.
+netlist checks (structure, crossings, gate-level simulation), the bench with
+its coverage and mutants, routing, power and IR drop were not run on it, and
+neither were the own checks scan-shift and reset-xsim on its netlist.
+Placement (3 of 3), grid (7 of 7) and macros (11 of 11) were run afterwards on
+their own (``--only placement,macros,grid``) and pass. The flow's own reports
+of the stage, such as its IR drop of 0.14% on VDD, are not sign-off figures.
+
+The stage ran on a copy of ``touchup5`` in this work tree's build folder.
+Revision A will be rebuilt, and revision B must then be made again from the
+new database.
