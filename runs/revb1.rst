@@ -176,13 +176,21 @@ it holds to revision A's west edge::
 That is revision B's design, so revision B's own checks in ``make signoff``
 leave this script out, and ``revision-b-compare`` holds the pins instead.
 
+``make reset-xsim`` and ``make scan-shift CI_CORES=2`` on the stage's
+netlist pass::
+
+   PASS reset x simulation: 1650 control output samples after reset, none unknown
+   chain 0: 3238 flip-flops, 673 bits compared
+   ...
+   chain 5: 3237 flip-flops, 674 bits compared
+   scan_shift: PASS
+
 Not run
 -------
 
 Revision B is not signed off. Sign-off's DRC and LVS, equivalence, the
 netlist checks (structure, crossings, gate-level simulation), the bench with
-its coverage and mutants, routing, power and IR drop were not run on it, and
-neither were the own checks scan-shift and reset-xsim on its netlist.
+its coverage and mutants, routing, power and IR drop were not run on it.
 Placement (3 of 3), grid (7 of 7) and macros (11 of 11) were run afterwards on
 their own (``--only placement,macros,grid``) and pass. The flow's own reports
 of the stage, such as its IR drop of 0.14% on VDD, are not sign-off figures.
