@@ -87,7 +87,7 @@ Sign-off groups
 ``signoff run signoff/mmt_b.toml --only
 lock,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,antenna,frozen,goals
 -j 2 -v --out build/signoff/revb1`` on the stage's result, from the work tree
-of ``4868df2``::
+of ``05993a1``::
 
    PASS  lock         1 of 1 items passed, 0 s
    PASS  antenna      1 of 1 items passed, 106 s
@@ -118,7 +118,7 @@ The goals check fails because this run left out the bench and the placement
 check, which measure the figures of the locked goals (event interval,
 latency, fits per event, die area). Revision B's own goal passes: 67 cells
 added, 34 resized and 34 moved, 135 against 1,500. The removed cell is a
-buffer that the setup repair took out. The clock figures (1.911 ns latency,
+buffer that the setup repair took out. Sign-off's clock figures (1.911 ns latency,
 0.408 ns skew, 95 ps slew) are those of revision A's tree, which the
 ``frozen`` check finds unchanged.
 
