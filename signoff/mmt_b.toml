@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 # Revision B is the stage revb on revision A's final database (variant touchup). Its functional
-# mode carries revision B's port budgets; the shift mode is revision A's.
+# mode carries revision B's port budgets, and the shift mode is revision A's.
 [vars]
 variant = "revb"
 
