@@ -56,9 +56,14 @@ Supply
 ------
 
 The block's supply pins are the TopMetal1 straps. The chip's TopMetal2 straps
-must cross them and feed them where they cross. The block's static IR-drop
-limit of 3% per rail is its share of the chip's budget, measured from those
-feed points.
+must cross them and feed them where they cross. The static IR-drop limit of
+3% per rail holds from the chip's supply pads to the block's cells, so the
+block's own drop and the chip's grid drop up to the feed points add. Sign-off
+measured the block's drop, with ideal supplies at its 114 TopMetal1 pin shapes
+per rail, at 0.109% (1.31 mV) on VSS and 0.082% (0.99 mV) on VDD (revision A,
+run signoff17), which leaves the chip about 2.89% on VSS and 2.91% on VDD.
+The chip should keep its own drop within 2.8% per rail, so that the block's
+drop can grow after an ECO without the sum passing 3%.
 
 Revision B
 ----------
