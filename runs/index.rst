@@ -357,4 +357,25 @@ signoff17     ``7d6f59d``           sign-off of touchup5: SIGNOFF FAIL only on  
                                     the stale pending row mmt:slack, every
                                     other check passes (28), DRC and LVS
                                     included
+ci20          ``776620c``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 557 s
+rtl_ss        ``1cfe224`` work      signoff run --only                                                                                                                      `route15 <route15.rst>`__
+              tree                  lock,design,bench,coverage,mutants on the
+                                    side switch register: bench 17 of 17,
+                                    coverage pass, mutants 28 of 30 and 19 of
+                                    20 (same survivors)
+trial6        ``f338201`` work      touch-up with the procedures folded into    0.049                     0.021 / 0                       0                                 `route15 <route15.rst>`__
+              tree                  eco_procs.tcl, on eco11, three threads: as
+                                    touchup5 (-0.159 ns before, +0.049 /
+                                    +0.021 ns after on its own reading, 78
+                                    nets rerouted, 0 antenna pins)
+ci21          ``f338201``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 712 s beside route15
+revb1         ``336c89f``           revision B stage on touchup5, two threads,  0.048                     0.020 / 0                       0                                 `revb1 <revb1.rst>`__
+                                    129 min: 67 cells added, 34 resized, 34
+                                    moved; sign-off groups lock, parasitics,
+                                    slack, clocks, electrical, sdc,
+                                    constrained, exceptions, antenna, frozen,
+                                    placement, grid, macros pass; DRC, LVS,
+                                    equivalence and bench not run
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

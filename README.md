@@ -121,27 +121,30 @@ KLayout and Python 3. The kit is read from `$PDK_ROOT/ihp-sg13g2`; no kit file
 is copied into the repository.
 
 The test command is `make ci`. It runs the reference model's self-checks
-and the proof of the coefficient word select (`make coef-pick-proof`, with
-its failing variant), then side by side `signoff run signoff/mmt.toml --only
+and the proofs of the coefficient word select (`make coef-pick-proof`) and of
+the enumerator's side switch register (`make side-switch-proof`), each with
+its failing variant, then side by side `signoff run signoff/mmt.toml --only
 lock,design,bench,coverage,mutants` and the flow through global placement
 (in a variant of its own, without the timing-driven passes) with its
 constraint, supply, floorplan and scan checks, followed by `signoff run
---early` on the placed database. `.ci/run` installs what is missing and calls
+--early` on the placed database with revision A's and revision B's
+configurations. `.ci/run` installs what is missing and calls
 it.
 
-`make signoff` rebuilds the level from the checkout to GDS, repairs it on
-the routed database (`make eco`, which reads sign-off's own extraction of the
-routed level and works in the flow variant `eco`), sizes up the drivers of
-electrical misses that the repair's antenna rounds leave (`make touchup`,
-variant `touchup`, on sign-off's extraction of the repaired level), runs
-`signoff run signoff/mmt.toml --record` (every check, both modes; its figures
-go to `runs/signoff.csv`, which is committed with the run) on that level and then the
-project's own checks (`make own-checks`: scan shift simulation, four-state
-reset simulation, clock insertion and skew, routed floorplan targets, and
-revision B's tower registers, north band and port reach with `make revision-b`). A
-sign-off verdict other than PASS or OPEN stops it before the own checks, which
-then run by `make own-checks`. Each
-flow stage is redone only when the content of its settings or hooks changes.
+`make signoff` rebuilds revision A from the checkout to GDS, repairs it on
+the routed database (`make eco`, variant `eco`, on sign-off's own extraction
+of the routed level), touches it up (`make touchup`, variant `touchup`, on
+sign-off's extraction of the repaired level: drivers of electrical misses,
+detoured nets, setup and hold), builds revision B from A's touched-up database
+(`make revb`, variant `revb`), runs `signoff run --record` on both levels
+(`signoff/mmt.toml` and `signoff/mmt_b.toml`; the figures go to
+`runs/signoff.csv`, which is committed with the run) and then the project's
+own checks on each (`make own-checks`: scan shift simulation, four-state reset
+simulation, clock insertion and skew, routed floorplan targets, and revision
+B's reach on A with `make revision-b` or B's comparison with A with `make
+revision-b-compare`). A sign-off verdict other than PASS or OPEN stops it
+before the own checks, which then run by `make own-checks`. Each flow stage is
+redone only when the content of its settings or hooks changes.
 `make views` writes the hand-off views to `build/views`: GDS, netlist, SPEF,
 the two mode SDCs, an abstract LEF and one Liberty model for each of the slow
 and fast corners. The view script has so far been run only on a clock-tree
