@@ -5,6 +5,7 @@ CONFIG := signoff/mmt.toml
 CONFIG_B := signoff/mmt_b.toml
 CI_CORES ?= 6
 
+.PHONY: signoff-a signoff-b
 .PHONY: all cases model-test coef-pick-proof side-switch-proof bench-ci early ci signoff views own-checks scan-shift reset-xsim \
   clock-tree check-routed revision-b revision-b-compare
 
@@ -59,15 +60,17 @@ FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
 SIGNOFF_OUT = build/signoff/full
 OWN_CHECKS = scan-shift reset-xsim clock-tree check-routed revision-b
+# each level's simulation folders, so that both levels' checks can run at once
+OWN_WORK = build/own_a
 # The routed-layout check holds every pin to revision A's edges, so revision B, whose pins
 # revision-b-compare holds to A's, leaves it out.
 OWN_CHECKS_B = scan-shift reset-xsim clock-tree revision-b-compare
 
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --work build/scan_shift --threads $(CI_CORES)
+	$(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) --work $(OWN_WORK)/scan_shift --threads $(CI_CORES)
 
 reset-xsim:
-	MMT_XSIM_WORK=build/reset_xsim tclsh scripts/reset_xsim.tcl $(FINAL_NETLIST)
+	MMT_XSIM_WORK=$(OWN_WORK)/reset_xsim tclsh scripts/reset_xsim.tcl $(FINAL_NETLIST)
 
 clock-tree:
 	MMT_CHECK_ODB=$(FINAL_ODB) MMT_CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
@@ -138,13 +141,28 @@ views: touchup
 	done
 
 # Both levels from the checkout: the flow to GDS, the repair on the routed database and revision
-# B on its result, every sign-off check in both modes, and the project's own checks. A sign-off
-# verdict other than PASS or OPEN stops it.
-signoff: touchup revb
-	signoff run $(CONFIG) -j $(FLOW_CORES) --record --out build/signoff/full
-	signoff run $(CONFIG_B) -j $(FLOW_CORES) --record --out build/signoff/revb
-	$(MAKE) --no-print-directory own-checks
+# B on its result, every sign-off check in both modes, and the project's own checks. Revision A's
+# sign-off runs beside revision B's stage, and each level's own checks follow its sign-off run;
+# each level runs to its end even when the other fails, and the target fails if either did
+# (a sign-off verdict other than PASS or OPEN, or an own check). The sign-off runs take
+# SIGNOFF_CORES each, so that a sign-off run and the revision B stage together keep to about
+# FLOW_CORES + SIGNOFF_CORES threads.
+SIGNOFF_CORES ?= $(FLOW_CORES)
+
+signoff:
+	$(MAKE) --no-print-directory -k -j 2 signoff-a signoff-b
+
+signoff-a: touchup
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-b: revb
+	@status=0; \
+	signoff run $(CONFIG_B) -j $(SIGNOFF_CORES) --record --out build/signoff/revb || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL_RESULTS=$(REVB_RESULTS) SIGNOFF_OUT=build/signoff/revb \
-	  OWN_CHECKS="$(OWN_CHECKS_B)"
+	  OWN_CHECKS="$(OWN_CHECKS_B)" OWN_WORK=build/own_b || status=1; \
+	exit $$status
 
 include Makefile.flow
