@@ -378,4 +378,11 @@ revb1         ``336c89f``           revision B stage on touchup5, two threads,  
                                     constrained, exceptions, antenna, frozen,
                                     placement, grid, macros pass; DRC, LVS,
                                     equivalence and bench not run
+ci22          ``64ae339``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 744 s beside route15
+route15       ``1cfe224`` to        clean clone, synthesis to touch-up on       -0.78 (flow               -0.04 (flow       0             0 after 14      55.8%             `route15
+              ``05f63a4``           twelve threads; cut off by a machine        report),                  report)                         passes                            <route15.rst>`__
+                                    replacement in the touch-up, no sign-off    -1.432
+                                                                                (sign-off
+                                                                                extraction)
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================
