@@ -385,4 +385,11 @@ route15       ``1cfe224`` to        clean clone, synthesis to touch-up on       
                                     replacement in the touch-up, no sign-off    -1.432
                                                                                 (sign-off
                                                                                 extraction)
+pins1         ``001631e``           ``make ci-flow CI_CORES=2 FLOW_CORES=2``:                                                                             47.8% of the
+                                    synthesis to global placement in variant                                                                              core, cells
+                                    ci, two threads, 9 min; floorplan check 17                                                                            and macros
+                                    of 17; 6 scan chains of 3,237 to 3,238
+                                    flip-flops (19,425 in all), 2 lockup
+                                    latches in chain 4; pin tables of the
+                                    integration notes
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================
