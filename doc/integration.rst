@@ -1,9 +1,12 @@
 Bulrush-MMT integration notes
 =============================
 
-The block ``mmt`` is delivered as a hard macro with its own supply grid, pins
-on Metal2 to Metal5 and supply pins on TopMetal1. TopMetal2 is left to the
-chip.
+The block ``mmt`` is delivered as a hard macro with its own supply grid. Its
+signal wiring uses Metal2 to Metal5, its signal pins are on Metal2, Metal3 and
+Metal5, and its supply pins are TopMetal1 straps. TopMetal2 is left to the
+chip. The die is 2,909.28 x 1,829.52 um, the frozen core of 2,889.12 x
+1,806.84 um with margins of 10.08 um on the west and east edges and 11.34 um
+on the north and south edges (Bulrush-MMT specification, Outline).
 
 Clocks and phase
 ----------------
@@ -15,6 +18,35 @@ requests on ``clk_core`` as ordinary synchronous paths, so a phase error shows
 as a setup or hold loss on those paths. ``clk_ro`` (100 MHz) is asynchronous
 and reaches only the two readout stages.
 
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The chip's clock tree must balance its registers on the block's port paths
+against the arrivals inside the block. The table gives the last measured
+figures, from ``scripts/clock_tree.tcl`` (``make clock-tree``) on a routed
+database with sign-off's extraction at the slow corner. An arrival is counted
+from the clock's edge at the pin, driven by the constraints' ``sg13g2_buf_8``,
+to the clock pin of a register or SRAM. Insertion is the latest arrival, and
+skew is the latest less the earliest. The figures will be replaced by those of
+the next routed run.
+
+.. table:: Clock arrivals, last measured
+
+   ==========================================  ===============  =====  ================
+   figure                                      value (ns)       limit  run (database)
+   ==========================================  ===============  =====  ================
+   ``clk_core`` insertion                      2.155            2.7    own16 (touchup3)
+   ``clk_core`` skew                           0.544            0.6    own16 (touchup3)
+   ``clk_axi`` latest arrival against          0.088 ahead      0.3    own16 (touchup3)
+   ``clk_core``'s
+   mean arrival of ``clk_core``, ``clk_axi``   not recorded
+   ``clk_ro`` insertion and skew               not recorded
+   ==========================================  ===============  =====  ================
+
+The limits are the specification's. The script prints ``clk_ro``'s figures
+without a limit, and no record of a routed run has kept them. Run own16
+measured touchup3, which is not the latest level of revision A (touchup5).
+
 Resets
 ------
 
@@ -23,6 +55,81 @@ inside for assertion as well as release. The clock of a domain must run while
 its reset is low, for at least four cycles. A domain's reset takes effect
 within three of its clock cycles. The resets can be applied in any order, and
 each alone has the effect given in the specification.
+
+Port budgets
+------------
+
+Every port delay in the constraints is set against the mean clock arrival at
+the block's registers. Its reference pin is the clock pin of the register
+whose arrival is nearest the mean of its clock at every corner
+(``at_mean_arrival`` of the sign-off command's SDC helper). A budget therefore
+counts from the clock edge as the block's registers see it, and the block's
+insertion delay is not part of it. The chip's registers on these paths should
+be clocked at about that mean arrival, because any difference between the two
+comes out of the budgets. A maximum input delay is the latest time after that
+edge at which an input may change at the pin. A maximum output delay is the
+time before the next edge that the chip keeps for its own wire and setup.
+Every minimum is 0.0 ns. An input must therefore not change before the edge,
+and an output may change as soon as the edge has passed, so the chip's wire to
+its capture register must cover that register's hold time.
+
+.. table:: Port budgets, functional mode (``constraints/mmt_func.sdc``)
+
+   ==========================================  ==========  ======  ==============  ========
+   ports                                       clock       delay   max (ns)        min (ns)
+   ==========================================  ==========  ======  ==============  ========
+   ``hit_up_valid``, ``hit_up_data``,          clk_core    input   2.6             0.0
+   ``hit_dn_valid``, ``hit_dn_data``
+   ``hit_up_ready``, ``hit_dn_ready``          clk_core    output  2.6             0.0
+   ``tower_valid``, ``tower_data``             clk_core    input   3.0             0.0
+   ``tower_ready``                             clk_core    output  3.0             0.0
+   ``decision_valid``, ``decision_word``       clk_core    output  3.0             0.0
+   ``bist_en``, ``bist_sel``, ``bist_addr``,   clk_core    input   3.759, half     0.0
+   ``bist_din``, ``bist_bm``, ``bist_men``,                        the period
+   ``bist_wen``, ``bist_ren``
+   ``bist_dout``                               clk_core    output  3.759, half     0.0
+                                                                   the period
+   ``axi_awvalid``, ``axi_awaddr``,            clk_axi     input   7.5             0.0
+   ``axi_wvalid``, ``axi_wdata``,
+   ``axi_wstrb``, ``axi_bready``,
+   ``axi_arvalid``, ``axi_araddr``,
+   ``axi_rready``
+   ``axi_awready``, ``axi_wready``,            clk_axi     output  7.5             0.0
+   ``axi_bvalid``, ``axi_bresp``,
+   ``axi_arready``, ``axi_rvalid``,
+   ``axi_rdata``, ``axi_rresp``
+   ``ro_in``                                   clk_ro      input   4.0             0.0
+   ``ro_out``                                  clk_ro      output  4.0             0.0
+   ``scan_en``, ``scan_mode``, ``scan_in``     clk_core    input   1.8795, a       0.0
+                                                                   quarter of the
+                                                                   period
+   ``scan_out``                                clk_core    output  1.8795, a       0.0
+                                                                   quarter of the
+                                                                   period
+   ``rst_core_n``, ``rst_axi_n``,              own clock   input   0.0             0.0
+   ``rst_ro_n``
+   ==========================================  ==========  ======  ==============  ========
+
+The AXI4-Lite budgets count against the mean arrival of ``clk_axi``, which is
+a clock generated on its own pin from ``clk_core`` (divided by two). The
+budgets assume a ``sg13g2_buf_2`` driving every input, a ``sg13g2_buf_8``
+driving each clock pin and 0.020 pF on every output, with 0.2 ns setup and
+0.05 ns hold uncertainty on every clock and 5% early and late derates on cells
+and nets.
+
+A reset pin counts against its own domain's clock (``rst_core_n`` against
+``clk_core``, ``rst_axi_n`` against ``clk_axi``, ``rst_ro_n`` against
+``clk_ro``). Only its delay from the pin to the first stage of its
+synchroniser is bounded, at 7.5 ns with clock latency ignored, and it has no
+hold check, because that stage samples the pin at any time. The chip can
+therefore switch a reset at any time.
+
+In shift mode (``constraints/mmt_shift.sdc``) each of the three clock pins has
+a period of 40 ns. Every port has a maximum delay of 10.0 ns, a quarter of the
+shift period, and a minimum of 0.0 ns. The stream, decision, BIST and scan
+ports count against ``clk_core``, the AXI4-Lite ports against ``clk_axi`` and
+the readout bus against ``clk_ro``. The resets are bounded as in functional
+mode.
 
 Back-pressure
 -------------
