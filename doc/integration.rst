@@ -142,6 +142,76 @@ most 76 core cycles after the handshake of the later hit stream's last word.
 The final tower word of an event must be accepted no later than 40 cycles
 after that handshake. The front ends' buffers must cover these times.
 
+Readout bus
+-----------
+
+Another block's 136-bit readout bus crosses this block from west to east on
+``clk_ro``. ``ro_out`` repeats ``ro_in`` two ``clk_ro`` cycles later, through
+two stages of 136 flip-flops and no other logic. Stage 1 is placed between the
+two hit buffers and stage 2 in the south-east corner, and the bus runs between
+them on Metal5 in a band from 30 to 110 um above the core's south edge. The
+``ro_in`` pins on the west edge and the ``ro_out`` pins on the east edge are on
+Metal5 at the same heights, low on the edge, with bit 0 lowest, so the chip
+can bring the bus in and take it out in straight lines. After ``rst_ro_n`` is
+released, ``ro_out`` stays zero until two ``clk_ro`` cycles have passed
+(Bulrush-MMT specification, Clocks, resets and modes).
+
+Scan
+----
+
+The block has full scan in six chains, from ``scan_in[n]`` to ``scan_out[n]``.
+They shift at 25 MHz with ``scan_en`` and ``scan_mode`` both 1, and both must
+be 0 in functional operation. While ``scan_mode`` is 1 the internal resets are
+held inactive. In shift mode the tester drives ``clk_core``, ``clk_axi`` and
+``clk_ro`` from one 25 MHz source with aligned edges. One chain takes the
+``clk_ro`` and ``clk_axi`` flip-flops ahead of its ``clk_core`` ones, through a
+lockup latch at each change of clock, which holds the last bit of one clock
+for half a cycle. No chain ends on the first stage of a reset synchroniser.
+
+.. table:: Scan chains of run pins1
+
+   =====  ==========  ==============  ==================================
+   chain  flip-flops  lockup latches  clocks from ``scan_in``
+   =====  ==========  ==============  ==================================
+   0      3,238       0               ``clk_core``
+   1      3,238       0               ``clk_core``
+   2      3,238       0               ``clk_core``
+   3      3,237       0               ``clk_core``
+   4      3,237       2               ``clk_ro``, ``clk_axi``, ``clk_core``
+   5      3,237       0               ``clk_core``
+   =====  ==========  ==============  ==================================
+
+The chains are stitched by ``flow/scan.tcl`` after global placement, in the
+order of the placement, and it prints each chain as stitched. The lengths
+follow from the flip-flop count, 19,425 in run pins1, but which chain takes
+the other clocks follows from where their flip-flops are placed, so the tester
+takes both from the final netlist. The routed runs touchup3 and revb1 gave six
+chains of 3,237 to 3,238 flip-flops and 2 lockup latches, and ``make
+scan-shift`` shifted data through all six on their netlists.
+
+SRAM BIST
+---------
+
+The eight SRAMs are tested through the BIST ports on the south edge, which
+are registered at the pins on ``clk_core``. BIST mode needs the processor
+held. The macro numbers of ``bist_sel`` and the cycle rules are those of the
+Bulrush-MMT interface (BIST access). A test runs as follows:
+
+#. Software sets ``CONTROL.HOLD`` and waits for ``STATUS.HELD``.
+#. The tester raises ``bist_en``, and its first access comes at least two
+   cycles later.
+#. Each access selects a macro with ``bist_sel[2:0]`` and its port with
+   ``bist_sel[3]`` (0 for port A and for a single-port macro), and drives
+   ``bist_addr``, ``bist_din``, ``bist_bm``, ``bist_men``, ``bist_wen`` and
+   ``bist_ren``.
+   The read data of an access sampled at edge ``k`` is on ``bist_dout``
+   after edge ``k + 3``.
+#. The tester lowers ``bist_en``. AXI memory accesses are refused while
+   ``bist_en`` is high and in the two cycles after BIST mode ends.
+#. Software loads the strip mask and the field map again over AXI if the
+   test wrote them, and then clears ``CONTROL.HOLD``. The three buffers
+   restart empty, because BIST may have changed their contents.
+
 Pins
 ----
 
