@@ -185,9 +185,10 @@ The chains are stitched by ``flow/scan.tcl`` after global placement, in the
 order of the placement, and it prints each chain as stitched. The lengths
 follow from the flip-flop count, 19,425 in run pins1, but which chain takes
 the other clocks follows from where their flip-flops are placed, so the tester
-takes both from the final netlist. The routed runs touchup3 and revb1 gave six
-chains of 3,237 to 3,238 flip-flops and 2 lockup latches, and ``make
-scan-shift`` shifted data through all six on their netlists.
+takes both from the final netlist. On the netlists of the routed runs touchup3
+and revb1, ``make scan-shift`` shifted data through all six chains, of 3,237
+to 3,238 flip-flops. Run scan4 counted the same 2 lockup latches on the
+netlist of place4.
 
 SRAM BIST
 ---------
@@ -203,9 +204,8 @@ Bulrush-MMT interface (BIST access). A test runs as follows:
 #. Each access selects a macro with ``bist_sel[2:0]`` and its port with
    ``bist_sel[3]`` (0 for port A and for a single-port macro), and drives
    ``bist_addr``, ``bist_din``, ``bist_bm``, ``bist_men``, ``bist_wen`` and
-   ``bist_ren``.
-   The read data of an access sampled at edge ``k`` is on ``bist_dout``
-   after edge ``k + 3``.
+   ``bist_ren``. The read data of an access sampled at edge ``k`` is on
+   ``bist_dout`` after edge ``k + 3``.
 #. The tester lowers ``bist_en``. AXI memory accesses are refused while
    ``bist_en`` is high and in the two cycles after BIST mode ends.
 #. Software loads the strip mask and the field map again over AXI if the
@@ -226,12 +226,13 @@ south      AXI4-Lite, SRAM BIST, scan, ``clk_core``, ``clk_axi``,
            ``rst_core_n``, ``rst_axi_n``
 =========  ==================================================================
 
-Revision A's pins are placed at floorplan by ``flow/floorplan.tcl``, and no
-later stage of revision A moves them. The tables below give every signal pin
-in its order along the edge and the supply straps. They were generated from
-the global-placement database (``3_3_place_gp.odb``) of run pins1, which ran
-the floorplan of the full flow on commit ``001631e``. The same command on
-revision A's final database regenerates them::
+Revision A's pins are placed at floorplan by ``flow/floorplan.tcl``. The
+tables below give every signal pin in its order along the edge, and the supply
+straps. They were generated from the global-placement database
+(``3_3_place_gp.odb``) of run pins1, which ran the floorplan of the full flow
+on commit ``001631e``, and its pins are those of its floorplan database. On
+revision A's final database the same command gives the tables of the
+delivered layout::
 
    MMT_CHECK_ODB=FILE openroad -no_splash -no_init -exit scripts/pin_table.tcl
 
@@ -327,15 +328,32 @@ Coordinates are pin centres in um from the die's south-west corner.
 Supply
 ------
 
-The block's supply pins are the TopMetal1 straps. The chip's TopMetal2 straps
-must cross them and feed them where they cross. The static IR-drop limit of
-3% per rail holds from the chip's supply pads to the block's cells, so the
-block's own drop and the chip's grid drop up to the feed points add. Sign-off
+The block's supply pins are the TopMetal1 straps of the table above, upright
+over the whole height of the die. Nothing of the block is drawn on TopMetal2,
+so the chip can run its TopMetal2 straps across the whole block. They must
+cross the block's straps and feed them where they cross. The static IR-drop
+limit of 3% per rail holds from the chip's supply pads to the block's cells, so
+the block's own drop and the chip's grid drop up to the feed points add. Sign-off
 measured the block's drop, with ideal supplies at its 114 TopMetal1 pin shapes
 per rail, at 0.109% (1.31 mV) on VSS and 0.082% (0.99 mV) on VDD (revision A,
 run signoff17), which leaves the chip about 2.89% on VSS and 2.91% on VDD.
 The chip should keep its own drop within 2.8% per rail, so that the block's
 drop can grow after an ECO without the sum passing 3%.
+
+Views
+-----
+
+``make views`` builds the hand-off views of each revision into
+``build/views``:
+
+* GDS of the final layout
+* abstract LEF
+* Liberty timing models for the slow and the fast corner
+* Verilog netlist
+* SPEF for each corner
+* SDC for each mode (``func`` and ``shift``)
+
+No view had been built by the target when these notes were written.
 
 Revision B
 ----------
@@ -346,7 +364,13 @@ those of revision A.
 
 The tower pins are on Metal2 at the north edge, 1.44 um apart, from west to
 east in the order of the table below, so that a straight bus from the north
-reaches them in bit order. The pins are 0.2 x 1.0 um.
+reaches them in bit order. The pins are 0.2 x 1.0 um. The coordinates are
+those that the revision B stage placed in run revb1, on revision A's database
+of run touchup5, whose die is one site (0.48 um) narrower than the frozen
+outline. The first pin goes on the first Metal2 track 10 um east of the die's
+middle, so on the frozen outline the row can move by one track. The table is
+then generated again with ``scripts/pin_table.tcl`` from revision B's final
+database.
 
 .. table:: Revision B tower pins, centres at y = 1,829.02 um
 
@@ -384,4 +408,12 @@ reaches them in bit order. The pins are 0.2 x 1.0 um.
    ==============================================  ==========  ==========
 
 The minimum delays and the budgets of every other port, ``hit_up_ready`` and
-``hit_dn_ready`` among them, are those of revision A.
+``hit_dn_ready`` among them, are those of revision A. They count from the
+same mean register arrival (``constraints/mmt_b_func.sdc``).
+
+Revision B's clock tree is revision A's, and sign-off's frozen check found it
+unchanged in run revb1. On revision B's database of that run, made from
+touchup5, ``scripts/clock_tree.tcl`` measured 2.154 ns ``clk_core``
+insertion, 0.546 ns skew and ``clk_axi`` 0.088 ns ahead of ``clk_core``. Its
+scan chains are revision A's, and ``make scan-shift`` shifted data through all
+six on its netlist.
