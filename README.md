@@ -115,6 +115,6 @@ database, in a copy that estimated parasitics instead of reading the SPEF
 | `tb/`, `tests/` | testbench, case generator and generated cases |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks |
-| `scripts/` | the project's own checks, the layout picture and the wire parasitics fit |
+| `scripts/` | the project's own checks, the layout picture, the pin tables of the integration notes and the wire parasitics fit |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | run table, run records, layout picture |
