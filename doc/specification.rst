@@ -487,7 +487,8 @@ Nothing is drawn on TopMetal2.
 Clock trees
 -----------
 
-Each clock has its own tree from its pin on the south edge, with at most eight
+Each clock has its own tree from its pin (``clk_core`` and ``clk_axi`` on the
+south edge, ``clk_ro`` on the west edge), with at most eight
 sinks on any clock net (Liberty's fanout limit). ``clk_core`` must reach every
 register and SRAM clock pin within 2.7 ns, with at most 0.6 ns between the
 earliest and the latest. Each SRAM clock pin is moved up the tree until it
