@@ -392,4 +392,6 @@ pins1         ``001631e``           ``make ci-flow CI_CORES=2 FLOW_CORES=2``:   
                                     flip-flops (19,425 in all), 2 lockup
                                     latches in chain 4; pin tables of the
                                     integration notes
+ci23          ``001631e``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 757 s beside route16
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================
