@@ -5,7 +5,7 @@ CONFIG := signoff/mmt.toml
 CONFIG_B := signoff/mmt_b.toml
 CI_CORES ?= 6
 
-.PHONY: signoff-a signoff-b
+.PHONY: signoff-a signoff-b views-a views-b view-level
 .PHONY: all cases model-test coef-pick-proof side-switch-proof bench-ci early ci signoff views own-checks scan-shift reset-xsim \
   clock-tree check-routed revision-b revision-b-compare
 
@@ -118,27 +118,89 @@ own-checks:
 	echo "own checks passed: $(OWN_CHECKS)"
 
 # hand-off views
-# GDS, netlist, SPEF and the mode constraints come from the flow; each corner's Liberty is written
-# in a session of its own, since a session with several corners gives the fast view slow delays.
+# Each revision's views come from its signed-off level: the final database and GDS, and the
+# extraction of that level's sign-off run, which this target copies and reads but never makes.
+# Each corner's Liberty is written in a session of its own, since a session with several corners
+# gives the fast view slow delays.
 VIEWS = build/views
-SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-VIEW_LIBS_slow = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-VIEW_LIBS_fast = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(SRAM_LIB)/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
-  $(SRAM_LIB)/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+VIEW_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+VIEW_LIBS_slow_1p08V_125C = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+VIEW_LIBS_fast_1p32V_m40C = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+VIEW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
-views: touchup
-	mkdir -p $(VIEWS)
-	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef $(VIEWS)/
-	cp constraints/mmt_func.sdc constraints/mmt_shift.sdc $(VIEWS)/
-	set -e; for corner in slow fast; do \
-	  MMT_VIEW_CORNER=$$corner MMT_VIEW_DIR=$(VIEWS) MMT_VIEW_ODB=$(FINAL_ODB) \
-	    MMT_VIEW_SDC=constraints/mmt_func.sdc MMT_VIEW_SPEF=$(FINAL_RESULTS)/6_final.spef \
-	    MMT_VIEW_LIBS="$$(if [ $$corner = slow ]; then echo '$(VIEW_LIBS_slow)'; else echo '$(VIEW_LIBS_fast)'; fi)" \
-	    openroad -no_init -exit scripts/write_views.tcl; \
+# each revision's level, extraction and modes, as in its sign-off configuration
+VIEW_ODB_A = $(TOUCHUP_RESULTS)/6_final.odb
+VIEW_GDS_A = $(TOUCHUP_RESULTS)/6_final.gds
+VIEW_SPEF_DIR_A = build/signoff/full/parasitics
+VIEW_MODES_A = func:constraints/mmt_func.sdc shift:constraints/mmt_shift.sdc
+VIEW_ODB_B = $(REVB_RESULTS)/6_final.odb
+VIEW_GDS_B = $(REVB_RESULTS)/6_final.gds
+VIEW_SPEF_DIR_B = build/signoff/revb/parasitics
+VIEW_MODES_B = func:constraints/mmt_b_func.sdc shift:constraints/mmt_shift.sdc
+
+# Each revision's views are written even when the other's inputs are missing, and the target
+# fails if either failed.
+views:
+	$(MAKE) --no-print-directory -k views-a views-b
+
+views-a:
+	$(MAKE) --no-print-directory view-level VIEW_LEVEL=a VIEW_ODB=$(VIEW_ODB_A) VIEW_GDS=$(VIEW_GDS_A) \
+	  VIEW_SPEF_DIR=$(VIEW_SPEF_DIR_A) VIEW_MODES="$(VIEW_MODES_A)" VIEW_SIGNOFF=signoff-a
+
+views-b:
+	$(MAKE) --no-print-directory view-level VIEW_LEVEL=b VIEW_ODB=$(VIEW_ODB_B) VIEW_GDS=$(VIEW_GDS_B) \
+	  VIEW_SPEF_DIR=$(VIEW_SPEF_DIR_B) VIEW_MODES="$(VIEW_MODES_B)" VIEW_SIGNOFF=signoff-b
+
+# one level's views, in VIEWS/LEVEL, and each session's log in VIEWS/logs_LEVEL
+VIEW_OUT = $(VIEWS)/$(VIEW_LEVEL)
+VIEW_LOGS = $(VIEWS)/logs_$(VIEW_LEVEL)
+view_mode = $(firstword $(subst :, ,$(1)))
+view_mode_sdc = $(lastword $(subst :, ,$(1)))
+VIEW_SDCS = $(foreach pair,$(VIEW_MODES),$(call view_mode_sdc,$(pair)))
+VIEW_INPUTS = $(VIEW_ODB) $(VIEW_GDS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_SPEF_DIR)/$(corner).spef) $(VIEW_SDCS)
+# The timing models are written in the first mode, the functional one. The mode SDCs are written
+# at the first corner, the slow one, and their port delays count from a register's clock pin, so
+# they hold at every corner.
+VIEW_MODEL_SDC = $(firstword $(VIEW_SDCS))
+VIEW_SDC_CORNER = $(firstword $(VIEW_CORNERS))
+
+# one openroad session: the log's name, the settings, the script
+view_failed = { tail -n 20 $(VIEW_LOGS)/$(1).log; echo "views-$(VIEW_LEVEL): $(1) failed, see $(VIEW_LOGS)/$(1).log"; exit 1; }
+view_session = $(2) openroad -no_init -exit scripts/$(3) >$(VIEW_LOGS)/$(1).log 2>&1 || $(call view_failed,$(1))
+
+view-level:
+	@missing=""; for file in $(VIEW_INPUTS); do [ -e $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then \
+	  echo "views-$(VIEW_LEVEL): missing$$missing"; \
+	  echo "views-$(VIEW_LEVEL): the views are written from the signed-off level and its sign-off run's extraction (make $(VIEW_SIGNOFF))"; \
+	  exit 1; \
+	fi
+	@for corner in $(VIEW_CORNERS); do \
+	  if [ $(VIEW_ODB) -nt $(VIEW_SPEF_DIR)/$$corner.spef ]; then \
+	    echo "views-$(VIEW_LEVEL): $(VIEW_SPEF_DIR)/$$corner.spef is older than $(VIEW_ODB), so it is not that database's extraction (make $(VIEW_SIGNOFF))"; \
+	    exit 1; \
+	  fi; \
 	done
+	rm -rf $(VIEW_OUT) $(VIEW_LOGS)
+	mkdir -p $(VIEW_OUT) $(VIEW_LOGS)
+	cp $(VIEW_GDS) $(VIEW_OUT)/mmt.gds
+	$(foreach corner,$(VIEW_CORNERS),cp $(VIEW_SPEF_DIR)/$(corner).spef $(VIEW_OUT)/mmt_$(corner).spef;)
+
+	@echo "views-$(VIEW_LEVEL): LEF and netlist"
+	@$(call view_session,layout,MMT_VIEW_ODB=$(VIEW_ODB) MMT_VIEW_LEF=$(VIEW_OUT)/mmt.lef MMT_VIEW_NETLIST=$(VIEW_OUT)/mmt.v,write_views.tcl)
+	@$(foreach corner,$(VIEW_CORNERS),echo "views-$(VIEW_LEVEL): Liberty at $(corner) from $(VIEW_MODEL_SDC)"; \
+	  $(call view_session,liberty_$(corner),MMT_VIEW_ODB=$(VIEW_ODB) MMT_VIEW_LIBS="$(VIEW_LIBS_$(corner))" \
+	    MMT_VIEW_SPEF=$(VIEW_SPEF_DIR)/$(corner).spef MMT_VIEW_SDC=$(VIEW_MODEL_SDC) MMT_VIEW_LIBERTY=$(VIEW_OUT)/mmt_$(corner).lib,write_views.tcl);)
+	@$(foreach pair,$(VIEW_MODES),echo "views-$(VIEW_LEVEL): SDC of mode $(call view_mode,$(pair)) from $(call view_mode_sdc,$(pair))"; \
+	  $(call view_session,sdc_$(call view_mode,$(pair)),MMT_VIEW_ODB=$(VIEW_ODB) MMT_VIEW_LIBS="$(VIEW_LIBS_$(VIEW_SDC_CORNER))" \
+	    MMT_VIEW_SPEF=$(VIEW_SPEF_DIR)/$(VIEW_SDC_CORNER).spef MMT_VIEW_SDC=$(call view_mode_sdc,$(pair)) \
+	    MMT_VIEW_MODE_SDC=$(VIEW_OUT)/mmt_$(call view_mode,$(pair)).sdc,write_views.tcl);)
+	@echo "views-$(VIEW_LEVEL): written to $(VIEW_OUT)"
 
 # Both levels from the checkout: the flow to GDS, the repair on the routed database and revision
 # B on its result, every sign-off check in both modes, and the project's own checks. Revision A's
