@@ -168,6 +168,10 @@ VIEW_INPUTS = $(VIEW_ODB) $(VIEW_GDS) $(foreach corner,$(VIEW_CORNERS),$(VIEW_SP
 # they hold at every corner.
 VIEW_MODEL_SDC = $(firstword $(VIEW_SDCS))
 VIEW_SDC_CORNER = $(firstword $(VIEW_CORNERS))
+VIEW_CHECK = MMT_VIEW_DIR=$(VIEW_OUT) MMT_VIEW_CORNERS="$(VIEW_CORNERS)" \
+  MMT_VIEW_LIBS="$(VIEW_LIBS_$(VIEW_SDC_CORNER))" MMT_VIEW_LEFS="$(VIEW_LEFS)"
+# The variants each cut one view to half its lines in their check's session and must fail its item.
+VIEW_VARIANTS = lib-cut:liberty lef-cut:lef
 
 # one openroad session: the log's name, the settings, the script
 view_failed = { tail -n 20 $(VIEW_LOGS)/$(1).log; echo "views-$(VIEW_LEVEL): $(1) failed, see $(VIEW_LOGS)/$(1).log"; exit 1; }
@@ -200,7 +204,22 @@ view-level:
 	  $(call view_session,sdc_$(call view_mode,$(pair)),MMT_VIEW_ODB=$(VIEW_ODB) MMT_VIEW_LIBS="$(VIEW_LIBS_$(VIEW_SDC_CORNER))" \
 	    MMT_VIEW_SPEF=$(VIEW_SPEF_DIR)/$(VIEW_SDC_CORNER).spef MMT_VIEW_SDC=$(call view_mode_sdc,$(pair)) \
 	    MMT_VIEW_MODE_SDC=$(VIEW_OUT)/mmt_$(call view_mode,$(pair)).sdc,write_views.tcl);)
-	@echo "views-$(VIEW_LEVEL): written to $(VIEW_OUT)"
+
+	@$(call view_session,check,$(VIEW_CHECK),check_views.tcl)
+	@grep -E '^(PASS|FAIL) ' $(VIEW_LOGS)/check.log
+	@$(foreach pair,$(VIEW_MODES),$(call view_session,check_$(call view_mode,$(pair)),$(VIEW_CHECK) \
+	  MMT_VIEW_SDC=$(VIEW_OUT)/mmt_$(call view_mode,$(pair)).sdc,check_views.tcl); \
+	  grep -E '^(PASS|FAIL) ' $(VIEW_LOGS)/check_$(call view_mode,$(pair)).log;)
+	@for pair in $(VIEW_VARIANTS); do \
+	  variant=$${pair%%:*}; item=$${pair#*:}; \
+	  if $(VIEW_CHECK) MMT_VIEW_VARIANT=$$variant openroad -no_init -exit scripts/check_views.tcl \
+	      >$(VIEW_LOGS)/check_$$variant.log 2>&1; then \
+	    echo "views-$(VIEW_LEVEL): the variant $$variant passed, so the check shows nothing"; exit 1; fi; \
+	  grep -q "^FAIL $$item[ :]" $(VIEW_LOGS)/check_$$variant.log || \
+	    { echo "views-$(VIEW_LEVEL): the variant $$variant stopped without failing $$item"; exit 1; }; \
+	  grep "^FAIL $$item[ :]" $(VIEW_LOGS)/check_$$variant.log | sed "s/^/views-$(VIEW_LEVEL): variant $$variant: /"; \
+	done
+	@echo "views-$(VIEW_LEVEL): $(VIEW_OUT) read back; variants $(VIEW_VARIANTS) fail their items as they must"
 
 # Both levels from the checkout: the flow to GDS, the repair on the routed database and revision
 # B on its result, every sign-off check in both modes, and the project's own checks. Revision A's
