@@ -113,3 +113,47 @@ reaches them in bit order. The pins are 0.2 x 1.0 um.
 
 The minimum delays and the budgets of every other port, ``hit_up_ready`` and
 ``hit_dn_ready`` among them, are those of revision A.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each revision from its signed-off level,
+revision A's to ``build/views/a`` and revision B's to ``build/views/b``. Both
+folders hold the same file names. The timing models, the abstract, the
+netlist and the mode SDCs are written by OpenROAD from the level's final
+database, and the SPEF files are copies of the extraction of that level's
+sign-off run, which the timing models and SDCs were also written with.
+
+.. table:: Views of one revision
+
+   ============================  =============================================
+   file                          contents
+   ============================  =============================================
+   ``mmt.gds``                   layout, SRAMs included
+   ``mmt.lef``                   abstract with the signal pins, the supply
+                                 pins ``VDD`` and ``VSS``, and each layer in
+                                 use blocked over the whole block
+   ``mmt.v``                     netlist, without fill, decap and antenna
+                                 cells
+   ``mmt_slow_1p08V_125C.lib``   timing model at 1.08 V and 125 C
+   ``mmt_fast_1p32V_m40C.lib``   timing model at 1.32 V and -40 C
+   ``mmt_slow_1p08V_125C.spef``  parasitics, maximum RC
+   ``mmt_fast_1p32V_m40C.spef``  parasitics, minimum RC
+   ``mmt_func.sdc``              functional mode, with the revision's budgets
+   ``mmt_shift.sdc``             scan shift mode
+   ============================  =============================================
+
+Each timing model is written in a session that holds only its own corner's
+libraries, in the functional mode with the clocks propagated. The SDC's
+driving cells are left out of the models, because the chip's own drivers stand
+at the block's inputs. The models give ``VDD`` and ``VSS`` as pins without
+timing.
+
+The mode SDCs need no other file. Every port delay is a number counted from
+the clock pin of one register near the mean clock arrival (``-reference_pin``),
+so the budgets hold at either corner. The files are written by ``write_sdc``
+from the constraints in ``constraints/``. They carry no comments, and the
+reason for each exception is given in those constraints.
+
+After writing, the target reads each timing model and the abstract back
+against the netlist's ports, and each SDC against the netlist.
