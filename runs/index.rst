@@ -378,4 +378,9 @@ revb1         ``336c89f``           revision B stage on touchup5, two threads,  
                                     constrained, exceptions, antenna, frozen,
                                     placement, grid, macros pass; DRC, LVS,
                                     equivalence and bench not run
+views1        ``84d01ef``           ``make views`` on CI's globally placed                                                                                                  `views1 <views1.rst>`__
+                                    database, estimated SPEF and a stand-in
+                                    GDS: both revisions written and read back,
+                                    variants lib-cut and lef-cut fail their
+                                    items
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

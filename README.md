@@ -145,11 +145,14 @@ B's reach on A with `make revision-b` or B's comparison with A with `make
 revision-b-compare`). A sign-off verdict other than PASS or OPEN stops it
 before the own checks, which then run by `make own-checks`. Each flow stage is
 redone only when the content of its settings or hooks changes.
-`make views` writes the hand-off views to `build/views`: GDS, netlist, SPEF,
-the two mode SDCs, an abstract LEF and one Liberty model for each of the slow
-and fast corners. The view script has so far been run only on a clock-tree
-database, in a copy that estimated parasitics instead of reading the SPEF
-(LEF and slow Liberty written); the target itself has not been run.
+`make views` writes the hand-off views of revision A to `build/views/a` and
+of revision B to `build/views/b`, as listed in the integration notes, and
+reads them back. It reads each level's final database and GDS and the
+extraction of that level's sign-off run (`make signoff-a`, `make
+signoff-b`), and stops with the names of the files that are missing. It has
+run only on CI's globally placed database, with SPEF files of estimated
+parasitics in place of sign-off's and a stand-in GDS (run views1). It has not
+run on a signed-off level.
 
 `make cases` regenerates the test cases from the reference model.
 
