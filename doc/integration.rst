@@ -340,21 +340,6 @@ run signoff17), which leaves the chip about 2.89% on VSS and 2.91% on VDD.
 The chip should keep its own drop within 2.8% per rail, so that the block's
 drop can grow after an ECO without the sum passing 3%.
 
-Views
------
-
-``make views`` builds the hand-off views of each revision into
-``build/views``:
-
-* GDS of the final layout
-* abstract LEF
-* Liberty timing models for the slow and the fast corner
-* Verilog netlist
-* SPEF for each corner
-* SDC for each mode (``func`` and ``shift``)
-
-No view had been built by the target when these notes were written.
-
 Revision B
 ----------
 
@@ -417,3 +402,47 @@ touchup5, ``scripts/clock_tree.tcl`` measured 2.154 ns ``clk_core``
 insertion, 0.546 ns skew and ``clk_axi`` 0.088 ns ahead of ``clk_core``. Its
 scan chains are revision A's, and ``make scan-shift`` shifted data through all
 six on its netlist.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each revision from its signed-off level,
+revision A's to ``build/views/a`` and revision B's to ``build/views/b``. Both
+folders hold the same file names. The timing models, the abstract, the
+netlist and the mode SDCs are written by OpenROAD from the level's final
+database, and the SPEF files are copies of the extraction of that level's
+sign-off run, which the timing models and SDCs were also written with.
+
+.. table:: Views of one revision
+
+   ============================  =============================================
+   file                          contents
+   ============================  =============================================
+   ``mmt.gds``                   layout, SRAMs included
+   ``mmt.lef``                   abstract with the signal pins, the supply
+                                 pins ``VDD`` and ``VSS``, and each layer in
+                                 use blocked over the whole block
+   ``mmt.v``                     netlist, without fill, decap and antenna
+                                 cells
+   ``mmt_slow_1p08V_125C.lib``   timing model at 1.08 V and 125 C
+   ``mmt_fast_1p32V_m40C.lib``   timing model at 1.32 V and -40 C
+   ``mmt_slow_1p08V_125C.spef``  parasitics, maximum RC
+   ``mmt_fast_1p32V_m40C.spef``  parasitics, minimum RC
+   ``mmt_func.sdc``              functional mode, with the revision's budgets
+   ``mmt_shift.sdc``             scan shift mode
+   ============================  =============================================
+
+Each timing model is written in a session that holds only its own corner's
+libraries, in the functional mode with the clocks propagated. The SDC's
+driving cells are left out of the models, because the chip's own drivers stand
+at the block's inputs. The models give ``VDD`` and ``VSS`` as pins without
+timing.
+
+The mode SDCs need no other file. Every port delay is a number counted from
+the clock pin of one register near the mean clock arrival (``-reference_pin``),
+so the budgets hold at either corner. The files are written by ``write_sdc``
+from the constraints in ``constraints/``. They carry no comments, and the
+reason for each exception is given in those constraints.
+
+After writing, the target reads each timing model and the abstract back
+against the netlist's ports, and each SDC against the netlist.

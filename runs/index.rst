@@ -394,4 +394,9 @@ pins1         ``001631e``           ``make ci-flow CI_CORES=2 FLOW_CORES=2``:   
                                     integration notes
 ci23          ``001631e``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 757 s beside route16
+views1        ``84d01ef``           ``make views`` on CI's globally placed                                                                                                  `views1 <views1.rst>`__
+                                    database, estimated SPEF and a stand-in
+                                    GDS: both revisions written and read back,
+                                    variants lib-cut and lef-cut fail their
+                                    items
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================
