@@ -9,8 +9,10 @@ set die [$block getDieArea]
 # as cheap as inside it, so bus guides left the band there and the detailed router followed them.
 # Over each hit buffer Metal5 is therefore blocked outside the band, and Metal2 to Metal4 are
 # blocked in the die margin below it. With Metal5 blocked only up to the buffer's top edge, 11 bus
-# nets went round just above that edge instead (strip test band1), so the blockage goes on 150 um
-# above the buffer, which makes that detour longer than any place in the band (strip test band2).
+# nets went round just above that edge instead (strip test band1), so the blockage goes on above
+# the buffer. At 150 um the logic above the buffers kept only Metal3 for horizontal wires, and
+# the stage's incremental routes after repair left 8 nets detoured (run route16). 80 um kept every
+# bus guide in the band and halved those detours (run band3); 40 um let 3 bus nets out.
 # The blockages stay in the database, so that the repair's incremental routes keep to the band too.
 lassign $::env(MMT_BUS_BAND) band_low band_high
 set band_y0 [expr {[$core yMin] + round($band_low * $dbu)}]
@@ -22,7 +24,7 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   odb::dbObstruction_create $block [$tech findLayer Metal5] [$box xMin] [$die yMin] [$box xMax] $band_y0
-  odb::dbObstruction_create $block [$tech findLayer Metal5] [$box xMin] $band_y1 [$box xMax] [expr {[$box yMax] + 150 * $dbu}]
+  odb::dbObstruction_create $block [$tech findLayer Metal5] [$box xMin] $band_y1 [$box xMax] [expr {[$box yMax] + 80 * $dbu}]
   foreach layer {Metal2 Metal3 Metal4} {
     odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$die yMin] [$box xMax] [$box yMin]
   }

@@ -399,4 +399,8 @@ views1        ``84d01ef``           ``make views`` on CI's globally placed      
                                     GDS: both revisions written and read back,
                                     variants lib-cut and lef-cut fail their
                                     items
+band3         ``a2fd0b1`` and work  global-route stage with the Metal5          -0.584        -2.58                         0                                               `band3 <band3.rst>`__
+              tree                  blockage 80 um above the hit buffers (150   (stage
+                                    um in route16); global routes from scratch  guides)
+                                    at 0, 40, 80 and 150 um
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================
