@@ -20,6 +20,7 @@ proc net_pins {net} {
 proc electrical_miss_drivers {{margin 0.0}} {
   set block [ord::get_db_block]
   set drivers {}
+  set ::mmt_miss_loads {}
   foreach corner {slow fast} {
     # With a margin the report lists every pin, worst slack first, so it is cut at a count that
     # is raised until each section's last pin is clear of the margin at that section's largest
@@ -71,12 +72,45 @@ proc electrical_miss_drivers {{margin 0.0}} {
       }
       set driver [$net getFirstOutput]
       if {$driver ne "NULL"} {
-        dict set drivers [[$driver getInst] getName]/[[$driver getMTerm] getName] $driver
+        set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+        dict set drivers $name $driver
+        if {$iterm ne $driver} {
+          dict lappend ::mmt_miss_loads $name $iterm
+        }
       }
     }
   }
   return [dict values $drivers]
 }
+# A driver that has no larger size keeps its misses after sizing (route16: place41642, a
+# sg13g2_buf_16 whose 0.3 pF net reached an SRAM BIST input at 0.48 ns against the SRAM's 0.38 ns
+# fast-corner limit, and _257060_ at 330 fF against 300). An SRAM input that misses gets a
+# sg13g2_buf_4 of its own beside the pin; any other net gets a sg13g2_buf_16 at its driver, as a
+# detoured net does. The new nets are judged on the estimate until they are rerouted.
+proc split_miss_net {driver} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+  set loads [expr {[dict exists $::mmt_miss_loads $name] ? [lsort -unique [dict get $::mmt_miss_loads $name]] : {}}]
+  set sram_loads [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+  set sta_net [sta::find_net [[$driver getNet] getName]]
+  if {[llength $sram_loads]} {
+    foreach iterm $sram_loads {
+      lassign [$iterm getAvgXY] ok x y
+      puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets a buffer of its own"
+      insert_buffer -net $sta_net -load_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -buffer_cell sg13g2_buf_4 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_input_buffer -net_name sram_input_net
+    }
+    return [llength $sram_loads]
+  }
+  lassign [$driver getAvgXY] ok x y
+  puts "eco: $name drives its loads through a buffer"
+  insert_buffer -net $sta_net -load_pins [get_pins -of_objects $sta_net -filter "direction == input"] \
+    -buffer_cell sg13g2_buf_16 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name miss_buffer -net_name miss_net
+  return 1
+}
+
 proc next_size {master} {
   if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family size]} {
     return NULL
@@ -94,6 +128,7 @@ proc next_size {master} {
 proc mmt_fix_electrical {{margin 0.0}} {
   set upsized 0
   set dout_buffers 0
+  set split_nets 0
   set unfixed {}
   for {set round 0} {$round < 3} {incr round} {
     set drivers [electrical_miss_drivers $margin]
@@ -120,7 +155,11 @@ proc mmt_fix_electrical {{margin 0.0}} {
       } else {
         set larger [next_size $master]
         if {$larger eq "NULL"} {
-          lappend unfixed [$inst getName]/[[$driver getMTerm] getName]
+          if {$round == 0} {
+            incr split_nets [split_miss_net $driver]
+          } else {
+            lappend unfixed [$inst getName]/[[$driver getMTerm] getName]
+          }
           continue
         }
         $inst swapMaster $larger
@@ -128,7 +167,7 @@ proc mmt_fix_electrical {{margin 0.0}} {
       }
     }
   }
-  puts "eco: $upsized drivers made larger, $dout_buffers SRAM outputs buffered, left: [lsort -unique $unfixed]"
+  puts "eco: $upsized drivers made larger, $dout_buffers SRAM outputs buffered, $split_nets nets of largest drivers split, left: [lsort -unique $unfixed]"
 }
 
 # sign-off's extraction, one SPEF a corner
