@@ -403,4 +403,14 @@ band3         ``a2fd0b1`` and work  global-route stage with the Metal5          
               tree                  blockage 80 um above the hit buffers (150   (stage
                                     um in route16); global routes from scratch  guides)
                                     at 0, 40, 80 and 150 um
+ci24          ``5368874``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 633 s beside route16
+split1        ``5368874`` and work  electrical step with net splitting in a                                                                                                 `route16
+              tree                  session on route16 final database, sign-                                                                                                <route16.rst>`__
+                                    off extraction, no reroute: 6 drivers
+                                    found, no violator left on the estimate
+route16       ``a2fd0b1``           make signoff from an empty build on a       +0.015                    +0.020            0             0, DRC pass     55.8%             `route16
+                                    fresh clone: SIGNOFF FAIL on electrical     (sign-off)                                                                                  <route16.rst>`__
+                                    and clocks (26 pass, DRC and LVS among
+                                    them); check-routed fails; B stage killed
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

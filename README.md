@@ -11,29 +11,31 @@ kit.
 
 ![routed layout](runs/mmt_routed.png)
 
-The picture is drawn from the routed DEF by `scripts/layout_picture.py` (run
-touchup5, `293f5ae`). It shows the eight SRAMs (dark, the two hit buffers
-along the south edge), the cells (blue) and fill (light), the readout band's
-outline over the hit buffers, and the tower pins of revision A on the west
-edge. Signal wiring is left out.
+The picture is drawn from revision A's routed DEF by
+`scripts/layout_picture.py` (run route16, `a2fd0b1`). It shows the eight SRAMs
+(dark, the two hit buffers along the south edge), the cells (blue) and fill
+(light), the readout band's outline over the hit buffers (orange), and the
+tower pins of revision A on the west edge (green). Signal wiring is left out.
 
 ## Status
 
-Neither revision is signed off. The last whole sign-off run of revision A
-(signoff17, `7d6f59d`, on run touchup5) passed 28 checks, DRC and LVS among
-them, with setup +0.056 ns and hold +0.022 ns on sign-off's extraction, and
-failed only on a pending row that had nothing left under it (removed since).
-That level predates the frozen outline (its core is one site narrower) and the
-readout band fix, so it is not the level to sign off. The rebuild with every
-fix (route15) was cut off by a machine replacement before its sign-off.
-Revision B has been built once (revb1, on touchup5) and passed every sign-off
-group that was run on it, but DRC, LVS, equivalence and the bench were not run.
+Neither revision is signed off. The clean rebuild route16 (`make signoff`
+from an empty build folder on a fresh clone of `a2fd0b1`) gives setup and hold
+passing in every mode and corner on sign-off's extraction, and LVS, IR,
+routing, gatesim, equivalence and the bench checks passing. Sign-off fails on
+six nets' slew and capacitance (four of them SRAM BIST inputs at the typical
+and fast corners) and on the clock slew of one `clk_ro` leaf at the typical
+corner (365 ps against 150 ps), each caused by the Metal5 blockage above the
+hit buffers (`runs/route16.rst`). The fixes for the next build are in the
+flow: a lower blockage (run band3) and net splitting in the electrical repair
+(run split1). The `clk_ro` leaf has no fix yet. Revision B's stage ran on
+route16's level, but its sign-off did not finish in that session.
 
-Closed: the side switch register at the hit table's clock gate enables (RTL
-change with an induction proof, specification's RTL freeze section), the
-readout band's routing blockages (strip test band2), the repair and touch-up
-folded into shared procedures, the frozen outline. Open: one clean `make
-signoff` giving SIGNOFF PASS on both levels, the hand-off views, release 1.0.
+Closed: the hit table's clock gate enables (side switch register, proved by
+induction), setup and hold on a clean rebuild, the detoured nets (buffered by
+the touch-up), the frozen outline. Open: SIGNOFF PASS on both levels, the
+views on signed-off levels (`make views` has run only on a test database),
+release 1.0.
 
 The design rows in `signoff/pending` stay open with their figures:
 
@@ -53,15 +55,15 @@ output. Every run is listed in `runs/index.rst`.
 | decision latency | at most 76 cycles | 70 in the workload, 76 in the R2 worst case (`baf971e`, ci3) | same RTL |
 | testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 96.96% lines, 94.89% branches; 28 of 30, 19 of 20 (`1cfe224`, rtl_ss) | same RTL |
 | size | about 33,000 cells | 94,471 logic cells (`9cb48c7`, size1), a design row | same |
-| outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | 2,888.64 um wide on touchup5, one site short (`293f5ae`, touchup5) | as A |
-| setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.056 ns, +0.022 ns (`7d6f59d`, signoff17) | +0.048 ns, +0.020 ns, sign-off groups only (`336c89f`, revb1) |
-| slew, capacitance, fanout, antenna | no violation | pass (`7d6f59d`, signoff17) | pass (`336c89f`, revb1) |
-| DRC, LVS | clean | pass (`7d6f59d`, signoff17) | not run |
-| readout bus over the hit buffers | every bus net on Metal5 inside the band | 51 wires over a hit buffer outside it on touchup3 (`bc28438`, own16), a miss; not yet routed with the blockages on the whole design | not checked (the routed check holds A's pins) |
+| outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | die 5,322,600 um2 as sign-off rounds it (`a2fd0b1`, route16) | as A |
+| setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.015 ns, +0.020 ns (`a2fd0b1`, route16) | +0.048 ns, +0.020 ns on touchup5, sign-off groups only (`336c89f`, revb1); route16's B stage was killed (out of memory) |
+| slew, capacitance, fanout, antenna | no violation | 6 nets over slew or capacitance, a miss; antenna pass (`a2fd0b1`, route16) | pass (`336c89f`, revb1) |
+| DRC, LVS | clean | pass (`a2fd0b1`, route16) | not run |
+| readout bus over the hit buffers | every bus net on Metal5 inside the band | 0 wires outside the band, 135 of 136 nets across the downstream buffer, a miss (`a2fd0b1`, route16) | not checked (the routed check holds A's pins) |
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.155 ns, 0.544 ns (`bc28438`, touchup3, own16) | clock tree frozen |
 | static IR drop, block's share | 3% per rail with the chip | 0.109% VSS, 0.082% VDD (`7d6f59d`, signoff17) | grid frozen |
 | cells added, resized or moved | at most 1,500 | | 135 (`336c89f`, revb1) |
-| CI time | about 20 minutes | 744 s on a fresh clone of `64ae339` (ci22) | |
+| CI time | about 20 minutes | 633 s on a fresh clone of `5368874` (ci24) | |
 
 ## Running
 
