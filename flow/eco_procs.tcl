@@ -82,6 +82,7 @@ proc electrical_miss_drivers {{margin 0.0}} {
   }
   return [dict values $drivers]
 }
+
 # A driver that has no larger size keeps its misses after sizing (route16: place41642, a
 # sg13g2_buf_16 whose 0.3 pF net reached an SRAM BIST input at 0.48 ns against the SRAM's 0.38 ns
 # fast-corner limit, and _257060_ at 330 fF against 300). An SRAM input that misses gets a
@@ -103,12 +104,19 @@ proc split_miss_net {driver} {
     }
     return [llength $sram_loads]
   }
-  lassign [$driver getAvgXY] ok x y
   puts "eco: $name drives its loads through a buffer"
-  insert_buffer -net $sta_net -load_pins [get_pins -of_objects $sta_net -filter "direction == input"] \
-    -buffer_cell sg13g2_buf_16 -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name miss_buffer -net_name miss_net
+  buffer_at_driver $driver sg13g2_buf_16 miss_buffer miss_net
   return 1
+}
+
+# every load of a driver's net moved behind one buffer at the driver
+proc buffer_at_driver {driver cell buffer_name net_name} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set sta_net [sta::find_net [[$driver getNet] getName]]
+  lassign [$driver getAvgXY] ok x y
+  insert_buffer -net $sta_net -load_pins [get_pins -of_objects $sta_net -filter "direction == input"] \
+    -buffer_cell $cell -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $buffer_name -net_name $net_name
 }
 
 proc next_size {master} {

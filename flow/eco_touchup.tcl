@@ -74,14 +74,9 @@ foreach net [$block getNets] {
 }
 foreach entry $detoured {
   lassign $entry net driver length span
-  set sta_net [sta::find_net [$net getName]]
-  set loads [get_pins -of_objects $sta_net -filter "direction == input"]
-  lassign [$driver getAvgXY] ok x y
   puts [format "eco: %s routed %.0f um for %.0f um of span, buffered at its driver" [$net getName] \
     [expr {$length / double($dbu)}] [expr {$span / double($dbu)}]]
-  insert_buffer -net $sta_net -load_pins $loads -buffer_cell sg13g2_buf_4 \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name detour_buffer -net_name detour_net
+  buffer_at_driver $driver sg13g2_buf_4 detour_buffer detour_net
 }
 puts "eco: [llength $detoured] detoured nets buffered"
 
