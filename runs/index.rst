@@ -413,4 +413,6 @@ route16       ``a2fd0b1``           make signoff from an empty build on a       
                                     fresh clone: SIGNOFF FAIL on electrical     (sign-off)                                                                                  <route16.rst>`__
                                     and clocks (26 pass, DRC and LVS among
                                     them); check-routed fails; B stage killed
+ci25          ``4d324b9``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 573 s
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================
