@@ -80,6 +80,63 @@ foreach entry $detoured {
 }
 puts "eco: [llength $detoured] detoured nets buffered"
 
+# clock slew
+# The specification holds clock pins to 150 ps of slew at the typical corner. On route16 one clk_ro
+# leaf missed it (u_ro_reset_sync.late_n at 365 ps on sign-off's extraction, 7 of 19,427 pins
+# over): its sg13g2_buf_16 clocks five readout flip-flops 200 to 340 um west of it and the reset
+# synchroniser's two flip-flops 560 um east, on 1.49 mm of wire. This session has the slow and
+# fast corners only. On route16's repaired level with sign-off's slow extraction those seven pins
+# read 333 to 430 ps and every other register 159 ps at most, and the wire-dominated edge at
+# late_n reads 0.85 times as much at typical (365 against 430 ps), so the limit is about 176 ps at
+# slow. A register whose clock pin reads over 170 ps at slow gets its net split: the loads more
+# than 400 um from the driver go behind a sg13g2_buf_8 beside the driver, which takes their wire
+# off the near loads, and a second sg13g2_buf_8 at their centroid drives them. SRAM clock pins are
+# left out: u_hit_buf_dn's read 295 ps at slow on route16 and met the limit at typical.
+set clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  if {![regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [get_property $pin slew_max] <= 0.170} {
+    continue
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net ne "NULL" && $net ni $clock_nets} {
+    lappend clock_nets $net
+    puts [format "eco: clock pin %s at %.3f ns at slow on net %s" [get_full_name $pin] [get_property $pin slew_max] [$net getName]]
+  }
+}
+foreach net $clock_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "eco: clock net [$net getName] has no cell driver and is left as it is"
+    continue
+  }
+  lassign [$driver getAvgXY] ok x0 y0
+  set far [lmap iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    expr {[$iterm isInputSignal] && abs($x - $x0) + abs($y - $y0) > 400 * $dbu ? $iterm : [continue]}
+  }]
+  if {![llength $far]} {
+    puts "eco: clock net [$net getName] has no load over 400 um from its driver and is left as it is"
+    continue
+  }
+  set pins [lmap iterm $far {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]] -buffer_name clock_split -net_name clock_split_net
+  set branch [[lindex $far 0] getNet]
+  $branch setSigType CLOCK
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 1}]] / double([llength $far] * $dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap iterm $far {lindex [$iterm getAvgXY] 2}]] / double([llength $far] * $dbu)}]
+  insert_buffer -net [$branch getName] -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+    -buffer_name clock_split -net_name clock_split_net
+  [[lindex $far 0] getNet] setSigType CLOCK
+  puts [format "eco: clock net %s: %d loads over 400 um from its driver behind two buffers, the second at (%.0f, %.0f) um" \
+    [$net getName] [llength $far] $x $y]
+}
+puts "eco: [llength $clock_nets] clock nets over the slew limit"
+
 # A pin within 3% of its limit is fixed too: after the first touch-up (sign-off run signoff15),
 # u_config.op_wstrb[0] read 300.7 fF against 300 once nets beside it were rerouted, having been
 # under the limit before.
