@@ -185,12 +185,14 @@ proc mmt_read_signoff_spef {} {
   }
 }
 
-# masters of the cells and pins of the nets before the edits
+# masters and places of the cells and pins of the nets before the edits
 proc mmt_snapshot {} {
   set block [ord::get_db_block]
   set ::mmt_masters {}
+  set ::mmt_locations {}
   foreach inst [$block getInsts] {
     dict set ::mmt_masters [$inst getName] [[$inst getMaster] getName]
+    dict set ::mmt_locations [$inst getName] [$inst getLocation]
   }
   set ::mmt_signatures {}
   foreach net [$block getNets] {
@@ -223,13 +225,13 @@ proc mmt_estimate_changed_nets {} {
   }
 }
 
-# Unchanged cells are locked around legalisation, so that only new and resized cells move.
+# Unchanged cells are locked around legalisation, so that only new, resized and moved cells move.
 proc mmt_legalize_changed {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $::mmt_masters $name] && [dict get $::mmt_masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [dict get $::mmt_locations $name] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -249,7 +251,8 @@ proc mmt_legalize_changed {} {
 # was left after three rounds, at a ratio of 266.86 against 200 in sign-off run signoff13, and the
 # stricter deck of 'signoff help closing' found two more at 200.0; the repair therefore aims 10%
 # under the rule.
-proc mmt_reroute_changed {} {
+# The stem names the stage's DRC and antenna reports.
+proc mmt_reroute_changed {{stem 6_eco}} {
   set block [ord::get_db_block]
   set touched 0
   foreach net [$block getNets] {
@@ -269,7 +272,7 @@ proc mmt_reroute_changed {} {
   global_route -end_incremental -allow_congestion -congestion_iterations 5
 
   ::mmt_detail_layers
-  set route_args [list -output_drc [file join $::env(RESULTS_DIR) 6_eco_drc.rpt] -verbose 1]
+  set route_args [list -output_drc [file join $::env(RESULTS_DIR) ${stem}_drc.rpt] -verbose 1]
   detailed_route {*}$route_args
 
   set round 0
@@ -280,5 +283,5 @@ proc mmt_reroute_changed {} {
     detailed_route {*}$route_args
     incr round
   }
-  check_antennas -report_file [file join $::env(REPORTS_DIR) 6_eco_antennas.log]
+  check_antennas -report_file [file join $::env(REPORTS_DIR) ${stem}_antennas.log]
 }

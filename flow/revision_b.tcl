@@ -7,9 +7,7 @@ set eco_dir $::env(RESULTS_DIR)
 set_propagated_clock [all_clocks]
 
 # parasitics
-foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
-  read_spef -corner $corner [file join $::env(MMT_ECO_SPEF_DIR) $file]
-}
+mmt_read_signoff_spef
 
 # ports whose budgets or places change
 proc ports {pattern} {
@@ -52,21 +50,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # state before the edits
-set masters {}
-set locations {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set locations [$inst getName] [$inst getLocation]
-}
-set signatures {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set signatures [$net getName] [net_pins $net]
-  }
-}
+mmt_snapshot
 
 # frozen cells
 # No register or cell of the clock tree may be sized, moved or removed. The resizer leaves clock
@@ -107,7 +91,7 @@ global_route -start_incremental
 # The handshake pins take the west end, nearest the tower registers, because tower_ready has the
 # stream's tightest budget. The data bits follow in rising order, so that the bus keeps revision
 # A's bit order when turned from the west edge to the north edge. The pins are on Metal2 at three
-# tracks' pitch, as the decision pins are, from 10 um inside the east half of the north edge.
+# tracks' pitch (1.44 um), from 10 um inside the east half of the north edge.
 set die [$block getDieArea]
 set track 0.48
 set pitch 1.44
@@ -217,16 +201,7 @@ puts "revb: $repeaters repeaters on the tower paths"
 # Nets that the repair makes or changes get the placement estimate, as in the repair of revision
 # A, for the same reason (the global-route source fails on a routed database).
 remove_fillers
-est::set_parasitics_src placement
-if {[info commands ::est::mmt_set_parasitics_src] eq ""} {
-  rename ::est::set_parasitics_src ::est::mmt_set_parasitics_src
-  proc ::est::set_parasitics_src {source} {
-    if {$source eq "detailed_routing"} {
-      set source placement
-    }
-    ::est::mmt_set_parasitics_src $source
-  }
-}
+mmt_estimate_changed_nets
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
@@ -244,22 +219,9 @@ if {[llength $changed]} {
 
 # legalisation
 # Unchanged cells are locked, so that only the port buffers and new or resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [dict get $locations $name] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+mmt_legalize_changed
 
-# changed cells
+# changed cells, fill aside (the snapshot holds revision A's fill, which remove_fillers took out)
 set added 0
 set resized 0
 set moved 0
@@ -268,51 +230,24 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
-  if {![dict exists $masters $name]} {
+  if {![dict exists $::mmt_masters $name]} {
     incr added
     continue
   }
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {[dict get $::mmt_masters $name] ne [[$inst getMaster] getName]} {
     incr resized
   }
-  if {[dict get $locations $name] ne [$inst getLocation]} {
+  if {[dict get $::mmt_locations $name] ne [$inst getLocation]} {
     incr moved
   }
 }
-set removed [llength [lmap name [dict keys $masters] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
+set removed [llength [lmap name [dict keys $::mmt_masters] {
+  expr {[$block findInst $name] eq "NULL" && [[[ord::get_db] findMaster [dict get $::mmt_masters $name]] getType] ne "CORE_SPACER" ? $name : [continue]}
+}]]
 puts "revb: $added cells added, $resized resized, $moved moved, $removed removed, fill aside"
 
-# wires of the touched nets
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-  }
-}
-puts "revb: $touched nets rerouted"
-global_route -end_incremental -allow_congestion -congestion_iterations 5
-
-::mmt_detail_layers
-set route_args [list -output_drc [file join $eco_dir 6_revb_drc.rpt] -verbose 1]
-detailed_route {*}$route_args
-
-# antennas, as in the repair of revision A
-set round 0
-while {[check_antennas] > 0 && $round < 5} {
-  ::mmt_global_layers
-  repair_antennas -ratio_margin 10
-  ::mmt_detail_layers
-  detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file [file join $::env(REPORTS_DIR) 6_revb_antennas.log]
+# wires of the touched nets, then antennas, as in the repair of revision A
+mmt_reroute_changed 6_revb
 
 # fill
 filler_placement $::env(FILL_CELLS)
