@@ -528,9 +528,16 @@ setup and hold repair, reroutes the changed nets and repairs antennas to 10%
 under the rule. Its antenna diodes add load after its electrical fixes, and
 it judges the nets it changes on the placement estimate, so the touch-up
 (``flow/eco_touchup.tcl``, variant ``touchup``) reads the extraction of the
-repaired level, sizes up the drivers of every pin within 3% of its
-capacitance or slew limit, and repairs setup and hold once more on that
-extraction. Sign-off judges the touch-up's level.
+repaired level, buffers nets that detailed routing left several times longer
+than their pins' span, splits the net of any register clock pin over 170 ps at
+the slow corner (the loads over 400 um from the driver behind two
+``sg13g2_buf_8``, one beside the driver and one at the loads), sizes up the
+drivers of every pin within 3% of its capacitance or slew limit, splits the
+nets of such drivers that have no larger size, and repairs setup and hold once
+more on that extraction. The 170 ps figure stands for the specification's
+150 ps of clock-pin slew at the typical corner, which that session does not
+load: on route16 the wire-dominated clock edge read 0.85 times as much at
+typical as at slow. Sign-off judges the touch-up's level.
 
 Sizes and margins
 -----------------
