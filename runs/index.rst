@@ -415,4 +415,21 @@ route16       ``a2fd0b1``           make signoff from an empty build on a       
                                     them); check-routed fails; B stage killed
 ci25          ``4d324b9``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 573 s
+touchupt      ``9399fda`` on        touch-up with the clock slew split on       +0.42 (flow)  0                             0             0 routing                         `touchupt
+              route16               route16's repaired level, rerouted                                                                    violations                        <touchupt.rst>`__
+tt            ``9399fda`` on        sign-off --only clocks,electrical: every                                                                                                `touchupt
+              touchupt              item passes (clock slew 114.93 ps at                                                                                                    <touchupt.rst>`__
+                                    typical), fails only on the two stale
+                                    pending rows
+revbt         ``5a9dc8e`` on        revision B stage on shared procedures:      -0.146        -0.211                                      0 routing                         `touchupt
+              route16               same DEF as route16's B stage; sign-off     (sign-off)                                                violations                        <touchupt.rst>`__
+                                    --only: frozen pass, setup -0.146 ns at 4
+                                    endpoints
+route17       ``1360563`` to        make signoff-a from an empty build: every   +0.061                    +0.020            0             LVS pass, DRC   55.6%             `route17
+              ``9db6b73``           sign-off check but DRC passed (slack,       before                                                    unfinished                        <route17.rst>`__
+                                    electrical, clocks, LVS, IR among them);    reroute
+                                    DRC unfinished at the stop, no verdict;     (touch-up,
+                                    routed check passes by hand                 estimate)
+ci26          ``4b50877``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 892 s
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

@@ -12,28 +12,42 @@ kit.
 ![routed layout](runs/mmt_routed.png)
 
 The picture is drawn from revision A's routed DEF by
-`scripts/layout_picture.py` (run route16, `a2fd0b1`). It shows the eight SRAMs
+`scripts/layout_picture.py` (run route17, `9db6b73`). It shows the eight SRAMs
 (dark, the two hit buffers along the south edge), the cells (blue) and fill
 (light), the readout band's outline over the hit buffers (orange), and the
 tower pins of revision A on the west edge (green). Signal wiring is left out.
 
 ## Status
 
-Neither revision is signed off. The clean rebuild route16 (`make signoff`
-from an empty build folder on a fresh clone of `a2fd0b1`) gives setup and hold
-passing in every mode and corner on sign-off's extraction, and LVS, IR,
-routing, gatesim, equivalence and the bench checks passing. Sign-off fails on
-six nets' slew and capacitance (four of them SRAM BIST inputs at the typical
-and fast corners) and on the clock slew of one `clk_ro` leaf at the typical
-corner (365 ps against 150 ps), each caused by the Metal5 blockage above the
-hit buffers (`runs/route16.rst`). The fixes for the next build are in the
-flow: a lower blockage (run band3) and net splitting in the electrical repair
-(run split1). The `clk_ro` leaf has no fix yet. Revision B's stage ran on
-route16's level, but its sign-off did not finish in that session.
+Neither revision is signed off. Route16's sign-off (`a2fd0b1`) failed on six
+nets' slew and capacitance and on one `clk_ro` leaf's clock slew at the
+typical corner (365 ps against 150 ps). Its routed check also failed: one bus
+net went round `u_hit_buf_dn`. Three fixes are now in the flow, each run on
+route16's database:
+
+- a Metal5 blockage of 80 um (band3: every bus net inside the band);
+- net splitting in the electrical repair (split1);
+- a clock slew split in the touch-up (touchupt).
+
+On the touchupt trial, sign-off's clocks and electrical checks pass
+(`runs/touchupt.rst`). Route17 is the clean rebuild with all three. Its
+routed level passes the routed check with every bus net inside the band, and
+its repair and touch-up end at setup +0.061 ns and hold +0.020 ns before
+rerouting (`runs/route17.rst`). In its sign-off run every check that
+finished passed: slack, electrical, clocks, LVS, IR, routing, equivalence,
+gatesim and the bench. DRC had not finished at the session's stop, and the
+stop ended the run, so revision A still has no verdict.
+
+Revision B's stage now calls the repair's shared procedures. On route16's
+level (trial revbt) it wrote the same layout as the old script. Sign-off's
+frozen check passes on it, but setup misses by 0.146 ns at 4 internal
+endpoints of `u_hit_front.u_loader_up`. B has no touch-up on its own level
+yet.
 
 Closed: the hit table's clock gate enables (side switch register, proved by
 induction), setup and hold on a clean rebuild, the detoured nets (buffered by
-the touch-up), the frozen outline. Open: SIGNOFF PASS on both levels, the
+the touch-up), the frozen outline, and the readout bus inside its band on
+route17's routed level. Open: SIGNOFF PASS on both levels, the
 views on signed-off levels (`make views` has run only on a test database),
 release 1.0.
 
@@ -56,14 +70,14 @@ output. Every run is listed in `runs/index.rst`.
 | testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 96.96% lines, 94.89% branches; 28 of 30, 19 of 20 (`1cfe224`, rtl_ss) | same RTL |
 | size | about 33,000 cells | 94,471 logic cells (`9cb48c7`, size1), a design row | same |
 | outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | die 5,322,600 um2 as sign-off rounds it (`a2fd0b1`, route16) | as A |
-| setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.015 ns, +0.020 ns (`a2fd0b1`, route16) | +0.048 ns, +0.020 ns on touchup5, sign-off groups only (`336c89f`, revb1); route16's B stage was killed (out of memory) |
-| slew, capacitance, fanout, antenna | no violation | 6 nets over slew or capacitance, a miss; antenna pass (`a2fd0b1`, route16) | pass (`336c89f`, revb1) |
-| DRC, LVS | clean | pass (`a2fd0b1`, route16) | not run |
-| readout bus over the hit buffers | every bus net on Metal5 inside the band | 0 wires outside the band, 135 of 136 nets across the downstream buffer, a miss (`a2fd0b1`, route16) | not checked (the routed check holds A's pins) |
+| setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.015 ns, +0.020 ns (`a2fd0b1`, route16); route17's slack check passed 36 of 36 items, and the run ended before its figures were written (`9db6b73`, route17) | setup -0.146 ns at 4 endpoints, slow corner (`5a9dc8e`, revbt on route16's level, sign-off --only) |
+| slew, capacitance, fanout, antenna | no violation | pass (`9db6b73`, route17, no verdict); route16 missed on 6 nets | pass (`336c89f`, revb1) |
+| DRC, LVS | clean | LVS pass, DRC unfinished (`9db6b73`, route17); both pass on route16 (`a2fd0b1`) | not run |
+| readout bus over the hit buffers | every bus net on Metal5 inside the band | 136 of 136 nets across each buffer, 0 wires outside the band (`9db6b73`, route17, check run by hand) | not checked (the routed check holds A's pins) |
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.155 ns, 0.544 ns (`bc28438`, touchup3, own16) | clock tree frozen |
 | static IR drop, block's share | 3% per rail with the chip | 0.109% VSS, 0.082% VDD (`7d6f59d`, signoff17) | grid frozen |
-| cells added, resized or moved | at most 1,500 | | 135 (`336c89f`, revb1) |
-| CI time | about 20 minutes | 633 s on a fresh clone of `5368874` (ci24) | |
+| cells added, resized or moved | at most 1,500 | | 145 (69, 40, 36) (`5a9dc8e`, revbt); frozen check pass |
+| CI time | about 20 minutes | 892 s on a fresh clone of `4b50877` (ci26) | |
 
 ## Running
 
