@@ -432,4 +432,6 @@ route17       ``1360563`` to        make signoff-a from an empty build: every   
                                     routed check passes by hand                 estimate)
 ci26          ``4b50877``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 892 s
+ci27          ``371406d``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 775 s
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================
