@@ -77,7 +77,7 @@ output. Every run is listed in `runs/index.rst`.
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.155 ns, 0.544 ns (`bc28438`, touchup3, own16) | clock tree frozen |
 | static IR drop, block's share | 3% per rail with the chip | 0.109% VSS, 0.082% VDD (`7d6f59d`, signoff17) | grid frozen |
 | cells added, resized or moved | at most 1,500 | | 145 (69, 40, 36) (`5a9dc8e`, revbt); frozen check pass |
-| CI time | about 20 minutes | 892 s on a fresh clone of `4b50877` (ci26) | |
+| CI time | about 20 minutes | 775 s on a fresh clone of `371406d` (ci27) | |
 
 ## Running
 
