@@ -171,3 +171,43 @@ foreach bterm [$block getBTerms] {
 if {[llength $lines]} {
   print_table "Supply pins" [list net layer straps "width (um)" "first x (um)" "last x (um)" "pitch (um)" "y (um)"] $lines
 }
+
+# pins one by one
+# MMT_PIN_EACH names a glob pattern (revision B's tower pins: "tower_*"); the matching pins of one
+# edge are listed one by one along it, in two column pairs, with each pin's coordinate along the
+# edge. Pins of that pattern on more than one edge, or none, stop the script.
+if {[info exists ::env(MMT_PIN_EACH)]} {
+  set found {}
+  dict for {edge pins} $edges {
+    foreach pin $pins {
+      if {[string match $::env(MMT_PIN_EACH) [lindex $pin 1]]} {
+        dict lappend found $edge $pin
+      }
+    }
+  }
+  if {[dict size $found] != 1} {
+    stop pins "the pins of $::env(MMT_PIN_EACH) lie on [dict size $found] edges, not on one"
+  }
+  set edge [lindex [dict keys $found] 0]
+  set pins [lsort -integer -index 0 [dict get $found $edge]]
+  set axis [expr {$edge in {west east} ? "y" : "x"}]
+  set across [lsort -unique [lmap pin $pins {lindex $pin 4}]]
+  set title "[string totitle $edge] edge, [llength $pins] pins of $::env(MMT_PIN_EACH)"
+  if {[llength $across] == 1} {
+    append title ", centres at [expr {$axis eq "y" ? "x" : "y"}] = [um $across] um"
+  }
+  set half [expr {([llength $pins] + 1) / 2}]
+  set lines {}
+  for {set index 0} {$index < $half} {incr index} {
+    set line {}
+    foreach pin [list [lindex $pins $index] [lindex $pins [expr {$index + $half}]]] {
+      if {[llength $pin]} {
+        lappend line "``[lindex $pin 1]``" [um [lindex $pin 0]]
+      } else {
+        lappend line "" ""
+      }
+    }
+    lappend lines $line
+  }
+  print_table $title [list pin "$axis (um)" pin "$axis (um)"] $lines
+}
