@@ -97,11 +97,11 @@ revision-b:
 REVB_VARIANTS = sram:srams strap:grid pin:other-pins order:tower-pins budget:budgets
 revision-b-compare:
 	@mkdir -p build
-	MMT_CHECK_ODB=$(TOUCHUP_RESULTS)/6_final.odb MMT_REVB_ODB=$(REVB_RESULTS)/6_final.odb \
+	MMT_CHECK_ODB=$(TOUCHUP_RESULTS)/6_final.odb MMT_REVB_ODB=$(REVB_FINAL_RESULTS)/6_final.odb \
 	  openroad -no_init -exit scripts/revision_b.tcl
 	@for pair in $(REVB_VARIANTS); do \
 	  variant=$${pair%%:*}; item="revision B $$(echo $${pair#*:} | tr - ' ')"; \
-	  if MMT_CHECK_ODB=$(TOUCHUP_RESULTS)/6_final.odb MMT_REVB_ODB=$(REVB_RESULTS)/6_final.odb MMT_REVB_VARIANT=$$variant \
+	  if MMT_CHECK_ODB=$(TOUCHUP_RESULTS)/6_final.odb MMT_REVB_ODB=$(REVB_FINAL_RESULTS)/6_final.odb MMT_REVB_VARIANT=$$variant \
 	      openroad -no_init -exit scripts/revision_b.tcl >build/revision_b_$$variant.log 2>&1; then \
 	    echo "revision-b-compare: the variant $$variant passed, so the check shows nothing"; exit 1; fi; \
 	  grep -q "^FAIL $$item:" build/revision_b_$$variant.log || \
@@ -138,8 +138,8 @@ VIEW_ODB_A = $(TOUCHUP_RESULTS)/6_final.odb
 VIEW_GDS_A = $(TOUCHUP_RESULTS)/6_final.gds
 VIEW_SPEF_DIR_A = build/signoff/full/parasitics
 VIEW_MODES_A = func:constraints/mmt_func.sdc shift:constraints/mmt_shift.sdc
-VIEW_ODB_B = $(REVB_RESULTS)/6_final.odb
-VIEW_GDS_B = $(REVB_RESULTS)/6_final.gds
+VIEW_ODB_B = $(REVB_FINAL_RESULTS)/6_final.odb
+VIEW_GDS_B = $(REVB_FINAL_RESULTS)/6_final.gds
 VIEW_SPEF_DIR_B = build/signoff/revb/parasitics
 VIEW_MODES_B = func:constraints/mmt_b_func.sdc shift:constraints/mmt_shift.sdc
 
@@ -242,7 +242,7 @@ signoff-a: touchup
 signoff-b: revb
 	@status=0; \
 	signoff run $(CONFIG_B) -j $(SIGNOFF_CORES) --record --out build/signoff/revb || status=1; \
-	$(MAKE) --no-print-directory own-checks FINAL_RESULTS=$(REVB_RESULTS) SIGNOFF_OUT=build/signoff/revb \
+	$(MAKE) --no-print-directory own-checks FINAL_RESULTS=$(REVB_FINAL_RESULTS) SIGNOFF_OUT=build/signoff/revb \
 	  OWN_CHECKS="$(OWN_CHECKS_B)" OWN_WORK=build/own_b || status=1; \
 	exit $$status
 

@@ -762,6 +762,19 @@ register or clock-tree cell has changed. Unchanged cells are locked while the
 new and changed ones are legalised, and only the nets whose pins changed are
 routed again.
 
+The stage judges the nets that it changes on the placement estimate until
+they are rerouted, as the repair of revision A does. On a trial of the stage
+on an earlier level of revision A, sign-off's extraction of revision B then
+read setup 0.146 ns short at four endpoints of an internal path whose nets the
+stage had rerouted. A touch-up therefore follows (``flow/revision_b_touchup.tcl``,
+variant ``revb_touchup``), as revision A's touch-up follows its repair. It
+reads sign-off's extraction of the stage's level, with revision B's
+constraints, fixes drivers of electrical misses within 3% of their limits, and
+repairs setup to 0.05 ns and hold to 0.02 ns. The same cells are frozen: a
+register that drives an electrical miss gets a buffer at its output instead of
+a larger size, clock nets are left as they are, and the touch-up stops if any
+frozen cell has changed. The touch-up's level is revision B's final level.
+
 At most 1,500 cells may be added, resized or moved. Sign-off's ``[frozen]``
 check counts them against revision A's final database and holds the clock
 tree, the logic, the outline and every pin but the tower pins to it.

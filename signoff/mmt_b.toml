@@ -2,10 +2,12 @@ include = "signoff/mmt.limits.toml"
 design = "design.json"
 patience = 3
 
-# Revision B is the stage revb on revision A's final database (variant touchup). Its functional
-# mode carries revision B's port budgets, and the shift mode is revision A's.
+# Revision B is the stage revb on revision A's final database (variant touchup), then its
+# touch-up on sign-off's extraction of the stage's level (variant revb_touchup), which is the level
+# signed off here. Its functional mode carries revision B's port budgets, and the shift mode is
+# revision A's.
 [vars]
-variant = "revb"
+variant = "revb_touchup"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/mmt/base/1_2_yosys.v"
