@@ -91,9 +91,14 @@ foreach line [split $annotation \n] {
   set name [string map {\\ {}} [string trim $line]]
   set bterm [$block findBTerm $name]
   set iterm [expr {$bterm eq "NULL" ? [$block findITerm $name] : "NULL"}]
-  set net [expr {$bterm ne "NULL" ? [$bterm getNet] : $iterm ne "NULL" ? [$iterm getNet] : "NULL"}]
-  set loads [expr {$net eq "NULL" ? -1 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-  if {$loads != 0} {
+  if {$bterm eq "NULL" && $iterm eq "NULL"} {
+    lappend missing $name
+    continue
+  }
+  # An output without a net, such as a dummy load cell of the clock tree (clkload*), has nothing
+  # to annotate (route17's final level: 1,243 of them).
+  set net [expr {$bterm ne "NULL" ? [$bterm getNet] : [$iterm getNet]}]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend missing $name
   }
 }
