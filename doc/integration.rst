@@ -27,25 +27,28 @@ figures, from ``scripts/clock_tree.tcl`` (``make clock-tree``) on a routed
 database with sign-off's extraction at the slow corner. An arrival is counted
 from the clock's edge at the pin, driven by the constraints' ``sg13g2_buf_8``,
 to the clock pin of a register or SRAM. Insertion is the latest arrival, and
-skew is the latest less the earliest. The figures will be replaced by those of
-the next routed run.
+skew is the latest less the earliest.
 
-.. table:: Clock arrivals, last measured
+.. table:: Clock arrivals of revision A, run route17
 
-   ==========================================  ===============  =====  ================
-   figure                                      value (ns)       limit  run (database)
-   ==========================================  ===============  =====  ================
-   ``clk_core`` insertion                      2.155            2.7    own16 (touchup3)
-   ``clk_core`` skew                           0.544            0.6    own16 (touchup3)
-   ``clk_axi`` latest arrival against          0.088 ahead      0.3    own16 (touchup3)
+   ==========================================  ===============  =====
+   figure                                      value (ns)       limit
+   ==========================================  ===============  =====
+   ``clk_core`` insertion                      2.201            2.7
+   ``clk_core`` skew                           0.495            0.6
+   ``clk_core`` earliest and mean arrival      1.706, 1.929
+   ``clk_axi`` latest arrival against          0.108 ahead      0.3
    ``clk_core``'s
-   mean arrival of ``clk_core``, ``clk_axi``   not recorded
-   ``clk_ro`` insertion and skew               not recorded
-   ==========================================  ===============  =====  ================
+   ``clk_axi`` earliest, mean and latest       2.027, 2.039,
+                                               2.093
+   ``clk_ro`` insertion and skew               1.370, 0.365
+   ``clk_ro`` earliest and mean arrival        1.004, 1.066
+   ==========================================  ===============  =====
 
 The limits are the specification's. The script prints ``clk_ro``'s figures
-without a limit, and no record of a routed run has kept them. Run own16
-measured touchup3, which is not the latest level of revision A (touchup5).
+without a limit. The figures are from ``make clock-tree`` in route17's own
+checks, on revision A's final database (variant ``touchup``) with the slow
+SPEF of its sign-off run.
 
 Resets
 ------
@@ -332,8 +335,8 @@ cross the block's straps and feed them where they cross. The static IR-drop
 limit of 3% per rail holds from the chip's supply pads to the block's cells, so
 the block's own drop and the chip's grid drop up to the feed points add. Sign-off
 measured the block's drop, with ideal supplies at its 114 TopMetal1 pin shapes
-per rail, at 0.109% (1.31 mV) on VSS and 0.082% (0.99 mV) on VDD (revision A,
-run signoff17), which leaves the chip about 2.89% on VSS and 2.91% on VDD.
+per rail, at 0.124% (1.49 mV) on VSS and 0.078% (0.94 mV) on VDD (revision A,
+run route17), which leaves the chip about 2.87% on VSS and 2.92% on VDD.
 The chip should keep its own drop within 2.8% per rail, so that the block's
 drop can grow after an ECO without the sum passing 3%.
 

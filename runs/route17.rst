@@ -49,45 +49,91 @@ the touch-up's 170 ps, and was split too.
 Sign-off of revision A
 ----------------------
 
-The sign-off run (``signoff run signoff/mmt.toml -j 15 --record --out
-build/signoff/full``, started by ``make signoff-a``) began at 18:26 UTC. At
-18:53 every check but DRC had finished, all of them passing. From the run's
-log::
+The first sign-off run (18:26 UTC, ``-j 15``) was cut by the session's stop
+while DRC ran, after every other check had passed. In the next session the
+clone was fast-forwarded to ``f5cb7bf``, which adds only records and the
+README, and ``make signoff-a FLOW_CORES=11 SIGNOFF_CORES=11`` ran again in the
+same build folder from 19:33 UTC. Every flow stage was up to date by its
+content hashes, so only the sign-off run (``signoff run signoff/mmt.toml -j 11
+--record --out build/signoff/full``) and the own checks ran. It ended at 21:08
+UTC with::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
-   PASS  design       14 of 14 items passed, 2 s
-   PASS  bench        17 of 17 items passed, 45 s
-   PASS  equiv        6 of 6 items passed, 233 s
-   PASS  mutants      2 of 2 items passed, 298 s
-   PASS  coverage     3 of 3 items passed, 349 s
-   PASS  electrical   19 of 19 items passed, 352 s
-   PASS  slack        36 of 36 items passed, 380 s
-   PASS  corners      12 of 12 items passed, 381 s
-   PASS  gatesim      24 of 24 items passed, 514 s
-   PASS  constrained  19 of 19 items passed, 750 s
-   PASS  clocks       22 of 22 items passed, 750 s
-   PASS  sdc          24 of 24 items passed, 751 s
-   PASS  routing      6 of 6 items passed, 832 s
-   PASS  ir           2 of 2 items passed, 1109 s
-   PASS  lvs          11 of 11 items passed, 1253 s
+   PASS  drc          3 of 3 items passed, 5546 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mmt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Placement, size, structure, antenna, grid, macros, crossings, power,
-exceptions and rtl pass too, and frozen and rebuilt are N/A, as in route16.
-DRC had not finished when this record was written, shortly before the
-session's stop, which ends the run. This level has no verdict. The run wrote no ``report.json`` and made no
-``--record`` row. The slack figures are therefore not given here, and
-``runs/signoff.csv`` still holds route16's. The project's own checks come
-after the sign-off run in ``make signoff-a``, so they did not run either.
-``scripts/check_routed.tcl`` was run by hand on the final database (variant
-``touchup``), and it passes::
+Every other check passed as in the first run: design, bench, placement, size,
+structure, antenna, crossings, equiv, coverage, grid, macros, parasitics,
+electrical (19 of 19), corners, slack (36 of 36), mutants, gatesim, power,
+exceptions, routing, clocks (22 of 22), constrained, sdc, rtl, ir and lvs. The
+lock check is N/A in the clone, which has no ``../shared/lock`` beside it.
+``signoff lock`` in the project folder, on the same locked files, printed
+``LOCK PASS``. DRC took 92 minutes of the run's 94.
 
-   PASS readout bus wiring: 817 nets from 136 + 136 stage flip-flops, 361.2 of 410.8 mm on Metal5, crossing on Metal5 inside the band 30 to 110 um above the core: 136 over u_hit_buf_dn.u_macro, 137 over u_hit_buf_up.u_macro, 0 wires over a hit buffer outside it
-   6 passed, 0 failed
+.. list-table:: Worst slack on sign-off's extraction (report.json of this run)
+   :header-rows: 1
 
-This level clears route16's three misses (electrical, clocks and the routed
-bus) in the checks that finished. To finish it, run ``make signoff-a`` in the
-same build folder. Every flow stage is up to date there, so only the sign-off
-run and the own checks are redone.
+   * - mode
+     - corner
+     - setup (ns)
+     - hold (ns)
+   * - func
+     - slow
+     - +0.057
+     - +0.015
+   * - func
+     - typical
+     - +2.721
+     - +0.073
+   * - func
+     - fast
+     - +3.022
+     - +0.015
+   * - shift
+     - slow
+     - +5.036
+     - +0.015
+   * - shift
+     - typical
+     - +5.962
+     - +0.073
+   * - shift
+     - fast
+     - +6.456
+     - +0.015
 
-The lock check is N/A because this clone sits outside the project folder. It
-is N/A in CI's clones too.
+The worst setup path is internal to ``u_hit_front.u_loader_up``
+(``buffer_hit[13]`` to ``stage_coefficients[23]``). The worst hold paths are
+the BIST data registers into ``u_hit_buf_dn``'s BIST data inputs at slow
+(+0.0148 ns) and a hit table register at fast (+0.0154 ns). The touch-up aimed
+at +0.05 ns setup and +0.02 ns hold on its own reading; sign-off's hold is
+5 ps under that aim, on nets that the touch-up rerouted.
+
+Other figures of the run: clock slew 81.8 ps at typical (limit 150), port skew
+0.086 ns (limit 0.5), electrical worst ``u_hit_buf_dn.u_macro/B_BIST_DIN[19]``
+at 0.576 ns against 0.595 ns at slow, static IR drop 0.124% (1.49 mV), power
+131.4 mW, cell area 2,381,046 um2 (55.9% of the core), wire 8.86 m, 0 DRC
+and 0 router violations.
+
+Own checks
+----------
+
+``make own-checks`` followed in the same target and passed every check. Lines
+from the log, shortened where marked with ``...``::
+
+   chain 0: 3238 flip-flops, 673 bits compared
+   ...
+   chain 5: 3237 flip-flops, 674 bits compared
+   netlist: 19425 scan flip-flops, 557 latches
+   scan_shift: PASS
+   PASS reset x simulation: 1650 control output samples after reset, none unknown
+   PASS clk_core insertion: 2.201 ns (limit 2.7)
+   PASS clk_core skew: 0.495 ns, earliest 1.706 ns at u_map_bank1.u_macro/A_BIST_CLK (limit 0.6)
+   PASS clk_axi insertion: 2.093 ns against clk_core's 2.201 ns, -0.108 ns apart (limit 0.3)
+   NOTE clk_ro: insertion 1.370 ns, skew 0.365 ns over 276 registers (no limit)
+   PASS readout bus wiring: ... 136 over u_hit_buf_dn.u_macro, 137 over u_hit_buf_up.u_macro, 0 wires over a hit buffer outside it
+   PASS tower reach: east half of the north edge 920.7 to 2518.0 um from the register box, ...
+   own checks passed: scan-shift reset-xsim clock-tree check-routed revision-b
+
+``runs/signoff.csv`` holds this run's recorded figures.

@@ -19,37 +19,20 @@ tower pins of revision A on the west edge (green). Signal wiring is left out.
 
 ## Status
 
-Neither revision is signed off. Route16's sign-off (`a2fd0b1`) failed on six
-nets' slew and capacitance and on one `clk_ro` leaf's clock slew at the
-typical corner (365 ps against 150 ps). Its routed check also failed: one bus
-net went round `u_hit_buf_dn`. Three fixes are now in the flow, each run on
-route16's database:
+Revision A is signed off. Route17, a rebuild from an empty build folder with
+`make place` and `make signoff-a` (`9db6b73` for the flow stages, `f5cb7bf`
+for the sign-off run), ended in SIGNOFF PASS for `mmt` in modes func and shift
+at the slow, typical and fast corners, DRC and LVS included, and every own
+check passed (`runs/route17.rst`). Its figures are in `runs/signoff.csv`.
 
-- a Metal5 blockage of 80 um (band3: every bus net inside the band);
-- net splitting in the electrical repair (split1);
-- a clock slew split in the touch-up (touchupt).
+Revision B is not signed off. Its stage has run on route17's level, and its
+touch-up on sign-off's extraction of its own level (`flow/revision_b_touchup.tcl`)
+is new and has not yet given a level. On an earlier trial (revbt, on route16's
+level, without the touch-up) sign-off's setup missed by 0.146 ns at 4 internal
+endpoints of `u_hit_front.u_loader_up`.
 
-On the touchupt trial, sign-off's clocks and electrical checks pass
-(`runs/touchupt.rst`). Route17 is the clean rebuild with all three. Its
-routed level passes the routed check with every bus net inside the band, and
-its repair and touch-up end at setup +0.061 ns and hold +0.020 ns before
-rerouting (`runs/route17.rst`). In its sign-off run every check that
-finished passed: slack, electrical, clocks, LVS, IR, routing, equivalence,
-gatesim and the bench. DRC had not finished at the session's stop, and the
-stop ended the run, so revision A still has no verdict.
-
-Revision B's stage now calls the repair's shared procedures. On route16's
-level (trial revbt) it wrote the same layout as the old script. Sign-off's
-frozen check passes on it, but setup misses by 0.146 ns at 4 internal
-endpoints of `u_hit_front.u_loader_up`. B has no touch-up on its own level
-yet.
-
-Closed: the hit table's clock gate enables (side switch register, proved by
-induction), setup and hold on a clean rebuild, the detoured nets (buffered by
-the touch-up), the frozen outline, and the readout bus inside its band on
-route17's routed level. Open: SIGNOFF PASS on both levels, the
-views on signed-off levels (`make views` has run only on a test database),
-release 1.0.
+Open: revision B's sign-off, the views of both signed-off levels, and release
+1.0 from one clean `make signoff`.
 
 The design rows in `signoff/pending` stay open with their figures:
 
@@ -69,13 +52,13 @@ output. Every run is listed in `runs/index.rst`.
 | decision latency | at most 76 cycles | 70 in the workload, 76 in the R2 worst case (`baf971e`, ci3) | same RTL |
 | testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 96.96% lines, 94.89% branches; 28 of 30, 19 of 20 (`1cfe224`, rtl_ss) | same RTL |
 | size | about 33,000 cells | 94,471 logic cells (`9cb48c7`, size1), a design row | same |
-| outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | die 5,322,600 um2 as sign-off rounds it (`a2fd0b1`, route16) | as A |
-| setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.015 ns, +0.020 ns (`a2fd0b1`, route16); route17's slack check passed 36 of 36 items, and the run ended before its figures were written (`9db6b73`, route17) | setup -0.146 ns at 4 endpoints, slow corner (`5a9dc8e`, revbt on route16's level, sign-off --only) |
-| slew, capacitance, fanout, antenna | no violation | pass (`9db6b73`, route17, no verdict); route16 missed on 6 nets | pass (`336c89f`, revb1) |
-| DRC, LVS | clean | LVS pass, DRC unfinished (`9db6b73`, route17); both pass on route16 (`a2fd0b1`) | not run |
-| readout bus over the hit buffers | every bus net on Metal5 inside the band | 136 of 136 nets across each buffer, 0 wires outside the band (`9db6b73`, route17, check run by hand) | not checked (the routed check holds A's pins) |
-| clock insertion and skew | 2.7 ns, 0.6 ns | 2.155 ns, 0.544 ns (`bc28438`, touchup3, own16) | clock tree frozen |
-| static IR drop, block's share | 3% per rail with the chip | 0.109% VSS, 0.082% VDD (`7d6f59d`, signoff17) | grid frozen |
+| outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`f5cb7bf`, route17) | as A |
+| setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`f5cb7bf`, route17) | setup -0.146 ns at 4 endpoints, slow corner (`5a9dc8e`, revbt on route16's level, sign-off --only) |
+| slew, capacitance, fanout, antenna | no violation | pass (`f5cb7bf`, route17) | pass (`336c89f`, revb1) |
+| DRC, LVS | clean | pass (`f5cb7bf`, route17) | not run |
+| readout bus over the hit buffers | every bus net on Metal5 inside the band | 136 of 136 nets across each buffer, 0 wires outside the band (`f5cb7bf`, route17, own check) | not checked (the routed check holds A's pins) |
+| clock insertion and skew | 2.7 ns, 0.6 ns | 2.201 ns, 0.495 ns (`f5cb7bf`, route17, own check) | clock tree frozen |
+| static IR drop, block's share | 3% per rail with the chip | 0.124% VSS (1.49 mV), 0.078% VDD (`f5cb7bf`, route17) | grid frozen |
 | cells added, resized or moved | at most 1,500 | | 145 (69, 40, 36) (`5a9dc8e`, revbt); frozen check pass |
 | CI time | about 20 minutes | 775 s on a fresh clone of `371406d` (ci27) | |
 
