@@ -718,30 +718,31 @@ they are ``tower_valid``, ``tower_ready`` and ``tower_data[0]`` to
 registers, because ``tower_ready`` has the stream's tightest budget. The data
 bits rise towards the east, so the bus keeps revision A's bit order when it is
 turned from the west edge to the north edge. The chip's bus comes straight
-down to the pins, 275 um east of the last decision pin.
+down to the pins, 275 um east of the last decision pin. The table gives the
+places on revision B's final database of run revb17.
 
 .. table:: Revision B tower pins, centres at y = 1,829.02 um
 
    ===================  ========  ===================  ========
    pin                  x (um)    pin                  x (um)
    ===================  ========  ===================  ========
-   ``tower_valid``      1,464.48  ``tower_data[15]``   1,488.96
-   ``tower_ready``      1,465.92  ``tower_data[16]``   1,490.40
-   ``tower_data[0]``    1,467.36  ``tower_data[17]``   1,491.84
-   ``tower_data[1]``    1,468.80  ``tower_data[18]``   1,493.28
-   ``tower_data[2]``    1,470.24  ``tower_data[19]``   1,494.72
-   ``tower_data[3]``    1,471.68  ``tower_data[20]``   1,496.16
-   ``tower_data[4]``    1,473.12  ``tower_data[21]``   1,497.60
-   ``tower_data[5]``    1,474.56  ``tower_data[22]``   1,499.04
-   ``tower_data[6]``    1,476.00  ``tower_data[23]``   1,500.48
-   ``tower_data[7]``    1,477.44  ``tower_data[24]``   1,501.92
-   ``tower_data[8]``    1,478.88  ``tower_data[25]``   1,503.36
-   ``tower_data[9]``    1,480.32  ``tower_data[26]``   1,504.80
-   ``tower_data[10]``   1,481.76  ``tower_data[27]``   1,506.24
-   ``tower_data[11]``   1,483.20  ``tower_data[28]``   1,507.68
-   ``tower_data[12]``   1,484.64  ``tower_data[29]``   1,509.12
-   ``tower_data[13]``   1,486.08  ``tower_data[30]``   1,510.56
-   ``tower_data[14]``   1,487.52  ``tower_data[31]``   1,512.00
+   ``tower_valid``      1,464.96  ``tower_data[15]``   1,489.44
+   ``tower_ready``      1,466.40  ``tower_data[16]``   1,490.88
+   ``tower_data[0]``    1,467.84  ``tower_data[17]``   1,492.32
+   ``tower_data[1]``    1,469.28  ``tower_data[18]``   1,493.76
+   ``tower_data[2]``    1,470.72  ``tower_data[19]``   1,495.20
+   ``tower_data[3]``    1,472.16  ``tower_data[20]``   1,496.64
+   ``tower_data[4]``    1,473.60  ``tower_data[21]``   1,498.08
+   ``tower_data[5]``    1,475.04  ``tower_data[22]``   1,499.52
+   ``tower_data[6]``    1,476.48  ``tower_data[23]``   1,500.96
+   ``tower_data[7]``    1,477.92  ``tower_data[24]``   1,502.40
+   ``tower_data[8]``    1,479.36  ``tower_data[25]``   1,503.84
+   ``tower_data[9]``    1,480.80  ``tower_data[26]``   1,505.28
+   ``tower_data[10]``   1,482.24  ``tower_data[27]``   1,506.72
+   ``tower_data[11]``   1,483.68  ``tower_data[28]``   1,508.16
+   ``tower_data[12]``   1,485.12  ``tower_data[29]``   1,509.60
+   ``tower_data[13]``   1,486.56  ``tower_data[30]``   1,511.04
+   ``tower_data[14]``   1,488.00  ``tower_data[31]``   1,512.48
    ===================  ========  ===================  ========
 
 Tower paths and repair

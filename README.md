@@ -11,11 +11,12 @@ kit.
 
 ![routed layout](runs/mmt_routed.png)
 
-The picture is drawn from revision A's routed DEF by
-`scripts/layout_picture.py` (run route17, `9db6b73`). It shows the eight SRAMs
-(dark, the two hit buffers along the south edge), the cells (blue) and fill
-(light), the readout band's outline over the hit buffers (orange), and the
-tower pins of revision A on the west edge (green). Signal wiring is left out.
+The picture is drawn by `scripts/layout_picture.py` from revision A's final
+DEF of run route17 and revision B's of run revb17 (`48f0610`). It shows the
+eight SRAMs (dark, the two hit buffers along the south edge), the cells (blue)
+and fill (light), the readout band's outline over the hit buffers (orange),
+and the tower pins of revision A on the west edge (green) and of revision B on
+the north edge (purple). Signal wiring is left out.
 
 ## Status
 
