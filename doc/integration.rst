@@ -188,9 +188,9 @@ The chains are stitched by ``flow/scan.tcl`` after global placement, in the
 order of the placement, and it prints each chain as stitched. The lengths
 follow from the flip-flop count, 19,425 in run pins1, but which chain takes
 the other clocks follows from where their flip-flops are placed, so the tester
-takes both from the final netlist. On the netlists of the routed runs touchup3
-and revb1, ``make scan-shift`` shifted data through all six chains, of 3,237
-to 3,238 flip-flops. Run scan4 counted the same 2 lockup latches on the
+takes both from the final netlist. On the final netlists of runs route17 and
+revb17, ``make scan-shift`` shifted data through all six chains, of 3,237 to
+3,238 flip-flops. Run scan4 counted the same 2 lockup latches on the
 netlist of place4.
 
 SRAM BIST
@@ -395,11 +395,12 @@ The minimum delays and the budgets of every other port, ``hit_up_ready`` and
 same mean register arrival (``constraints/mmt_b_func.sdc``).
 
 Revision B's clock tree is revision A's, and sign-off's frozen check found it
-unchanged in run revb1. On revision B's database of that run, made from
-touchup5, ``scripts/clock_tree.tcl`` measured 2.154 ns ``clk_core``
-insertion, 0.546 ns skew and ``clk_axi`` 0.088 ns ahead of ``clk_core``. Its
-scan chains are revision A's, and ``make scan-shift`` shifted data through all
-six on its netlist.
+unchanged in run revb17. On revision B's final database of that run
+``scripts/clock_tree.tcl`` measured the arrivals of the table under Clock
+arrivals to the picosecond. Its scan chains are revision A's, and ``make
+scan-shift`` shifted data through all six on its netlist. Every other pin
+table above holds for revision B too, except that the tower pins leave the west
+edge (206 pins there) for the north edge (75 pins there).
 
 Hand-off views
 --------------

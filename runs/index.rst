@@ -425,13 +425,23 @@ revbt         ``5a9dc8e`` on        revision B stage on shared procedures:      
               route16               same DEF as route16's B stage; sign-off     (sign-off)                                                violations                        <touchupt.rst>`__
                                     --only: frozen pass, setup -0.146 ns at 4
                                     endpoints
-route17       ``1360563`` to        make signoff-a from an empty build: every   +0.061                    +0.020            0             LVS pass, DRC   55.6%             `route17
-              ``9db6b73``           sign-off check but DRC passed (slack,       before                                                    unfinished                        <route17.rst>`__
-                                    electrical, clocks, LVS, IR among them);    reroute
-                                    DRC unfinished at the stop, no verdict;     (touch-up,
-                                    routed check passes by hand                 estimate)
+route17       ``1360563`` to        make place, then make signoff-a from an     +0.057        0           +0.015 (sign-     0             0 (DRC and      2,381,046 um2 of  `route17
+              ``f5cb7bf``           empty build (sign-off run again after the   (sign-off)                off)                            router)         cells, 55.9%      <route17.rst>`__
+                                    stop cut its DRC): SIGNOFF PASS for mmt,
+                                    every own check passes
 ci26          ``4b50877``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 892 s
 ci27          ``371406d``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 775 s
+ci28          ``8476df4``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 797 s
+views17       ``48f0610``           make views-a on route17: every view                                                                                                     `views17
+                                    written and read back, variants fail                                                                                                    <views17.rst>`__
+                                    (first attempt on ``8476df4`` stopped on
+                                    clkload pins without nets)
+revb17        ``f5cb7bf`` to        revision B stage, new touch-up on sign-off  +0.048        0           +0.021 (sign-     0             0 (DRC and      2,382,197 um2 of  `revb17 <revb17.rst>`__
+              ``48f0610`` on        extraction of B (-0.061 to +0.050 ns own    (sign-off)                off)                            router)         cells, 55.9%
+              route17               reading), signoff-b: SIGNOFF PASS for
+                                    mmt_b, 149 cells changed, every own check
+                                    passes
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

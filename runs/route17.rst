@@ -136,4 +136,7 @@ from the log, shortened where marked with ``...``::
    PASS tower reach: east half of the north edge 920.7 to 2518.0 um from the register box, ...
    own checks passed: scan-shift reset-xsim clock-tree check-routed revision-b
 
+The "latches" line counted the 555 delay cells (``sg13g2_dlygate4sd3_1``)
+with the 2 lockup latches (``sg13g2_dllrq_1``); see runs/revb17.rst.
+
 ``runs/signoff.csv`` holds this run's recorded figures.

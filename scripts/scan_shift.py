@@ -80,7 +80,9 @@ def main():
 
     text = netlist.read_text()
     flop_count = len(re.findall(r"^\s*sg13g2_sdf\w+\s", text, re.M))
-    lockup_count = len(re.findall(r"^\s*sg13g2_dl\w+\s", text, re.M))
+    # latches only: the kit's delay cells (sg13g2_dlygate*) share the prefix, and until
+    # route17 they were counted here too (557 "latches" on route17: 2 lockups, 555 delay cells)
+    lockup_count = len(re.findall(r"^\s*sg13g2_dl(?!ygate)\w+\s", text, re.M))
     if flop_count == 0:
         fail(f"no scan flip-flop in {netlist}")
 

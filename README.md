@@ -20,20 +20,27 @@ the north edge (purple). Signal wiring is left out.
 
 ## Status
 
-Revision A is signed off. Route17, a rebuild from an empty build folder with
-`make place` and `make signoff-a` (`9db6b73` for the flow stages, `f5cb7bf`
-for the sign-off run), ended in SIGNOFF PASS for `mmt` in modes func and shift
-at the slow, typical and fast corners, DRC and LVS included, and every own
-check passed (`runs/route17.rst`). Its figures are in `runs/signoff.csv`.
+Both revisions are signed off on the levels of runs route17 and revb17, and
+every own check passed on each.
 
-Revision B is not signed off. Its stage has run on route17's level, and its
-touch-up on sign-off's extraction of its own level (`flow/revision_b_touchup.tcl`)
-is new and has not yet given a level. On an earlier trial (revbt, on route16's
-level, without the touch-up) sign-off's setup missed by 0.146 ns at 4 internal
-endpoints of `u_hit_front.u_loader_up`.
+- Revision A: route17 rebuilt it from an empty build folder with `make place`
+  and `make signoff-a`. The flow stages ran at `9db6b73` and the sign-off run
+  at `f5cb7bf`. It ended in SIGNOFF PASS for `mmt` in modes func and shift at
+  the slow, typical and fast corners, DRC and LVS included
+  (`runs/route17.rst`).
+- Revision B: revb17 ran B's stage and its new touch-up on sign-off's
+  extraction of B's own level (`flow/revision_b_touchup.tcl`) on route17's
+  level, and ended in SIGNOFF PASS for `mmt_b`, the frozen check included,
+  with 149 cells changed (`48f0610`, `runs/revb17.rst`).
 
-Open: revision B's sign-off, the views of both signed-off levels, and release
-1.0 from one clean `make signoff`.
+The figures of both runs are in `runs/signoff.csv`. Revision A's views were
+built and read back (`runs/views17.rst`).
+
+Open: revision B's views and release 1.0. The release needs one `make
+signoff` from a clean checkout on the release commit and `signoff run
+--release` on each level. That build takes longer than a working session
+(about five hours of flow before the sign-off runs), so it has to be resumed
+in its build folder after a stop.
 
 The design rows in `signoff/pending` stay open with their figures:
 
@@ -53,14 +60,14 @@ output. Every run is listed in `runs/index.rst`.
 | decision latency | at most 76 cycles | 70 in the workload, 76 in the R2 worst case (`baf971e`, ci3) | same RTL |
 | testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 96.96% lines, 94.89% branches; 28 of 30, 19 of 20 (`1cfe224`, rtl_ss) | same RTL |
 | size | about 33,000 cells | 94,471 logic cells (`9cb48c7`, size1), a design row | same |
-| outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`f5cb7bf`, route17) | as A |
-| setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`f5cb7bf`, route17) | setup -0.146 ns at 4 endpoints, slow corner (`5a9dc8e`, revbt on route16's level, sign-off --only) |
-| slew, capacitance, fanout, antenna | no violation | pass (`f5cb7bf`, route17) | pass (`336c89f`, revb1) |
-| DRC, LVS | clean | pass (`f5cb7bf`, route17) | not run |
+| outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`f5cb7bf`, route17) | as A (`48f0610`, revb17) |
+| setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`f5cb7bf`, route17) | +0.048 ns, +0.021 ns (`48f0610`, revb17) |
+| slew, capacitance, fanout, antenna | no violation | pass (`f5cb7bf`, route17) | pass (`48f0610`, revb17) |
+| DRC, LVS | clean | pass (`f5cb7bf`, route17) | pass (`48f0610`, revb17) |
 | readout bus over the hit buffers | every bus net on Metal5 inside the band | 136 of 136 nets across each buffer, 0 wires outside the band (`f5cb7bf`, route17, own check) | not checked (the routed check holds A's pins) |
-| clock insertion and skew | 2.7 ns, 0.6 ns | 2.201 ns, 0.495 ns (`f5cb7bf`, route17, own check) | clock tree frozen |
-| static IR drop, block's share | 3% per rail with the chip | 0.124% VSS (1.49 mV), 0.078% VDD (`f5cb7bf`, route17) | grid frozen |
-| cells added, resized or moved | at most 1,500 | | 145 (69, 40, 36) (`5a9dc8e`, revbt); frozen check pass |
+| clock insertion and skew | 2.7 ns, 0.6 ns | 2.201 ns, 0.495 ns (`f5cb7bf`, route17, own check) | 2.201 ns, 0.495 ns, tree frozen (`48f0610`, revb17, own check) |
+| static IR drop, block's share | 3% per rail with the chip | 0.124% VSS (1.49 mV), 0.078% VDD (`f5cb7bf`, route17) | 0.124% VSS, 0.078% VDD, grid frozen (`48f0610`, revb17) |
+| cells added, resized or moved | at most 1,500 (revision B) | | 149 (65, 43, 41) (`48f0610`, revb17); frozen check pass |
 | CI time | about 20 minutes | 775 s on a fresh clone of `371406d` (ci27) | |
 
 ## Running
@@ -86,7 +93,9 @@ the routed database (`make eco`, variant `eco`, on sign-off's own extraction
 of the routed level), touches it up (`make touchup`, variant `touchup`, on
 sign-off's extraction of the repaired level: drivers of electrical misses,
 detoured nets, setup and hold), builds revision B from A's touched-up database
-(`make revb`, variant `revb`) while revision A's sign-off runs, then runs
+(`make revb`: the stage in variant `revb`, then its touch-up on sign-off's
+extraction of the stage's level in variant `revb_touchup`) while revision A's
+sign-off runs, then runs
 `signoff run --record` on B (`signoff/mmt.toml` and `signoff/mmt_b.toml`; the
 figures go to `runs/signoff.csv`, which is committed with the run). Each
 level's own checks follow its sign-off run (`make own-checks`: scan shift
@@ -101,10 +110,8 @@ when the content of its settings or hooks changes.
 of revision B to `build/views/b`, as listed in the integration notes, and
 reads them back. It reads each level's final database and GDS and the
 extraction of that level's sign-off run (`make signoff-a`, `make
-signoff-b`), and stops with the names of the files that are missing. It has
-run only on CI's globally placed database, with SPEF files of estimated
-parasitics in place of sign-off's and a stand-in GDS (run views1). It has not
-run on a signed-off level.
+signoff-b`), and stops with the names of the files that are missing. It ran
+on route17's signed-off level (`make views-a`, run views17).
 
 `make cases` regenerates the test cases from the reference model.
 
