@@ -445,3 +445,8 @@ reason for each exception is given in those constraints.
 
 After writing, the target reads each timing model and the abstract back
 against the netlist's ports, and each SDC against the netlist.
+
+Both revisions' views were built this way from the signed-off levels of runs
+route17 and revb17, and every read-back passed (run views17). The views are
+not kept in the repository: ``make views`` writes them again from those
+levels.

@@ -435,10 +435,11 @@ ci27          ``371406d``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 775 s
 ci28          ``8476df4``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 797 s
-views17       ``48f0610``           make views-a on route17: every view                                                                                                     `views17
-                                    written and read back, variants fail                                                                                                    <views17.rst>`__
-                                    (first attempt on ``8476df4`` stopped on
-                                    clkload pins without nets)
+views17       ``48f0610``,          make views-a on route17 and make views-b                                                                                                `views17
+              ``30dc0a0``           on revb17: every view written and read                                                                                                  <views17.rst>`__
+                                    back, variants fail (first attempt on
+                                    ``8476df4`` stopped on clkload pins
+                                    without nets)
 revb17        ``f5cb7bf`` to        revision B stage, new touch-up on sign-off  +0.048        0           +0.021 (sign-     0             0 (DRC and      2,382,197 um2 of  `revb17 <revb17.rst>`__
               ``48f0610`` on        extraction of B (-0.061 to +0.050 ns own    (sign-off)                off)                            router)         cells, 55.9%
               route17               reading), signoff-b: SIGNOFF PASS for

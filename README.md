@@ -33,14 +33,16 @@ every own check passed on each.
   level, and ended in SIGNOFF PASS for `mmt_b`, the frozen check included,
   with 149 cells changed (`48f0610`, `runs/revb17.rst`).
 
-The figures of both runs are in `runs/signoff.csv`. Revision A's views were
-built and read back (`runs/views17.rst`).
+The figures of both runs are in `runs/signoff.csv`. The views of both levels
+were built and read back (`runs/views17.rst`).
 
-Open: revision B's views and release 1.0. The release needs one `make
-signoff` from a clean checkout on the release commit and `signoff run
---release` on each level. That build takes longer than a working session
-(about five hours of flow before the sign-off runs), so it has to be resumed
-in its build folder after a stop.
+Open: release 1.0. It needs one `make signoff` from a clean checkout on the
+release commit, and `signoff run --release` on each level. The release bars
+fail on any open item (`signoff help`), so the four design rows below make them fail. Run rel1
+is that build, started from an empty folder on `ce7954d`. Its global route
+gave the same setup figures as route17's (WNS -0.58 ns, TNS -2.58 ns), and it
+was in detailed routing when this was written. Its finished stages stay in its
+build folder, and `make signoff` there redoes only what is not up to date.
 
 The design rows in `signoff/pending` stay open with their figures:
 
@@ -111,7 +113,7 @@ of revision B to `build/views/b`, as listed in the integration notes, and
 reads them back. It reads each level's final database and GDS and the
 extraction of that level's sign-off run (`make signoff-a`, `make
 signoff-b`), and stops with the names of the files that are missing. It ran
-on route17's signed-off level (`make views-a`, run views17).
+on route17's and revb17's signed-off levels (run views17).
 
 `make cases` regenerates the test cases from the reference model.
 
