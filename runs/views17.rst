@@ -16,7 +16,14 @@ The first attempt (``8476df4``) stopped in the slow Liberty session::
 The pins named are outputs of the clock tree's dummy load cells, which have no
 net. The check counted a pin without a net as a driver with loads. From
 ``48f0610`` on, such a pin has nothing to annotate, and a name that matches
-no pin or port still counts as missing. ``make views-a`` then ran from
+no pin or port still counts as missing. The changed item was then run once on
+a bad input: the slow Liberty session of ``scripts/write_views.tcl`` on
+revision B's final database with revision A's slow SPEF of route17 stopped
+with status 1::
+
+   views: 193 drivers with loads lack parasitics in build/signoff/full/parasitics/slow_1p08V_125C.spef, first: fanout47147/X, fanout47148/X, fanout47149/X, fanout47150/X, fanout47151/X
+
+``make views-a`` then ran from
 21:17 to 21:25 UTC on one thread and ended with status 0::
 
    PASS netlist: 655 signal ports, 122641 instances
