@@ -16,7 +16,7 @@ The first attempt (``8476df4``) stopped in the slow Liberty session::
 The pins named are outputs of the clock tree's dummy load cells, which have no
 net. The check counted a pin without a net as a driver with loads. From
 ``48f0610`` on, such a pin has nothing to annotate, and a name that matches
-no pin or port still counts as missing. The changed item was then run once on
+no pin or port still counts as missing. The changed item was also run once on
 a bad input: the slow Liberty session of ``scripts/write_views.tcl`` on
 revision B's final database with revision A's slow SPEF of route17 stopped
 with status 1::
