@@ -447,8 +447,9 @@ revb17        ``f5cb7bf`` to        revision B stage, new touch-up on sign-off  
                                     passes
 ci29          ``30dc0a0``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 832 s
-rel1          ``ce7954d``           release build: make place FLOW_CORES=10,    -0.58         -2.58                         0
-                                    then make signoff FLOW_CORES=11             (global
-                                    SIGNOFF_CORES=4, from an empty build        route)
-                                    folder; in detailed routing at the stop
+rel1          ``ce7954d``           release build: make place FLOW_CORES=10,    -0.58         -2.58;                        0             0 (router)
+                                    then make signoff FLOW_CORES=11             (global       -0.33
+                                    SIGNOFF_CORES=4, from an empty build        route);
+                                    folder; routed DEF byte for byte route17's,  -0.33 (final
+                                    repair stage running at the stop            report)
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

@@ -39,9 +39,10 @@ were built and read back (`runs/views17.rst`).
 Open: release 1.0. It needs one `make signoff` from a clean checkout on the
 release commit, and `signoff run --release` on each level. The release bars
 fail on any open item (`signoff help`), so the four design rows below make them fail. Run rel1
-is that build, started from an empty folder on `ce7954d`. Its global route
-gave the same setup figures as route17's (WNS -0.58 ns, TNS -2.58 ns), and it
-was in detailed routing when this was written. Its finished stages stay in its
+is that build, started from an empty folder on `ce7954d`. Its routed DEF
+(variant `base`) is byte for byte route17's, and its repair began from the
+same slack (-0.886 ns setup, -0.023 ns hold on sign-off's extraction). The
+repair stage was running when this was written. Its finished stages stay in its
 build folder, and `make signoff` there redoes only what is not up to date.
 
 The design rows in `signoff/pending` stay open with their figures:
