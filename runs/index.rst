@@ -450,6 +450,7 @@ ci29          ``30dc0a0``           .ci/run on a fresh clone with an empty
 rel1          ``ce7954d``           release build: make place FLOW_CORES=10,    -0.58         -2.58;                        0             0 (router)
                                     then make signoff FLOW_CORES=11             (global       -0.33
                                     SIGNOFF_CORES=4, from an empty build        route);
-                                    folder; routed DEF byte for byte route17's,  -0.33 (final
-                                    repair stage running at the stop            report)
+                                    folder; its routed DEF is byte for byte     -0.33 (final
+                                    that of route17; repair stage running at    report)
+                                    the stop
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================
