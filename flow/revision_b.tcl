@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_revb_start.odb 6_revb_start.sdc
 source $::env(MMT_ROOT)/flow/eco_procs.tcl
+source $::env(MMT_ROOT)/flow/revb_procs.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set eco_dir $::env(RESULTS_DIR)
@@ -52,37 +53,8 @@ report_worst_slack -min -digits 3
 # state before the edits
 mmt_snapshot
 
-# frozen cells
-# No register or cell of the clock tree may be sized, moved or removed. The resizer leaves clock
-# nets alone, and the masters of registers and clock gates are made dont_use, so that no register
-# can be swapped to another size. dont_touch is not used, because repair_design then stops on the
-# first net that it must buffer in front of a register (RSZ-3006 in a trial of this stage). The
-# tree's cells are the drivers of clock nets, and all of them are compared again after the repair.
-set registers {}
-foreach inst [all_registers] {
-  dict set registers [[sta::sta_to_db_inst $inst] getName] 1
-}
-set frozen {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set clock_driver 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clock_driver 1
-    }
-  }
-  if {$clock_driver || [dict exists $registers [$inst getName]]} {
-    dict set frozen [$inst getName] [list [$master getName] [$inst getLocation]]
-  }
-}
-set_dont_use [get_lib_cells [lsort -unique [lmap name [dict keys $frozen] {
-  set master [dict get $frozen $name]
-  expr {[string match sg13g2_buf_* [lindex $master 0]] || [string match sg13g2_inv_* [lindex $master 0]] ? [continue] : "*/[lindex $master 0]"}
-}]]]
-puts "revb: [dict size $frozen] registers and clock tree cells frozen"
+# frozen cells: registers and the clock tree (flow/revb_procs.tcl)
+mmt_freeze
 
 source $::env(MMT_ROOT)/flow/grt_settings.tcl
 global_route -start_incremental
@@ -209,13 +181,7 @@ port_slacks "after, before rerouting"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-set changed [lmap name [dict keys $frozen] {
-  set inst [$block findInst $name]
-  expr {$inst ne "NULL" && [list [[$inst getMaster] getName] [$inst getLocation]] eq [dict get $frozen $name] ? [continue] : $name}
-}]
-if {[llength $changed]} {
-  error "revb: the repair changed [llength $changed] frozen cells, first [lindex $changed 0]"
-}
+mmt_check_frozen "the repair"
 
 # legalisation
 # Unchanged cells are locked, so that only the port buffers and new or resized cells move.

@@ -11,6 +11,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_revb_start.odb 6_revb_start.sdc
 source $::env(MMT_ROOT)/flow/eco_procs.tcl
+source $::env(MMT_ROOT)/flow/revb_procs.tcl
 set block [ord::get_db_block]
 set eco_dir $::env(RESULTS_DIR)
 set_propagated_clock [all_clocks]
@@ -21,33 +22,8 @@ puts "revb: before the touch-up, on sign-off's extraction of revision B"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# frozen cells, as in revision B's stage: registers and the drivers of clock nets
-set registers {}
-foreach inst [all_registers] {
-  dict set registers [[sta::sta_to_db_inst $inst] getName] 1
-}
-set frozen {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set clock_driver 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clock_driver 1
-    }
-  }
-  if {$clock_driver || [dict exists $registers [$inst getName]]} {
-    dict set frozen [$inst getName] [list [$master getName] [$inst getLocation]]
-  }
-}
-set ::mmt_frozen_masters [lsort -unique [lmap name [dict keys $frozen] {
-  set master [lindex [dict get $frozen $name] 0]
-  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ? [continue] : $master}
-}]]
-set_dont_use [get_lib_cells [lmap master $::mmt_frozen_masters {string cat */ $master}]]
-puts "revb: [dict size $frozen] registers and clock tree cells frozen"
+# frozen cells, as in revision B's stage (flow/revb_procs.tcl)
+mmt_freeze
 
 # A register that drives an electrical miss has no larger size here: the electrical fix then
 # buffers its net at the register's output, as it does for a driver of the largest size.
@@ -75,13 +51,7 @@ puts "revb: after the touch-up, on sign-off's extraction of unchanged wires"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-set changed [lmap name [dict keys $frozen] {
-  set inst [$block findInst $name]
-  expr {$inst ne "NULL" && [list [[$inst getMaster] getName] [$inst getLocation]] eq [dict get $frozen $name] ? [continue] : $name}
-}]
-if {[llength $changed]} {
-  error "revb: the touch-up changed [llength $changed] frozen cells, first [lindex $changed 0]"
-}
+mmt_check_frozen "the touch-up"
 
 # Fill comes out so that larger cells find room; only new, resized and moved cells move.
 remove_fillers
