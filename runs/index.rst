@@ -453,4 +453,6 @@ rel1          ``ce7954d``           release build: make place FLOW_CORES=10,    
                                     folder; its routed DEF is byte for byte     -0.33 (final
                                     that of route17; repair stage running at    report)
                                     the stop
+ci30          ``387a24a``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 757 s
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

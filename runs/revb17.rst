@@ -196,3 +196,8 @@ lockup latches of revision A (``sg13g2_dllrq_1``) and 558 delay cells against
 A's 555; the 3 more came from revision B's stage. The count is only printed,
 and from ``scripts/scan_shift.py`` of the next commit it counts latches only (2
 on this netlist).
+
+After this run the frozen-cell list and check of both scripts moved into one
+file, ``flow/revb_procs.tcl`` (``387a24a``). A probe on this run's final level
+froze the same 25,486 cells with it, and the check stopped on one frozen cell
+moved by one site. Revision B's stage has not yet run in full with that file.
