@@ -12,7 +12,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_revb_start.odb 6_revb_start.sdc
 source $::env(MMT_ROOT)/flow/eco_procs.tcl
 source $::env(MMT_ROOT)/flow/revb_procs.tcl
-set block [ord::get_db_block]
 set eco_dir $::env(RESULTS_DIR)
 set_propagated_clock [all_clocks]
 
