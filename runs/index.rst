@@ -455,4 +455,6 @@ rel1          ``ce7954d``           release build: make place FLOW_CORES=10,    
                                     the stop
 ci30          ``387a24a``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 757 s
+ci31          ``862f7bb``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 787 s
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

@@ -71,7 +71,7 @@ output. Every run is listed in `runs/index.rst`.
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.201 ns, 0.495 ns (`f5cb7bf`, route17, own check) | 2.201 ns, 0.495 ns, tree frozen (`48f0610`, revb17, own check) |
 | static IR drop, block's share | 3% per rail with the chip | 0.124% VSS (1.49 mV), 0.078% VDD (`f5cb7bf`, route17) | 0.124% VSS, 0.078% VDD, grid frozen (`48f0610`, revb17) |
 | cells added, resized or moved | at most 1,500 (revision B) | | 149 (65, 43, 41) (`48f0610`, revb17); frozen check pass |
-| CI time | about 20 minutes | 757 s on a fresh clone of `387a24a` (ci30) | same run |
+| CI time | about 20 minutes | 787 s on a fresh clone of `862f7bb` (ci31) | same run |
 
 ## Running
 
