@@ -10,7 +10,7 @@ their buffer's name, and repairs.
 
 Runs ``eco1`` to ``eco3`` were stopped early: ``eco1`` and ``eco3`` read the
 flow's nominal extraction, whose slack is 0.56 ns better than sign-off's (see
-:doc:`signoff7`), and ``eco2`` stopped on ``DRT-0509`` (``detailed_route`` no
+``signoff7``), and ``eco2`` stopped on ``DRT-0509`` (``detailed_route`` no
 longer takes layer options). ``eco2`` had shown the same repair converging on
 the nominal extraction in four minutes (setup +0.043 ns, 166 hold buffers).
 

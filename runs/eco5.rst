@@ -3,7 +3,7 @@ Repair with clock sinks moved off branch nets (cut off)
 
 Run ``eco5``, ``make -o final eco FLOW_CORES=12`` on commit ``debe80c``, on
 the routed database of ``route7``, reading the SPEF of ``signoff7``. It is
-the repair of :doc:`eco4` with two additions that ``signoff7`` called for:
+the repair of ``eco4`` with two additions that ``signoff7`` called for:
 
 * ``mmt:clocks`` judged two register clock pins over the specification's
   clock slew (248.68 ps at ``u_ro_reset_sync.capture_n/CLK`` and 186.6 ps at
@@ -46,5 +46,5 @@ The machine was shut down during the first pass of the detailed route, and
 the build folder under /var/cache did not survive it. Nothing of the run
 remains: no database, no report and no log. The repair's figures after the
 route were never measured, and the clock slew of the moved pins was never
-judged. The next repair runs on the routed database of :doc:`route9`, which
+judged. The next repair runs on the routed database of ``route9``, which
 has a different clock tree.

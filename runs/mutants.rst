@@ -125,7 +125,7 @@ of 48 cycles, 272 fits per event and latency of 70 cycles, and 76 cycles in
 ``worst_latency``.
 
 Draw after the coefficient clock gate change
--------------------------------------------
+--------------------------------------------
 
 The change of the coefficient holding registers' clock gate enables (commit
 ``fc0f272``) changed the mutant draw. ``signoff run signoff/mmt.toml --only

@@ -11,7 +11,7 @@ on ``3_place.odb``. No timing repair ran beyond the placer's own sizing.
 Changes and their causes
 ------------------------
 
-The groups named in :doc:`place1` were removed in the RTL, without a cycle
+The groups named in ``place1`` were removed in the RTL, without a cycle
 added on any latency path (the ``worst_latency`` run still decides in 76
 cycles and the workload in 70):
 
@@ -67,7 +67,7 @@ Five groups still miss, all by less than 0.9 ns::
 Their paths are long wires driven by unit-size cells (single stages of 0.89 to
 0.99 ns on ``sg13g2_buf_1`` and ``sg13g2_a22oi_1``), so the flow now runs setup
 repair after detailed placement (``flow/detail_place.tcl``) rather than adding
-pipeline stages; the result is in :doc:`place4`.
+pipeline stages; the result is in ``place4``.
 
 Not run or not checked
 ----------------------

@@ -1,5 +1,5 @@
 The flow with the shared global-route settings and the antenna repair fixed
-==========================================================================
+===========================================================================
 
 The machine was replaced again before this run, and the build folder of
 ``route9`` and ``eco6`` was lost. Every result below was rebuilt from

@@ -4,7 +4,7 @@ Global route of the frozen RTL
 Run ``route5``, ``make final`` with 8 threads on commit ``9cb48c7``, from the
 clock-tree database of ``cts4``. A first attempt on ``854e70a`` (``route4``)
 was stopped during its first global route, once the band experiments of
-:doc:`grt_band` had shown that the router blocked Metal5 over the SRAMs.
+``grt_band`` had shown that the router blocked Metal5 over the SRAMs.
 
 The SRAM antenna diodes of the global-route hook went in first::
 

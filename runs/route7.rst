@@ -9,7 +9,7 @@ route, fill and GDS.
 Run ``route6`` (commit ``6ea87f5``) went first with the incremental global
 routes allowed to end with congestion. Its first global route again left 586
 overflows, and it was stopped during repair_timing once the wide-via cause in
-:doc:`grt_band` was found. ``route7`` adds the default-via marks.
+``grt_band`` was found. ``route7`` adds the default-via marks.
 
 Global route
 ------------

@@ -8,7 +8,7 @@ below was rebuilt from committed files with ``make eco FLOW_CORES=12``.
 Run ``route8`` (commit ``debe80c``) rebuilt synthesis, floorplan and
 placement, and ran the previous clock tree, global route and part of the
 detailed route in 2 h 36 min. It was stopped, and its clock-tree and route
-results cleaned, to route the clock tree of :doc:`cts8` instead, whose
+results cleaned, to route the clock tree of ``cts8`` instead, whose
 figures pass on placement parasitics where the previous tree missed on the
 routed wires. No figure of its routing was kept.
 
@@ -45,7 +45,7 @@ also drive ``clkbuf_leaf_*`` buffers, among them the two pins that
 ``signoff7`` judged over the clock slew limit on the previous tree
 (``u_ro_reset_sync.capture_n`` and
 ``u_hit_front.u_loader_up.stage_coefficients[48]``). The repair on the
-routed database moves such pins to leaf nets (:doc:`eco5`).
+routed database moves such pins to leaf nets (``eco5``).
 
 Global route
 ------------

@@ -60,7 +60,7 @@ final-netlist part of ``gatesim`` stopped on the netlist::
    ERROR: Cannot add cell `\clk_axi_delay46617' because a signal with the same name was already created
 
 The clock-tree hook named 67 nets exactly as their buffers (see
-:doc:`route7`), which also left the 60 clock nets of the ``parasitics`` item
+``route7``), which also left the 60 clock nets of the ``parasitics`` item
 without parasitics. The repair on the routed database renames them.
 
 Diagnosis
