@@ -67,7 +67,8 @@ Every other check passed as in the first run: design, bench, placement, size,
 structure, antenna, crossings, equiv, coverage, grid, macros, parasitics,
 electrical (19 of 19), corners, slack (36 of 36), mutants, gatesim, power,
 exceptions, routing, clocks (22 of 22), constrained, sdc, rtl, ir and lvs. The
-lock check is N/A in the clone, which has no ``../shared/lock`` beside it.
+lock check is N/A in the clone, which has no copy of the locked limits beside
+it to compare with.
 ``signoff lock`` in the project folder, on the same locked files, printed
 ``LOCK PASS``. DRC took 92 minutes of the run's 94.
 
