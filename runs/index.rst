@@ -447,12 +447,13 @@ revb17        ``f5cb7bf`` to        revision B stage, new touch-up on sign-off  
                                     passes
 ci29          ``30dc0a0``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 832 s
-rel1          ``ce7954d``           release build: make place FLOW_CORES=10,    -0.58         -2.58;                        0             0 (router)
-                                    then make signoff FLOW_CORES=11             (global       -0.33
-                                    SIGNOFF_CORES=4, from an empty build        route);
-                                    folder; its routed DEF is byte for byte     -0.33 (final
-                                    that of route17; repair stage running at    report)
-                                    the stop
+rel1          ``ce7954d`` then      release build from an empty folder: make    +0.057 (A),   0           +0.015 (A),       0             0 (DRC and      2,381,046 um2     `rel1 <rel1.rst>`__
+              ``71c0cb6``           place, make signoff (cut by a stop in the   +0.048 (B)                +0.021 (B)                      router)         (A), 2,382,197
+                                    repair), make signoff again after a fast-   (sign-off)                (sign-off)                                      um2 (B)
+                                    forward; SIGNOFF PASS for mmt and mmt_b,
+                                    own checks pass; then signoff run
+                                    --release on each level: SIGNOFF PASS for
+                                    both; make views on both levels
 ci30          ``387a24a``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 757 s
 ci31          ``862f7bb``           .ci/run on a fresh clone with an empty

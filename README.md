@@ -20,30 +20,33 @@ the north edge (purple). Signal wiring is left out.
 
 ## Status
 
-Both revisions are signed off on the levels of runs route17 and revb17, and
-every own check passed on each.
+Release 1.0 (tag `v1.0`) is the build of run rel1 on `71c0cb6`. Both
+revisions are signed off on it, and every own check passed on each
+(`runs/rel1.rst`).
 
-- Revision A: route17 rebuilt it from an empty build folder with `make place`
-  and `make signoff-a`. The flow stages ran at `9db6b73` and the sign-off run
-  at `f5cb7bf`. It ended in SIGNOFF PASS for `mmt` in modes func and shift at
-  the slow, typical and fast corners, DRC and LVS included
-  (`runs/route17.rst`).
-- Revision B: revb17 ran B's stage and its new touch-up on sign-off's
-  extraction of B's own level (`flow/revision_b_touchup.tcl`) on route17's
-  level, and ended in SIGNOFF PASS for `mmt_b`, the frozen check included,
-  with 149 cells changed (`48f0610`, `runs/revb17.rst`).
+- The build ran in a fresh clone from an empty build folder: `make place`
+  and `make signoff` on `ce7954d`, cut by a session's stop in the repair
+  stage, then `make signoff` again in the same folder after a fast-forward to
+  `71c0cb6`. No input of a stage up to revision A's touch-up changed between
+  the two, so the stages up to routing were not redone. The routed DEFs of A and B are byte for
+  byte those of route17 and revb17.
+- Revision A: SIGNOFF PASS for `mmt` in modes func and shift at the slow,
+  typical and fast corners, DRC and LVS included, and SIGNOFF PASS again with
+  `signoff run signoff/mmt.toml --release` on the same level.
+- Revision B: SIGNOFF PASS for `mmt_b`, the frozen check included, with 149
+  cells changed, and SIGNOFF PASS with `signoff run signoff/mmt_b.toml
+  --release` on the same level.
 
-The figures of both runs are in `runs/signoff.csv`. The views of both levels
-were built and read back (`runs/views17.rst`).
+The figures of both levels are in `runs/signoff.csv`; the release build's
+`--record` wrote it equal to the committed file. `make views` built the views of
+both levels of the release build and read them back; their LEF, netlist,
+Liberty and SDC files equal run views17's (`runs/rel1.rst`).
 
-Open: release 1.0. It needs one `make signoff` from a clean checkout on the
-release commit, and `signoff run --release` on each level. The release bars
-fail on any open item (`signoff help`), so the four design rows below make them fail. Run rel1
-is that build, started from an empty folder on `ce7954d`. Its routed DEF
-(variant `base`) is byte for byte route17's, and its repair began from the
-same slack (-0.886 ns setup, -0.023 ns hold on sign-off's extraction). The
-repair stage was running when this was written. Its finished stages stay in its
-build folder, and `make signoff` there redoes only what is not up to date.
+A release run leaves out the kit's extra DRC rules on a design of over 10,000
+cells (`signoff help decks`); the `make signoff` runs of both levels ran them
+and passed. The four rows below are the project's own keys in
+`signoff/pending`, which the release bars do not judge, so they stand open
+beside the signed-off levels.
 
 The design rows in `signoff/pending` stay open with their figures:
 
@@ -59,18 +62,19 @@ output. Every run is listed in `runs/index.rst`.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`baf971e`, ci3) | same RTL |
-| decision latency | at most 76 cycles | 70 in the workload, 76 in the R2 worst case (`baf971e`, ci3) | same RTL |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 96.96% lines, 94.89% branches; 28 of 30, 19 of 20 (`1cfe224`, rtl_ss) | same RTL |
+| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`71c0cb6`, rel1) | same RTL |
+| decision latency | at most 76 cycles | 70 in the workload (`71c0cb6`, rel1), 76 in the R2 worst case (`baf971e`, ci3) | same RTL |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 96.97% lines, 94.91% branches; 28 of 30, 19 of 20 (`71c0cb6`, rel1) | same RTL |
 | size | about 33,000 cells | 94,471 logic cells (`9cb48c7`, size1), a design row | same |
-| outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`f5cb7bf`, route17) | as A (`48f0610`, revb17) |
-| setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`f5cb7bf`, route17) | +0.048 ns, +0.021 ns (`48f0610`, revb17) |
-| slew, capacitance, fanout, antenna | no violation | pass (`f5cb7bf`, route17) | pass (`48f0610`, revb17) |
-| DRC, LVS | clean | pass (`f5cb7bf`, route17) | pass (`48f0610`, revb17) |
-| readout bus over the hit buffers | every bus net on Metal5 inside the band | 136 of 136 nets across each buffer, 0 wires outside the band (`f5cb7bf`, route17, own check) | not checked (the routed check holds A's pins) |
-| clock insertion and skew | 2.7 ns, 0.6 ns | 2.201 ns, 0.495 ns (`f5cb7bf`, route17, own check) | 2.201 ns, 0.495 ns, tree frozen (`48f0610`, revb17, own check) |
-| static IR drop, block's share | 3% per rail with the chip | 0.124% VSS (1.49 mV), 0.078% VDD (`f5cb7bf`, route17) | 0.124% VSS, 0.078% VDD, grid frozen (`48f0610`, revb17) |
-| cells added, resized or moved | at most 1,500 (revision B) | | 149 (65, 43, 41) (`48f0610`, revb17); frozen check pass |
+| outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`71c0cb6`, rel1) | as A, frozen (`71c0cb6`, rel1) |
+| setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`71c0cb6`, rel1) | +0.048 ns, +0.021 ns (`71c0cb6`, rel1) |
+| slew, capacitance, fanout, antenna | no violation | pass (`71c0cb6`, rel1) | pass (`71c0cb6`, rel1) |
+| DRC, LVS | clean | pass, extra DRC rules included (`71c0cb6`, rel1) | pass, extra DRC rules included (`71c0cb6`, rel1) |
+| sign-off verdict | SIGNOFF PASS | PASS, and PASS with `--release` (`71c0cb6`, rel1) | PASS, and PASS with `--release` (`71c0cb6`, rel1) |
+| readout bus over the hit buffers | every bus net on Metal5 inside the band | 136 nets across `u_hit_buf_dn` and 137 across `u_hit_buf_up` on Metal5 inside the band, 0 wires over a hit buffer outside it (`71c0cb6`, rel1, own check) | not checked (the routed check holds A's pins) |
+| clock insertion and skew | 2.7 ns, 0.6 ns | 2.201 ns, 0.495 ns (`71c0cb6`, rel1, own check) | 2.201 ns, 0.495 ns, tree frozen (`71c0cb6`, rel1, own check) |
+| static IR drop, block's share | 3% per rail with the chip | 0.124% VSS (1.49 mV), 0.078% VDD (`71c0cb6`, rel1) | 0.124% VSS, 0.078% VDD, grid frozen (`71c0cb6`, rel1) |
+| cells added, resized or moved | at most 1,500 (revision B) | | 149 (65, 43, 41), frozen check pass (`71c0cb6`, rel1) |
 | CI time | about 20 minutes | 787 s on a fresh clone of `862f7bb` (ci31) | same run |
 
 ## Running
@@ -114,7 +118,8 @@ of revision B to `build/views/b`, as listed in the integration notes, and
 reads them back. It reads each level's final database and GDS and the
 extraction of that level's sign-off run (`make signoff-a`, `make
 signoff-b`), and stops with the names of the files that are missing. It ran
-on route17's and revb17's signed-off levels (run views17).
+on route17's and revb17's signed-off levels (run views17) and on the release
+build's (run rel1).
 
 `make cases` regenerates the test cases from the reference model.
 
