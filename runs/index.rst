@@ -458,4 +458,6 @@ ci30          ``387a24a``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 757 s
 ci31          ``862f7bb``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 787 s
+ci32          ``c9e1b40``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 674 s
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

@@ -75,7 +75,7 @@ output. Every run is listed in `runs/index.rst`.
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.201 ns, 0.495 ns (`71c0cb6`, rel1, own check) | 2.201 ns, 0.495 ns, tree frozen (`71c0cb6`, rel1, own check) |
 | static IR drop, block's share | 3% per rail with the chip | 0.124% VSS (1.49 mV), 0.078% VDD (`71c0cb6`, rel1) | 0.124% VSS, 0.078% VDD, grid frozen (`71c0cb6`, rel1) |
 | cells added, resized or moved | at most 1,500 (revision B) | | 149 (65, 43, 41), frozen check pass (`71c0cb6`, rel1) |
-| CI time | about 20 minutes | 787 s on a fresh clone of `862f7bb` (ci31) | same run |
+| CI time | about 20 minutes | 674 s on a fresh clone of `c9e1b40`, the release record (ci32) | same run |
 
 ## Running
 
@@ -120,6 +120,10 @@ extraction of that level's sign-off run (`make signoff-a`, `make
 signoff-b`), and stops with the names of the files that are missing. It ran
 on route17's and revb17's signed-off levels (run views17) and on the release
 build's (run rel1).
+
+After `make signoff`, the release bars run on the same build with `signoff run
+signoff/mmt.toml --release --out build/signoff/rel_a` and `signoff run
+signoff/mmt_b.toml --release --out build/signoff/rel_b` (run rel1).
 
 `make cases` regenerates the test cases from the reference model.
 
