@@ -19,9 +19,9 @@ How it ran
    hashes only), ``flow/revb_procs.tcl``, ``flow/revision_b.tcl``,
    ``flow/revision_b_touchup.tcl`` and ``scripts/scan_shift.py``, besides
    records and docs. No input of a stage up to revision A's touch-up changed,
-   so the stages to routing were up to date by their content hashes. The merge
-   of variant ``base`` (cut by the stop) and every stage from the repair on ran
-   in this second call.
+   so the stages to routing were up to date by their content hashes. The GDS merge
+   of variant ``base`` ran again, and every stage from the repair on ran in
+   this second call.
 
 So the release build is one clean build folder and the scripts of
 ``71c0cb6``, but two calls of ``make``: the first was cut by the stop and the
@@ -46,12 +46,14 @@ Flow stages
    * - flow's final report
      - setup -0.33 ns (flow's extraction)
    * - repair (eco)
-     - its log is route17's line for line apart from the folder names:
+     - its log is route17's line for line apart from folder names and lines
+       with run times or memory:
        -0.886 / -0.023 ns before on sign-off's extraction, +0.057 / +0.020 ns
        after, before rerouting; 112 drivers made larger, 7 SRAM outputs
        buffered, 294 cells added, 899 nets rerouted
    * - touch-up
-     - its log is route17's line for line apart from the folder names;
+     - its log is route17's line for line apart from folder names and lines
+       with run times or memory;
        ``6_final.def`` is byte for byte route17's
    * - revision B stage
      - first full run of ``flow/revb_procs.tcl``: 25,486 registers and clock
