@@ -107,7 +107,8 @@ flip-flop, so that a response is never taken twice.
 
 Every access needs the core. While the core is in reset, ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` stay low. An access accepted before the core
-enters reset completes with SLVERR.
+enters reset, or a write of which only the address or the data was accepted,
+completes with SLVERR.
 
 Register map
 ------------
@@ -121,7 +122,8 @@ Register map
    0x004    CONTROL           RW    bit 0 COMMIT (write 1 to commit, reads 0),
                                     bit 1 HOLD (1 requests a hold, 0 releases)
    0x008    STATUS            RO    bit 0 HELD, bit 1 COMMIT_BUSY, bit 2 EPOCH,
-                                    bit 3 HOLD_PENDING, bit 4 BIST_ACTIVE
+                                    bit 3 HOLD_PENDING (a hold is requested and
+                                    HELD is not yet set), bit 4 BIST_ACTIVE
    0x010    EVENTS            RO    decisions issued
    0x014    TRIGGERS          RO    decisions with trigger set
    0x018    OVERFLOWS         RO    decisions with overflow set
@@ -193,7 +195,13 @@ Outcome where requests meet
    ===================================  ==========================================
    holding write during a commit        SLVERR, no change
    commit during a commit               SLVERR, the running commit goes on
-   register read during a commit        applied value of the unit that owns it
+   register read during a commit        applied value of the unit that owns it:
+                                        the loaders for the coefficients, the fit
+                                        lanes for UP_WINDOW, DN_WINDOW,
+                                        VERTEX_WINDOW and CHI2_CUT, the kick unit
+                                        for MAP_ROW, MAP_COL and KICK_SCALE, the
+                                        matcher for ZCAL, TOWER_ORIGIN and
+                                        MIP_WINDOW
    memory access while running          SLVERR, the macro is not accessed
    memory access and bist_en together   SLVERR for the AXI access
    HOLD cleared before HELD             the hold request is withdrawn; streams

@@ -302,8 +302,9 @@ behind is discarded with a decision that has ``realign`` set and carries the
 discarded event's number, and that stream's next event is compared. For every
 decision, the matcher discards tower events behind the decision's event
 number, without a decision of their own, and counts them in
-``TOWER_ERRORS``. A tower event ahead of the decision's event is kept, and
-the decision gets ``tower_error``.
+``TOWER_ERRORS``. A realign decision drops a completed tower event of its
+own number without counting it. A tower event ahead of the decision's event,
+or exactly 128 apart from it, is kept, and the decision gets ``tower_error``.
 
 After a core reset, each stream discards words up to and including its first
 ``last`` word, so that every stream starts on an event boundary.
@@ -329,7 +330,8 @@ to one event for the whole block:
 
 The configuration epoch bit toggles at every commit, in either case, so the
 epoch of a decision tells which commit its event was processed with. The first
-commit after a core reset sets the epoch to 1.
+commit after a core reset sets the epoch to 1. An overflow or realign decision carries
+the epoch in force when event control takes the event.
 
 While a commit is in progress (``STATUS.COMMIT_BUSY``), writes to holding
 registers and further commits are refused with SLVERR, so every event sees one
@@ -343,11 +345,14 @@ while the processor is held. Setting ``CONTROL.HOLD`` takes, as the stopping
 event, the newest event begun on any of the three streams (a stream that has
 accepted a word of an event not yet ended has begun the next number after its
 last completed one). Every stream, towers included, accepts words up to and
-including its last word of that event and then stops. When all decisions up to
+including its last word of that event and then stops. A stream that lacks the
+stopping event stops after its first event past it, and that event becomes the
+stopping event. When all decisions up to
 it have been issued and the hit buffers are empty, ``STATUS.HELD`` is set.
 While held, memory accesses over AXI and BIST accesses are allowed. Clearing
 ``CONTROL.HOLD`` releases the block: the three buffers restart empty, because
 BIST may have changed their contents, and the streams accept new events.
+While BIST mode is active, the release takes effect when ``bist_en`` falls.
 
 Clocks, resets and modes
 ------------------------
