@@ -8,9 +8,8 @@ set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # mode
-# Scan shift: every scan flip-flop takes the chain's data.
-set_case_analysis 1 [get_ports scan_en]
-# Scan shift: the internal resets are held inactive.
+# Scan test: the internal resets are held inactive. scan_en is left free, so that shift and
+# capture paths and the scan enable's own paths to every scan flip-flop and clock gate are timed.
 set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads

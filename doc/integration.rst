@@ -103,9 +103,8 @@ its capture register must cover that register's hold time.
    ``axi_rdata``, ``axi_rresp``
    ``ro_in``                                   clk_ro      input   4.0             0.0
    ``ro_out``                                  clk_ro      output  4.0             0.0
-   ``scan_en``, ``scan_mode``, ``scan_in``     clk_core    input   1.8795, a       0.0
-                                                                   quarter of the
-                                                                   period
+   ``scan_en``, ``scan_mode``, ``scan_in``     clk_core    input   10.0, in shift  0.0
+                                                                   mode only
    ``scan_out``                                clk_core    output  1.8795, a       0.0
                                                                    quarter of the
                                                                    period
@@ -132,7 +131,11 @@ a period of 40 ns. Every port has a maximum delay of 10.0 ns, a quarter of the
 shift period, and a minimum of 0.0 ns. The stream, decision, BIST and scan
 ports count against ``clk_core``, the AXI4-Lite ports against ``clk_axi`` and
 the readout bus against ``clk_ro``. The resets are bounded as in functional
-mode.
+mode. ``scan_mode`` is held at 1 and ``scan_en`` is left free, so that the
+shift and capture paths and the paths from ``scan_en`` to every scan
+flip-flop and clock gate are timed. In functional mode ``scan_en`` and
+``scan_mode`` are held at 0, so their budgets and that of ``scan_in`` apply in
+shift mode only.
 
 Back-pressure
 -------------

@@ -5,7 +5,8 @@ source $::env(MMT_ROOT)/constraints/mmt_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 
-# The scan controls change only while the clocks run at the shift period (40 ns), where
-# sign-off's shift mode times them, so the flow leaves their setup paths to sign-off instead of
-# repairing them for one core cycle. Their hold paths are repaired as usual.
+# scan_en changes only while the clocks run at the shift period (40 ns), and sign-off's shift mode
+# times it there against its 10 ns budget. scan_mode is static in every mode. The flow therefore
+# leaves their setup paths out instead of repairing them for one core cycle, and repairs their
+# hold paths as usual.
 set_false_path -setup -from [get_ports {scan_en scan_mode}]

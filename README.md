@@ -44,7 +44,7 @@ Liberty and SDC files equal run views17's (`runs/rel1.rst`).
 
 A release run leaves out the kit's extra DRC rules on a design of over 10,000
 cells (`signoff help decks`); the `make signoff` runs of both levels ran them
-and passed. The four rows below are the project's own keys in
+and passed. The rows below are the project's own keys in
 `signoff/pending`, which the release bars do not judge, so they stand open
 beside the signed-off levels.
 
@@ -56,6 +56,7 @@ The design rows in `signoff/pending` stay open with their figures:
 | `close_event_latency` | 78 to 87 cycles for empty events sent one per cycle, against 76 |
 | `realign_then_overflow` | a full event that follows a realign discard can be overflowed 48 cycles after the previous event |
 | `event_time_wrap` | streams more than 512 cycles apart are misjudged, since event times are kept modulo 1,024 cycles |
+| `mask_map_shadow` | missed: the requirements have the AXI4-Lite port write masks and the map through shadow registers that apply between events; the block takes strip-mask and map writes only while held, so every change of a dead strip or a map word stops the trigger (a full reload is 1,280 writes) |
 
 Three mutants survive and are shown in `runs/mutants.rst` to change no
 output. Every run is listed in `runs/index.rst`.
