@@ -325,6 +325,80 @@ module mmt_tb;
   logic [7:0] last_event [3] = '{default: 8'h0};
   logic [63:0] up_last_words [$];
   logic [63:0] dn_last_words [$];
+  bit bounded_hold_kinds [$];
+  int bounded_holds_done = 0;
+
+  // hit last words by event number, and the stream actions 0x20 to 0x23:
+  // 0x20 holds the next word until T + offset (bits 15:8) of the event in
+  // bits 23:16, 0x21 idles for the cycles in bits 31:8, and 0x22 waits
+  // until every stream is there and then idles for the cycles in bits 31:8.
+  // 0x23 is 0x20 with the word to be accepted exactly at T + offset.
+  bit [1:0] skip_first_last = 2'b11;
+  longint hit_last_cycle [2][256];
+  int barrier_arrivals = 0;
+  int barrier_round = 0;
+
+  function automatic void stream_timing_reset();
+    skip_first_last = 2'b11;
+    for (int s = 0; s < 2; s++)
+      for (int n = 0; n < 256; n++)
+        hit_last_cycle[s][n] = -1;
+  endfunction
+
+  initial
+    stream_timing_reset();
+
+  // each stream drops its first last word after a core reset, so that word
+  // gets no decision and is no T
+  function automatic void note_hit_last_word(input int s, input logic [7:0] number);
+    if (!rst_core_n)
+      return;
+    if (skip_first_last[s]) begin
+      skip_first_last[s] = 1'b0;
+      return;
+    end
+    hit_last_cycle[s][number] = cycle;
+    if (s == 0)
+      up_last_words.push_back({8'h00, number, 48'(cycle)});
+    else
+      dn_last_words.push_back({8'h00, number, 48'(cycle)});
+  endfunction
+
+  task automatic stream_action(input logic [31:0] action, output longint held_t, output int held_offset);
+    logic [7:0] number;
+    int round;
+    held_t = -1;
+    held_offset = 0;
+    if (action[7:0] == 8'h20 || action[7:0] == 8'h23) begin
+      number = action[23:16];
+      while (hit_last_cycle[0][number] < 0 || hit_last_cycle[1][number] < 0)
+        @(negedge clk_core);
+      held_t = hit_last_cycle[0][number] > hit_last_cycle[1][number] ? hit_last_cycle[0][number]
+                                                                      : hit_last_cycle[1][number];
+      held_offset = int'(action[15:8]);
+      while (cycle < held_t + held_offset)
+        @(negedge clk_core);
+      return;
+    end
+    if (action[7:0] == 8'h22) begin
+      round = barrier_round;
+      barrier_arrivals++;
+      if (barrier_arrivals == 3) begin
+        barrier_arrivals = 0;
+        barrier_round++;
+      end else begin
+        wait (barrier_round != round);
+      end
+    end
+    repeat (int'(action[31:8])) @(negedge clk_core);
+  endtask
+
+  function automatic void check_held_word(input int s, input longint held_t, input int held_offset,
+                                         input bit exact);
+    if (cycle > held_t + held_offset + 2 || (exact && cycle != held_t + held_offset))
+      fail($sformatf("stream %0d word held for T + %0d of its event was accepted at T + %0d", s, held_offset,
+                     cycle - held_t));
+  endfunction
 
   function automatic void note_accept(input int s, input logic [31:0] word);
     accepted_words[s]++;
@@ -336,10 +410,8 @@ module mmt_tb;
     if (word[31]) begin
       accepted_lasts[s]++;
       last_event[s] = (s == 2) ? word[23:16] : word[7:0];
-      if (s == 0)
-        up_last_words.push_back({8'h00, word[7:0], 48'(cycle)});
-      if (s == 1)
-        dn_last_words.push_back({8'h00, word[7:0], 48'(cycle)});
+      if (s < 2)
+        note_hit_last_word(s, word[7:0]);
     end
   endfunction
 
@@ -348,7 +420,12 @@ module mmt_tb;
   task automatic run_source(input int s);
     int index;
     logic [39:0] entry;
+    longint held_t;
+    int held_offset;
+    bit held_exact;
     index = 0;
+    held_t = -1;
+    held_exact = 1'b0;
     wait (source_go[s]);
     forever begin
       entry = stream_entry(s, index);
@@ -367,6 +444,14 @@ module mmt_tb;
           end
           8'h02: commit_requests++;
           8'h03: hold_requests++;
+          8'h20, 8'h21, 8'h22: stream_action(entry[31:0], held_t, held_offset);
+          8'h23: begin
+            stream_action(entry[31:0], held_t, held_offset);
+            held_exact = 1'b1;
+          end
+          8'h11, 8'h12: bounded_hold_kinds.push_back(entry[7:0] == 8'h11);
+          8'h13: wait (bounded_holds_done > int'(entry[15:8]));
+          8'h14: partial_tower_wait();
           default: fail($sformatf("stream %0d: unknown scenario action %h", s, entry[7:0]));
         endcase
         continue;
@@ -379,6 +464,11 @@ module mmt_tb;
       while (!source_ready[s])
         @(negedge clk_core);
       note_accept(s, entry[31:0]);
+      if (held_t >= 0) begin
+        check_held_word(s, held_t, held_offset, held_exact);
+        held_t = -1;
+        held_exact = 1'b0;
+      end
       @(negedge clk_core);
     end
     source_valid[s] = 1'b0;
@@ -457,29 +547,44 @@ module mmt_tb;
     longint handshake;
     longint other;
     int latency;
+    string action;
     up_index = find_last_word(0, word[39:32]);
     dn_index = find_last_word(1, word[39:32]);
     if (word[24]) begin
-      if (up_index >= 0 && (dn_index < 0 || up_index <= dn_index))
-        void'(drop_last_words(0, up_index));
-      else if (dn_index >= 0)
-        void'(drop_last_words(1, dn_index));
-      return;
+      // a discard needs the other stream's next last word, so its T is the
+      // later of that word and its own
+      other = -1;
+      if (up_index >= 0 && (dn_index < 0 || up_index <= dn_index)) begin
+        handshake = drop_last_words(0, up_index);
+        if (dn_last_words.size() != 0)
+          other = longint'(dn_last_words[0][47:0]);
+      end else if (dn_index >= 0) begin
+        handshake = drop_last_words(1, dn_index);
+        if (up_last_words.size() != 0)
+          other = longint'(up_last_words[0][47:0]);
+      end
+      if (other < 0) begin
+        unmatched_latency++;
+        return;
+      end
+    end else begin
+      if (up_index < 0 || dn_index < 0) begin
+        unmatched_latency++;
+        return;
+      end
+      handshake = drop_last_words(0, up_index);
+      other = drop_last_words(1, dn_index);
     end
-    if (up_index < 0 || dn_index < 0) begin
-      unmatched_latency++;
-      return;
-    end
-    handshake = drop_last_words(0, up_index);
-    other = drop_last_words(1, dn_index);
     if (other > handshake)
       handshake = other;
     latency = cycle - int'(handshake);
-    if (latency > max_latency)
+    if (!word[24] && latency > max_latency)
       max_latency = latency;
-    if (latency > LATENCY_LIMIT)
-      fail($sformatf("event %0d decided %0d cycles after its last hit word (limit %0d)",
-                     word[39:32], latency, LATENCY_LIMIT));
+    if (latency > LATENCY_LIMIT) begin
+      action = word[24] ? "discarded" : "decided";
+      fail($sformatf("event %0d %s %0d cycles after its last hit word (limit %0d)", word[39:32], action, latency,
+                     LATENCY_LIMIT));
+    end
   endfunction
 
   function automatic void check_decision(input logic [39:0] word);
@@ -537,32 +642,41 @@ module mmt_tb;
   int max_lead = 0;
   int full_stalls = 0;
 
+  // the lead also counts events lost on one stream, and the cases after the
+  // first stream barrier lose many, so it is measured only ahead of it
   always @(negedge clk_core) begin
     int lead;
     lead = accepted_lasts[1] - accepted_lasts[0];
-    if (lead > max_lead)
-      max_lead = lead;
-    if (lead >= DESCRIPTOR_DEPTH && source_valid[1] && !hit_dn_ready)
-      full_stalls++;
+    if (barrier_round == 0 && barrier_arrivals == 0) begin
+      if (lead > max_lead)
+        max_lead = lead;
+      if (lead >= DESCRIPTOR_DEPTH && source_valid[1] && !hit_dn_ready)
+        full_stalls++;
+    end
   end
 
   // readies and outputs while a domain is in reset
+  localparam int CORE_CLEAR_EDGES = 4;
   int core_reset_age = 0;
   int axi_reset_age = 0;
   bit ready_history [8] = '{default: 1'b0};
 
+  // clk_core edges taken with rst_core_n low, counted at the edge so that
+  // the count does not depend on which process sees the fall first; the
+  // core has cleared once CORE_CLEAR_EDGES of them have passed
+  always @(posedge clk_core)
+    core_reset_age = rst_core_n ? 0 : core_reset_age + 1;
+
   always @(negedge clk_core) begin
     ready_history[cycle % 8] = hit_up_ready;
-    if (!rst_core_n)
-      core_reset_age++;
-    else
-      core_reset_age = 0;
-    if (core_reset_age > 3 && source_ready != 3'b000)
-      fail($sformatf("stream ready %b during core reset", source_ready));
-    if (core_reset_age > 3 && decision_valid)
-      fail("decision_valid during core reset");
-    if (core_reset_age > 6 && (axi_awready || axi_wready || axi_arready))
-      fail("AXI ready high while the core is in reset");
+    if (core_reset_age >= CORE_CLEAR_EDGES && source_ready != 3'b000)
+      fail($sformatf("stream ready %b during core reset, %0d edges after rst_core_n fell", source_ready,
+                     core_reset_age));
+    if (core_reset_age >= CORE_CLEAR_EDGES && decision_valid)
+      fail($sformatf("decision_valid during core reset, %0d edges after rst_core_n fell", core_reset_age));
+    if (core_reset_age >= CORE_CLEAR_EDGES && (axi_awready || axi_wready || axi_arready))
+      fail($sformatf("AXI ready high while the core is in reset, %0d edges after rst_core_n fell",
+                     core_reset_age));
   end
 
   // axi4-lite master
@@ -988,6 +1102,7 @@ module mmt_tb;
   task automatic core_reset_bookkeeping();
     up_last_words.delete();
     dn_last_words.delete();
+    stream_timing_reset();
     decisions_since_reset = 0;
     triggers_since_reset = 0;
     overflows_since_reset = 0;
@@ -1098,6 +1213,7 @@ module mmt_tb;
   task automatic core_reset_sweep();
     for (int delay = 0; delay < ACCESS_RESET_DELAYS; delay++)
       core_reset_during_access(delay);
+    core_reset_phase_sweep();
   endtask
 
   task automatic plain_core_reset();
@@ -1624,6 +1740,9 @@ module mmt_tb;
     read_expect(STATUS, OKAY, "STATUS after BIST mode", status);
     if (status[BIST_ACTIVE])
       fail("BIST_ACTIVE still set after bist_en fell");
+    bist_write_with_enable_low(test_mask_word, 0);
+    bist_write_with_enable_low(255, 1);
+    bist_write_after_enable_blip(test_mask_word);
 
     mask_word_test(test_mask_word);
     map_word_test(map_words[0]);
@@ -1632,6 +1751,524 @@ module mmt_tb;
     expect_stopped = 1'b0;
     write_expect(CONTROL, 32'h0, 4'hF, OKAY, "release");
     wait_status(HELD, 1'b0, "release");
+  endtask
+
+  // stream readies while a hold is pending: a CONTROL write with HOLD set
+  // counts from its OKAY response, and a write with HOLD clear ends it at its
+  // data handshake, before it can take effect
+  bit hold_asked = 1'b0;
+  bit control_write_open = 1'b0;
+  bit control_hold_bit = 1'b0;
+  logic [2:0] ready_before = 3'b000;
+  bit [2:0] pending_ready_reported = 3'b000;
+
+  always @(posedge clk_core) begin
+    if (clk_axi && rst_axi_n) begin
+      if (axi_wvalid && axi_wready) begin
+        control_write_open = axi_awaddr[12:2] == CONTROL[12:2];
+        control_hold_bit = axi_wdata[1];
+        if (control_write_open && !axi_wdata[1])
+          hold_asked = 1'b0;
+      end
+      if (axi_bvalid && axi_bready && control_write_open) begin
+        control_write_open = 1'b0;
+        if (axi_bresp == OKAY && control_hold_bit && !hold_asked) begin
+          hold_asked = 1'b1;
+          pending_ready_reported = 3'b000;
+        end
+      end
+    end
+    if (!rst_core_n)
+      hold_asked = 1'b0;
+  end
+
+  // the first case of a stream fails the run, later ones are noted
+  string ready_names [3] = '{"hit_up_ready", "hit_dn_ready", "tower_ready"};
+  bit [2:0] pending_ready_failed = 3'b000;
+
+  always @(negedge clk_core) begin
+    for (int s = 0; s < 3; s++)
+      if (hold_asked && source_ready[s] && ready_before[s] && !pending_ready_reported[s]) begin
+        pending_ready_reported[s] = 1'b1;
+        if (!pending_ready_failed[s])
+          fail($sformatf("%s high on consecutive cycles while a hold is pending", ready_names[s]));
+        else
+          $display("note: %s high on consecutive cycles at cycle %0d while a hold is pending",
+                   ready_names[s], cycle);
+        pending_ready_failed[s] = 1'b1;
+      end
+    ready_before = source_ready;
+  end
+
+  // axi readies at every clk_axi edge after the one at which the core
+  // clears, the fourth clk_core edge after rst_core_n falls, until rst_core_n
+  // rises, so that no access is accepted by a cleared core; the first case
+  // fails the run, later ones are noted
+  localparam int RESET_EFFECT_EDGE = CORE_CLEAR_EDGES + 1;
+  int core_reset_edges = 0;
+  bit reset_ready_reported = 1'b0;
+  bit reset_ready_failed = 1'b0;
+
+  always @(posedge clk_core) begin
+    string text;
+    if (!rst_core_n) begin
+      core_reset_edges++;
+    end else begin
+      core_reset_edges = 0;
+      reset_ready_reported = 1'b0;
+    end
+    if (clk_axi && core_reset_edges >= RESET_EFFECT_EDGE && !reset_ready_reported
+        && (axi_awready || axi_wready || axi_arready)) begin
+      reset_ready_reported = 1'b1;
+      text = $sformatf("AXI ready (aw %b, w %b, ar %b) at the clk_axi edge %0d clk_core edges after rst_core_n fell",
+                       axi_awready, axi_wready, axi_arready, core_reset_edges);
+      if (!reset_ready_failed)
+        fail(text);
+      else
+        $display("note: %s, at cycle %0d", text, cycle);
+      reset_ready_failed = 1'b1;
+    end
+  end
+
+  // hit words taken on dead strips, by the written mask; compared only in
+  // the empty_plane run, which has no core reset
+  int masked_words = 0;
+
+  always @(posedge clk_core) begin
+    logic [31:0] word;
+    logic [7:0] mask_word;
+    if (!rst_core_n)
+      masked_words = 0;
+    for (int s = 0; s < 2; s++) begin
+      word = source_data[s];
+      mask_word = {1'(s), word[29:28], word[27:23]};
+      if (rst_core_n && source_valid[s] && source_ready[s] && !(word[31] && word[30])
+          && mask_image[mask_word][word[22:18]])
+        masked_words++;
+    end
+  end
+
+  // scenario actions 0x11 and 0x12: hold, then HELD within HELD_BOUND cycles
+  // of the later of the hold's response and the stopping event's decision.
+  // With 0x12 the stopping event's tower event is missing or held at the
+  // port, so the tower stream may stop behind it. Action 0x13 makes a stream
+  // wait until the bounded hold numbered in its bits 15:8 has ended.
+  localparam int HELD_BOUND = 16;
+  localparam int STOP_WAIT = 1000;
+  int bounded_holds = 0;
+  int blocked_holds = 0;
+
+  function automatic bit event_ahead(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] distance;
+    distance = a - b;
+    return distance != 8'd0 && !distance[7];
+  endfunction
+
+  function automatic logic [7:0] newest_begun();
+    logic [7:0] newest;
+    logic [7:0] begun;
+    newest = last_accepted[0][31] ? last_event[0] : last_event[0] + 8'd1;
+    for (int s = 1; s < 3; s++) begin
+      begun = last_accepted[s][31] ? last_event[s] : last_event[s] + 8'd1;
+      if (event_ahead(begun, newest))
+        newest = begun;
+    end
+    return newest;
+  endfunction
+
+  function automatic bit hits_stopped_at(input logic [7:0] number);
+    return last_accepted[0][31] && last_accepted[1][31] && last_event[0] == number && last_event[1] == number;
+  endfunction
+
+  task automatic bounded_hold(input bit tower_strict);
+    bounded_hold_steps(tower_strict);
+    bounded_holds_done++;
+  endtask
+
+  task automatic bounded_hold_steps(input bit tower_strict);
+    logic [7:0] begun_before;
+    logic [7:0] begun_after;
+    logic [7:0] stopping;
+    logic [31:0] status;
+    int asked_at;
+    int waited;
+    bit found;
+    bounded_holds++;
+    if (!tower_strict)
+      blocked_holds++;
+    begun_before = newest_begun();
+    write_expect(CONTROL, 32'h2, 4'hF, OKAY, "hold with a bound");
+    asked_at = cycle;
+    begun_after = newest_begun();
+    $display("note: bounded hold at cycle %0d, newest event begun %0d (%0d when written), last words %0d/%0d/%0d",
+             cycle, begun_after, begun_before, accepted_lasts[0], accepted_lasts[1], accepted_lasts[2]);
+
+    // the stopping event is the newest begun while the write was served
+    found = 1'b0;
+    stopping = begun_after;
+    for (waited = 0; waited < STOP_WAIT && !found; waited++) begin
+      if (hits_stopped_at(begun_before) && last_decision_event == begun_before && decisions_seen > 0) begin
+        found = 1'b1;
+        stopping = begun_before;
+      end else if (hits_stopped_at(begun_after) && last_decision_event == begun_after && decisions_seen > 0) begin
+        found = 1'b1;
+        stopping = begun_after;
+      end else begin
+        @(negedge clk_core);
+      end
+    end
+    if (!found) begin
+      fail($sformatf("hold written with event %0d begun: hits and decisions did not stop there (%0d/%0d, decision %0d)",
+                     begun_after, last_event[0], last_event[1], last_decision_event));
+      withdraw_hold();
+      return;
+    end
+
+    while (cycle < asked_at + HELD_BOUND || cycle < last_decision_cycle + HELD_BOUND)
+      @(negedge clk_core);
+    if (event_ahead(newest_begun(), begun_after)) begin
+      fail($sformatf("a stream took a word of event %0d after the stopping event %0d (last words %h, %h, %h)",
+                     newest_begun(), stopping, last_accepted[0], last_accepted[1], last_accepted[2]));
+      withdraw_hold();
+      return;
+    end
+    read_expect(STATUS, OKAY, "STATUS after the stopping event", status);
+    if (!status[HELD]) begin
+      fail($sformatf("HELD clear %0d cycles after the decision of stopping event %0d, %0d after the hold (STATUS %h)",
+                     cycle - last_decision_cycle, stopping, cycle - asked_at, status));
+      withdraw_hold();
+      return;
+    end
+    expect_stopped = 1'b1;
+    if (tower_strict ? !(last_accepted[2][31] && last_event[2] == stopping)
+                     : !(last_accepted[2][31] && !event_ahead(last_event[2], stopping)))
+      fail($sformatf("held at event %0d with the tower stream at word %h of event %0d", stopping,
+                     last_accepted[2], last_event[2]));
+    $display("note: held after event %0d at cycle %0d", stopping, cycle);
+    repeat (20) @(negedge clk_core);
+    if (!hits_stopped_at(stopping) || last_decision_event != stopping)
+      fail($sformatf("held at event %0d, but the streams or decisions moved on", stopping));
+    expect_stopped = 1'b0;
+    write_expect(CONTROL, 32'h0, 4'hF, OKAY, "release after a bounded hold");
+    wait_status(HELD, 1'b0, "release after a bounded hold");
+  endtask
+
+  task automatic withdraw_hold();
+    write_expect(CONTROL, 32'h0, 4'hF, OKAY, "hold withdrawn after a missed bound");
+    wait_status(HELD, 1'b0, "hold withdrawn after a missed bound");
+  endtask
+
+  // bist_en sampled high at three edges, then a BIST write sampled with it
+  // low, at the same edge (lag 0) or one edge later (lag 1); the word is
+  // restored if it changed, so that later decisions keep their mask
+  task automatic bist_write_with_enable_low(input int word, input int lag);
+    logic [12:0] address;
+    logic [31:0] original;
+    logic [31:0] data;
+    address = MASK_BASE + 13'(word * 4);
+    read_expect(address, OKAY, "mask read before a BIST write with bist_en low", original);
+    @(negedge clk_core);
+    bist_en = 1'b1;
+    bist_expected_active = 1'b1;
+    repeat (3) @(negedge clk_core);
+    bist_en = 1'b0;
+    repeat (lag) @(negedge clk_core);
+    bist_sel = 4'd0;
+    bist_addr = 8'(word);
+    bist_din = ~original;
+    bist_bm = 32'hFFFF_FFFF;
+    bist_men = 1'b1;
+    bist_wen = 1'b1;
+    bist_ren = 1'b0;
+    @(negedge clk_core);
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    bist_expected_active = 1'b0;
+    repeat (8) @(negedge clk_core);
+    read_expect(address, OKAY, "mask read after a BIST write with bist_en low", data);
+    if (data != original) begin
+      fail($sformatf("BIST write sampled %0d edges after bist_en went low changed mask word %0d from %h to %h",
+                     lag, word, original, data));
+      write_expect(address, original, 4'hF, OKAY, "mask restore");
+    end
+  endtask
+
+  // scenario action 0x14, on the tower stream inside the stopping event's
+  // tower event: the hold is written there, and the rest of that tower event
+  // is offered only once HELD is set, so that it waits at the port while held
+  localparam logic [12:0] TOWER_ERRORS = 13'h020;
+  int partial_hold_requests = 0;
+  int partial_holds = 0;
+  bit partial_hold_offer = 1'b0;
+
+  task automatic partial_tower_wait();
+    partial_hold_requests++;
+    wait (partial_hold_offer);
+    partial_hold_offer = 1'b0;
+  endtask
+
+  task automatic partial_tower_hold();
+    bit resumed;
+    partial_tower_hold_steps(resumed);
+    if (!resumed) begin
+      partial_hold_offer = 1'b1;
+      bounded_holds_done++;
+    end
+  endtask
+
+  task automatic partial_tower_hold_steps(output bit resumed);
+    logic [7:0] stopping;
+    logic [31:0] status;
+    logic [31:0] errors_held;
+    logic [31:0] errors_after;
+    int asked_at;
+    int tower_words_held;
+    int tower_lasts_held;
+    int decisions_held;
+    int waited;
+    resumed = 1'b0;
+    partial_holds++;
+    stopping = newest_begun();
+    if (last_accepted[2][31] || stopping != last_event[2] + 8'd1)
+      fail($sformatf("hold inside a tower event, but the tower stream is at word %h", last_accepted[2]));
+    write_expect(CONTROL, 32'h2, 4'hF, OKAY, "hold inside a partly accepted tower event");
+    asked_at = cycle;
+    $display("note: hold at cycle %0d with %0d words of tower event %0d accepted, last words %0d/%0d/%0d", cycle,
+             event_words[2], stopping, accepted_lasts[0], accepted_lasts[1], accepted_lasts[2]);
+
+    waited = 0;
+    while (!(hits_stopped_at(stopping) && last_decision_event == stopping) && waited < STOP_WAIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= STOP_WAIT) begin
+      fail($sformatf("hold inside tower event %0d: hits and decisions did not stop there (%0d/%0d, decision %0d)",
+                     stopping, last_event[0], last_event[1], last_decision_event));
+      withdraw_hold();
+      return;
+    end
+    while (cycle < asked_at + HELD_BOUND || cycle < last_decision_cycle + HELD_BOUND)
+      @(negedge clk_core);
+    read_expect(STATUS, OKAY, "STATUS with the stopping event's tower event partly in", status);
+    if (!status[HELD]) begin
+      fail($sformatf("HELD clear %0d cycles after the decision of stopping event %0d, its tower event partly in (STATUS %h)",
+                     cycle - last_decision_cycle, stopping, status));
+      withdraw_hold();
+      return;
+    end
+
+    // the rest of the tower event waits at the port
+    expect_stopped = 1'b1;
+    tower_words_held = accepted_words[2];
+    tower_lasts_held = accepted_lasts[2];
+    read_expect(TOWER_ERRORS, OKAY, "TOWER_ERRORS while held", errors_held);
+    partial_hold_offer = 1'b1;
+    repeat (30) @(negedge clk_core);
+    if (!source_valid[2])
+      fail("the rest of the stopping event's tower event is not offered while held");
+    if (accepted_words[2] != tower_words_held || !hits_stopped_at(stopping) || last_decision_event != stopping)
+      fail($sformatf("held at event %0d, but the streams or decisions moved on", stopping));
+    expect_stopped = 1'b0;
+    decisions_held = decisions_seen;
+    write_expect(CONTROL, 32'h0, 4'hF, OKAY, "release with a tower event partly in");
+    wait_status(HELD, 1'b0, "release with a tower event partly in");
+
+    // the rest is taken as a tower event of its own, and the next decision
+    // discards it and counts it
+    waited = 0;
+    while (accepted_lasts[2] == tower_lasts_held && waited < STOP_WAIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= STOP_WAIT) begin
+      fail("the rest of the stopping event's tower event was not taken after the release");
+      return;
+    end
+    bounded_holds_done++;
+    resumed = 1'b1;
+    waited = 0;
+    while (decisions_seen == decisions_held && waited < STOP_WAIT) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    repeat (4) @(negedge clk_core);
+    read_expect(TOWER_ERRORS, OKAY, "TOWER_ERRORS after the release", errors_after);
+    if (errors_after != errors_held + 32'd1)
+      fail($sformatf("TOWER_ERRORS rose by %0d over the first decision after the release, expected 1 for the rest of tower event %0d",
+                     errors_after - errors_held, stopping));
+  endtask
+
+  // BIST mode with the hold still asked, bist_en low for exactly one cycle,
+  // and a BIST write sampled at the next edge with bist_en high again; BIST
+  // mode ended at the low sample, so the write must not reach the macro
+  task automatic bist_write_after_enable_blip(input int word);
+    logic [12:0] address;
+    logic [31:0] original;
+    logic [31:0] data;
+    logic [31:0] status;
+    address = MASK_BASE + 13'(word * 4);
+    read_expect(address, OKAY, "mask read before a bist_en blip", original);
+    @(negedge clk_core);
+    bist_en = 1'b1;
+    bist_expected_active = 1'b1;
+    repeat (3) @(negedge clk_core);
+    read_expect(STATUS, OKAY, "STATUS before a bist_en blip", status);
+    if (!status[BIST_ACTIVE] || !status[HELD])
+      fail($sformatf("BIST mode not active before a bist_en blip (STATUS %h)", status));
+    @(negedge clk_core);
+    bist_en = 1'b0;
+    @(negedge clk_core);
+    bist_en = 1'b1;
+    bist_sel = 4'd0;
+    bist_addr = 8'(word);
+    bist_din = ~original;
+    bist_bm = 32'hFFFF_FFFF;
+    bist_men = 1'b1;
+    bist_wen = 1'b1;
+    bist_ren = 1'b0;
+    @(negedge clk_core);
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    repeat (6) @(negedge clk_core);
+    bist_read_check(4'd0, 8'(word), original, "BIST read after a bist_en blip");
+    @(negedge clk_core);
+    bist_en = 1'b0;
+    bist_expected_active = 1'b0;
+    repeat (6) @(negedge clk_core);
+    read_expect(address, OKAY, "mask read after a bist_en blip", data);
+    if (data != original) begin
+      fail($sformatf("BIST write sampled with bist_en high again after one low cycle changed mask word %0d from %h to %h",
+                     word, original, data));
+      write_expect(address, original, 4'hF, OKAY, "mask restore");
+    end
+  endtask
+
+  // core reset falling a set number of clk_core cycles after an AXI
+  // handshake, on both clk_axi phases; each access is run after zero and
+  // after one extra read, so that it carries each request tag
+  bit phase_reset_released = 1'b0;
+  int phase_resets = 0;
+
+  task automatic reset_after_handshake(input int delay);
+    phase_reset_released = 1'b0;
+    phase_resets++;
+    fork
+      begin
+        repeat (delay) @(negedge clk_core);
+        rst_core_n = 1'b0;
+        core_reset_bookkeeping();
+        repeat (CORE_RESET_CYCLES) @(negedge clk_core);
+        rst_core_n = 1'b1;
+        phase_reset_released = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic id_read_across_reset(input int delay, input int extra);
+    logic [31:0] data;
+    logic [1:0] response;
+    int waited;
+    repeat (extra) read_value(ID, ID_VALUE, "ID read ahead of a core reset");
+    axi_align();
+    axi_araddr = ID;
+    axi_arvalid = 1'b1;
+    waited = 0;
+    while (!axi_arready) begin
+      axi_tick();
+      if (++waited > AXI_TIMEOUT) begin
+        fail("ID read before a core reset not accepted");
+        axi_arvalid = 1'b0;
+        return;
+      end
+    end
+    axi_tick();
+    axi_arvalid = 1'b0;
+    read_waiting = 1'b1;
+    reset_after_handshake(delay);
+    axi_read_finish(ID, data, response);
+    if (response == OKAY && data != ID_VALUE)
+      fail($sformatf("ID read accepted %0d cycles before rst_core_n fell (extra reads %0d) gave OKAY with %h",
+                     delay, extra, data));
+    else if (response != OKAY && response != SLVERR)
+      fail($sformatf("ID read accepted %0d cycles before rst_core_n fell gave %s", delay,
+                     response_name(response)));
+    wait (phase_reset_released);
+    first_access_after_reset("core reset after an ID read");
+  endtask
+
+  task automatic mask_write_across_reset(input int delay, input int extra);
+    localparam int WORD = 254;
+    logic [12:0] address;
+    logic [31:0] original;
+    logic [31:0] pattern;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [1:0] response;
+    bit accepted;
+    address = MASK_BASE + 13'(WORD * 4);
+
+    // every step is a fixed number of requests, so that the tag follows extra
+    write_expect(CONTROL, 32'h2, 4'hF, OKAY, "hold before a mask write across a core reset");
+    repeat (40) @(negedge clk_core);
+    read_expect(STATUS, OKAY, "STATUS before a mask write across a core reset", status);
+    if (!status[HELD])
+      fail($sformatf("not held 40 cycles after a hold with idle streams (STATUS %h)", status));
+    read_expect(address, OKAY, "mask read before a core reset", original);
+    repeat (extra) read_value(ID, ID_VALUE, "ID read ahead of a core reset");
+    pattern = original ^ 32'h5A5A_A5A5;
+    axi_write_start(address, pattern, 4'hF, accepted);
+    if (!accepted)
+      return;
+    reset_after_handshake(delay);
+    axi_write_finish(address, response);
+    wait (phase_reset_released);
+    first_access_after_reset("core reset after a mask write");
+
+    write_expect(CONTROL, 32'h2, 4'hF, OKAY, "hold after a mask write across a core reset");
+    repeat (40) @(negedge clk_core);
+    read_expect(STATUS, OKAY, "STATUS after a mask write across a core reset", status);
+    if (!status[HELD])
+      fail($sformatf("not held 40 cycles after a hold with idle streams (STATUS %h)", status));
+    read_expect(address, OKAY, "mask read after a core reset", data);
+    if (response == OKAY && data != pattern)
+      fail($sformatf("mask write %0d cycles before rst_core_n fell (extra reads %0d): OKAY, word %h, written %h",
+                     delay, extra, data, pattern));
+    else if (response == SLVERR && data != pattern && data != original)
+      fail($sformatf("mask write across a core reset gave SLVERR and left %h, neither %h nor %h", data, original,
+                     pattern));
+    else if (response != OKAY && response != SLVERR)
+      fail($sformatf("mask write accepted %0d cycles before rst_core_n fell gave %s", delay,
+                     response_name(response)));
+    write_expect(address, original, 4'hF, OKAY, "mask restore after a core reset");
+    write_expect(CONTROL, 32'h0, 4'hF, OKAY, "release after a mask write across a core reset");
+    repeat (40) @(negedge clk_core);
+    read_expect(STATUS, OKAY, "STATUS after a release", status);
+    if (status[HELD])
+      fail($sformatf("still held 40 cycles after a release (STATUS %h)", status));
+  endtask
+
+  task automatic core_reset_phase_sweep();
+    $display("note: core resets after ID reads and mask writes at cycle %0d", cycle);
+    for (int delay = 1; delay <= 4; delay++)
+      for (int extra = 0; extra < 2; extra++)
+        id_read_across_reset(delay, extra);
+    for (int delay = 3; delay <= 6; delay++)
+      for (int extra = 0; extra < 2; extra++)
+        mask_write_across_reset(delay, extra);
+    read_value(EVENTS, 32'h0, "EVENTS after the core reset sweep");
+  endtask
+
+  localparam logic [12:0] MASKED_HITS = 13'h024;
+
+  task automatic control_end_checks();
+    if (test_name == "empty_plane")
+      read_value(MASKED_HITS, 32'(masked_words), "MASKED_HITS against the written mask");
+    if (test_name == "hold_bist" && (bounded_holds == blocked_holds || blocked_holds == 0))
+      fail("the bounded holds did not run");
+    if (test_name == "axi_reset" && phase_resets == 0)
+      fail("the core resets across accesses did not run");
+    if (test_name == "hold_bist" && partial_holds == 0)
+      fail("the hold inside a partly accepted tower event did not run");
   endtask
 
   task automatic readout_reset();
@@ -1742,6 +2379,7 @@ module mmt_tb;
         fail($sformatf("hit_dn_ready never dropped with %0d events queued", DESCRIPTOR_DEPTH));
     end
     check_counters();
+    control_end_checks();
     if (test_name == "workload")
       workload_figures();
     if (test_name == "axi_reset" && !core_reset_access_done) begin
@@ -1799,6 +2437,10 @@ module mmt_tb;
         commit_group();
       if (hold_requests > marker_holds)
         marker_hold();
+      if (bounded_hold_kinds.size() != 0)
+        bounded_hold(bounded_hold_kinds.pop_front());
+      if (partial_hold_requests > partial_holds)
+        partial_tower_hold();
       if (source_at_marker != 3'b000 && (source_at_marker | source_done) == 3'b111)
         marker_core_reset();
       test_actions();

@@ -792,6 +792,368 @@ def full_track(generator, number, up_full=True, fraction=None, avoid=True, sprea
             return event
 
 
+# stream timing cases
+
+HELD_WORD = 0x20
+IDLE = 0x21
+BARRIER = 0x22
+
+
+def idle_until(source, t):
+    """Keeps a stream idle until cycle t, beyond the 253 cycles that one word's gap holds."""
+    wait = t - source.time - 1
+    if wait > 0xFD:
+        source.marker(IDLE | wait << 8)
+        source.time += wait
+
+
+def hold_word(source, number, offset):
+    """The next word waits until cycle T + offset of the event number, T measured by the bench."""
+    source.marker(HELD_WORD | offset << 8 | (number & 0xFF) << 16)
+
+
+def quiet(traffic, gap):
+    """Every stream waits for the others to reach this point and then idles for gap cycles,
+    so that back-pressure in earlier traffic does not shift the streams against each other.
+    Returns the first cycle after the gap."""
+    end = max(source.time for source in traffic.streams()) + gap
+    for source in traffic.streams():
+        source.marker(BARRIER | gap << 8)
+        source.time = end
+    return end + 1
+
+
+def single_track(generator, number):
+    """One hit on every plane of both streams, clear of dead strips."""
+    physics = generator.physics
+    while True:
+        a, b = generator.beam(spread=500, divergence=0.25)
+        fraction = generator.fraction(0.3)
+        b_dn = b + physics.bend(a, b, fraction)
+        if physics.clean(0, a, b) and physics.clean(1, a, b_dn):
+            plain = {"avoid_dead": True}
+            return generator.track(number, a, b, fraction, up=plain, dn=plain, shuffle=True)
+
+
+def allow_overflow(traffic, registers_list, numbers, first, flags):
+    """Flags the decisions from index first on whose events are in numbers."""
+    for k, decision in enumerate(run_segments(traffic, registers_list)):
+        if k >= first and decision.event in numbers and not decision.realign:
+            flags[k] = OVERFLOW_ALLOWED
+
+
+def close_events(generator, traffic, number):
+    """Events closer than the loaders' pace, none with a tower event. Returns the next
+    number and the numbers whose decisions may be overflows."""
+    overflow = set()
+
+    # single-hit events offered 5 cycles apart, spaced 8 apart by the shared mask lookup
+    t = quiet(traffic, 300)
+    for k in range(40):
+        event = single_track(generator, number)
+        traffic.put(0, hit_words(event.up, number), t)
+        traffic.put(1, hit_words(event.dn, number), t)
+        if k:
+            overflow.add(number)
+        t += 5
+        number = (number + 1) & 0xFF
+
+    # one downstream hit against an empty upstream word, last words 5 cycles apart
+    t = quiet(traffic, 400)
+    for k in range(30):
+        traffic.put(0, hit_words([], number), t)
+        traffic.put(1, hit_words([(k % 4, 1000 + 44 * k)], number), t)
+        if k:
+            overflow.add(number)
+        t += 5
+        number = (number + 1) & 0xFF
+
+    # full events on both streams as fast as they are taken
+    t = quiet(traffic, 400)
+    for k in range(30):
+        event = full_track(generator, number)
+        traffic.put(0, hit_words(event.up, number), max(t, traffic.up.time + 1))
+        traffic.put(1, hit_words(event.dn, number), max(t, traffic.dn.time + 1))
+        if k:
+            overflow.add(number)
+        number = (number + 1) & 0xFF
+
+    # the upstream stream lost the first events and sends its next one before their last
+    # words, so that each discard is due 76 cycles after its own last word
+    for lost in (4, 6, 8, 10, 12, 14):
+        t = quiet(traffic, 400)
+        common = (number + lost) & 0xFF
+        event = full_track(generator, common)
+        traffic.put(0, hit_words(event.up, common), t)
+        for k in range(lost):
+            traffic.put(1, hit_words(full_track(generator, number).dn, number), max(t, traffic.dn.time + 1))
+            number = (number + 1) & 0xFF
+        traffic.put(1, hit_words(event.dn, common), traffic.dn.time + 1)
+        overflow.add(common)
+        number = (common + 1) & 0xFF
+    return number, overflow
+
+
+def dense_events(generator, traffic, number):
+    """Events offered on both hit streams with no idle cycle: empty events and one-hit events one
+    per cycle, then three-hit events back to back, none with a tower event. Returns the next number
+    and the numbers whose decisions may be overflows."""
+    physics = generator.physics
+    rng = generator.rng
+    overflow = set()
+
+    def clean_hit(side, plane):
+        while True:
+            position = rng.randrange(POSITION_MAX + 1)
+            if not physics.dead(side, plane, position):
+                return plane, position
+
+    runs = [
+        [([], []) for _ in range(48)],
+        [([clean_hit(0, k % 4)], [clean_hit(1, (k + 1) % 4)]) for k in range(40)],
+    ]
+    tracks = []
+    for k in range(24):
+        event = single_track(generator, 0)
+        tracks.append(([h for h in event.up if h[0] != k % 4], [h for h in event.dn if h[0] != (k + 2) % 4]))
+    runs.append(tracks)
+    for run in runs:
+        t = quiet(traffic, 300)
+        for k, (up, dn) in enumerate(run):
+            traffic.put(0, hit_words(up, number), max(t, traffic.up.time + 1))
+            traffic.put(1, hit_words(dn, number), max(t, traffic.dn.time + 1))
+            if k:
+                overflow.add(number)
+            number = (number + 1) & 0xFF
+    return number, overflow
+
+
+def late_tower_events(generator, traffic, number):
+    """Tower events whose last word is held back to T + 41 to T + 45, four behind full
+    events and one behind a single-hit event. Returns the next number."""
+    offsets = (41, 42, 43, 45)
+    events = [(full_track(generator, (number + k) & 0xFF), offset) for k, offset in enumerate(offsets)]
+    events.append((single_track(generator, (number + 4) & 0xFF), 41))
+    for event, offset in events:
+        t = quiet(traffic, 150)
+        traffic.put(2, event.towers[:-1], t)
+        hold_word(traffic.tower, event.number, offset)
+        real_t = traffic.event(event, t + 60, up_lead=8, skip=(2,))
+        traffic.late[-1].add(traffic.tower_count())
+        traffic.put(2, event.towers[-1:], traffic.tower.time + 1)
+        traffic.tower.time = real_t + offset
+    return (number + len(events)) & 0xFF
+
+
+def tower_discard_ahead(generator, traffic, number):
+    """Full events A and B, B's last words 40 cycles after A's. A's tower event is late and
+    ends close to B's fit result, with B's tower event behind it. Returns the next number
+    and the numbers of the B events."""
+    seconds = set()
+    for offset in (68, 69, 70):
+        first = full_track(generator, number)
+        second = full_track(generator, (number + 1) & 0xFF)
+        t = quiet(traffic, 200)
+        traffic.put(2, first.towers[:-1], t)
+        hold_word(traffic.tower, second.number, offset)
+        real_t = t + 80
+        for event in (first, second):
+            traffic.put(0, hit_words(event.up, event.number), real_t - 23)
+            traffic.put(1, hit_words(event.dn, event.number), real_t - 15)
+            real_t += 40
+        real_t -= 40
+        traffic.late[-1].add(traffic.tower_count())
+        traffic.put(2, first.towers[-1:], traffic.tower.time + 1)
+        traffic.tower.time = real_t + offset
+        traffic.late[-1].add(traffic.tower_count())
+        traffic.put(2, second.towers, real_t + offset + 1)
+        seconds.add(second.number)
+        number = (number + 2) & 0xFF
+    return number, seconds
+
+
+def skewed_streams(generator, traffic, number):
+    """Four events 60 cycles apart on each hit stream, the second stream 668 to 1197 cycles
+    behind the first, and the tower events with the second. Returns the next number."""
+    for leader, skew in ((0, 668), (1, 790), (0, 920), (1, 1045), (0, 1197)):
+        follower = 1 - leader
+        events = [single_track(generator, (number + k) & 0xFF) for k in range(4)]
+        t = quiet(traffic, 200)
+        for k, event in enumerate(events):
+            traffic.put(leader, hit_words((event.up, event.dn)[leader], event.number), t + 60 * k)
+        for index in (follower, 2):
+            idle_until(traffic.streams()[index], t + skew - 60)
+        for k, event in enumerate(events):
+            real_t = traffic.put(follower, hit_words((event.up, event.dn)[follower], event.number),
+                                 t + skew + 60 * k)
+            traffic.put(2, event.towers, real_t - 54)
+        number = (number + 4) & 0xFF
+    return number
+
+
+# event control and matcher edges
+
+HELD_EXACT = 0x23
+
+
+def hold_word_exactly(source, number, offset):
+    """As hold_word, and the bench fails unless the word is accepted exactly at T + offset."""
+    source.marker(HELD_EXACT | offset << 8 | (number & 0xFF) << 16)
+
+
+def mip_track(generator, number, full=True):
+    """A track whose decision shows its tower event: a candidate with mip set."""
+    while True:
+        event = full_track(generator, number) if full else single_track(generator, number)
+        decision = single_decision(generator.physics, number, event.up, event.dn, event.towers)
+        if decision.candidate and decision.mip:
+            return event
+
+
+def unfittable_track(generator, number):
+    """A full downstream side against upstream hits on planes 0 and 1 only."""
+    event = full_track(generator, number)
+    event.up = [(plane, x) for plane, x in event.up if plane < 2]
+    return event
+
+
+def skip_then_fit(generator, traffic, number):
+    """Events that event control takes or discards in mid-load, each followed by a fitted event
+    that is queued behind it or streams in after the skip. Returns the next number and the
+    numbers whose decisions may be overflows."""
+    overflow = set()
+
+    # not fitted for two empty upstream planes, then a full event queued right behind or
+    # arriving 10 to 30 cycles after the skip
+    for gap in (0, 5, 10, 16, 24, 30):
+        first = unfittable_track(generator, number)
+        second = mip_track(generator, (number + 1) & 0xFF)
+        t = quiet(traffic, 150) + 80
+        real_t = traffic.event(first, t, up_lead=4, tower_end=-20)
+        traffic.event(second, real_t + gap + 16, up_lead=gap % 7, tower_end=-15)
+        number = (number + 2) & 0xFF
+
+    # the downstream half is discarded by realignment in mid-load, and the common event follows
+    for gap in (0, 12, 24):
+        lost = full_track(generator, number)
+        common = mip_track(generator, (number + 1) & 0xFF, full=False)
+        t = quiet(traffic, 150) + 80
+        lost_t = traffic.put(1, hit_words(lost.dn, number), t)
+        traffic.event(common, lost_t + gap + 6, up_lead=3, tower_end=-20)
+        number = (number + 2) & 0xFF
+
+    # three full events back to back: the first is fitted, the second overflowed once
+    # loaded, and the third, queued meanwhile, is overflowed before its load from the
+    # loaders' remaining count; a full event 48 cycles later must be fitted
+    for lead in (0, 6):
+        t = quiet(traffic, 150)
+        for k in range(3):
+            event = full_track(generator, number)
+            traffic.put(0, hit_words(event.up, number), max(t - lead, traffic.up.time + 1))
+            traffic.put(1, hit_words(event.dn, number), max(t, traffic.dn.time + 1))
+            if k:
+                overflow.add(number)
+            number = (number + 1) & 0xFF
+        last_t = max(traffic.up.time, traffic.dn.time)
+        event = mip_track(generator, number)
+        traffic.event(event, last_t + 48, up_lead=lead, tower_end=-10)
+        number = (number + 1) & 0xFF
+    return number, overflow
+
+
+def stale_stamps(generator, traffic, number):
+    """One hit stream sends twelve events 95 cycles apart, the other sends them 96 apart
+    from 1,016 cycles later, so that the early stream's descriptors have queued 1,016 to
+    1,027 cycles when their events are paired. Each tower event's last word is accepted
+    exactly at T + 41, so an event taken as younger than its later last word keeps its
+    tower event. Returns the next number."""
+    for leader, skew in ((0, 1016), (1, 1018)):
+        follower = 1 - leader
+        events = [mip_track(generator, (number + k) & 0xFF, full=False) for k in range(12)]
+        t = quiet(traffic, 200)
+        for k, event in enumerate(events):
+            traffic.put(leader, hit_words((event.up, event.dn)[leader], event.number), t + 95 * k)
+        for index in (follower, 2):
+            idle_until(traffic.streams()[index], t + skew - 100)
+        for k, event in enumerate(events):
+            end = t + skew + 96 * k
+            traffic.put(2, event.towers[:-1], end - 50)
+            hold_word_exactly(traffic.tower, event.number, 41)
+            real_t = traffic.put(follower, hit_words((event.up, event.dn)[follower], event.number), end)
+            traffic.late[-1].add(traffic.tower_count())
+            traffic.put(2, event.towers[-1:], traffic.tower.time + 1)
+            traffic.tower.time = real_t + 41
+        number = (number + 12) & 0xFF
+
+    # An event's age is taken when its descriptor reaches the head of the queue. Two empty
+    # events a cycle apart on each stream, the second stream 1,019 to 1,024 cycles behind:
+    # the early stream's second descriptor reaches the head over 1,021 cycles old, just
+    # before its pair arrives, and its tower event ends exactly at T + 41.
+    for k, skew in enumerate((1019, 1020, 1021, 1022, 1023, 1024)):
+        leader = k % 2
+        follower = 1 - leader
+        towers = [tower_words(pedestal(generator.rng), (number + j) & 0xFF) for j in range(2)]
+        t = quiet(traffic, 200)
+        for j in range(2):
+            traffic.put(leader, hit_words([], (number + j) & 0xFF), t + j)
+        for index in (follower, 2):
+            idle_until(traffic.streams()[index], t + skew - 120)
+        traffic.put(2, towers[0], t + skew - 110)
+        traffic.put(2, towers[1][:-1], traffic.tower.time + 1)
+        hold_word_exactly(traffic.tower, number + 1, 41)
+        for j in range(2):
+            real_t = traffic.put(follower, hit_words([], (number + j) & 0xFF), t + skew + j)
+        traffic.late[-1].add(traffic.tower_count())
+        traffic.put(2, towers[1][-1:], traffic.tower.time + 1)
+        traffic.tower.time = real_t + 41
+        number = (number + 2) & 0xFF
+    return number
+
+
+def tower_deadline_edges(generator, traffic, number):
+    """Last tower words accepted exactly at T + 40 (in time) and T + 41 (late), behind full
+    and single-track events; tower events completed about 68 to 82 cycles before T of a full
+    event; and full events whose tickets meet bad tower events behind them until their last
+    issue cycle. Returns the next number and the numbers whose decisions may be overflows."""
+    for offset, full in ((40, True), (41, True), (40, False), (41, False), (40, True), (41, True)):
+        event = mip_track(generator, number, full)
+        t = quiet(traffic, 150)
+        traffic.put(2, event.towers[:-1], t)
+        hold_word_exactly(traffic.tower, number, offset)
+        real_t = traffic.event(event, t + 60, up_lead=8, skip=(2,))
+        if offset > 40:
+            traffic.late[-1].add(traffic.tower_count())
+        traffic.put(2, event.towers[-1:], traffic.tower.time + 1)
+        traffic.tower.time = real_t + offset
+        number = (number + 1) & 0xFF
+
+    for early in (60, 64, 69, 74):
+        event = mip_track(generator, number)
+        t = quiet(traffic, 150)
+        traffic.put(2, event.towers, t)
+        traffic.event(event, t + 44 + early, up_lead=8, skip=(2,))
+        number = (number + 1) & 0xFF
+
+    # full events A and B, B's last words 40 cycles after A's, neither with a tower event of its
+    # own; five bad tower events numbered between them come one a cycle from T_B + first_behind
+    seconds = set()
+    for first_behind in (64, 65, 66):
+        first = full_track(generator, number)
+        second = full_track(generator, (number + 6) & 0xFF)
+        real_t = quiet(traffic, 200) + 40
+        for event in (first, second):
+            traffic.put(0, hit_words(event.up, event.number), real_t - 23)
+            traffic.put(1, hit_words(event.dn, event.number), real_t - 15)
+            real_t += 40
+        hold_word(traffic.tower, second.number, first_behind)
+        behind = [tower_words([10], (number + 1 + k) & 0xFF)[0] for k in range(5)]
+        traffic.put(2, behind, traffic.tower.time + 1)
+        traffic.tower.time = real_t - 40 + first_behind + 4
+        seconds.add(second.number)
+        number = (number + 7) & 0xFF
+    return number, seconds
+
+
 def case_burst():
     rng = random.Random(303)
     setup = base_setup(3)
@@ -843,6 +1205,22 @@ def case_burst():
     end = realign_t + 200
     traffic.put(2, tower_words([20] * model.TOWERS, next_number), end - 10 - 44 * 30, spacing=29)
     traffic.put(0, hit_words([], next_number), end)
+
+    edge_generator = Generator(generator.physics, random.Random(3032))
+    first = len(run_segments(traffic, [registers_for(setup)]))
+    edge_number, overflow = skip_then_fit(edge_generator, traffic, (next_number + 1) & 0xFF)
+    edge_number = stale_stamps(edge_generator, traffic, edge_number)
+    allow_overflow(traffic, [registers_for(setup)], overflow, first, flags)
+
+    first = len(run_segments(traffic, [registers_for(setup)]))
+    close_generator = Generator(generator.physics, random.Random(3031))
+    number, overflow = close_events(close_generator, traffic, edge_number)
+    allow_overflow(traffic, [registers_for(setup)], overflow, first, flags)
+
+    first = len(run_segments(traffic, [registers_for(setup)]))
+    _, overflow = dense_events(Generator(generator.physics, random.Random(3032)), traffic, number)
+    allow_overflow(traffic, [registers_for(setup)], overflow, first, flags)
+
     return finish("burst", setup, traffic, [registers_for(setup)], flags=flags)
 
 
@@ -883,7 +1261,16 @@ def case_worst_latency():
         traffic.put(2, event.towers, real_t - 50)
         t = real_t + 150
         number += 1
-    return finish("worst_latency", setup, traffic, [registers_for(setup)])
+
+    late_generator = Generator(physics, random.Random(4041))
+    number = late_tower_events(late_generator, traffic, number)
+    _, seconds = tower_discard_ahead(late_generator, traffic, number)
+    flags = {}
+    allow_overflow(traffic, [registers_for(setup)], seconds, 0, flags)
+    first = len(run_segments(traffic, [registers_for(setup)]))
+    _, seconds = tower_deadline_edges(late_generator, traffic, (number + 6) & 0xFF)
+    allow_overflow(traffic, [registers_for(setup)], seconds, first, flags)
+    return finish("worst_latency", setup, traffic, [registers_for(setup)], flags=flags)
 
 
 def case_upstream_tracks():
@@ -925,6 +1312,8 @@ def case_upstream_tracks():
         t = real_t + (48 if single else 52)
         previous = choice
         number += 1
+
+    skewed_streams(Generator(physics, random.Random(5051)), traffic, number)
     return finish("upstream_tracks", setup, traffic, [registers_for(setup)])
 
 
@@ -996,6 +1385,7 @@ def case_empty_plane():
         real_t = traffic.event(event, t, up_lead=rng.randint(0, 10))
         t = real_t + 70
         number += 1
+    empty_bit_events(generator, random.Random(6060), traffic, number, t)
     return finish("empty_plane", setup, traffic, [registers_for(setup)])
 
 
@@ -1195,6 +1585,8 @@ def case_hold_bist():
             tower_end = 31 + tower_end // 4
         t = traffic.event(event, t, leads[0], leads[1], tower_end=tower_end) + 75
         number += 1
+    number = hold_scenarios(generator, random.Random(1113), traffic, number)
+    partial_tower_hold(Generator(physics, random.Random(1114)), traffic, number)
     return finish("hold_bist", setup, traffic, [registers_for(setup)])
 
 
@@ -1350,6 +1742,191 @@ def case_map_edges():
     post = second.post_reset()
     registers = [registers_for(first), registers_after_reset(registers_for(first), post)]
     return finish("map_edges", first, traffic, registers, post_cfg=post)
+
+
+# holds with a bound on HELD, and hit words with the empty bit
+
+BOUNDED_HOLD = 0x11
+BLOCKED_HOLD = 0x12
+HOLD_DONE = 0x13
+
+
+def open_words(hits, number, empty_bit=()):
+    """One word per hit, none of them last, then an empty last word; hits listed in empty_bit get bit 30."""
+    words = [plane << 28 | position << 16 | (1 << 30 if k in empty_bit else 0)
+             for k, (plane, position) in enumerate(hits)]
+    return words + [1 << 31 | 1 << 30 | number & 0xFF]
+
+
+def single_decision(physics, number, up, dn, towers):
+    config = physics.config
+    sides = [model.ingest(model.HitEvent(number, hits), side, config) for side, hits in enumerate((up, dn))]
+    tower = model.TowerEvent(number, [w & 0xFFF for w in towers], True)
+    return model.decide(number, sides[0], sides[1], tower, False, config, 0)
+
+
+def empty_bit_events(generator, rng, traffic, number, t):
+    """Events whose hit words have bit 30 set without last; such a word is a hit like any other."""
+    physics = generator.physics
+    for side, plane in ((0, 1), (1, 2), (0, 3), (1, 0), (1, None)):
+        while True:
+            a, b = generator.beam(spread=450, divergence=0.2)
+            b_dn = b + physics.bend(a, b, generator.fraction(0.5))
+            if not (physics.clean(0, a, b) and physics.clean(1, a, b_dn)):
+                continue
+            hits = [[(p, round(x)) for p, x in enumerate(line(a, b, Z_UP))],
+                    [(p, round(x)) for p, x in enumerate(line(a, b_dn, Z_DN))]]
+            towers = tower_words(generator.towers(a, b_dn), number)
+            kept = single_decision(physics, number, hits[0], hits[1], towers)
+            if plane is None:
+                break
+            dropped = [list(h) for h in hits]
+            dropped[side] = [h for h in hits[side] if h[0] != plane]
+            if kept.candidate and kept.word() != single_decision(physics, number, *dropped, towers).word():
+                break
+        for side_hits in hits:
+            rng.shuffle(side_hits)
+        if plane is None:
+            # the marked word lies on a dead strip, and is counted in MASKED_HITS
+            dead_plane = rng.randrange(4)
+            position = 4 * (DEAD_DN[dead_plane] + rng.randrange(DEAD_WIDTH)) + rng.randrange(4)
+            assert physics.dead(1, dead_plane, position)
+            marked = rng.randrange(5)
+            hits[1].insert(marked, (dead_plane, position))
+        else:
+            marked = [p for p, _ in hits[side]].index(plane)
+        words = [open_words(hits[k], number, (marked,) if k == side else ()) for k in range(2)]
+        ends = [traffic.put(k, words[k], t - len(words[k]) + 1) for k in range(2)]
+        traffic.put(2, towers, max(ends) - 10 - len(towers) + 1)
+        t = max(ends) + 70
+        number += 1
+    return number, t
+
+
+def hold_scenarios(generator, rng, traffic, number):
+    """Holds whose HELD the bench bounds: written inside a tower event, and with the stopping event's tower
+    event blocked at the port or missing. Every stream waits after each hold until the hold is released."""
+    up, dn, tower = traffic.streams()
+    holds = 0
+
+    def after_hold():
+        # the streams resume together, so they share one time from here on
+        common = max(source.time for source in traffic.streams())
+        for source in traffic.streams():
+            source.marker(holds << 8 | HOLD_DONE)
+            source.time = common
+
+    def next_t(gap=60):
+        return max(up.time, dn.time) + gap
+
+    def normal(number, tower_end=-10):
+        event = ordinary_event(generator, number, rng)
+        traffic.event(event, next_t(), up_lead=rng.randint(0, 6), tower_end=tower_end)
+
+    # inside a full tower event that runs ahead of its hits
+    event = ordinary_event(generator, number, rng)
+    traffic.put(2, event.towers[:1], tower.time + 40)
+    tower.marker(BOUNDED_HOLD)
+    traffic.put(2, event.towers[1:], tower.time + 1)
+    traffic.event(event, tower.time + 60, up_lead=rng.randint(0, 6), skip=(2,))
+    after_hold()
+    holds += 1
+    number += 1
+    normal(number)
+    number += 1
+
+    # inside a tower event that ends early, with the next tower event right behind; the words are spaced
+    # so that the hold is pending before the early last word
+    for early in (9, 30):
+        event = ordinary_event(generator, number, rng)
+        following = ordinary_event(generator, number + 1, rng)
+        words = tower_words([w & 0xFFF for w in event.towers][:early + 1], number)
+        traffic.put(2, words[:1], tower.time + 40)
+        tower.marker(BOUNDED_HOLD)
+        traffic.put(2, words[1:], tower.time + 1, spacing=2)
+        end = tower.time
+        traffic.put(2, following.towers, tower.time + 1)
+        traffic.event(event, end + 10, up_lead=rng.randint(0, 6), skip=(2,))
+        after_hold()
+        holds += 1
+        traffic.event(following, next_t(), up_lead=rng.randint(0, 6), skip=(2,))
+        number += 2
+
+    # six empty events decided before their tower events come; five fill the tower buffer and the sixth
+    # waits at the port while the hold is written
+    first = number
+    t = next_t()
+    for k in range(6):
+        traffic.put(0, hit_words([], number), t)
+        traffic.put(1, hit_words([], number), t)
+        t += 8
+        number += 1
+    start = t + 60
+    for k in range(6):
+        if k == 5:
+            tower.marker(BLOCKED_HOLD)
+        traffic.late[-1].add(traffic.tower_count())
+        traffic.put(2, tower_words(pedestal(rng), first + k), start)
+        start = tower.time + 1
+    after_hold()
+    holds += 1
+    # an event without a tower event, whose decision drops the stale tower events before the next one
+    drain = ordinary_event(generator, number, rng)
+    traffic.event(drain, next_t(), up_lead=rng.randint(0, 6), skip=(2,))
+    number += 1
+    event = ordinary_event(generator, number, rng)
+    traffic.put(2, event.towers, tower.time + 10)
+    traffic.event(event, next_t(150), up_lead=rng.randint(0, 6), skip=(2,))
+    number += 1
+
+    # the stopping event has no tower event at all
+    event = ordinary_event(generator, number, rng)
+    traffic.event(event, next_t(), up_lead=0, dn_lead=6, skip=(2,))
+    up.marker(BLOCKED_HOLD)
+    after_hold()
+    holds += 1
+    number += 1
+    for _ in range(2):
+        normal(number)
+        number += 1
+    return number
+
+
+PARTIAL_HOLD = 0x14
+
+
+def partial_tower_hold(generator, traffic, number):
+    """A hold written while the stopping event's tower event is partly accepted. The rest of that tower
+    event is offered once the block is held, and after the release it is a bad tower event of its own,
+    which the next decision drops. Returns the next number."""
+    tower = traffic.tower
+    holds = sum(1 for source in traffic.streams() for gap, word in source.entries
+                if gap == MARKER and word in (BOUNDED_HOLD, BLOCKED_HOLD, PARTIAL_HOLD))
+
+    def mip_track(number):
+        while True:
+            event = single_track(generator, number)
+            decision = single_decision(generator.physics, number, event.up, event.dn, event.towers)
+            if decision.candidate and decision.mip:
+                return event
+
+    stopping = mip_track(number)
+    t = max(source.time for source in traffic.streams()) + 60
+    traffic.late[-1].add(traffic.tower_count())
+    traffic.put(2, stopping.towers[:20], t)
+    tower.marker(PARTIAL_HOLD)
+    traffic.put(2, stopping.towers[20:], tower.time + 1)
+    traffic.event(stopping, t + 50, skip=(2,))
+    common = max(source.time for source in traffic.streams())
+    for source in traffic.streams():
+        source.marker(holds << 8 | HOLD_DONE)
+        source.time = common
+
+    t = common + 80
+    for k in (1, 2):
+        event = mip_track((number + k) & 0xFF)
+        t = traffic.event(event, t, up_lead=generator.rng.randint(0, 6), tower_end=-10) + 150
+    return (number + 3) & 0xFF
 
 
 CASE_BUILDERS = {
