@@ -74,7 +74,10 @@ module mmt #(
   logic axi_reset_n;
   logic ro_reset_n;
 
-  mmt_reset_sync u_core_reset_sync (
+  // The core clears one stage after the AXI slave sees the reset. The slave's
+  // readies change only on clk_axi edges, and on one phase they fall a cycle
+  // after the early stage, so the core stays up until then.
+  mmt_reset_sync #(.CLEAR_STAGES(4)) u_core_reset_sync (
     .clk           (clk_core),
     .scan_mode     (scan_mode),
     .rst_pin_n     (rst_core_n),
@@ -115,8 +118,9 @@ module mmt #(
   logic [65:0]   dn_load_terms;
 
   logic          up_event_valid;
+  logic [4:0]    up_event_wait;
   logic [7:0]    up_event_number;
-  logic [9:0]    up_event_time;
+  logic [9:0]    up_event_age;
   logic [7:0]    up_event_counts;
   logic          up_event_excess;
   logic          up_event_take;
@@ -131,8 +135,9 @@ module mmt #(
   logic          up_empty;
 
   logic          dn_event_valid;
+  logic [4:0]    dn_event_wait;
   logic [7:0]    dn_event_number;
-  logic [9:0]    dn_event_time;
+  logic [9:0]    dn_event_age;
   logic [11:0]   dn_event_counts;
   logic          dn_event_excess;
   logic          dn_event_take;
@@ -361,8 +366,9 @@ module mmt #(
     .dn_load_slot     (dn_load_slot),
     .dn_load_terms    (dn_load_terms),
     .up_event_valid   (up_event_valid),
+    .up_event_wait    (up_event_wait),
     .up_event_number  (up_event_number),
-    .up_event_time    (up_event_time),
+    .up_event_age     (up_event_age),
     .up_event_counts  (up_event_counts),
     .up_event_excess  (up_event_excess),
     .up_event_take    (up_event_take),
@@ -376,8 +382,9 @@ module mmt #(
     .up_stopped       (up_stopped),
     .up_empty         (up_empty),
     .dn_event_valid   (dn_event_valid),
+    .dn_event_wait    (dn_event_wait),
     .dn_event_number  (dn_event_number),
-    .dn_event_time    (dn_event_time),
+    .dn_event_age     (dn_event_age),
     .dn_event_counts  (dn_event_counts),
     .dn_event_excess  (dn_event_excess),
     .dn_event_take    (dn_event_take),
@@ -494,8 +501,9 @@ module mmt #(
     .decision_word           (decision_word),
     .cycle                   (cycle),
     .up_event_valid          (up_event_valid),
+    .up_event_wait           (up_event_wait),
     .up_event_number         (up_event_number),
-    .up_event_time           (up_event_time),
+    .up_event_age            (up_event_age),
     .up_event_counts         (up_event_counts),
     .up_event_excess         (up_event_excess),
     .up_event_take           (up_event_take),
@@ -509,8 +517,9 @@ module mmt #(
     .up_stopped              (up_stopped),
     .up_empty                (up_empty),
     .dn_event_valid          (dn_event_valid),
+    .dn_event_wait           (dn_event_wait),
     .dn_event_number         (dn_event_number),
-    .dn_event_time           (dn_event_time),
+    .dn_event_age            (dn_event_age),
     .dn_event_counts         (dn_event_counts),
     .dn_event_excess         (dn_event_excess),
     .dn_event_take           (dn_event_take),

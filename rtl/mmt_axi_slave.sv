@@ -46,19 +46,16 @@ module mmt_axi_slave (
   logic [3:0]  wstrb_q;
   logic        arvalid_q;
   logic [10:0] araddr_q;
-  logic        core_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       awvalid_q <= 1'b0;
       wvalid_q <= 1'b0;
       arvalid_q <= 1'b0;
-      core_q <= 1'b0;
     end else begin
       awvalid_q <= axi_awvalid;
       wvalid_q <= axi_wvalid;
       arvalid_q <= axi_arvalid;
-      core_q <= core_active;
     end
   end
 
@@ -106,8 +103,12 @@ module mmt_axi_slave (
   assign issue_write = ~req_valid & write_ready;
   // a write offered or half accepted goes ahead of a read
   assign issue_read = ~req_valid & ~write_ready & read_pending & ~aw_held & ~w_held & ~awvalid_q & ~wvalid_q;
-  assign answered = req_valid & core_q & (resp_tag == req_tag);
-  assign core_lost = req_valid & ~core_q;
+  // core_active falls one clk_core cycle before the core clears, and is used
+  // at the edge that samples it. Through a register of its own it could still
+  // read high after the clear, on one clk_axi phase, and a cleared resp_tag
+  // would match.
+  assign answered = req_valid & core_active & (resp_tag == req_tag);
+  assign core_lost = req_valid & ~core_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,9 +119,9 @@ module mmt_axi_slave (
       w_window <= 1'b0;
       ar_window <= 1'b0;
     end else begin
-      axi_awready <= core_q & ~axi_awready & ~aw_accept & ~aw_held & ~write_busy;
-      axi_wready <= core_q & ~axi_wready & ~w_accept & ~w_held & ~write_busy;
-      axi_arready <= core_q & ~axi_arready & ~ar_accept & ~ar_held & ~read_busy;
+      axi_awready <= core_active & ~axi_awready & ~aw_accept & ~aw_held & ~write_busy;
+      axi_wready <= core_active & ~axi_wready & ~w_accept & ~w_held & ~write_busy;
+      axi_arready <= core_active & ~axi_arready & ~ar_accept & ~ar_held & ~read_busy;
       aw_window <= axi_awready;
       w_window <= axi_wready;
       ar_window <= axi_arready;
@@ -169,13 +170,13 @@ module mmt_axi_slave (
 
       if (issue_write & write_failed) begin
         write_failed <= 1'b0;
-      end else if (~core_q & ~(req_valid & req_write) & (aw_held | w_held | aw_accept | w_accept)) begin
+      end else if (~core_active & ~(req_valid & req_write) & (aw_held | w_held | aw_accept | w_accept)) begin
         write_failed <= 1'b1;
       end
 
       if (issue_read & read_failed) begin
         read_failed <= 1'b0;
-      end else if (~core_q & ~(req_valid & ~req_write) & (ar_held | ar_accept)) begin
+      end else if (~core_active & ~(req_valid & ~req_write) & (ar_held | ar_accept)) begin
         read_failed <= 1'b1;
       end
     end
@@ -203,12 +204,12 @@ module mmt_axi_slave (
       req_addr <= 11'b0;
     end else if (answered | core_lost) begin
       req_valid <= 1'b0;
-    end else if (core_q & issue_write & ~write_failed) begin
+    end else if (core_active & issue_write & ~write_failed) begin
       req_valid <= 1'b1;
       req_tag <= ~resp_tag;
       req_write <= 1'b1;
       req_addr <= write_addr;
-    end else if (core_q & issue_read & ~read_failed) begin
+    end else if (core_active & issue_read & ~read_failed) begin
       req_valid <= 1'b1;
       req_tag <= ~resp_tag;
       req_write <= 1'b0;

@@ -15,8 +15,9 @@ module mmt_back_end #(
   output logic [9:0]  cycle,
 
   input  logic        up_event_valid,
+  input  logic [4:0]  up_event_wait,
   input  logic [7:0]  up_event_number,
-  input  logic [9:0]  up_event_time,
+  input  logic [9:0]  up_event_age,
   input  logic [7:0]  up_event_counts,
   input  logic        up_event_excess,
   output logic        up_event_take,
@@ -30,8 +31,9 @@ module mmt_back_end #(
   input  logic        up_stopped,
   input  logic        up_empty,
   input  logic        dn_event_valid,
+  input  logic [4:0]  dn_event_wait,
   input  logic [7:0]  dn_event_number,
-  input  logic [9:0]  dn_event_time,
+  input  logic [9:0]  dn_event_age,
   input  logic [11:0] dn_event_counts,
   input  logic        dn_event_excess,
   output logic        dn_event_take,
@@ -143,7 +145,9 @@ module mmt_back_end #(
   logic       slot_complete;
   logic [7:0] slot_number;
   logic       slot_good;
+  logic [6:0] slot_age;
   logic       slot_pop;
+  logic       tw_halt;
 
   logic        out_valid;
   logic [7:0]  out_event;
@@ -171,8 +175,9 @@ module mmt_back_end #(
     .rst_n            (rst_n),
     .cycle            (cycle),
     .up_event_valid   (up_event_valid),
+    .up_event_wait    (up_event_wait),
     .up_event_number  (up_event_number),
-    .up_event_time    (up_event_time),
+    .up_event_age     (up_event_age),
     .up_event_counts  (up_event_counts),
     .up_event_excess  (up_event_excess),
     .up_event_take    (up_event_take),
@@ -185,8 +190,9 @@ module mmt_back_end #(
     .up_stopped       (up_stopped),
     .up_empty         (up_empty),
     .dn_event_valid   (dn_event_valid),
+    .dn_event_wait    (dn_event_wait),
     .dn_event_number  (dn_event_number),
-    .dn_event_time    (dn_event_time),
+    .dn_event_age     (dn_event_age),
     .dn_event_counts  (dn_event_counts),
     .dn_event_excess  (dn_event_excess),
     .dn_event_take    (dn_event_take),
@@ -231,6 +237,9 @@ module mmt_back_end #(
     .matcher_idle     (matcher_idle)
   );
 
+  // a hold does not wait for the tower stream once the hit side has drained
+  assign tw_halt = up_stopped && dn_stopped && block_idle;
+
   mmt_tower_ingest u_tower_ingest (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -246,6 +255,7 @@ module mmt_back_end #(
     .stop_event    (tw_stop_event),
     .stop_known    (tw_stop_known),
     .flush         (flush),
+    .halt          (tw_halt),
     .begun_event   (tw_begun_event),
     .begun_known   (tw_begun_known),
     .stopped       (tw_stopped),
@@ -254,6 +264,7 @@ module mmt_back_end #(
     .slot_complete (slot_complete),
     .slot_number   (slot_number),
     .slot_good     (slot_good),
+    .slot_age      (slot_age),
     .slot_pop      (slot_pop)
   );
 
@@ -297,6 +308,7 @@ module mmt_back_end #(
     .slot_complete           (slot_complete),
     .slot_number             (slot_number),
     .slot_good               (slot_good),
+    .slot_age                (slot_age),
     .slot_pop                (slot_pop),
     .tw_b_men                (tw_b_men),
     .tw_b_ren                (tw_b_ren),

@@ -88,7 +88,9 @@ module mmt_bist (
     end
   end
 
-  assign port_men = sel_onehot & {11{men_q & macro_bist_en}};
+  // An access counts only with bist_en still high at its own edge and the mode
+  // active in this cycle and the last, because macro_bist_en lags bist_en.
+  assign port_men = sel_onehot & {11{men_q & en_q & bist_active & macro_bist_en}};
 
   // read back
   always_ff @(posedge clk or negedge rst_n) begin

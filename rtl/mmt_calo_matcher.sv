@@ -43,6 +43,7 @@ module mmt_calo_matcher (
   input  logic        slot_complete,
   input  logic [7:0]  slot_number,
   input  logic        slot_good,
+  input  logic [6:0]  slot_age,
   output logic        slot_pop,
 
   output logic        tw_b_men,
@@ -70,6 +71,8 @@ module mmt_calo_matcher (
   localparam int TOWERS = 45;
   // a last tower word taken at T + 40 shows in the slot descriptor two cycles later
   localparam int TOWER_WAIT = 42;
+  // an issue at T + 71 gives the decision at T + 76
+  localparam int ISSUE_LIMIT = 71;
   localparam int FIFO_DEPTH = 8;
 
   typedef struct packed {
@@ -217,6 +220,8 @@ module mmt_calo_matcher (
   logic       tower_behind;
   logic       tower_match;
   logic       tower_timeout;
+  logic       tower_in_time;
+  logic       tower_used;
   logic       discard;
   logic       resolved;
   logic       issue;
@@ -229,12 +234,19 @@ module mmt_calo_matcher (
   assign tower_behind = tower_done && number_difference != 8'd0 && !number_difference[7];
   assign tower_match = tower_done && number_difference == 8'd0;
   assign tower_timeout = ticket_age >= 10'(TOWER_WAIT);
+  assign tower_in_time = ticket_age <= 10'(slot_age) + 10'(TOWER_WAIT);
+  assign tower_used = tower_match && slot_good && tower_in_time;
   assign discard = ticket_valid && tower_behind;
   assign resolved = tower_done || tower_timeout;
-  assign issue = ticket_valid && !tower_behind && resolved && (!ticket_fit || (record_ready && kick_ready));
+
+  // Tower events behind the ticket are discarded first, one a cycle. At its
+  // last cycle of issue the ticket leaves in the same cycle as the discard,
+  // without its tower event.
+  assign issue = ticket_valid && (!tower_behind || ticket_age >= 10'(ISSUE_LIMIT)) && resolved
+                 && (!ticket_fit || (record_ready && kick_ready));
   assign issue_fit = issue && ticket_fit;
-  assign tower_error = !ticket_realign && !(tower_match && slot_good);
-  assign issue_read = issue_fit && tower_match && slot_good && record.found && record.in_range;
+  assign tower_error = !ticket_realign && !tower_used;
+  assign issue_read = issue_fit && tower_used && record.found && record.in_range;
 
   assign ticket_pop = issue;
   assign slot_pop = discard || (issue && tower_match);

@@ -10,8 +10,9 @@ module mmt_event_control #(
   output logic [9:0]  cycle,
 
   input  logic        up_event_valid,
+  input  logic [4:0]  up_event_wait,
   input  logic [7:0]  up_event_number,
-  input  logic [9:0]  up_event_time,
+  input  logic [9:0]  up_event_age,
   input  logic [7:0]  up_event_counts,
   input  logic        up_event_excess,
   output logic        up_event_take,
@@ -25,8 +26,9 @@ module mmt_event_control #(
   input  logic        up_empty,
 
   input  logic        dn_event_valid,
+  input  logic [4:0]  dn_event_wait,
   input  logic [7:0]  dn_event_number,
-  input  logic [9:0]  dn_event_time,
+  input  logic [9:0]  dn_event_age,
   input  logic [11:0] dn_event_counts,
   input  logic        dn_event_excess,
   output logic        dn_event_take,
@@ -125,10 +127,6 @@ module mmt_event_control #(
     return difference != 8'd0 && !difference[7];
   endfunction
 
-  function automatic logic ahead_of_time(input logic [9:0] a, input logic [9:0] b);
-    return 10'(b - a) >= 10'd512;
-  endfunction
-
   // free-running cycle counter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,62 +167,87 @@ module mmt_event_control #(
   end
 
   // pairing stage: register the comparison and the fit size
+  // Events are paired from their descriptors, before or while they load, so
+  // that an event which is not fitted costs no load.
   logic       evaluating;
-  logic       guard_up;
-  logic       guard_dn;
   logic       pair_equal;
   logic       pair_up_behind;
   logic       pair_fittable;
-  logic [9:0] pair_time;
-  logic signed [7:0] pair_room;
   logic [9:0] pair_age;
+  logic signed [10:0] pair_slack;
   logic [3:0] pair_issue_up;
   logic [5:0] pair_issue_dn;
 
   logic [7:0] number_difference;
-  logic       dn_later;
+  logic       equal_now;
+  logic       up_behind_now;
+  logic [9:0] later_age;
+  logic signed [7:0] room;
   logic       capture;
 
   assign number_difference = dn_event_number - up_event_number;
-  assign dn_later = ahead_of_time(dn_event_time, up_event_time);
-  assign capture = !evaluating && up_event_valid && dn_event_valid && !guard_up && !guard_dn;
+  assign equal_now = number_difference == 8'd0;
+  assign up_behind_now = !equal_now && !number_difference[7];
+  assign later_age = (dn_event_age < up_event_age) ? dn_event_age : up_event_age;
+  assign room = dn_room(dn_twos, dn_threes) - 8'(up_issue(up_doubles));
+  assign capture = !evaluating && up_event_valid && dn_event_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_equal <= 1'b0;
       pair_up_behind <= 1'b0;
       pair_fittable <= 1'b0;
-      pair_time <= '0;
       pair_issue_up <= '0;
       pair_issue_dn <= '0;
-      pair_room <= '0;
     end else if (capture) begin
-      pair_equal <= number_difference == 8'd0;
-      pair_up_behind <= number_difference != 8'd0 && !number_difference[7];
+      pair_equal <= equal_now;
+      pair_up_behind <= up_behind_now;
       pair_fittable <= up_empties <= 3'd1 && dn_empties <= 3'd1;
-      pair_time <= dn_later ? dn_event_time : up_event_time;
       pair_issue_up <= up_issue(up_doubles);
       pair_issue_dn <= dn_issue(dn_twos, dn_threes);
-      pair_room <= dn_room(dn_twos, dn_threes) - 8'(up_issue(up_doubles));
     end
   end
 
-  // age of the paired event, counted from capture
+  // Age of the event the ticket will carry: T, the later last word, for a
+  // pair, or the discarded event's own last word. It stops at 512, beyond
+  // any deadline, so that a ticket's age never wraps.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_age <= '0;
     end else if (capture) begin
-      pair_age <= dn_later ? cycle + 10'd1 - dn_event_time : cycle + 10'd1 - up_event_time;
-    end else begin
+      if (equal_now) begin
+        pair_age <= later_age;
+      end else begin
+        pair_age <= up_behind_now ? up_event_age : dn_event_age;
+      end
+    end else if (!pair_age[9]) begin
       pair_age <= pair_age + 10'd1;
     end
   end
 
-  // deadline: start now only if the decision lands by T + 76. The room
-  // left after the fixed latencies is found when the pair is captured (timing).
-  logic in_time;
+  // Cycles left before the last start that lands the decision by T + 76,
+  // found when the pair is captured and counted down to -1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_slack <= '0;
+    end else if (capture) begin
+      pair_slack <= $signed({{3{room[7]}}, room}) - $signed({1'b0, later_age});
+    end else if (!pair_slack[10]) begin
+      pair_slack <= pair_slack - 11'sd1;
+    end
+  end
 
-  assign in_time = !pair_room[7] && pair_age <= 10'(pair_room);
+  // deadline: start now only if in time, and give up as soon as either half
+  // cannot be loaded in time
+  logic in_time;
+  logic up_late;
+  logic dn_late;
+  logic late;
+
+  assign in_time = !pair_slack[10];
+  assign up_late = pair_slack[9:5] == 5'd0 && up_event_wait > pair_slack[4:0];
+  assign dn_late = pair_slack[9:5] == 5'd0 && dn_event_wait > pair_slack[4:0];
+  assign late = !in_time || up_late || dn_late;
 
   // ticket queue
   logic [TICKET_DEPTH-1:0]      queue_fit;
@@ -258,9 +281,9 @@ module mmt_event_control #(
 
   assign realign_action = evaluating && !pair_equal && queue_space;
   assign nofit_action = evaluating && pair_equal && !pair_fittable && queue_space;
-  assign overflow_action = evaluating && pair_equal && pair_fittable && !in_time && queue_space;
-  assign fit_action = evaluating && pair_equal && pair_fittable && in_time && queue_space && fit_ready
-                      && fits_outstanding != 4'(FIT_LIMIT);
+  assign overflow_action = evaluating && pair_equal && pair_fittable && late && queue_space;
+  assign fit_action = evaluating && pair_equal && pair_fittable && in_time && up_event_wait == 5'd0 && dn_event_wait == 5'd0
+                      && queue_space && fit_ready && fits_outstanding != 4'(FIT_LIMIT);
   assign pair_action = nofit_action || overflow_action || fit_action;
 
   assign up_event_take = pair_action;
@@ -279,11 +302,7 @@ module mmt_event_control #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       evaluating <= 1'b0;
-      guard_up <= 1'b0;
-      guard_dn <= 1'b0;
     end else begin
-      guard_up <= pair_action || up_event_discard;
-      guard_dn <= pair_action || dn_event_discard;
       if (capture) begin
         evaluating <= 1'b1;
       end else if (realign_action || pair_action || !(up_event_valid && dn_event_valid)) begin
@@ -299,7 +318,7 @@ module mmt_event_control #(
   assign push_tag = {cfg_epoch, (realign_action && !pair_up_behind) ? dn_event_number : up_event_number};
   assign push_excess = realign_action ? (pair_up_behind ? up_event_excess : dn_event_excess)
                                       : (up_event_excess || dn_event_excess);
-  assign push_time = !realign_action ? pair_time : (pair_up_behind ? up_event_time : dn_event_time);
+  assign push_time = cycle - pair_age;
 
   // The slot at the write pointer is never read before its push, since the
   // head has its own register, so it is written in every cycle (timing).
@@ -390,7 +409,7 @@ module mmt_event_control #(
       head_realign <= push_realign;
       head_excess <= push_excess;
       head_tag <= push_tag;
-      head_age <= cycle_next - push_time;
+      head_age <= pair_age + 10'd1;
     end else begin
       head_age <= head_age + 10'd1;
     end

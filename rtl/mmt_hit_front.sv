@@ -19,8 +19,9 @@ module mmt_hit_front (
   output logic [1:0]    dn_load_slot,
   output logic [65:0]   dn_load_terms,
   output logic          up_event_valid,
+  output logic [4:0]    up_event_wait,
   output logic [7:0]    up_event_number,
-  output logic [9:0]    up_event_time,
+  output logic [9:0]    up_event_age,
   output logic [7:0]    up_event_counts,
   output logic          up_event_excess,
   input  logic          up_event_take,
@@ -34,8 +35,9 @@ module mmt_hit_front (
   output logic          up_stopped,
   output logic          up_empty,
   output logic          dn_event_valid,
+  output logic [4:0]    dn_event_wait,
   output logic [7:0]    dn_event_number,
-  output logic [9:0]    dn_event_time,
+  output logic [9:0]    dn_event_age,
   output logic [11:0]   dn_event_counts,
   output logic          dn_event_excess,
   input  logic          dn_event_take,
@@ -123,6 +125,23 @@ module mmt_hit_front (
     .lookup_word    (lookup_word)
   );
 
+  // Stamps are kept modulo 1,024 cycles. Three cycles before each half of
+  // the count begins, queued stamps of the other half are marked stale, so a
+  // marked stamp is at least 511 cycles old and an unmarked one at most
+  // 1,021.
+  logic stale_mark;
+  logic stale_half;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_mark <= 1'b0;
+      stale_half <= 1'b0;
+    end else begin
+      stale_mark <= cycle[8:0] == 9'd508;
+      stale_half <= !cycle[9];
+    end
+  end
+
   // upstream stream
   logic             up_commit;
   logic [1:0]       up_commit_plane;
@@ -134,6 +153,7 @@ module mmt_hit_front (
   logic             up_desc_pop;
   logic             up_head_valid;
   logic [UP_DW-1:0] up_head_data;
+  logic             up_head_stale;
   logic [7:0]      up_ingest_counts;
   logic             up_release;
   logic [4:0]       up_release_hits;
@@ -172,7 +192,7 @@ module mmt_hit_front (
     .desc_push       (up_desc_push),
     .desc_data       (up_desc_data),
     .event_counts    (up_ingest_counts),
-    .desc_pop        (up_desc_pop),
+    .desc_pop        (up_release),
     .release_event   (up_release),
     .release_hits    (up_release_hits),
     .masked_inc      (up_masked_inc),
@@ -189,8 +209,11 @@ module mmt_hit_front (
     .push       (up_desc_push),
     .push_data  (up_desc_data),
     .pop        (up_desc_pop),
+    .stale_mark (stale_mark),
+    .stale_half (stale_half),
     .head_valid (up_head_valid),
-    .head_data  (up_head_data)
+    .head_data  (up_head_data),
+    .head_stale (up_head_stale)
   );
 
   mmt_hit_loader #(
@@ -199,6 +222,7 @@ module mmt_hit_front (
     .clk             (clk),
     .rst_n           (rst_n),
     .flush           (flush),
+    .cycle           (cycle),
     .coefficients    (coef_up),
     .commit          (up_commit),
     .commit_plane    (up_commit_plane),
@@ -209,6 +233,7 @@ module mmt_hit_front (
     .desc_push       (up_desc_push),
     .head_valid      (up_head_valid),
     .head_data       (up_head_data),
+    .head_stale      (up_head_stale),
     .desc_pop        (up_desc_pop),
     .release_event   (up_release),
     .release_hits    (up_release_hits),
@@ -221,8 +246,9 @@ module mmt_hit_front (
     .load_slot       (up_load_slot),
     .load_terms      (up_load_terms),
     .event_valid     (up_event_valid),
+    .event_wait      (up_event_wait),
     .event_number    (up_event_number),
-    .event_time      (up_event_time),
+    .event_age       (up_event_age),
     .event_counts    (up_event_counts),
     .event_excess    (up_event_excess),
     .event_take      (up_event_take),
@@ -243,6 +269,7 @@ module mmt_hit_front (
   logic             dn_desc_pop;
   logic             dn_head_valid;
   logic [DN_DW-1:0] dn_head_data;
+  logic             dn_head_stale;
   logic [11:0]      dn_ingest_counts;
   logic             dn_release;
   logic [4:0]       dn_release_hits;
@@ -281,7 +308,7 @@ module mmt_hit_front (
     .desc_push       (dn_desc_push),
     .desc_data       (dn_desc_data),
     .event_counts    (dn_ingest_counts),
-    .desc_pop        (dn_desc_pop),
+    .desc_pop        (dn_release),
     .release_event   (dn_release),
     .release_hits    (dn_release_hits),
     .masked_inc      (dn_masked_inc),
@@ -298,8 +325,11 @@ module mmt_hit_front (
     .push       (dn_desc_push),
     .push_data  (dn_desc_data),
     .pop        (dn_desc_pop),
+    .stale_mark (stale_mark),
+    .stale_half (stale_half),
     .head_valid (dn_head_valid),
-    .head_data  (dn_head_data)
+    .head_data  (dn_head_data),
+    .head_stale (dn_head_stale)
   );
 
   mmt_hit_loader #(
@@ -308,6 +338,7 @@ module mmt_hit_front (
     .clk             (clk),
     .rst_n           (rst_n),
     .flush           (flush),
+    .cycle           (cycle),
     .coefficients    (coef_dn),
     .commit          (dn_commit),
     .commit_plane    (dn_commit_plane),
@@ -318,6 +349,7 @@ module mmt_hit_front (
     .desc_push       (dn_desc_push),
     .head_valid      (dn_head_valid),
     .head_data       (dn_head_data),
+    .head_stale      (dn_head_stale),
     .desc_pop        (dn_desc_pop),
     .release_event   (dn_release),
     .release_hits    (dn_release_hits),
@@ -330,8 +362,9 @@ module mmt_hit_front (
     .load_slot       (dn_load_slot),
     .load_terms      (dn_load_terms),
     .event_valid     (dn_event_valid),
+    .event_wait      (dn_event_wait),
     .event_number    (dn_event_number),
-    .event_time      (dn_event_time),
+    .event_age       (dn_event_age),
     .event_counts    (dn_event_counts),
     .event_excess    (dn_event_excess),
     .event_take      (dn_event_take),

@@ -85,7 +85,7 @@ module mmt_hit_ingest #(
   assign live                = accepted && !discarding;
   assign input_word.stamp    = cycle - 10'd1;
   assign input_word.last     = input_data[31];
-  assign input_word.empty    = input_data[30];
+  assign input_word.empty    = input_data[31] && input_data[30];
   assign input_word.plane    = input_data[29:28];
   assign input_word.position = input_data[27:16];
   assign input_word.number   = input_data[7:0];

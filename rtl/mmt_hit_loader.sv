@@ -7,6 +7,7 @@ module mmt_hit_loader #(
   input  logic          clk,
   input  logic          rst_n,
   input  logic          flush,
+  input  logic [9:0]    cycle,
   input  logic [1199:0] coefficients,
   input  logic          commit,
   input  logic [1:0]    commit_plane,
@@ -17,6 +18,7 @@ module mmt_hit_loader #(
   input  logic          desc_push,
   input  logic          head_valid,
   input  logic [DW-1:0] head_data,
+  input  logic          head_stale,
   output logic          desc_pop,
   output logic          release_event,
   output logic [4:0]    release_hits,
@@ -32,8 +34,9 @@ module mmt_hit_loader #(
   output logic [SW-1:0] load_slot,
   output logic [65:0]   load_terms,
   output logic          event_valid,
+  output logic [4:0]    event_wait,
   output logic [7:0]    event_number,
-  output logic [9:0]    event_time,
+  output logic [9:0]    event_age,
   output logic [4*CW-1:0] event_counts,
   output logic          event_excess,
   input  logic          event_take,
@@ -107,10 +110,13 @@ module mmt_hit_loader #(
   logic [4:0] committed;
   logic [4:0] available;
   logic       caught_up;
+  logic       event_loaded;
+  logic       leave;
+  logic       skip;
 
   // A descriptor stored before the loader reached its event is first
   // copied into the registers, and the loader waits for that cycle.
-  assign loading   = !event_valid && !finishing;
+  assign loading   = !event_loaded && !finishing;
   assign capture   = loading && !known && head_valid;
   assign active    = loading && !capture;
   assign end_now   = loading && !known && !head_valid && desc_push;
@@ -120,6 +126,12 @@ module mmt_hit_loader #(
   assign committed = 5'(write_pointer - event_start);
   assign available = known ? known_count : committed;
   assign caught_up = !known && issued == committed;
+
+  // Event control takes or discards an offered event, loaded or not. One
+  // that leaves before its load is complete is skipped: its reads and terms
+  // in flight are dropped and the loader moves to the next event at once.
+  assign leave = event_take || event_discard;
+  assign skip  = leave && !event_loaded;
 
   // cut-through read, registered once after the wrapper
   logic          read_valid [2];
@@ -147,7 +159,7 @@ module mmt_hit_loader #(
       read_valid[0] <= 1'b0;
       read_valid[1] <= 1'b0;
       buffer_valid  <= 1'b0;
-    end else if (flush) begin
+    end else if (flush || skip) begin
       read_valid[0] <= 1'b0;
       read_valid[1] <= 1'b0;
       buffer_valid  <= 1'b0;
@@ -292,7 +304,7 @@ module mmt_hit_loader #(
       stage_valid[0] <= 1'b0;
       stage_valid[1] <= 1'b0;
       term_valid     <= 1'b0;
-    end else if (flush) begin
+    end else if (flush || skip) begin
       stage_valid[0] <= 1'b0;
       stage_valid[1] <= 1'b0;
       term_valid     <= 1'b0;
@@ -389,7 +401,7 @@ module mmt_hit_loader #(
       any_first_pass <= 1'b0;
       reloading      <= 1'b0;
       reload_index   <= 5'd0;
-      event_valid    <= 1'b0;
+      event_loaded   <= 1'b0;
     end else if (flush) begin
       known          <= 1'b0;
       known_count    <= 5'd0;
@@ -402,13 +414,13 @@ module mmt_hit_loader #(
       any_first_pass <= 1'b0;
       reloading      <= 1'b0;
       reload_index   <= 5'd0;
-      event_valid    <= 1'b0;
-    end else if (event_valid) begin
-      if (event_take || event_discard) begin
-        event_valid <= 1'b0;
+      event_loaded   <= 1'b0;
+    end else if (event_loaded) begin
+      if (leave) begin
+        event_loaded <= 1'b0;
       end
-    end else if (complete) begin
-      event_valid    <= 1'b1;
+    end else if (complete || skip) begin
+      event_loaded   <= !skip;
       event_start    <= event_start + 8'(known_count);
       known          <= 1'b0;
       issued         <= 5'd0;
@@ -444,17 +456,75 @@ module mmt_hit_loader #(
     end
   end
 
-  assign desc_pop      = complete && !event_valid;
-  assign release_event = desc_pop;
-  assign release_hits  = known_count;
+  assign desc_pop = (complete || skip) && !event_loaded;
 
-  // event half for event control
+  // The buffer space is released a cycle after the pop, so that event
+  // control's choice does not reach the ingest's ready (timing).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_event <= 1'b0;
+    end else begin
+      release_event <= desc_pop && !flush;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (desc_pop) begin
+    release_hits <= known_count;
+  end
+
+  // event offered to event control from its descriptor, before its load
+  // Its age is held one cycle ahead, as event control registers it, and
+  // stops at 512, beyond any deadline. An unmarked stamp is at most 1,021
+  // cycles old, so its age here is exact.
+  logic [9:0] head_age;
+
+  assign head_age = cycle + 10'd2 - head_stamp;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+    end else if (flush) begin
+      event_valid <= 1'b0;
+    end else if (event_valid) begin
+      event_valid <= !leave;
+    end else begin
+      event_valid <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_valid) begin
+      if (!event_age[9]) begin
+        event_age <= event_age + 10'd1;
+      end
+    end else begin
       event_number <= head_number;
-      event_time   <= head_stamp;
       event_counts <= head_counts;
       event_excess <= head_excess;
+      event_age    <= (head_stale || head_age[9]) ? 10'd512 : head_age;
+    end
+  end
+
+  // Cycles until the offered event is loaded, zero once it is. A descriptor
+  // taken before the load begins is read back one hit a cycle, and its last
+  // term is written six cycles after its last read (a half without hits is
+  // never fitted, so its count does not matter). An event loaded as it
+  // arrives counts one cycle until it is loaded.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_wait <= 5'd1;
+    end else if (flush) begin
+      event_wait <= 5'd1;
+    end else if (event_loaded) begin
+      if (leave) begin
+        event_wait <= 5'd1;
+      end
+    end else if (complete || skip) begin
+      event_wait <= skip ? 5'd1 : 5'd0;
+    end else if (capture) begin
+      event_wait <= head_summary[8:4] + 5'd6;
+    end else if (event_wait > 5'd1) begin
+      event_wait <= event_wait - 5'd1;
     end
   end
 

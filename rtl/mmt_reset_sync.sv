@@ -1,4 +1,6 @@
-module mmt_reset_sync (
+module mmt_reset_sync #(
+  parameter int CLEAR_STAGES = 3
+) (
   input  logic clk,
   input  logic scan_mode,
   input  logic rst_pin_n,
@@ -8,16 +10,16 @@ module mmt_reset_sync (
 
   logic capture_n;
   logic sync_n;
-  logic late_n;
+  logic [CLEAR_STAGES-3:0] late_n;
 
   // Assertion is synchronised too, so these stages take no clear from the pin.
   always_ff @(posedge clk) begin
     capture_n <= rst_pin_n;
     sync_n <= capture_n;
-    late_n <= sync_n;
+    late_n <= (CLEAR_STAGES-2)'({late_n, sync_n});
   end
 
   assign reset_early_n = sync_n | scan_mode;
-  assign reset_n = late_n | scan_mode;
+  assign reset_n = late_n[CLEAR_STAGES-3] | scan_mode;
 
 endmodule

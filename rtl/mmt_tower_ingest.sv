@@ -16,6 +16,7 @@ module mmt_tower_ingest (
   input  logic [7:0]  stop_event,
   input  logic        stop_known,
   input  logic        flush,
+  input  logic        halt,
   output logic [7:0]  begun_event,
   output logic        begun_known,
   output logic        stopped,
@@ -25,6 +26,7 @@ module mmt_tower_ingest (
   output logic        slot_complete,
   output logic [7:0]  slot_number,
   output logic        slot_good,
+  output logic [6:0]  slot_age,
   input  logic        slot_pop
 );
 
@@ -84,6 +86,7 @@ module mmt_tower_ingest (
   logic [SLOTS-1:0]      desc_complete;
   logic [SLOTS-1:0]      desc_good;
   logic [SLOTS-1:0][7:0] desc_number;
+  logic [SLOTS-1:0][6:0] desc_age;
 
   logic       store;
   logic [5:0] position;
@@ -101,11 +104,16 @@ module mmt_tower_ingest (
   logic [SLOTS-1:0]      complete_next;
   logic [SLOTS-1:0]      good_next;
   logic [SLOTS-1:0][7:0] number_next;
+  logic [SLOTS-1:0][6:0] age_next;
 
+  // cycles since the event completed, held at 127
   always_comb begin
     complete_next = desc_complete;
     good_next = desc_good;
     number_next = desc_number;
+    for (int i = 0; i < SLOTS; i++) begin
+      age_next[i] = &desc_age[i] ? desc_age[i] : desc_age[i] + 7'd1;
+    end
     if (allocate) begin
       complete_next[write_slot] = 1'b0;
     end
@@ -113,6 +121,7 @@ module mmt_tower_ingest (
       complete_next[write_slot] = 1'b1;
       good_next[write_slot] = !event_bad;
       number_next[write_slot] = word_event;
+      age_next[write_slot] = '0;
     end
   end
 
@@ -165,6 +174,7 @@ module mmt_tower_ingest (
       desc_complete <= '0;
       desc_good <= '0;
       desc_number <= '0;
+      desc_age <= '0;
     end else begin
       synced <= synced_next;
       fresh <= fresh_next;
@@ -189,6 +199,7 @@ module mmt_tower_ingest (
         desc_complete <= complete_next;
         desc_good <= good_next;
         desc_number <= number_next;
+        desc_age <= age_next;
         if (store && word_last) begin
           write_slot <= slot_next(write_slot);
         end
@@ -226,6 +237,7 @@ module mmt_tower_ingest (
   assign tw_a_bm = '1;
 
   // ready: room for the word that may be in flight and the one after it
+  logic       halt_q;
   logic [2:0] free_next;
   logic [1:0] need;
   logic       boundary_next;
@@ -237,20 +249,24 @@ module mmt_tower_ingest (
   assign boundary_next = synced_next && !in_event_next;
   assign need = 2'(tower_ready && boundary_next) + 2'(tower_ready || boundary_next);
 
-  // while a stop is pending, a word that may end the stopping event is
-  // followed by one idle cycle, so that no word of a later event is taken
+  // While a stop is pending, any word may end the stopping event, so every
+  // accepted word is followed by an idle cycle. Once the rest of the block
+  // has drained, the stream stops where it is.
   assign stop_point = stop_en && (boundary_next || fresh_next)
                       && (!stop_known || (known_next && (completed_next - stop_event) < 8'd128));
-  assign risky = stop_en && tower_ready && ((in_event_next && count_next >= 6'(TOWERS - 1)) || !synced_next);
-  assign ready_next = !flush && 3'(need) <= free_next && !stop_point && !risky;
+  assign risky = stop_en && tower_ready;
+  assign ready_next = !flush && 3'(need) <= free_next && !stop_point && !risky && !halt_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      halt_q <= 1'b0;
       tower_ready <= 1'b0;
       stopped <= 1'b0;
     end else begin
+      // halt gathers the idle state of the whole block (timing)
+      halt_q <= halt;
       tower_ready <= ready_next;
-      stopped <= stop_point && !tower_ready && !flush;
+      stopped <= (stop_point || halt_q) && !tower_ready && !flush;
     end
   end
 
@@ -265,6 +281,7 @@ module mmt_tower_ingest (
   logic       head_good;
   logic [7:0] head_number;
   logic [7:0] head_base;
+  logic [6:0] head_age;
 
   assign read_following = slot_next(read_slot);
 
@@ -275,6 +292,7 @@ module mmt_tower_ingest (
       head_good <= 1'b0;
       head_number <= '0;
       head_base <= '0;
+      head_age <= '0;
     end else if (flush) begin
       head_valid <= 1'b0;
       head_complete <= 1'b0;
@@ -286,10 +304,12 @@ module mmt_tower_ingest (
         head_good <= good_next[read_following];
         head_number <= number_next[read_following];
         head_base <= slot_start(read_following);
+        head_age <= age_next[read_following];
       end else begin
         head_complete <= complete_next[read_slot];
         head_good <= good_next[read_slot];
         head_number <= number_next[read_slot];
+        head_age <= age_next[read_slot];
       end
     end
   end
@@ -299,5 +319,6 @@ module mmt_tower_ingest (
   assign slot_complete = head_complete;
   assign slot_number = head_number;
   assign slot_good = head_good;
+  assign slot_age = head_age;
 
 endmodule
