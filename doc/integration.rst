@@ -56,7 +56,9 @@ Resets
 Each reset is active low and asynchronous at the pin, and is synchronised
 inside for assertion as well as release. The clock of a domain must run while
 its reset is low, for at least four cycles. A domain's reset takes effect
-within three of its clock cycles. The resets can be applied in any order, and
+within three of its clock cycles, and the core's within four. The AXI4-Lite
+readies are low from the third or fourth ``clk_core`` cycle, depending on the
+``clk_axi`` phase, so no access is accepted once the core has cleared. The resets can be applied in any order, and
 each alone has the effect given in the specification.
 
 Port budgets

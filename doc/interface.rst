@@ -206,6 +206,9 @@ Outcome where requests meet
    memory access and bist_en together   SLVERR for the AXI access
    HOLD cleared before HELD             the hold request is withdrawn; streams
                                         that stopped resume
+   hold while the stopping event's      HELD is set without it; the tower stream
+   tower event is missing or late       stops where it is and goes on from there
+                                        after the release
    HOLD and COMMIT in one write         the commit is taken first
    AXI write and read pending together  write first
    core reset during an access          SLVERR

@@ -269,24 +269,31 @@ hit streams' last words (cycle ``T``) to the cycle in which ``decision_valid``
 is high with its word. It is at most 76 cycles for every event. The tower
 stream is not part of ``T``: fits never wait for towers.
 
-Event control computes, when it pairs an event, the cycle ``S`` at which its
-fits can start and the cycle at which its decision would be complete. If that
-is later than ``T + 76``, the event is not fitted, and its decision is issued
-in order with ``overflow`` set. A burst therefore never delays a later event.
-A full event that arrives at least 48 cycles after the previous one is always
-fitted.
+Event control pairs the two halves of an event from their descriptors as
+soon as both last words are stored, while the loaders are still reading the
+hits. It computes the cycle ``S`` at which the fits can start and the cycle at
+which the decision would be complete. If that is later than ``T + 76``, or a
+loader cannot finish the event's terms in time, the event is not fitted. Its
+hits are then skipped without being loaded, and its decision is issued in
+order with ``overflow`` set. Realign discards and events that are not fitted
+are decided from their descriptors in the same way, about one every three
+cycles. A burst therefore never delays a later event. A full event that
+arrives at least 48 cycles after the previous one is always fitted.
 
-Three limits of the present design are known and open. Event control pairs
-at most one event every five cycles, so a run of empty events sent one per
-cycle decided 78 to 87 cycles after their last words in a trial run; the bound
-holds only while last words are at least five cycles apart. A realign discard
-takes pairing cycles from the next event, so a full event that follows one can
-be overflowed even 48 cycles after the previous event. Event times are kept
-modulo 1,024 cycles, so streams more than 512 cycles apart are misjudged.
+Event ages are counted from cycle stamps of the last words and are exact up to
+512 cycles. An older last word counts as 512 cycles old, so ``T`` is the later
+stream's last word at any skew between the hit streams.
+
+One limit of the present design is known and open. A loader loads an event as
+it arrives, before the other stream can show that the event must be
+discarded. A full event that follows such a realign discard is then read back
+from the hit buffer, and can be overflowed even 48 cycles after the previous
+event.
 
 The final tower word of an event must be accepted no later than ``T + 40``.
-The matcher waits for the event's tower event until then, and sets
-``tower_error`` when it has not completed.
+The matcher waits for the event's tower event until then. A decision whose
+tower event completed later, or not at all, has ``tower_error`` set and
+``mip`` clear, also when its fits end after ``T + 40``.
 
 Decisions leave one per event, in the order in which event control paired or
 discarded the events, with no back-pressure.
@@ -302,7 +309,10 @@ behind is discarded with a decision that has ``realign`` set and carries the
 discarded event's number, and that stream's next event is compared. For every
 decision, the matcher discards tower events behind the decision's event
 number, without a decision of their own, and counts them in
-``TOWER_ERRORS``. A realign decision drops a completed tower event of its
+``TOWER_ERRORS``. It discards them one a cycle ahead of the decision, but never
+holds a decision past the cycle at which it must issue to leave by
+``T + 76``. Such a decision leaves with ``tower_error`` set, and the tower
+events still behind it are discarded after it. A realign decision drops a completed tower event of its
 own number without counting it. A tower event ahead of the decision's event,
 or exactly 128 apart from it, is kept, and the decision gets ``tower_error``.
 
@@ -349,6 +359,12 @@ including its last word of that event and then stops. A stream that lacks the
 stopping event stops after its first event past it, and that event becomes the
 stopping event. When all decisions up to
 it have been issued and the hit buffers are empty, ``STATUS.HELD`` is set.
+``STATUS.HELD`` does not wait for the tower stream. If the tower stream has not
+taken its last word of the stopping event by then, because that tower event
+is missing, late or waiting behind a full tower buffer, it stops where it is.
+After the release it goes on from that word. The rest of a tower event that it
+had begun is then taken as a tower event of its own, which is bad and is
+discarded by the next decision, and later tower events are framed as usual.
 While held, memory accesses over AXI and BIST accesses are allowed. Clearing
 ``CONTROL.HOLD`` releases the block: the three buffers restart empty, because
 BIST may have changed their contents, and the streams accept new events.
@@ -376,8 +392,10 @@ readout-bus stages.
 Each clock has its own active-low reset. A reset is synchronised in its own
 domain for assertion as well as release, so every flip-flop and SRAM control
 pin changes in step with its clock, and the clock must run while the reset is
-held (at least four cycles). A core reset also forces the SRAM enables low one
-cycle before the domain's flip-flops clear. In ``scan_mode`` the internal
+held (at least four cycles). A core reset also forces the SRAM enables low two
+cycles before the core's flip-flops clear. The core clears one cycle later than
+the other domains, so that the AXI4-Lite readies, which change only on
+``clk_axi`` edges, are low before it does. In ``scan_mode`` the internal
 resets are held inactive.
 
 .. table:: What a reset of one domain alone does
@@ -399,7 +417,9 @@ resets are held inactive.
                 ``clk_ro`` cycles after release.
    ===========  ==============================================================
 
-The modes are ``func`` and ``shift`` (``scan_en`` and ``scan_mode`` both 1).
+The modes are ``func`` and ``shift`` (``scan_mode`` 1). Shift mode leaves
+``scan_en`` free, so that shift, capture and the paths of ``scan_en`` itself
+are timed at 25 MHz.
 Full scan runs in six chains of equal length within 5%, at 25 MHz. The
 ``clk_axi`` and ``clk_ro`` flip-flops join core chains through lockup latches,
 and no chain ends on a synchroniser's first stage. Explicit clock gates
@@ -571,14 +591,14 @@ step                                                        cycles
 ==========================================================  ======
 input register, mask contention, mask read                  4
 buffer bypass, premultiply, recompute of the upstream hits  10
-pairing                                                     1
+pairing, overlapped with the load                           0
 issue, 2 upstream and 43 downstream cycles                  45
 lane depth, pre-sort and running best                       10
 projection, tower read, MIP compare, decision register      6
-total, against 76                                           76
+total, against 76                                           75
 ==========================================================  ======
 
-A full event without recompute decides in 70 cycles. Event control uses the
+A full event without recompute decides in 69 cycles. Event control uses the
 fit core's and kick unit's fixed latencies (``FIT_TAIL`` 10, ``UP_TAIL`` 8,
 ``KICK_LAT`` 10) and its own ``BACK_LAT`` of 6 in the deadline rule.
 

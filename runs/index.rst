@@ -460,4 +460,17 @@ ci31          ``862f7bb``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 787 s
 ci32          ``c9e1b40``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 674 s
+early18       ``d4aa32d`` (work     make early: flow to global placement and                                                                                                `fix11 <fix11.rst>`__
+              tree)                 signoff run --early for mmt and mmt_b with
+                                    scan_en free in shift mode: SIGNOFF
+                                    PARTIAL, every check run passed
+bench18a      ``e40651b`` bench on  design and bench: the release 1.1 cases                                                                                                 `fix11 <fix11.rst>`__
+              ``2b042b1`` RTL       fail 8 of 12 runs on release 1.0 RTL
+mut18         ``aa85447``           lock, design, bench, coverage, mutants: 17                                                                                              `fix11 <fix11.rst>`__
+                                    of 17 bench items, 97.55% lines, 95.85%
+                                    branches, 27 of 30 and 19 of 20 mutants
+                                    caught (survivors 7, 20, 25, 109)
+route18       ``2daacd8`` (RTL of   release 1.1 layout from an empty folder:    -0.42         -1.5        217 hold buffers  0
+              ``aa85447``)          make place, make route; global route done,  (global
+                                    detailed route running when recorded        route)
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

@@ -20,52 +20,49 @@ the north edge (purple). Signal wiring is left out.
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is the build of run rel1 on `71c0cb6`. Both
-revisions are signed off on it, and every own check passed on each
-(`runs/rel1.rst`).
+The RTL on `main` carries the repairs of release 1.1 (`runs/fix11.rst`):
+decisions of every kind within 76 cycles of their T at any event spacing of
+five cycles or more, event ages correct at any skew between the hit streams,
+HELD without waiting for the tower stream, `tower_ready` at most every other
+cycle while a hold is pending, late tower events flagged also when the fits
+end after T + 40, no decision after T + 76 when tower events are discarded
+first, non-last hit words with bit 30 set kept as hits, no BIST access once
+`bist_en` is sampled low, and no AXI access accepted once the core has
+cleared. The sign-off mode `shift` now also times `scan_en`. The bench, coverage and
+mutant checks pass on it (run mut18).
 
-- The build ran in a fresh clone from an empty build folder: `make place`
-  and `make signoff` on `ce7954d`, cut by a session's stop in the repair
-  stage, then `make signoff` again in the same folder after a fast-forward to
-  `71c0cb6`. No input of a stage up to revision A's touch-up changed between
-  the two, so the stages up to routing were not redone. The routed DEFs of A and B are byte for
-  byte those of route17 and revb17.
-- Revision A: SIGNOFF PASS for `mmt` in modes func and shift at the slow,
-  typical and fast corners, DRC and LVS included, and SIGNOFF PASS again with
-  `signoff run signoff/mmt.toml --release` on the same level.
-- Revision B: SIGNOFF PASS for `mmt_b`, the frozen check included, with 149
-  cells changed, and SIGNOFF PASS with `signoff run signoff/mmt_b.toml
-  --release` on the same level.
+Release 1.1 is not laid out yet. Its layout, run route18, was started on
+this RTL and had reached detailed routing when this was written; it is not
+signed off, and no layout figure below is of it.
 
-The figures of both levels are in `runs/signoff.csv`; the release build's
-`--record` wrote it equal to the committed file. `make views` built the views of
-both levels of the release build and read them back; their LEF, netlist,
-Liberty and SDC files equal run views17's (`runs/rel1.rst`).
+Release 1.0 (tag `v1.0`, run rel1 on `71c0cb6`, `runs/rel1.rst`) is the last
+signed-off build, of the RTL before these repairs. Both revisions passed
+sign-off there, with `signoff run --release` too, and every own check. The
+layout figures in the table below are release 1.0's. Its figures are in
+`runs/signoff.csv`, and its hand-off views are recorded in `runs/rel1.rst`.
 
-A release run leaves out the kit's extra DRC rules on a design of over 10,000
-cells (`signoff help decks`); the `make signoff` runs of both levels ran them
-and passed. The rows below are the project's own keys in
-`signoff/pending`, which the release bars do not judge, so they stand open
-beside the signed-off levels.
-
-The design rows in `signoff/pending` stay open with their figures:
+The design rows in `signoff/pending` are the project's own keys, which the
+release bars do not judge. They stay open with their figures:
 
 | row | figure |
 |---|---|
 | `planned_size` | 94,471 logic cells at six lanes (run size1) against about 33,000 planned; six lanes is the least that meets throughput |
-| `close_event_latency` | 78 to 87 cycles for empty events sent one per cycle, against 76 |
-| `realign_then_overflow` | a full event that follows a realign discard can be overflowed 48 cycles after the previous event |
-| `event_time_wrap` | streams more than 512 cycles apart are misjudged, since event times are kept modulo 1,024 cycles |
+| `realign_then_overflow` | a full event that follows a realign discard can be overflowed 48 cycles after the previous event, because its hits were loaded before the discard was known and are read back from the hit buffer |
 | `mask_map_shadow` | missed: the requirements have the AXI4-Lite port write masks and the map through shadow registers that apply between events; the block takes strip-mask and map writes only while held, so every change of a dead strip or a map word stops the trigger (a full reload is 1,280 writes) |
 
-Three mutants survive and are shown in `runs/mutants.rst` to change no
-output. Every run is listed in `runs/index.rst`.
+Mutant check mut18 left four survivors. Survivors 7, 25 and 109 are shown in
+`runs/mutants.rst` to change no output. Survivor 20, in the new stale mark of
+the descriptor FIFO, is open (`runs/fix11.rst`). Every run is listed in
+`runs/index.rst`.
+
+From the size row down, the figures are of release 1.0's layout, built from
+the RTL before the repairs.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`71c0cb6`, rel1) | same RTL |
-| decision latency | at most 76 cycles | 70 in the workload (`71c0cb6`, rel1), 76 in the R2 worst case (`baf971e`, ci3) | same RTL |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 96.97% lines, 94.91% branches; 28 of 30, 19 of 20 (`71c0cb6`, rel1) | same RTL |
+| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`aa85447`, mut18) | same RTL |
+| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`aa85447`, mut18); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 97.55% lines, 95.85% branches; 27 of 30, 19 of 20 (`aa85447`, mut18) | same RTL |
 | size | about 33,000 cells | 94,471 logic cells (`9cb48c7`, size1), a design row | same |
 | outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`71c0cb6`, rel1) | as A, frozen (`71c0cb6`, rel1) |
 | setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`71c0cb6`, rel1) | +0.048 ns, +0.021 ns (`71c0cb6`, rel1) |
