@@ -991,6 +991,37 @@ def skewed_streams(generator, traffic, number):
     return number
 
 
+def queued_stamps(generator, traffic, number, period=83, count=40):
+    """Groups of a full event and two single-track events 10 and 20 cycles after it, these two
+    without tower events, count groups with the downstream last words later and count with the
+    upstream ones later. The earlier stream sends all three events about 40 cycles ahead. The
+    third event's later descriptor queues about 30 cycles while the second event waits for the
+    full event's fits. Groups are period cycles apart, so their phases against a 512-cycle period
+    leave no gap over 14 cycles, and a wrap of a stamp half falls inside such a queue in either
+    order, whatever the phase of the cycle count. Every event must be fitted with its age taken
+    from the later last word, because ages are exact up to 512 cycles. Returns the next number."""
+    for later in (1, 0):
+        t = quiet(traffic, 200) + 48
+        for k in range(count):
+            event = full_track(generator, number)
+            words = (hit_words(event.up, number), hit_words(event.dn, number))
+            # the earlier stream ends well before the later one begins, so that the two never
+            # meet at the strip mask and both run at full rate
+            early = t - len(words[later]) - 24
+            traffic.put(1 - later, words[1 - later], early - len(words[1 - later]) + 1)
+            traffic.put(later, words[later], t - len(words[later]) + 1)
+            traffic.put(2, event.towers, t - 44)
+            number = (number + 1) & 0xFF
+            for offset in (10, 20):
+                event = single_track(generator, number)
+                words = (hit_words(event.up, number), hit_words(event.dn, number))
+                traffic.put(1 - later, words[1 - later], early + offset // 5)
+                traffic.put(later, words[later], t + offset)
+                number = (number + 1) & 0xFF
+            t += period
+    return number
+
+
 # event control and matcher edges
 
 HELD_EXACT = 0x23
@@ -1313,7 +1344,8 @@ def case_upstream_tracks():
         previous = choice
         number += 1
 
-    skewed_streams(Generator(physics, random.Random(5051)), traffic, number)
+    number = skewed_streams(Generator(physics, random.Random(5051)), traffic, number)
+    queued_stamps(Generator(physics, random.Random(5052)), traffic, number)
     return finish("upstream_tracks", setup, traffic, [registers_for(setup)])
 
 
