@@ -991,34 +991,43 @@ def skewed_streams(generator, traffic, number):
     return number
 
 
-def queued_stamps(generator, traffic, number, period=83, count=40):
-    """Groups of a full event and two single-track events 10 and 20 cycles after it, these two
-    without tower events, count groups with the downstream last words later and count with the
-    upstream ones later. The earlier stream sends all three events about 40 cycles ahead. The
-    third event's later descriptor queues about 30 cycles while the second event waits for the
-    full event's fits. Groups are period cycles apart, so their phases against a 512-cycle period
-    leave no gap over 14 cycles, and a wrap of a stamp half falls inside such a queue in either
-    order, whatever the phase of the cycle count. Every event must be fitted with its age taken
-    from the later last word, because ages are exact up to 512 cycles. Returns the next number."""
+def queued_stamps(generator, traffic, number, trains=4, length=134, shift=16, lead=60):
+    """Trains of single-track events without tower events, trains with the downstream last
+    words later and as many with the upstream ones later. In a train the later stream ends six
+    events 7 cycles apart and then one every 12 cycles, the loaders' pace for these events, so
+    that its descriptors queue about 26 cycles. The earlier stream ends each event about lead
+    cycles ahead. The 128 paced events leave eight queued descriptors in every FIFO entry, 192
+    cycles apart, at eight phases 64 cycles apart against the 512-cycle halves of the stamp
+    count. Each train starts shift cycles later against the pace of the one before, so the
+    queues of the four trains span a half boundary of the count in every entry, in either
+    order, whatever the phase of the count. Every event must be fitted with its age taken from
+    the later last word, because ages are exact up to 512 cycles. Returns the next number."""
     for later in (1, 0):
-        t = quiet(traffic, 200) + 48
-        for k in range(count):
-            event = full_track(generator, number)
-            words = (hit_words(event.up, number), hit_words(event.dn, number))
-            # the earlier stream ends well before the later one begins, so that the two never
-            # meet at the strip mask and both run at full rate
-            early = t - len(words[later]) - 24
-            traffic.put(1 - later, words[1 - later], early - len(words[1 - later]) + 1)
-            traffic.put(later, words[later], t - len(words[later]) + 1)
-            traffic.put(2, event.towers, t - 44)
+        start = quiet(traffic, 200) + lead + 20
+        ends = []
+        for k in range(trains):
+            t = start + k * (12 * length + shift)
+            for j in range(length):
+                ends.append(t)
+                t += 7 if j < 6 else 12
+        events = []
+        for end in ends:
+            event = single_track(generator, number)
+            events.append((end, hit_words(event.up, number), hit_words(event.dn, number)))
             number = (number + 1) & 0xFF
-            for offset in (10, 20):
-                event = single_track(generator, number)
-                words = (hit_words(event.up, number), hit_words(event.dn, number))
-                traffic.put(1 - later, words[1 - later], early + offset // 5)
-                traffic.put(later, words[later], t + offset)
-                number = (number + 1) & 0xFF
-            t += period
+        busy = {end - offset for end, *words in events for offset in range(len(words[later]))}
+
+        # the earlier stream takes only cycles that the later one leaves free, so that the
+        # two never meet at the strip mask and the later stream keeps its pace
+        earlier = traffic.streams()[1 - later].time
+        for end, *words in events:
+            traffic.put(later, words[later], end - len(words[later]) + 1)
+            cycle = max(earlier + 1, end - lead - len(words[1 - later]) + 1)
+            for word in words[1 - later]:
+                while cycle in busy:
+                    cycle += 1
+                earlier = traffic.put(1 - later, [word], cycle)
+                cycle = earlier + 1
     return number
 
 
