@@ -119,6 +119,41 @@ working tree that became ``d4aa32d`` passed its sdc, constrained and
 exceptions checks with this file, on its globally placed database. Its paths have not yet been timed on a
 routed level.
 
+Stale stamps (mut19, mut20)
+---------------------------
+
+``mut18`` left survivor 20: the stale mark inverted in
+``rtl/mmt_descriptor_fifo.sv``, on one unrolled loop iteration of sign-off's
+flattened netlist, entry 1 of the downstream descriptor FIFO. Entry 1 is then
+marked stale whenever it holds a stamp of the other counter half, so an event
+whose later last word was stamped just before a 512-cycle boundary and still
+waits in entry 1 after it is taken as 512 cycles old and overflowed. That
+shows only when the later stream's descriptor waits in the FIFO across a
+boundary.
+
+A first case (``dccc16e``), groups of a full event and two single-track
+events, made one such wait every 83 cycles. It failed a copy of the RTL with
+the mark inverted on all sixteen entries, but ``mut19`` on ``dccc16e`` still
+left survivor 20. Sign-off's mutated bench binary of ``mut19``, run by hand
+on that case, passed.
+
+``upstream_tracks`` now sends, in each stream order, four trains of 134
+single-track events. The later stream's descriptors queue a steady 26
+cycles, and every entry of both FIFOs holds eight queued descriptors 192
+cycles apart, each train shifted by 16 cycles, so that every entry waits
+across every phase of a half whatever the counter's phase. Every such event
+must be fitted; 1,024 of the 1,072 are decided 61 cycles after T. With
+sign-off's binary of ``mut19`` and mutant 20 the run fails::
+
+   BENCH FAIL at cycle 42044: decision 514 (expect.hex entry 513): got 3d02a00000, expected 3d4cac802f with flags 00
+
+Copies of the RTL with the mark inverted on one entry alone (downstream
+entries 0, 7 and 15, upstream entries 0, 10 and 15) fail the bench built from
+them too. ``mut20``, the same check on ``03d5a34``, passed with 28 of 30 and
+19 of 20 caught; its survivors are 7, 25 and 109, those of earlier draws
+(``runs/mutants.rst``). Coverage stayed at 97.55% of lines and 95.85% of
+branches, and the twelve runs took 12.6 s of simulation.
+
 What is weak or open
 --------------------
 
@@ -142,10 +177,11 @@ What is weak or open
   the loaders' late flags stuck at 0 (the event is then loaded and overflowed
   when its slack runs out, still within 76 cycles), and a skip that does not
   clear the term pipeline (not analysed).
-- The mutant check left survivor 20, the stale mark inverted in
-  ``rtl/mmt_descriptor_fifo.sv``, which marks queued stamps stale as soon as
-  the cycle counter enters a new half. Survivors 7, 25 and 109 are those of
-  earlier draws (``runs/mutants.rst``).
+- The stale-stamp trains of ``upstream_tracks`` (below) rest on the loaders
+  taking 12 cycles per single-track event. If the RTL gets slower, those
+  events would overflow and fail the bench with nothing wrong; if it gets
+  faster, the queues drain and the coverage shrinks without a failure, since
+  the bench does not check its own coverage.
 - Icarus Verilog 13 does not compile the RTL (struct syntax in the hit
   ingest and loader), on release 1.0 as here; the bench runs in Verilator.
 - No layout of the repaired RTL is signed off yet (run route18).

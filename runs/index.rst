@@ -473,4 +473,12 @@ mut18         ``aa85447``           lock, design, bench, coverage, mutants: 17  
 route18       ``2daacd8`` (RTL of   release 1.1 layout from an empty folder:    -0.42         -1.5        217 hold buffers  0
               ``aa85447``)          make place, make route; global route done,  (global
                                     detailed route running when recorded        route)
+mut19         ``dccc16e``           lock, design, bench, coverage, mutants:                                                                                                 `fix11 <fix11.rst>`__
+                                    passed, 27 of 30 and 19 of 20 caught;
+                                    survivor 20 (stale mark on one FIFO entry)
+                                    still survives the first stale-stamp case
+mut20         ``03d5a34``           lock, design, bench, coverage, mutants: 17                                                                                              `fix11 <fix11.rst>`__
+                                    of 17 bench items, 97.55% lines, 95.85%
+                                    branches, 28 of 30 and 19 of 20 caught
+                                    (survivors 7, 25, 109)
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

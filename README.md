@@ -29,7 +29,7 @@ end after T + 40, no decision after T + 76 when tower events are discarded
 first, non-last hit words with bit 30 set kept as hits, no BIST access once
 `bist_en` is sampled low, and no AXI access accepted once the core has
 cleared. The sign-off mode `shift` now also times `scan_en`. The bench, coverage and
-mutant checks pass on it (run mut18).
+mutant checks pass on it (run mut20).
 
 Release 1.1 is not laid out yet. Its layout, run route18, was started on
 this RTL and had reached detailed routing when this was written; it is not
@@ -50,9 +50,8 @@ release bars do not judge. They stay open with their figures:
 | `realign_then_overflow` | a full event that follows a realign discard can be overflowed 48 cycles after the previous event, because its hits were loaded before the discard was known and are read back from the hit buffer |
 | `mask_map_shadow` | missed: the requirements have the AXI4-Lite port write masks and the map through shadow registers that apply between events; the block takes strip-mask and map writes only while held, so every change of a dead strip or a map word stops the trigger (a full reload is 1,280 writes) |
 
-Mutant check mut18 left four survivors. Survivors 7, 25 and 109 are shown in
-`runs/mutants.rst` to change no output. Survivor 20, in the new stale mark of
-the descriptor FIFO, is open (`runs/fix11.rst`). Every run is listed in
+Mutant check mut20 leaves three survivors, 7, 25 and 109, which are shown in
+`runs/mutants.rst` to change no output. Every run is listed in
 `runs/index.rst`.
 
 From the size row down, the figures are of release 1.0's layout, built from
@@ -60,9 +59,9 @@ the RTL before the repairs.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`aa85447`, mut18) | same RTL |
-| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`aa85447`, mut18); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 97.55% lines, 95.85% branches; 27 of 30, 19 of 20 (`aa85447`, mut18) | same RTL |
+| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`03d5a34`, mut20) | same RTL |
+| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`03d5a34`, mut20); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 97.55% lines, 95.85% branches; 28 of 30, 19 of 20 (`03d5a34`, mut20) | same RTL |
 | size | about 33,000 cells | 94,471 logic cells (`9cb48c7`, size1), a design row | same |
 | outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`71c0cb6`, rel1) | as A, frozen (`71c0cb6`, rel1) |
 | setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`71c0cb6`, rel1) | +0.048 ns, +0.021 ns (`71c0cb6`, rel1) |
