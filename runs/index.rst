@@ -481,4 +481,6 @@ mut20         ``03d5a34``           lock, design, bench, coverage, mutants: 17  
                                     of 17 bench items, 97.55% lines, 95.85%
                                     branches, 28 of 30 and 19 of 20 caught
                                     (survivors 7, 25, 109)
+ci34          ``26f1f8e``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 821 s
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================
