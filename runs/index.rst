@@ -470,9 +470,6 @@ mut18         ``aa85447``           lock, design, bench, coverage, mutants: 17  
                                     of 17 bench items, 97.55% lines, 95.85%
                                     branches, 27 of 30 and 19 of 20 mutants
                                     caught (survivors 7, 20, 25, 109)
-route18       ``2daacd8`` (RTL of   release 1.1 layout from an empty folder:    -0.42         -1.5        217 hold buffers  0
-              ``aa85447``)          make place, make route; global route done,  (global
-                                    detailed route running when recorded        route)
 mut19         ``dccc16e``           lock, design, bench, coverage, mutants:                                                                                                 `fix11 <fix11.rst>`__
                                     passed, 27 of 30 and 19 of 20 caught;
                                     survivor 20 (stale mark on one FIFO entry)
@@ -483,4 +480,9 @@ mut20         ``03d5a34``           lock, design, bench, coverage, mutants: 17  
                                     (survivors 7, 25, 109)
 ci34          ``26f1f8e``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 821 s
+route18       ``2daacd8`` and       release 1.1 layout from an empty folder:    -1.552                    -0.316            0             0 (router)                        `route18 <route18.rst>`__
+              ``dccc16e`` (RTL of   make place, make route, make signoff;       (sign-off
+              ``aa85447``)          repair ran, the touch-up stopped with       extraction,
+                                    GRT-0703, no sign-off run; worst paths      before the
+                                    into u_kick.field round the map banks       touch-up)
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

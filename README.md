@@ -31,9 +31,11 @@ first, non-last hit words with bit 30 set kept as hits, no BIST access once
 cleared. The sign-off mode `shift` now also times `scan_en`. The bench, coverage and
 mutant checks pass on it (run mut20).
 
-Release 1.1 is not laid out yet. Its layout, run route18, was started on
-this RTL and had reached detailed routing when this was written; it is not
-signed off, and no layout figure below is of it.
+Release 1.1 is not signed off. Its first layout, run route18, did not close:
+setup read -1.55 ns on sign-off's extraction before the touch-up, on paths
+into the kick unit's field registers that the placer split across the map
+banks, and the touch-up stopped with a tool error (`runs/route18.rst`). No
+layout figure below is of it.
 
 Release 1.0 (tag `v1.0`, run rel1 on `71c0cb6`, `runs/rel1.rst`) is the last
 signed-off build, of the RTL before these repairs. Both revisions passed
