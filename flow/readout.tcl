@@ -76,3 +76,22 @@ set tower_x1 [expr {[$tower_box xMax] / double($dbu)}]
 set tower_row [expr {[$tower_box yMin] / double($dbu) - $::env(MMT_MACRO_HALO_PINS) - $::env(MMT_TOWER_INPUT_DEPTH)}]
 place_stage [concat [bus_flops {tower_valid} D] [bus_flops {tower_data\[*\]} D] [bus_flops {tower_ready} Q]] \
   [expr {$tower_x1 - $::env(MMT_TOWER_INPUT_WIDTH)}] $tower_x1 $tower_row
+
+# kick unit field registers
+# The map banks stand as one block against the east edge, and no layer crosses a bank upright, so
+# a net from the channel between the bank rows to the area above them runs round the block's west
+# end (route18: u_kick.field[2], 1,869 um routed against 233 um apart, 0.28 pF). The field
+# registers take the map lookup's result from the banks' pins in that channel, so they are held
+# there, under the joint of banks 0 and 1, through global placement.
+set field_names {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_kick\.field\\?\[} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend field_names [$inst getName]
+  }
+}
+set field_flops [lmap name [lsort -dictionary $field_names] {$block findInst $name}]
+set upper_box [macro_box u_map_bank1]
+set lower_box [macro_box u_map_bank3]
+set field_middle [expr {([$upper_box yMin] + [$lower_box yMax]) / 2.0 / $dbu}]
+set field_x [expr {[$upper_box xMin] / double($dbu)}]
+place_stage $field_flops [expr {$field_x - 40}] [expr {$field_x + 40}] $field_middle

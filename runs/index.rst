@@ -485,4 +485,9 @@ route18       ``2daacd8`` and       release 1.1 layout from an empty folder:    
               ``aa85447``)          repair ran, the touch-up stopped with       extraction,
                                     GRT-0703, no sign-off run; worst paths      before the
                                     into u_kick.field round the map banks       touch-up)
+place18b      ``fd8a491`` with      u_kick.field registers held in the channel  -0.153        -1.0        98 hold buffers   0                                               `route18 <route18.rst>`__
+              flow/readout.tcl of   between the map-bank rows through global    (global
+              ``HEAD``              placement; placement, clock tree and        route)
+                                    global route on route18's synthesis and
+                                    floorplan; detailed route started
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================

@@ -77,15 +77,53 @@ nets on each of Metal2 and Metal4. Release 1.0's layout had the same
 floorplan, and its worst paths were inside the loaders (runs/route17.rst);
 the kick unit's split was not looked for there.
 
-Next step
----------
+Trial place18b
+--------------
 
 The field registers take the map lookup's result from the banks' pins in the
-channel. Trial ``place18b`` holds the 16 ``u_kick.field`` flip-flops in the
-channel under the joint of banks 0 and 1 through global placement (a hook in
-``flow/readout.tcl`` of the trial's clone, uncommitted), so that the lookup's
-logic and the registers stay on one side, and is judged at global route.
-Other changes that were read off the database but not tried: wider gaps
-between the banks (about 5 more nets a row), the bank block moved north
-against the revision B band, or a routing channel beside the banks, which the
-floorplan check's flush rule does not allow.
+channel. Trial ``place18b`` holds the 16 ``u_kick.field`` flip-flops firm in
+the channel through global placement, in four rows from x = 2,442.56 um under
+the joint of banks 0 and 1 (``flow/readout.tcl``), so that the lookup's logic
+and the registers stay on one side; they are released after global placement
+like the readout stages. It ran in a clone of ``fd8a491`` with route18's
+synthesis and floorplan copied in, so only placement, clock tree and global
+route were redone (``make place FLOW_CORES=10``, then the flow's
+``globalroute`` target). The hook's log line calls the field registers a
+readout stage, since it reuses that procedure.
+
+.. list-table:: Global route, route18 against place18b
+   :header-rows: 1
+
+   * - figure
+     - route18
+     - place18b
+   * - floorplan and placement check
+     - every item passes
+     - every item passes
+   * - overflow
+     - 0
+     - 0
+   * - setup WNS, endpoint TNS after the stage's repair (ns)
+     - -0.420, -1.5
+     - -0.153, -1.0
+   * - the stage's report: worst slack, TNS (ns)
+     - -3.02, -6.32
+     - -0.27, -1.65
+   * - worst slew in the stage's report
+     - ``u_kick.field[2]/D``, 4.99 ns against 2.51
+     - ``u_map_bank*/A_DIN[1]``, 1.64 ns against 0.60 (1.61 ns at
+       ``A_DIN[18]`` in route18 too)
+   * - worst path in the stage's report
+     - into ``u_kick.field[2]``
+     - ``u_hit_front.u_loader_dn.stage_coefficients[52]``, -0.27 ns
+   * - hold buffers at the clock tree, at global route
+     - 200, 217
+     - 356, 98
+
+No ``u_kick`` pin is among the stage report's violations in place18b. The
+SRAM input slews are those that the repair's electrical pass buffers on the
+routed level. ``make route FLOW_CORES=14`` then started detailed routing of
+place18b at 03:53 UTC, and had not ended when this was written. Not tried:
+wider gaps between the banks (about 5 more nets a row), the bank block moved
+north against the revision B band, or a routing channel beside the banks,
+which the floorplan check's flush rule does not allow.

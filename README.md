@@ -34,8 +34,11 @@ mutant checks pass on it (run mut20).
 Release 1.1 is not signed off. Its first layout, run route18, did not close:
 setup read -1.55 ns on sign-off's extraction before the touch-up, on paths
 into the kick unit's field registers that the placer split across the map
-banks, and the touch-up stopped with a tool error (`runs/route18.rst`). No
-layout figure below is of it.
+banks, and the touch-up stopped with a tool error (`runs/route18.rst`). The
+flow now holds those registers in the channel between the bank rows through
+global placement; in trial place18b that took setup at global route from
+-0.420 to -0.153 ns and removed the kick unit's paths from the violations
+there. No layout figure below is of release 1.1.
 
 Release 1.0 (tag `v1.0`, run rel1 on `71c0cb6`, `runs/rel1.rst`) is the last
 signed-off build, of the RTL before these repairs. Both revisions passed
