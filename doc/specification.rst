@@ -312,9 +312,10 @@ number, without a decision of their own, and counts them in
 ``TOWER_ERRORS``. It discards them one a cycle ahead of the decision, but never
 holds a decision past the cycle at which it must issue to leave by
 ``T + 76``. Such a decision leaves with ``tower_error`` set, and the tower
-events still behind it are discarded after it. A realign decision drops a completed tower event of its
-own number without counting it. A tower event ahead of the decision's event,
-or exactly 128 apart from it, is kept, and the decision gets ``tower_error``.
+events still behind it are discarded after it. A realign decision drops a
+completed tower event of its own number without counting it. A tower event
+ahead of the decision's event, or exactly 128 apart from it, is kept, and the
+decision gets ``tower_error``.
 
 After a core reset, each stream discards words up to and including its first
 ``last`` word, so that every stream starts on an event boundary.
@@ -340,8 +341,8 @@ to one event for the whole block:
 
 The configuration epoch bit toggles at every commit, in either case, so the
 epoch of a decision tells which commit its event was processed with. The first
-commit after a core reset sets the epoch to 1. An overflow or realign decision carries
-the epoch in force when event control takes the event.
+commit after a core reset sets the epoch to 1. An overflow or realign
+decision carries the epoch in force when event control takes the event.
 
 While a commit is in progress (``STATUS.COMMIT_BUSY``), writes to holding
 registers and further commits are refused with SLVERR, so every event sees one
@@ -357,18 +358,18 @@ accepted a word of an event not yet ended has begun the next number after its
 last completed one). Every stream, towers included, accepts words up to and
 including its last word of that event and then stops. A stream that lacks the
 stopping event stops after its first event past it, and that event becomes the
-stopping event. When all decisions up to
-it have been issued and the hit buffers are empty, ``STATUS.HELD`` is set.
-``STATUS.HELD`` does not wait for the tower stream. If the tower stream has not
-taken its last word of the stopping event by then, because that tower event
-is missing, late or waiting behind a full tower buffer, it stops where it is.
-After the release it goes on from that word. The rest of a tower event that it
-had begun is then taken as a tower event of its own, which is bad and is
-discarded by the next decision, and later tower events are framed as usual.
-While held, memory accesses over AXI and BIST accesses are allowed. Clearing
-``CONTROL.HOLD`` releases the block: the three buffers restart empty, because
-BIST may have changed their contents, and the streams accept new events.
-While BIST mode is active, the release takes effect when ``bist_en`` falls.
+stopping event. When all decisions up to it have been issued and the hit
+buffers are empty, ``STATUS.HELD`` is set. ``STATUS.HELD`` does not wait for
+the tower stream. If the tower stream has not taken its last word of the
+stopping event by then, because that tower event is missing, late or waiting
+behind a full tower buffer, it stops where it is. After the release it goes on
+from that word. The rest of a tower event that it had begun is then taken as a
+tower event of its own, which is bad and is discarded by the next decision, and
+later tower events are framed as usual. While held, memory accesses over AXI
+and BIST accesses are allowed. Clearing ``CONTROL.HOLD`` releases the block:
+the three buffers restart empty, because BIST may have changed their contents,
+and the streams accept new events. While BIST mode is active, the release takes
+effect when ``bist_en`` falls.
 
 Clocks, resets and modes
 ------------------------
@@ -395,7 +396,7 @@ pin changes in step with its clock, and the clock must run while the reset is
 held (at least four cycles). A core reset also forces the SRAM enables low two
 cycles before the core's flip-flops clear. The core clears one cycle later than
 the other domains, so that the AXI4-Lite readies, which change only on
-``clk_axi`` edges, are low before it does. In ``scan_mode`` the internal
+``clk_axi`` edges, accept no access once it has cleared. In ``scan_mode`` the internal
 resets are held inactive.
 
 .. table:: What a reset of one domain alone does
