@@ -483,6 +483,10 @@ The map banks are paired across a 200 um channel at the middle of the east
 edge, with their pins facing the channel, where the kick unit is placed. The
 channel was 60 um in the plan; 497 nets enter it, and at 60 um its west mouth
 gave about 190 tracks and 3,078 global-route overflows.
+The kick unit's 16 field registers, which take the lookup's result, are held
+in that channel under the joint of banks 0 and 1 through global placement.
+Left free, the placer put some above the upper banks, and nets into them ran
+round the whole bank block (run route18).
 Every macro has a keep-out of 7.56 um on its pin edge and 3.78 um on its other
 edges; nothing is turned by 90 degrees.
 

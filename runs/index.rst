@@ -490,4 +490,6 @@ place18b      ``fd8a491`` with      u_kick.field registers held in the channel  
               ``HEAD``              placement; placement, clock tree and        route)
                                     global route on route18's synthesis and
                                     floorplan; detailed route started
+ci33          ``5900032``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 813 s
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================
