@@ -492,4 +492,6 @@ place18b      ``fd8a491`` with      u_kick.field registers held in the channel  
                                     floorplan; detailed route started
 ci33          ``5900032``           .ci/run on a fresh clone with an empty
                                     HOME, passed in 813 s
+ci35          ``bd02b38``           .ci/run on a fresh clone with an empty
+                                    HOME, passed in 738 s
 ============  ====================  ==========================================  ============  ==========  ================  ============  ==============  ================  =======================
