@@ -28,8 +28,9 @@ cycle while a hold is pending, late tower events flagged also when the fits
 end after T + 40, no decision after T + 76 when tower events are discarded
 first, non-last hit words with bit 30 set kept as hits, no BIST access once
 `bist_en` is sampled low, and no AXI access accepted once the core has
-cleared. The sign-off mode `shift` now also times `scan_en`. The bench, coverage and
-mutant checks pass on it (run mut20).
+cleared. The bench, coverage and mutant checks pass on it (run mut20). The
+sign-off mode `shift` now leaves `scan_en` free, so that sign-off times its
+paths; only the early run on a placed level (early18) has read it so far.
 
 Release 1.1 is not signed off. Its first layout, run route18, did not close:
 setup read -1.55 ns on sign-off's extraction before the touch-up, on paths
