@@ -146,8 +146,12 @@ mmt_fix_electrical 0.03
 # Nets that the repair changes get the placement estimate, as in the repair. In trial touchup4 on
 # eco11 this pass ended at +0.049 ns on its own reading, and sign-off's slack check then passed in
 # every mode and corner (setup +0.056 ns, hold +0.022 ns), against -0.160 ns without it.
+# The setup repair removes no buffers. In run route18 it removed four and then stopped with
+# GRT-0703 (no routed segment at a pin position) in its incremental global route; the stop
+# repeats on that run's input, and with -skip_buffer_removal the same input went through both
+# repairs without it (trial repro0703, stopped by hand in its reroute).
 mmt_estimate_changed_nets
-repair_timing -setup -setup_margin $::env(MMT_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(MMT_ECO_SETUP_MARGIN) -repair_tns 100 -verbose -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(MMT_ECO_HOLD_MARGIN) -verbose
 
 puts "eco: after the touch-up, on sign-off's extraction of unchanged wires"

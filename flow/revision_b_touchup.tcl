@@ -41,9 +41,10 @@ global_route -start_incremental
 # A pin within 3% of its limit is fixed too, as in revision A's touch-up.
 mmt_fix_electrical 0.03
 
-# setup and hold on sign-off's extraction, the changed nets on the placement estimate
+# setup and hold on sign-off's extraction, the changed nets on the placement estimate; the setup
+# repair removes no buffers, as in revision A's touch-up (GRT-0703 in run route18)
 mmt_estimate_changed_nets
-repair_timing -setup -setup_margin $::env(MMT_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(MMT_ECO_SETUP_MARGIN) -repair_tns 100 -verbose -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(MMT_ECO_HOLD_MARGIN) -verbose
 
 puts "revb: after the touch-up, on sign-off's extraction of unchanged wires"
