@@ -45,9 +45,15 @@ Flow stages
        to the pin position`` (``flow/eco_touchup.tcl``, line 150), so
        ``make signoff`` ended with exit 2
 
-The GRT-0703 stop was not analysed further. The touch-up's repair runs on
-nets that it gives the placement estimate, and one of them had no routed
-segment at a pin.
+Trial ``repro0703`` ran the touch-up again on the same input (the stage's
+copied database and sign-off's extraction of the repaired level, one thread):
+the stop repeated after the same iterations. The repair had removed four
+buffers by then. With ``-skip_buffer_removal`` on the setup repair, and no
+other change, the same input went through the setup repair (-1.552 to
+-1.140 ns on its own reading, 131 buffers inserted, 46 cells resized) and the
+hold repair (-0.316 to +0.021 ns, 19 buffers); the trial was stopped by hand
+in its reroute. Both touch-ups take the option from ``c69551d`` on. Which net
+lost its segment was not traced.
 
 Cause of the setup miss
 -----------------------
