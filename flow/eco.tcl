@@ -198,8 +198,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $resized sram clock buffer size steps, $delays delay buffers"
 
+# The setup repair removes no buffers: in run route19 it removed four and then stopped with
+# GRT-0703 (no routed segment at a pin position) in its incremental global route, as the touch-up
+# of run route18 did (see flow/eco_touchup.tcl).
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(MMT_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(MMT_ECO_SETUP_MARGIN) -repair_tns 100 -verbose -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(MMT_ECO_HOLD_MARGIN) -verbose
 puts "eco: after the repair, before rerouting"
 report_worst_slack -max -digits 3

@@ -171,11 +171,12 @@ puts "revb: $repeaters repeaters on the tower paths"
 
 # repair
 # Nets that the repair makes or changes get the placement estimate, as in the repair of revision
-# A, for the same reason (the global-route source fails on a routed database).
+# A, for the same reason (the global-route source fails on a routed database). The setup repair
+# removes no buffers, as in revision A's repair (GRT-0703 in runs route18 and route19).
 remove_fillers
 mmt_estimate_changed_nets
 repair_design -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -verbose
 port_slacks "after, before rerouting"
 report_worst_slack -max -digits 3
