@@ -1,6 +1,9 @@
 include = "signoff/mmt.limits.toml"
 design = "design.json"
 patience = 3
+# clk_axi is clk_core divided by two with rising edges aligned, and in shift mode the tester drives
+# both from one source with aligned edges (integration notes, Clocks and phase, and Scan).
+related_clocks = [["clk_axi", "clk_core"]]
 
 # The level is signed off after the repair on the routed database (variant eco) and its electrical
 # touch-up (variant touchup); the repair reads the extraction of the routed database of variant
@@ -36,7 +39,7 @@ reason = "scan chains are stitched by the flow after placement"
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_axi_n", "rst_ro_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "each reset pin is synchronised in its own domain for assertion and release"
 
 [[allow]]
