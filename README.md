@@ -30,16 +30,29 @@ first, non-last hit words with bit 30 set kept as hits, no BIST access once
 `bist_en` is sampled low, and no AXI access accepted once the core has
 cleared. The bench, coverage and mutant checks pass on it (run mut20). The
 sign-off mode `shift` now leaves `scan_en` free, so that sign-off times its
-paths; only the early run on a placed level (early18) has read it so far.
+paths; on a routed level (run route19) they fail, as below.
 
-Release 1.1 is not signed off. Its first layout, run route18, did not close:
-setup read -1.55 ns on sign-off's extraction before the touch-up, on paths
-into the kick unit's field registers that the placer split across the map
-banks, and the touch-up stopped with a tool error (`runs/route18.rst`). The
-flow now holds those registers in the channel between the bank rows through
-global placement; in trial place18b that took setup at global route from
--0.420 to -0.153 ns and removed the kick unit's paths from the violations
-there. No layout figure below is of release 1.1.
+Release 1.1 is not signed off. Its first layout, run route18, did not close
+(`runs/route18.rst`): the placer split the kick unit across the map banks, and
+the touch-up stopped with a tool error. The flow now holds the kick unit's
+field registers in the channel between the bank rows, and the repairs remove
+no buffers, which avoided that error. The second layout, run route19
+(`runs/route19.rst`), reached sign-off on both revisions, and both failed:
+
+- setup in shift mode, -6.955 ns (A) and -7.743 ns (B), from `scan_en`
+  through chains of up to 45 small buffers that the flow built while its
+  constraints left scan_en's setup paths out. The flow's constraints now time
+  them against 28 ns from the port (`75fe7f1`), which needs a new layout;
+- setup in functional mode, -0.023 ns (A) on two endpoints, where the
+  touch-up's estimate was 0.074 ns off; the repair's setup margin is now
+  0.1 ns;
+- crossings in shift mode, which the configurations now cover (`48d3940`;
+  the check passes on route19's level of A when run alone).
+
+On the same level the own routed check found 12 readout bus nets that the
+repair and touch-up rerouted round the downstream hit buffer instead of over
+it in the band; that is not mended yet. No layout figure below is of
+release 1.1.
 
 Release 1.0 (tag `v1.0`, run rel1 on `71c0cb6`, `runs/rel1.rst`) is the last
 signed-off build, of the RTL before these repairs. Both revisions passed
