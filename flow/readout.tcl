@@ -64,6 +64,19 @@ proc place_stage {flops x0 x1 middle} {
 set side_halo $::env(MMT_MACRO_HALO_SIDE)
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set bus_middle [expr {[$core yMin] / double($dbu) + ([lindex $::env(MMT_BUS_BAND) 0] + [lindex $::env(MMT_BUS_BAND) 1]) / 2.0}]
+# Stage 1 drives about 1 mm east over the downstream hit buffer to its first repeaters. On
+# route19's routed level, with sign-off's slow extraction, 8 of its outputs carried up to 0.32 pF
+# against the 0.3 pF limit of sg13g2_sdfrbpq_1's Q; the repair and the touch-up then sized 24 of
+# the 136 flip-flops up, legalisation moved them, and 12 of their nets were rerouted round the
+# hit buffer instead of through the band. Stage 1 is therefore sg13g2_sdfrbpq_2 (Q up to 0.6 pF)
+# from the start.
+set stage1_master [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+foreach inst [bus_flops {ro_in\[*\]} D] {
+  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    utl::error FLW 922 "readout stage 1: [$inst getName] is [[$inst getMaster] getName], not sg13g2_sdfrbpq_1"
+  }
+  $inst swapMaster $stage1_master
+}
 place_stage [bus_flops {ro_in\[*\]} D] [expr {[[macro_box u_hit_buf_up] xMax] / double($dbu) + $side_halo}] \
   [expr {[[macro_box u_hit_buf_dn] xMin] / double($dbu) - $side_halo}] $bus_middle
 place_stage [bus_flops {ro_out\[*\]} Q] [expr {$core_x1 - $::env(MMT_STAGE2_WIDTH)}] $core_x1 $bus_middle
