@@ -493,7 +493,10 @@ edges; nothing is turned by 90 degrees.
 The readout bus runs east on Metal5 in a band from 30 to 110 um above the
 core's south edge. Stage 1 of the readout (136 flip-flops) is placed in rows in
 the 150 um gap between the hit buffers and stage 2 in the south-east corner,
-both beside the bus pins, and both are held through global placement. No SRAM
+both beside the bus pins, and both are held through global placement. Stage 1
+is ``sg13g2_sdfrbpq_2``: its outputs run about 1 mm east to their first
+repeaters, up to 0.32 pF, over the 0.3 pF that ``sg13g2_sdfrbpq_1`` may
+drive. No SRAM
 supply strap enters the band.
 
 The tower input registers (``tower_valid``, ``tower_data`` and the
@@ -801,7 +804,7 @@ stage had rerouted. A touch-up therefore follows (``flow/revision_b_touchup.tcl`
 variant ``revb_touchup``), as revision A's touch-up follows its repair. It
 reads sign-off's extraction of the stage's level, with revision B's
 constraints, fixes drivers of electrical misses within 3% of their limits, and
-repairs setup to 0.05 ns and hold to 0.02 ns. The same cells are frozen: a
+repairs setup to 0.1 ns and hold to 0.02 ns. The same cells are frozen: a
 register that drives an electrical miss gets a buffer at its output instead of
 a larger size, clock nets are left as they are, and the touch-up stops if any
 frozen cell has changed. The touch-up's level is revision B's final level.

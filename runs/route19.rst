@@ -147,15 +147,18 @@ after the stage's repair (place18b -0.153 ns), worst at
 placement estimate of its global-route database, the scan_en paths meet the
 28 ns bound by 6.51 ns (worst at clock gates of the hit table, 22.22 ns
 against 28.72 ns), where route19's placement-era tree read 35.8 ns from the
-pin. Its detailed route was left running when this was written.
+pin. Its detailed route was started and then stopped by hand at 09:03 UTC
+for the change below.
 
-Not mended: the readout bus nets that the repairs reroute round the
-downstream hit buffer. A probe of the three levels showed that the repair
-sized 8 of the 136 ``u_readout.stage1`` flip-flops from sdfrbpq_1 to
-sdfrbpq_2 and the touch-up 16 more, and legalisation moved several of them
-(up to about 30 um); each of those nets is then rerouted, and its route had
-antenna diodes added in the repair's rounds on some. Why they were sized up
-(slew, capacitance or setup) was not traced. Candidates for the next run:
-size the first stage up before placement, or keep the repairs off the bus
-nets and route any bus net that leaves the band again with the lower
-layers above the hit buffers blocked.
+The readout bus nets that left the band: a probe of the three levels showed
+that the repair sized 8 of the 136 ``u_readout.stage1`` flip-flops from
+sdfrbpq_1 to sdfrbpq_2 and the touch-up 16 more, and legalisation moved
+several of them (up to about 30 um); each of those nets was then rerouted,
+some with antenna diodes from the repair's rounds. A second probe read the
+routed level of variant ``base`` with sign-off's slow extraction of it: 8
+stage 1 outputs carried 0.31 to 0.32 pF against the 0.3 pF limit of
+sdfrbpq_1's Q (slews 1.3 to 2.0 ns, setup slack over 6 ns), so the
+electrical pass sized their drivers. ``a84efaf`` makes stage 1 sdfrbpq_2
+(Q up to 0.6 pF) in the placement hook, before global placement. Trial
+place21 reran placement to global route with it in the same folder
+(synthesis and floorplan kept by their hashes).

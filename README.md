@@ -51,8 +51,10 @@ no buffers, which avoided that error. The second layout, run route19
 
 On the same level the own routed check found 12 readout bus nets that the
 repair and touch-up rerouted round the downstream hit buffer instead of over
-it in the band; that is not mended yet. No layout figure below is of
-release 1.1.
+it in the band, after sizing up their drivers for a capacitance miss; the
+first readout stage is now placed in the larger flip-flop from the start
+(`a84efaf`). None of these mends has been through a layout to sign-off yet,
+and no layout figure below is of release 1.1.
 
 Release 1.0 (tag `v1.0`, run rel1 on `71c0cb6`, `runs/rel1.rst`) is the last
 signed-off build, of the RTL before these repairs. Both revisions passed
@@ -91,7 +93,7 @@ the RTL before the repairs.
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.201 ns, 0.495 ns (`71c0cb6`, rel1, own check) | 2.201 ns, 0.495 ns, tree frozen (`71c0cb6`, rel1, own check) |
 | static IR drop, block's share | 3% per rail with the chip | 0.124% VSS (1.49 mV), 0.078% VDD (`71c0cb6`, rel1) | 0.124% VSS, 0.078% VDD, grid frozen (`71c0cb6`, rel1) |
 | cells added, resized or moved | at most 1,500 (revision B) | | 149 (65, 43, 41), frozen check pass (`71c0cb6`, rel1) |
-| CI time | about 20 minutes | 738 s on a fresh clone of `bd02b38` (ci35) | same run |
+| CI time | about 20 minutes | 718 s on a fresh clone of `a84efaf` (ci36) | same run |
 
 ## Running
 
