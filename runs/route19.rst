@@ -161,4 +161,11 @@ sdfrbpq_1's Q (slews 1.3 to 2.0 ns, setup slack over 6 ns), so the
 electrical pass sized their drivers. ``a84efaf`` makes stage 1 sdfrbpq_2
 (Q up to 0.6 pF) in the placement hook, before global placement. Trial
 place21 reran placement to global route with it in the same folder
-(synthesis and floorplan kept by their hashes).
+(synthesis and floorplan kept by their hashes): the floorplan and placement
+check passed 17 of 17, overflow 0, setup WNS -0.119 ns after the stage's
+repair (place20 -0.354 ns), 68 hold buffers there. The stage report's worst
+slack is -0.40 ns (TNS -1.56 ns), on ``u_bist.bist_active`` to
+``u_config.resp_code[1]``, which was not analysed, and its worst slew is at
+``u_strip_mask.u_macro/A_DIN[29]`` (2.28 ns against 0.60), of the kind that
+the repair's electrical pass buffers on the routed level. Its detailed route
+was started and had not ended when this was written.
