@@ -70,6 +70,11 @@ release bars do not judge. They stay open with their figures:
 | `planned_size` | 94,471 logic cells at six lanes (run size1) against about 33,000 planned; six lanes is the least that meets throughput |
 | `realign_then_overflow` | a full event that follows a realign discard can be overflowed 48 cycles after the previous event, because its hits were loaded before the discard was known and are read back from the hit buffer |
 | `mask_map_shadow` | missed: the requirements have the AXI4-Lite port write masks and the map through shadow registers that apply between events; the block takes strip-mask and map writes only while held, so every change of a dead strip or a map word stops the trigger (a full reload is 1,280 writes) |
+| `readout_bus_band` | 124 of 136 readout bus nets cross `u_hit_buf_dn` in the band on run route19's layout (own routed check); stage 1 is the larger flip-flop since `a84efaf`, not yet through a layout |
+
+The sign-off rows `mmt:slack` and `mmt_b:slack` for setup at func slow and
+shift slow hold run route19's misses (above) until a layout with their mends
+has been signed off.
 
 Mutant check mut20 leaves three survivors, 7, 25 and 109, which are shown in
 `runs/mutants.rst` to change no output. Every run is listed in
