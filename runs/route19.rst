@@ -167,5 +167,8 @@ repair (place20 -0.354 ns), 68 hold buffers there. The stage report's worst
 slack is -0.40 ns (TNS -1.56 ns), on ``u_bist.bist_active`` to
 ``u_config.resp_code[1]``, which was not analysed, and its worst slew is at
 ``u_strip_mask.u_macro/A_DIN[29]`` (2.28 ns against 0.60), of the kind that
-the repair's electrical pass buffers on the routed level. Its detailed route
-was started and had not ended when this was written.
+the repair's electrical pass buffers on the routed level. The run was stopped
+by hand at 09:49 UTC, to free the cores for a CI run, while the stage was
+still writing its metrics: the figures above are from its log and report,
+and its global-route database was not written, so the next run starts from
+the clock tree's.
