@@ -8,6 +8,7 @@ module mmt_tb;
   localparam int AXI_TIMEOUT = 4000;
   localparam int POLL_LIMIT = 2000;
   localparam int STALL_LIMIT = 20000;
+  localparam int DRAIN_LIMIT = 2000;
   localparam int CYCLE_LIMIT = 2000000;
   localparam int QUIET_CYCLES = 200;
   localparam int CORE_RESET_CYCLES = 8;
@@ -207,6 +208,7 @@ module mmt_tb;
   int stream_count [3] = '{default: 0};
   int expect_count = 0;
   int expect_decisions = 0;
+  int action_decisions = 0;
   int cfg_count = 0;
   int post_cfg_count = 0;
   int commit_count = 0;
@@ -275,8 +277,11 @@ module mmt_tb;
     while (commit_count < LIST_DEPTH && commit_list[commit_count] != '1)
       commit_count++;
 
-    for (int i = 0; i < expect_count; i += expect_list[i][41] ? 2 : 1)
+    for (int i = 0; i < expect_count; i += expect_list[i][41] ? 2 : 1) begin
       expect_decisions++;
+      if (expect_list[i][47:43] == '0 && action_decisions == expect_decisions - 1)
+        action_decisions++;
+    end
     if (expect_decisions == 0)
       fail("expect.hex holds no decision");
 
@@ -335,8 +340,18 @@ module mmt_tb;
   // 0x23 is 0x20 with the word to be accepted exactly at T + offset.
   bit [1:0] skip_first_last = 2'b11;
   longint hit_last_cycle [2][256];
+  logic [31:0] timed_hold_actions [$];
+  logic [31:0] tower_mark_actions [$];
+  logic [31:0] timed_commit_actions [$];
+  int commit_write_requests = 0;
+  int timed_commits_asked = 0;
+  int timed_holds_asked = 0;
+  int tower_marks_asked = 0;
   int barrier_arrivals = 0;
   int barrier_round = 0;
+  int phase_arrivals = 0;
+  int phase_round = 0;
+  int phase_distance = 0;
 
   function automatic void stream_timing_reset();
     skip_first_last = 2'b11;
@@ -452,6 +467,30 @@ module mmt_tb;
           8'h11, 8'h12: bounded_hold_kinds.push_back(entry[7:0] == 8'h11);
           8'h13: wait (bounded_holds_done > int'(entry[15:8]));
           8'h14: partial_tower_wait();
+          8'h15, 8'h18: begin
+            hit_last_cycle[0][entry[23:16]] = -1;
+            hit_last_cycle[1][entry[23:16]] = -1;
+            timed_holds_asked++;
+            timed_hold_actions.push_back(entry[31:0]);
+          end
+          8'h16: begin
+            tower_marks_asked++;
+            tower_mark_actions.push_back(entry[31:0]);
+          end
+          8'h17: begin
+            int round;
+            round = phase_round;
+            phase_distance = int'(entry[31:8]);
+            phase_arrivals++;
+            wait (phase_round != round);
+          end
+          8'h19: commit_write_requests++;
+          8'h1A: begin
+            hit_last_cycle[0][entry[23:16]] = -1;
+            hit_last_cycle[1][entry[23:16]] = -1;
+            timed_commits_asked++;
+            timed_commit_actions.push_back(entry[31:0]);
+          end
           default: fail($sformatf("stream %0d: unknown scenario action %h", s, entry[7:0]));
         endcase
         continue;
@@ -500,6 +539,38 @@ module mmt_tb;
   logic [7:0] last_decision_event = 8'h00;
   localparam int STEADY_SKIP = 4;
 
+  // bits 47:43 of an expect.hex entry name the case that the decision belongs to
+  function automatic string case_name_of(input logic [4:0] label);
+    string stream;
+    stream = "upstream";
+    if (label >= 5'd13)
+      stream = "downstream";
+    case (label)
+      5'd17: return "commit pending at a take with a full event begun behind it";
+      5'd18: return "commit pending at a take with a two-hit event begun behind it";
+      5'd19: return "commit pending at a take with a two-hit event loaded behind it";
+      5'd20: return "commit pending at a take with the next event begun after it";
+      5'd21: return "commit pending at a take with the next event's first upstream hit near it";
+      5'd22: return "commit pending at a take with the next event's first downstream hit near it";
+      5'd1, 5'd2, 5'd3, 5'd4:
+        return $sformatf("full event %0d cycles after a small event that waited for the lanes", 47 + int'(label));
+      5'd5: return "hold reached inside the next event's tower event";
+      5'd6: return "next event's tower event ended while a hold is pending";
+      5'd7: return "tower events ahead of a decision's own at its last issue cycle";
+      5'd8: return "hold reached inside the next event's tower event, BIST mode while held";
+      5'd9, 5'd10, 5'd11, 5'd12, 5'd13, 5'd14, 5'd15, 5'd16:
+        return $sformatf("full event %0d cycles after an event that the %s stream lost, loaded ahead of its discard",
+                         48 + (int'(label) - 9) % 4, stream);
+      default: return $sformatf("case %0d", label);
+    endcase
+  endfunction
+
+  function automatic string label_text(input logic [4:0] label);
+    if (label == '0)
+      return "";
+    return {" [", case_name_of(label), "]"};
+  endfunction
+
   function automatic bit decision_matches(input logic [39:0] word, input logic [47:0] entry);
     logic [39:0] expected;
     logic [39:0] overflow_form;
@@ -541,7 +612,7 @@ module mmt_tb;
     return longint'(item[47:0]);
   endfunction
 
-  function automatic void check_latency(input logic [39:0] word);
+  function automatic void check_latency(input logic [39:0] word, input string label);
     int up_index;
     int dn_index;
     longint handshake;
@@ -582,8 +653,8 @@ module mmt_tb;
       max_latency = latency;
     if (latency > LATENCY_LIMIT) begin
       action = word[24] ? "discarded" : "decided";
-      fail($sformatf("event %0d %s %0d cycles after its last hit word (limit %0d)", word[39:32], action, latency,
-                     LATENCY_LIMIT));
+      fail($sformatf("event %0d %s %0d cycles after its last hit word (limit %0d)%s", word[39:32], action, latency,
+                     LATENCY_LIMIT, label));
     end
   endfunction
 
@@ -628,9 +699,9 @@ module mmt_tb;
     else if (!word[25])
       fits_since_reset += longint'(fits_list[position][31:16]) + longint'(fits_list[position][15:0]);
     if (!decision_matches(word, entry))
-      fail($sformatf("decision %0d (expect.hex entry %0d): got %h, expected %h with flags %h",
-                     decisions_seen, position, word, entry[39:0], entry[47:40]));
-    check_latency(word);
+      fail($sformatf("decision %0d (expect.hex entry %0d): got %h, expected %h with flags %h%s",
+                     decisions_seen, position, word, entry[39:0], entry[47:40], label_text(entry[47:43])));
+    check_latency(word, label_text(entry[47:43]));
   endfunction
 
   always @(negedge clk_core)
@@ -681,6 +752,7 @@ module mmt_tb;
 
   // axi4-lite master
   bit write_waiting = 1'b0;
+  int last_response_cycle = 0;
   bit read_waiting = 1'b0;
 
   // axi inputs change and outputs are read at the clk_core falling edge in
@@ -768,6 +840,8 @@ module mmt_tb;
       end
     end
     response = axi_bresp;
+    // taken at the next clk_axi edge, which is cycle + 1 in the numbering of stream handshakes
+    last_response_cycle = cycle + 1;
     axi_tick();
     axi_bready = 1'b0;
     write_waiting = 1'b0;
@@ -1325,6 +1399,56 @@ module mmt_tb;
       end
     end
     fail("commit.hex ran out before a COMMIT write");
+  endtask
+
+  // scenario action 0x19: the next group of commit.hex is written up to its COMMIT. Action 0x1A
+  // then has that COMMIT answered at T + bits 15:8 of the event in bits 23:16, which needs an
+  // action 0x17 ahead of the event. The cases place it so that no event is taken before the STATUS
+  // read that follows the answer, so the commit must still be pending then.
+  int commit_writes_done = 0;
+  int timed_commits = 0;
+
+  task automatic commit_writes();
+    logic [47:0] entry;
+    commit_writes_done++;
+    wait_status(COMMIT_BUSY, 1'b0, "commit.hex group start");
+    while (commit_index < commit_count) begin
+      entry = commit_list[commit_index];
+      if (entry[47:32] == 16'(CONTROL) && entry[0])
+        return;
+      commit_index++;
+      write_expect(entry[44:32], entry[31:0], 4'hF, OKAY, "commit.hex");
+      note_write(entry[47:32], entry[31:0], 4'hF);
+    end
+    fail("commit.hex ran out before a COMMIT write");
+  endtask
+
+  task automatic timed_commit(input logic [31:0] action);
+    logic [7:0] number;
+    logic [47:0] entry;
+    logic [31:0] status;
+    longint t;
+    number = action[23:16];
+    timed_commits++;
+    if (commit_index >= commit_count) begin
+      fail("commit.hex ran out before a timed COMMIT");
+      return;
+    end
+    entry = commit_list[commit_index];
+    commit_index++;
+    while (hit_last_cycle[0][number] < 0 || hit_last_cycle[1][number] < 0)
+      @(negedge clk_core);
+    t = hit_last_cycle[0][number] > hit_last_cycle[1][number] ? hit_last_cycle[0][number]
+                                                                : hit_last_cycle[1][number];
+    control_write_at(entry[31:0], t + longint'(action[15:8]),
+                     $sformatf("commit at T + %0d of event %0d", action[15:8], number));
+    read_expect(STATUS, OKAY, "STATUS after a timed commit", status);
+    if (!status[COMMIT_BUSY])
+      fail($sformatf("commit at T + %0d of event %0d no longer pending at T + %0d%s", action[15:8], number,
+                     cycle - t, event_label(number)));
+    wait_status(COMMIT_BUSY, 1'b0, "timed commit");
+    note_commit();
+    $display("note: timed commit %0d applied by cycle %0d", timed_commits, cycle);
   endtask
 
   // axi reset alone, with one access left outstanding
@@ -2073,8 +2197,8 @@ module mmt_tb;
     write_expect(CONTROL, 32'h0, 4'hF, OKAY, "release with a tower event partly in");
     wait_status(HELD, 1'b0, "release with a tower event partly in");
 
-    // the rest is taken as a tower event of its own, and the next decision
-    // discards it and counts it
+    // the rest completes the kept tower event, too late for the stopping
+    // event's decision, so the next decision discards it and counts it
     waited = 0;
     while (accepted_lasts[2] == tower_lasts_held && waited < STOP_WAIT) begin
       @(negedge clk_core);
@@ -2094,8 +2218,171 @@ module mmt_tb;
     repeat (4) @(negedge clk_core);
     read_expect(TOWER_ERRORS, OKAY, "TOWER_ERRORS after the release", errors_after);
     if (errors_after != errors_held + 32'd1)
-      fail($sformatf("TOWER_ERRORS rose by %0d over the first decision after the release, expected 1 for the rest of tower event %0d",
+      fail($sformatf("TOWER_ERRORS rose by %0d over the first decision after the release, expected 1 for tower event %0d",
                      errors_after - errors_held, stopping));
+  endtask
+
+  // scenario action 0x15: a hold answered at T + bits 15:8 of the event in bits 23:16, with STATUS
+  // read back to back from then on. Once HELD reads set, both hit streams must stand at the last
+  // word of the last decision's event, the tower stream must not have ended an event past it, and
+  // no stream may take a word and no decision leave until the release. The release is answered at
+  // T + bits 31:24, or 20 cycles after HELD reads set when those bits are zero. Action 0x18 is 0x15
+  // with BIST mode entered once HELD reads set and left ahead of the release.
+  //
+  // An idle slave raises axi_awready at every other clk_axi edge, so a write can be answered only
+  // every fourth core cycle. Action 0x17 holds every stream until a cycle from which a write can
+  // be answered exactly bits 31:8 cycles later, so that the hold meets the event at the cycle set.
+  localparam int CONTROL_WRITE_CYCLES = 11;
+  string stream_names [3] = '{"upstream hit", "downstream hit", "tower"};
+  int timed_holds = 0;
+  int bist_timed_holds = 0;
+
+  task automatic phase_release();
+    int distance;
+    int first_ready;
+    distance = phase_distance;
+    phase_arrivals = 0;
+    axi_align();
+    while (!axi_awready)
+      axi_tick();
+    first_ready = cycle;
+    while ((cycle + distance - first_ready - CONTROL_WRITE_CYCLES) % 4 != 0)
+      @(negedge clk_core);
+    phase_round++;
+  endtask
+
+  function automatic string event_label(input logic [7:0] number);
+    for (int i = expect_index; i < expect_count; i++)
+      if (expect_list[i][39:32] == number && expect_list[i][47:43] != '0)
+        return label_text(expect_list[i][47:43]);
+    return "";
+  endfunction
+
+  task automatic control_write_at(input logic [31:0] data, input longint target, input string what);
+    int raised;
+    while (cycle < target - CONTROL_WRITE_CYCLES - 4)
+      @(negedge clk_core);
+    axi_align();
+    while (!axi_awready || cycle + CONTROL_WRITE_CYCLES < target)
+      axi_tick();
+    raised = cycle;
+    write_expect(CONTROL, data, 4'hF, OKAY, what);
+    $display("note: %s raised at cycle %0d, answered at cycle %0d, %0d from the cycle set", what, raised,
+             last_response_cycle, longint'(last_response_cycle) - target);
+    if (longint'(last_response_cycle) > target + 1 || longint'(last_response_cycle) < target - 1)
+      fail($sformatf("%s answered at cycle %0d, not at cycle %0d", what, last_response_cycle, target));
+  endtask
+
+  // reads of the tower buffer and of a mask word while held, then bist_en low
+  task automatic bist_while_held(input string label);
+    logic [31:0] status;
+    logic [31:0] data;
+    bist_timed_holds++;
+    @(negedge clk_core);
+    bist_en = 1'b1;
+    bist_expected_active = 1'b1;
+    repeat (2) @(negedge clk_core);
+    bist_access(4'hF, 8'd0, 1'b0, '0, '0, data);
+    if (mask_known[255])
+      bist_read_check(4'd0, 8'd255, mask_image[255], {"BIST read while held", label});
+    read_expect(STATUS, OKAY, "STATUS in BIST mode while held", status);
+    if (!status[BIST_ACTIVE] || !status[HELD])
+      fail($sformatf("BIST mode not active while held (STATUS %h)%s", status, label));
+    @(negedge clk_core);
+    bist_en = 1'b0;
+    bist_expected_active = 1'b0;
+    repeat (2) @(negedge clk_core);
+    $display("note: BIST mode left at cycle %0d", cycle);
+  endtask
+
+  task automatic timed_hold(input logic [31:0] action);
+    logic [7:0] number;
+    logic [7:0] stopping;
+    logic [31:0] status;
+    longint t;
+    int reads;
+    int words_held [3];
+    int decisions_held;
+    string label;
+    number = action[23:16];
+    label = event_label(number);
+    timed_holds++;
+    while (hit_last_cycle[0][number] < 0 || hit_last_cycle[1][number] < 0)
+      @(negedge clk_core);
+    t = hit_last_cycle[0][number] > hit_last_cycle[1][number] ? hit_last_cycle[0][number]
+                                                                : hit_last_cycle[1][number];
+    control_write_at(32'h2, t + longint'(action[15:8]),
+                     $sformatf("hold at T + %0d of event %0d", action[15:8], number));
+
+    reads = 0;
+    forever begin
+      read_expect(STATUS, OKAY, "STATUS after a timed hold", status);
+      if (status[HELD])
+        break;
+      if (action[31:24] != '0 && cycle + 2 * CONTROL_WRITE_CYCLES >= t + longint'(action[31:24])) begin
+        fail($sformatf("HELD still clear at T + %0d of stopping event %0d, with its decision out at cycle %0d%s",
+                       cycle - t, number, last_decision_cycle, label));
+        control_write_at(32'h0, t + longint'(action[31:24]), "release before HELD");
+        wait_status(HELD, 1'b0, "release before HELD");
+        return;
+      end
+      if (++reads > POLL_LIMIT) begin
+        fail($sformatf("HELD never set after the hold at event %0d%s", number, label));
+        withdraw_hold();
+        return;
+      end
+    end
+
+    stopping = last_event[0];
+    if (!hits_stopped_at(stopping) || last_decision_event != stopping)
+      fail($sformatf("HELD read set at T + %0d with the hit streams at words %h and %h and the last decision for event %0d%s",
+                     cycle - t, last_accepted[0], last_accepted[1], last_decision_event, label));
+    else if (last_accepted[2][31] && event_ahead(last_event[2], stopping))
+      fail($sformatf("HELD read set at T + %0d with the hits stopped at event %0d and the tower stream past it at event %0d%s",
+                     cycle - t, stopping, last_event[2], label));
+    $display("note: held at T + %0d of event %0d, hit streams at event %0d, tower stream at word %h", cycle - t,
+             number, stopping, last_accepted[2]);
+    for (int s = 0; s < 3; s++)
+      words_held[s] = accepted_words[s];
+    decisions_held = decisions_seen;
+    if (action[7:0] == 8'h18)
+      bist_while_held(label);
+
+    if (action[31:24] != '0) begin
+      while (cycle < t + longint'(action[31:24]) - CONTROL_WRITE_CYCLES - 4)
+        @(negedge clk_core);
+    end else begin
+      repeat (20) @(negedge clk_core);
+    end
+    for (int s = 0; s < 3; s++)
+      if (accepted_words[s] != words_held[s])
+        fail($sformatf("%s stream took %0d words while HELD was set after event %0d%s", stream_names[s],
+                       accepted_words[s] - words_held[s], stopping, label));
+    if (decisions_seen != decisions_held)
+      fail($sformatf("%0d decisions left while HELD was set after event %0d%s", decisions_seen - decisions_held,
+                     stopping, label));
+    if (action[31:24] != '0)
+      control_write_at(32'h0, t + longint'(action[31:24]),
+                       $sformatf("release at T + %0d of event %0d", action[31:24], number));
+    else
+      write_expect(CONTROL, 32'h0, 4'hF, OKAY, "release after a timed hold");
+    wait_status(HELD, 1'b0, "release after a timed hold");
+  endtask
+
+  // scenario action 0x16: TOWER_ERRORS is read, and with bit 24 set it must have risen by bits 15:8
+  // since the previous mark; bits 20:16 name the case
+  int tower_marks = 0;
+  logic [31:0] tower_mark_count = '0;
+
+  task automatic tower_error_mark(input logic [31:0] action);
+    logic [31:0] count;
+    read_expect(TOWER_ERRORS, OKAY, "TOWER_ERRORS at a mark", count);
+    if (action[24] && count - tower_mark_count != 32'(action[15:8]))
+      fail($sformatf("TOWER_ERRORS rose by %0d over the case, expected %0d%s", count - tower_mark_count, action[15:8],
+                     label_text(action[20:16])));
+    $display("note: TOWER_ERRORS %0d at cycle %0d", count, cycle);
+    tower_marks++;
+    tower_mark_count = count;
   endtask
 
   // BIST mode with the hold still asked, bist_en low for exactly one cycle,
@@ -2269,6 +2556,14 @@ module mmt_tb;
       fail("the core resets across accesses did not run");
     if (test_name == "hold_bist" && partial_holds == 0)
       fail("the hold inside a partly accepted tower event did not run");
+    if (timed_holds != timed_holds_asked)
+      fail($sformatf("%0d of %0d timed holds ran", timed_holds, timed_holds_asked));
+    if (tower_marks != tower_marks_asked)
+      fail($sformatf("%0d of %0d TOWER_ERRORS marks were read", tower_marks, tower_marks_asked));
+    if (test_name == "hold_bist" && (timed_holds == 0 || bist_timed_holds == 0))
+      fail("the timed holds did not run");
+    if ((test_name == "worst_latency" || test_name == "hold_bist") && tower_marks < 2)
+      fail("the TOWER_ERRORS marks did not run");
   endtask
 
   task automatic readout_reset();
@@ -2292,32 +2587,32 @@ module mmt_tb;
 
   task automatic test_actions();
     if (test_name == "axi_reset") begin
-      if (!action_done[0] && decisions_seen >= expect_decisions / 4) begin
+      if (!action_done[0] && decisions_seen >= action_decisions / 4) begin
         action_done[0] = 1'b1;
         axi_reset_during_read();
       end
-      if (!action_done[1] && decisions_seen >= expect_decisions / 2) begin
+      if (!action_done[1] && decisions_seen >= action_decisions / 2) begin
         action_done[1] = 1'b1;
         axi_reset_during_write();
       end
     end
-    if (test_name == "readout" && !action_done[0] && decisions_seen >= expect_decisions / 2) begin
+    if (test_name == "readout" && !action_done[0] && decisions_seen >= action_decisions / 2) begin
       action_done[0] = 1'b1;
       readout_reset();
     end
     if (test_name == "hold_bist") begin
-      if (!action_done[0] && decisions_seen >= expect_decisions / 5) begin
+      if (!action_done[0] && decisions_seen >= action_decisions / 5) begin
         action_done[0] = 1'b1;
         running_checks();
       end
       // the hold is requested early in a tower event that ends close to T + 40,
       // so the pending hold must not slow the tower stream
-      if (!action_done[1] && decisions_seen >= 2 * expect_decisions / 5 && streams_apart()
+      if (!action_done[1] && decisions_seen >= 2 * action_decisions / 5 && streams_apart()
           && event_words[2] >= 1 && event_words[2] <= 8) begin
         action_done[1] = 1'b1;
         hold_and_bist();
       end
-      if (!action_done[1] && decisions_seen >= 4 * expect_decisions / 5) begin
+      if (!action_done[1] && decisions_seen >= 4 * action_decisions / 5) begin
         action_done[1] = 1'b1;
         $display("note: the streams never stood apart early in a tower event; holding anyway");
         hold_and_bist();
@@ -2359,6 +2654,8 @@ module mmt_tb;
         fail("commit run without a commit action");
       else if (commit_refusals == 0)
         fail("no holding write met COMMIT_BUSY");
+      if (timed_commits == 0 || timed_commits != timed_commits_asked || commit_writes_done != commit_write_requests)
+        fail("the timed commits did not run");
       config_write({16'(CONTROL), 32'h1}, "final commit");
       readback_registers("final commit readback");
     end
@@ -2441,10 +2738,23 @@ module mmt_tb;
         bounded_hold(bounded_hold_kinds.pop_front());
       if (partial_hold_requests > partial_holds)
         partial_tower_hold();
+      if (phase_arrivals == 3)
+        phase_release();
+      if (timed_hold_actions.size() != 0)
+        timed_hold(timed_hold_actions.pop_front());
+      if (tower_mark_actions.size() != 0)
+        tower_error_mark(tower_mark_actions.pop_front());
+      if (commit_write_requests > commit_writes_done)
+        commit_writes();
+      if (timed_commit_actions.size() != 0)
+        timed_commit(timed_commit_actions.pop_front());
       if (source_at_marker != 3'b000 && (source_at_marker | source_done) == 3'b111)
         marker_core_reset();
       test_actions();
       if (source_done == 3'b111 && expect_index >= expect_count)
+        break;
+      // decisions that never come are counted by the end checks, which still run
+      if (source_done == 3'b111 && cycle - progress_cycle > DRAIN_LIMIT)
         break;
     end
     repeat (QUIET_CYCLES) @(negedge clk_core);

@@ -1194,6 +1194,139 @@ def tower_deadline_edges(generator, traffic, number):
     return number, seconds
 
 
+# case labels, in bits 7:3 of an expect.hex entry's flags, so that the bench names the case of a
+# failing decision
+LABEL_SHIFT = 3
+SMALL_BETWEEN_FULL = 1
+TOWER_EVENT_ACROSS_HOLD = 5
+STOP_MOVED_AT_HELD = 6
+BEHIND_AT_LAST_ISSUE = 7
+BIST_ACROSS_HOLD = 8
+FULL_AFTER_LOST = 9
+
+
+def label_decisions(traffic, registers_list, numbers, first, label, flags):
+    """Labels the decisions from index first on whose events are in numbers."""
+    for k, decision in enumerate(run_segments(traffic, registers_list)):
+        if k >= first and decision.event in numbers:
+            flags[k] = flags.get(k, 0) | label << LABEL_SHIFT
+
+
+def span(first, last):
+    return list(range(first, last + 1))
+
+
+def send_at(traffic, index, words, cycles):
+    """Offers each word at its own cycle."""
+    for word, cycle in zip(words, cycles):
+        traffic.put(index, [word], cycle)
+
+
+def full_apart(t):
+    """Cycles of a full event's upstream and downstream words with the last words at t - 11 and
+    t, chosen so that the two hit streams never offer a word in the same cycle."""
+    return span(t - 23, t - 17) + [t - 11], span(t - 16, t - 12) + span(t - 10, t)
+
+
+TOWER_ERROR_MARK = 0x16
+
+
+def tower_errors(traffic, setup):
+    registers = registers_for(setup)
+    run_segments(traffic, [registers])
+    return registers.counters["tower_errors"]
+
+
+def tower_error_mark(traffic, setup, label, previous=None):
+    """The bench reads TOWER_ERRORS after a quiet gap; from the second mark on the count must have
+    risen as the model's has since the previous mark. Returns the model's count."""
+    count = tower_errors(traffic, setup)
+    rise = 0 if previous is None else count - previous
+    assert 0 <= rise <= 0xFF
+    quiet(traffic, 150)
+    traffic.up.marker(TOWER_ERROR_MARK | rise << 8 | label << 16 | (previous is not None) << 24)
+    return count
+
+
+def small_between_full(generator, traffic, number, flags, registers_list):
+    """A full event A ending at cycle c, a single-track event B ending 5 cycles later and a full
+    event C ending 48 to 51 cycles after B, with their tower events well ahead of the hits. B waits
+    for the lanes behind A's fits, and C must still be fitted. Returns the next number."""
+    for distance in (48, 49, 50, 51):
+        first = len(run_segments(traffic, registers_list))
+        events = [mip_track(generator, number), mip_track(generator, (number + 1) & 0xFF, full=False),
+                  mip_track(generator, (number + 2) & 0xFF)]
+        t = quiet(traffic, 200)
+        for event in events:
+            traffic.put(2, event.towers, traffic.tower.time + 1)
+        c = t + 175
+        c_up, c_dn = full_apart(c + 5 + distance)
+        cycles = [(span(c - 27, c - 21) + [c - 14], span(c - 20, c - 15) + span(c - 13, c - 7) + span(c - 2, c)),
+                  (span(c - 6, c - 3), span(c + 2, c + 5)),
+                  (c_up, c_dn)]
+        for event, (up_cycles, dn_cycles) in zip(events, cycles):
+            send_at(traffic, 0, hit_words(event.up, event.number), up_cycles)
+            send_at(traffic, 1, hit_words(event.dn, event.number), dn_cycles)
+        label_decisions(traffic, registers_list, {e.number for e in events}, first,
+                        SMALL_BETWEEN_FULL + distance - 48, flags)
+        number = (number + 3) & 0xFF
+    return number
+
+
+def behind_at_last_issue(generator, traffic, number, flags, registers_list):
+    """Z, a full event without a tower event, ends at cycle c, and A, a full event, at c + 40. The
+    tower stream has sent the good tower events of A, A + 1, A + 2 and B = A + 3 back to back by
+    c - 44, and the hit streams never send A + 1 and A + 2. B is one empty last word on each hit
+    stream, at c + 31 and c + 41, so that it reaches its last issue cycle behind A with two tower
+    events ahead of its own. Returns the next number."""
+    first = len(run_segments(traffic, registers_list))
+    last = (number + 4) & 0xFF
+    z_event = full_track(generator, number)
+    a_event = mip_track(generator, (number + 1) & 0xFF)
+    towers = a_event.towers
+    for k in (2, 3, 4):
+        towers = towers + tower_words(pedestal(generator.rng), (number + k) & 0xFF)
+    t = quiet(traffic, 200)
+    c = t + 223
+    traffic.put(2, towers, c - 223)
+    send_at(traffic, 0, hit_words(z_event.up, z_event.number), span(c - 23, c - 16))
+    send_at(traffic, 1, hit_words(z_event.dn, z_event.number), span(c - 15, c))
+    send_at(traffic, 0, hit_words(a_event.up, a_event.number), span(c + 16, c + 23))
+    send_at(traffic, 1, hit_words(a_event.dn, a_event.number), span(c + 24, c + 30) + span(c + 32, c + 40))
+    traffic.put(0, hit_words([], last), c + 31)
+    traffic.put(1, hit_words([], last), c + 41)
+    label_decisions(traffic, registers_list, {number, (number + 1) & 0xFF, last}, first, BEHIND_AT_LAST_ISSUE,
+                    flags)
+    return (number + 5) & 0xFF
+
+
+def full_after_lost(generator, traffic, number, flags, registers_list):
+    """One hit stream loses event X, which the other sends full with its last word at cycle x, so
+    that the sending stream's loader loads X ahead of its discard. The full event F follows on the
+    sending stream at once, and its other half ends at T_F = x + 48 to x + 51, which shows the
+    discard. F must be fitted. Returns the next number."""
+    for lost in (0, 1):
+        sender = 1 - lost
+        for distance in (48, 49, 50, 51):
+            first = len(run_segments(traffic, registers_list))
+            dropped = full_track(generator, number)
+            following = mip_track(generator, (number + 1) & 0xFF)
+            t = quiet(traffic, 200)
+            traffic.put(2, following.towers, t)
+            x = t + 80
+            dropped_words = hit_words((dropped.up, dropped.dn)[sender], number)
+            sent_words = hit_words((following.up, following.dn)[sender], following.number)
+            other_words = hit_words((following.up, following.dn)[lost], following.number)
+            send_at(traffic, sender, dropped_words, span(x - len(dropped_words) + 1, x))
+            send_at(traffic, sender, sent_words, span(x + 1, x + len(sent_words)))
+            end = x + distance
+            send_at(traffic, lost, other_words, span(end - len(other_words) + 1, end))
+            label_decisions(traffic, registers_list, {number, following.number}, first,
+                            FULL_AFTER_LOST + 4 * lost + distance - 48, flags)
+            number = (number + 2) & 0xFF
+    return number
+
+
 def case_burst():
     rng = random.Random(303)
     setup = base_setup(3)
@@ -1252,6 +1385,10 @@ def case_burst():
     edge_number = stale_stamps(edge_generator, traffic, edge_number)
     allow_overflow(traffic, [registers_for(setup)], overflow, first, flags)
 
+    # ahead of the events without tower events, which the model would pair with these tower events
+    edge_number = full_after_lost(Generator(generator.physics, random.Random(3033)), traffic, edge_number, flags,
+                                  [registers_for(setup)])
+
     first = len(run_segments(traffic, [registers_for(setup)]))
     close_generator = Generator(generator.physics, random.Random(3031))
     number, overflow = close_events(close_generator, traffic, edge_number)
@@ -1308,8 +1445,18 @@ def case_worst_latency():
     flags = {}
     allow_overflow(traffic, [registers_for(setup)], seconds, 0, flags)
     first = len(run_segments(traffic, [registers_for(setup)]))
-    _, seconds = tower_deadline_edges(late_generator, traffic, (number + 6) & 0xFF)
+    number, seconds = tower_deadline_edges(late_generator, traffic, (number + 6) & 0xFF)
     allow_overflow(traffic, [registers_for(setup)], seconds, first, flags)
+
+    # one event with its own tower event takes every tower event left behind before the marks
+    case_generator = Generator(physics, random.Random(4042))
+    number = (number + 8) & 0xFF
+    traffic.event(mip_track(case_generator, number), quiet(traffic, 150) + 60, up_lead=8, tower_end=-10)
+    number = (number + 1) & 0xFF
+    count = tower_error_mark(traffic, setup, BEHIND_AT_LAST_ISSUE)
+    number = behind_at_last_issue(case_generator, traffic, number, flags, [registers_for(setup)])
+    tower_error_mark(traffic, setup, BEHIND_AT_LAST_ISSUE, count)
+    small_between_full(case_generator, traffic, number, flags, [registers_for(setup)])
     return finish("worst_latency", setup, traffic, [registers_for(setup)], flags=flags)
 
 
@@ -1450,6 +1597,237 @@ def ordinary_event(generator, number, rng):
     return generator.track(number, a, b, generator.fraction(0.3), up=up, dn=dn, shuffle=True)
 
 
+COMMIT_AHEAD_OF_LOAD = 17
+COMMIT_WRITES = 0x19
+TIMED_COMMIT = 0x1A
+
+
+def decision_with(registers, event, dn_registers=None, first_hit=None):
+    """The decision of registers, with the downstream coefficients of dn_registers if given. With
+    first_hit, a side and registers, the first hit of that side is premultiplied with the
+    coefficients of those registers, for an event with one hit on every plane."""
+    config = registers.configuration()
+    if dn_registers is not None:
+        config.coefficients = [config.coefficients[0], dn_registers.configuration().coefficients[1]]
+    if first_hit is not None:
+        side, hit_registers = first_hit
+        hits = (event.up, event.dn)[side]
+        assert sorted(plane for plane, _ in hits) == [0, 1, 2, 3]
+        plane = hits[0][0]
+        sets = hit_registers.configuration().coefficients[side]
+        for set_index, table in enumerate(config.coefficients[side]):
+            table[plane] = sets[set_index][plane]
+    sides = [model.ingest(model.HitEvent(event.number, hits), side, config)
+             for side, hits in enumerate((event.up, event.dn))]
+    tower = model.TowerEvent(event.number, [w & 0xFFF for w in event.towers], True)
+    return model.decide(event.number, sides[0], sides[1], tower, False, config, registers.epoch)
+
+
+def two_hit_track(generator, number):
+    """Two hits on every plane of both streams, clear of dead strips."""
+    physics = generator.physics
+    while True:
+        a, b = generator.beam(spread=500, divergence=0.25)
+        fraction = generator.fraction(0.3)
+        b_dn = b + physics.bend(a, b, fraction)
+        if physics.clean(0, a, b) and physics.clean(1, a, b_dn):
+            two = {"near": 1.0, "avoid_dead": True}
+            event = generator.track(number, a, b, fraction, up=two, dn=two, shuffle=True)
+            if len(event.up) == 8 and len(event.dn) == 8:
+                return event
+
+
+# loader and event control timing that the commit cases are laid out by, in cycles
+BEGIN_DELAY = 3
+LOAD_DELAY = 7
+READ_BACK_DELAY = 6
+TAKE_SPACING = 3
+TIMING_MARGIN = 3
+
+
+def load_schedule(cycles, commit_at):
+    """Estimated begin, loaded and take cycles of events that reach an idle block and are taken in
+    order, from each event's upstream and downstream word cycles. A loader begins a half, taking
+    its first hit, BEGIN_DELAY cycles after its first word or once its load bank is free. The half
+    is loaded LOAD_DELAY cycles after its last word, or its hit count plus READ_BACK_DELAY cycles
+    after the load bank frees when it is read back. A loaded half is parked when the park bank is
+    free ahead of its take, and the load bank is then free. An event is taken once both halves are
+    loaded and the lanes have issued the one before. The commit answered at commit_at applies at
+    the first take after it ahead of which neither loader has begun the next event, and halves are
+    not parked from a take that missed until then. A half begun in the cycle of that take is begun
+    again with the new coefficients. Returns the schedule and the index of the first event loaded
+    with the new coefficients."""
+    load_free = [None, None]
+    park_free = [None, None]
+    lanes_free = None
+    parking = True
+    first_new = None
+    schedule = []
+    for index, (sides, issue) in enumerate(cycles):
+        begin, loaded = [], []
+        for side, words in enumerate(sides):
+            start, done = words[0] + BEGIN_DELAY, words[-1] + LOAD_DELAY
+            if load_free[side] is not None:
+                start = max(start, load_free[side])
+                done = max(done, load_free[side] + len(words) + READ_BACK_DELAY)
+            begin.append(start)
+            loaded.append(done)
+        if index and first_new is None and commit_at < schedule[-1]["take"]:
+            if min(begin) < schedule[-1]["take"]:
+                parking = False
+            else:
+                first_new = index
+        take = max(loaded + ([] if lanes_free is None else [lanes_free]))
+        lanes_free = take + max(issue, TAKE_SPACING)
+        for side in range(2):
+            park = loaded[side] if park_free[side] is None else max(loaded[side], park_free[side])
+            if parking and park < take:
+                load_free[side] = park + 1
+                park_free[side] = take + 1
+            else:
+                load_free[side] = take + 1
+        schedule.append({"begin": begin, "loaded": loaded, "take": take})
+    if first_new is None:
+        first_new = len(cycles)
+    return schedule, first_new
+
+
+def shown_by(old, new, generator, make, first_side=None):
+    """An event from make whose candidate tells the old coefficients from the new ones, and either
+    from a mix of the two sides, with a MIP deposit in the tower of every such candidate. With
+    first_side, the new coefficients with the first hit of that side premultiplied with the old
+    ones give yet another decision, with or without a candidate."""
+    mixes = ((old, None, None), (new, None, None), (old, new, None), (new, old, None))
+    while True:
+        event = make(generator)
+        decisions = [decision_with(registers, event, *mix) for registers, *mix in mixes]
+        shown = {(d.candidate, d.quality, d.chi2) for d in decisions}
+        if not all(d.candidate for d in decisions) or len(shown) < len(mixes):
+            continue
+        if first_side is not None:
+            mixed = decision_with(new, event, first_hit=(first_side, old))
+            if (mixed.candidate, mixed.quality, mixed.chi2) in shown:
+                continue
+        energies = [word & 0xFFF for word in event.towers]
+        for decision in decisions:
+            energies[decision.tower] = mip_energy(generator.rng)
+        event.towers = tower_words(energies, event.number)
+        if all(decision_with(registers, event, *mix).mip for registers, *mix in mixes):
+            return event
+
+
+LOADING_FULL, LOADING_TWO_HIT, LOADED_TWO_HIT, AFTER_TAKE, FIRST_HIT_NEAR_TAKE = range(5)
+
+# C's first word on one stream at c + 45 to c + 54 for FIRST_HIT_NEAR_TAKE. B is taken at c + 53
+# and a loader takes a hit three cycles after its word, so at c + 50 C is begun in the take's cycle.
+NEAR_TAKE_OFFSETS = range(45, 55)
+
+
+def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, registers_list, near=None):
+    """A, a full event, ends at cycle c and B, one hit on every plane, at c + 5, so that B is
+    parked behind A's fits until its take at about c + 53. The next commit.hex group is written
+    ahead and its COMMIT answered at c + 30, so that it is pending at B's take. C follows: a full
+    or a two-hit event ending at c + 56 that the loaders begin while B is parked, a two-hit event
+    ending at c + 23 that waits in the load bank, or a two-hit event that begins after B's take.
+    For FIRST_HIT_NEAR_TAKE, near gives a stream and an offset: C has one hit on every plane, its
+    first word on that stream is at c plus the offset, so that the loader may begin C just before,
+    in or after the cycle of B's take, and its words on the other stream come after the take. In
+    all but AFTER_TAKE, D, one hit on every plane, arrives while C waits for its take, so that C
+    must not be parked while the commit is pending. The first event loaded with the new
+    coefficients follows from the schedule, C when it begins in or after the cycle of B's take and
+    D otherwise. B, C and D are chosen so that the old coefficients, the new ones and a mix of the
+    two sides give different candidates, and a C near the take also tells its first hit on that
+    stream premultiplied with the old coefficients. Returns the next number and the index of the
+    first new decision."""
+    first = len(run_segments(traffic, registers_list))
+    numbers = [(number + k) & 0xFF for k in range(4)]
+    if shape == FIRST_HIT_NEAR_TAKE:
+        near_side, offset = near
+
+        def one_on_every_plane(g):
+            while True:
+                event = single_track(g, numbers[2])
+                if all(sorted(plane for plane, _ in hits) == [0, 1, 2, 3] for hits in (event.up, event.dn)):
+                    return event
+
+        late_track, first_side = one_on_every_plane, near_side
+    else:
+        full_or_two_hit = full_track if shape == LOADING_FULL else two_hit_track
+        late_track, first_side = lambda g: full_or_two_hit(g, numbers[2]), None
+    events = [mip_track(generator, numbers[0]),
+              shown_by(old, new, generator, lambda g: single_track(g, numbers[1])),
+              shown_by(old, new, generator, late_track, first_side)]
+    if shape != AFTER_TAKE:
+        events.append(shown_by(old, new, generator, lambda g: single_track(g, numbers[3])))
+
+    traffic.up.marker(COMMIT_WRITES)
+    t = quiet(traffic, 200)
+    c = t + 175
+    commit_at = c + 30
+    for source in traffic.streams():
+        source.marker(AXI_PHASE | (commit_at - t) << 8)
+    traffic.up.marker(TIMED_COMMIT | (commit_at - c) << 8 | numbers[0] << 16)
+    for event in events:
+        traffic.put(2, event.towers, traffic.tower.time + 1)
+    cycles = [(span(c - 27, c - 21) + [c - 14], span(c - 20, c - 15) + span(c - 13, c - 7) + span(c - 2, c)),
+              (span(c - 6, c - 3), span(c + 2, c + 5))]
+    if shape == LOADING_FULL:
+        cycles += [full_apart(c + 56), (span(c + 57, c + 60), span(c + 72, c + 75))]
+    elif shape == LOADING_TWO_HIT:
+        cycles += [(span(c + 38, c + 45), span(c + 49, c + 56)),
+                   (span(c + 46, c + 48) + [c + 57], span(c + 58, c + 61))]
+    elif shape == LOADED_TWO_HIT:
+        cycles += [(span(c + 8, c + 15), span(c + 16, c + 23)), (span(c + 40, c + 43), span(c + 44, c + 47))]
+    elif shape == AFTER_TAKE:
+        cycles += [(span(c + 58, c + 65), span(c + 66, c + 73))]
+    else:
+        near_words = [span(c + offset, c + offset + 3), span(c + 64, c + 67)]
+        far_words = [span(c + 60, c + 63), span(c + 68, c + 71)]
+        for index in range(2):
+            cycles.append((near_words[index], far_words[index]) if near_side == 0
+                          else (far_words[index], near_words[index]))
+
+    # the hit streams never offer a word in the same cycle, so that every word is accepted at its cycle
+    offered = [cycle for sides in cycles for words in sides for cycle in words]
+    assert len(offered) == len(set(offered))
+
+    issues = [decision_with(old, event).cycles() for event in events]
+    schedule, first_new = load_schedule(list(zip(cycles, issues)), commit_at)
+    a_timing, b_timing, c_timing = schedule[:3]
+    assert a_timing["take"] + TIMING_MARGIN < commit_at < b_timing["take"] - TIMING_MARGIN
+    c_first = [words[0] for words in cycles[2]]
+    if shape == AFTER_TAKE:
+        # C's first words after B's take
+        assert min(c_first) > b_timing["take"] + TIMING_MARGIN
+        assert first_new == 2
+    elif shape == FIRST_HIT_NEAR_TAKE:
+        # C begun within a few cycles of B's take on one stream, well after it on the other
+        far_side = 1 - near_side
+        assert abs(c_timing["begin"][near_side] - b_timing["take"]) <= 5
+        assert c_timing["begin"][far_side] > b_timing["take"] + TIMING_MARGIN
+        assert min(words[0] for words in cycles[3]) < c_timing["take"] - TIMING_MARGIN
+        assert first_new == (2 if c_timing["begin"][near_side] >= b_timing["take"] else 3)
+    else:
+        # C's first word on one stream after that loader has loaded B, and begun ahead of B's take
+        assert any(b_timing["loaded"][side] + TIMING_MARGIN < c_first[side]
+                   and c_timing["begin"][side] < b_timing["take"] - TIMING_MARGIN for side in range(2))
+        # D's words ahead of C's take, so that C must not be parked
+        assert min(words[0] for words in cycles[3]) < c_timing["take"] - TIMING_MARGIN
+        assert first_new == 3
+
+    # the bench holds C's first words for their cycles and checks that they are accepted then
+    for index, words in enumerate(cycles):
+        for side, source in enumerate((traffic.up, traffic.dn)):
+            if index == 2:
+                hold_word_exactly(source, numbers[0], words[side][0] - c)
+                source.time = words[side][0] - 1
+            send_at(traffic, side, hit_words((events[index].up, events[index].dn)[side], numbers[index]),
+                    words[side])
+    label = COMMIT_AHEAD_OF_LOAD + shape + (near_side if shape == FIRST_HIT_NEAR_TAKE else 0)
+    label_decisions(traffic, registers_list, set(numbers[:len(events)]), first, label, flags)
+    return (number + len(events)) & 0xFF, first + first_new
+
+
 def case_commit():
     rng = random.Random(707)
     first = replace(base_setup(7), chi2_cut=300)
@@ -1458,7 +1836,12 @@ def case_commit():
     third = replace(second, dn_window=(255, 255, 255, 255), chi2_cut=0x7FFFF, vertex_window=0xFFF,
                     map_col=(512, 1),
                     kick_scale=70, tower_origin=(150, 3), mip_window=(160, 450))
-    setups = [first, second, third]
+    # one more commit for each commit point ahead of a load, residual coefficients only
+    fourth = replace(third, up_sets=side_sets(Z_UP, residual_scale=0.25),
+                     dn_sets=side_sets(Z_DN, residual_scale=0.25))
+    variants = [(shape, None) for shape in (LOADING_FULL, LOADING_TWO_HIT, LOADED_TWO_HIT, AFTER_TAKE)]
+    variants += [(FIRST_HIT_NEAR_TAKE, (side, offset)) for side in range(2) for offset in NEAR_TAKE_OFFSETS]
+    setups = [first, second, third] + [(fourth, third)[k % 2] for k in range(len(variants))]
     generator = Generator(Physics(first), rng)
     traffic = Traffic()
     markers = (12, 34)
@@ -1477,13 +1860,25 @@ def case_commit():
         if k in markers:
             traffic.commit_marker()
 
-    plain_traffic(generator, rng, traffic, count, 3, 100, spacing=(70, 80), kinds=noisy, each=each)
     registers = []
     writes = []
     for index, setup in enumerate(setups):
         if index:
             writes += setup.changes_from(setups[index - 1])
         registers.append(apply(registers_for(first), writes))
+    plain_traffic(generator, rng, traffic, count, 3, 100, spacing=(70, 80), kinds=noisy, each=each)
+
+    flags = {}
+    switches = []
+    number = 100
+    late_generator = Generator(generator.physics, random.Random(7071))
+    for index, (shape, near) in enumerate(variants):
+        phase = len(markers) + index
+        number, switch = commit_ahead_of_load(late_generator, traffic, number, registers[phase],
+                                              registers[phase + 1], shape, flags, registers[:1], near)
+        switches.append(switch)
+    traffic.event(ordinary_event(late_generator, number, rng), quiet(traffic, 100) + 60, tower_end=-10)
+
     runs = [run_segments(traffic, [r]) for r in registers]
     expected = []
     for k in range(count):
@@ -1495,7 +1890,10 @@ def case_commit():
             expected.append(Expected(runs[older + 1][k]))
         else:
             expected.append(Expected(runs[phase][k]))
-    commits = second.changes_from(first) + third.changes_from(second)
+    for k in range(count, len(runs[0])):
+        phase = len(markers) + sum(1 for s in switches if k >= s)
+        expected.append(Expected(runs[phase][k], flags.get(k, 0)))
+    commits = [w for index in range(1, len(setups)) for w in setups[index].changes_from(setups[index - 1])]
     write_case("commit", first, traffic, expected, commits=commits)
     summarize("commit", expected)
     return expected
@@ -1627,8 +2025,15 @@ def case_hold_bist():
         t = traffic.event(event, t, leads[0], leads[1], tower_end=tower_end) + 75
         number += 1
     number = hold_scenarios(generator, random.Random(1113), traffic, number)
-    partial_tower_hold(Generator(physics, random.Random(1114)), traffic, number)
-    return finish("hold_bist", setup, traffic, [registers_for(setup)])
+    number = partial_tower_hold(Generator(physics, random.Random(1114)), traffic, number)
+    flags = {}
+    case_generator = Generator(physics, random.Random(1115))
+    for spaced in (True, False):
+        number = hold_before_tower_event(case_generator, traffic, number, flags, [registers_for(setup)], spaced)
+    count = tower_error_mark(traffic, setup, BIST_ACROSS_HOLD)
+    hold_before_tower_event(case_generator, traffic, number, flags, [registers_for(setup)], True, bist=True)
+    tower_error_mark(traffic, setup, BIST_ACROSS_HOLD, count)
+    return finish("hold_bist", setup, traffic, [registers_for(setup)], flags=flags)
 
 
 def edge_track(physics, rng, number, u_row, u_col, delta, sign):
@@ -1938,8 +2343,9 @@ PARTIAL_HOLD = 0x14
 
 def partial_tower_hold(generator, traffic, number):
     """A hold written while the stopping event's tower event is partly accepted. The rest of that tower
-    event is offered once the block is held, and after the release it is a bad tower event of its own,
-    which the next decision drops. Returns the next number."""
+    event is offered once the block is held, and after the release it completes the kept tower event,
+    too late for the stopping event's decision, and the next decision discards it as behind and counts
+    it. Returns the next number."""
     tower = traffic.tower
     holds = sum(1 for source in traffic.streams() for gap, word in source.entries
                 if gap == MARKER and word in (BOUNDED_HOLD, BLOCKED_HOLD, PARTIAL_HOLD))
@@ -1967,6 +2373,66 @@ def partial_tower_hold(generator, traffic, number):
     for k in (1, 2):
         event = mip_track((number + k) & 0xFF)
         t = traffic.event(event, t, up_lead=generator.rng.randint(0, 6), tower_end=-10) + 150
+    return (number + 3) & 0xFF
+
+
+TIMED_HOLD = 0x15
+AXI_PHASE = 0x17
+TIMED_HOLD_BIST = 0x18
+
+
+def timed_hold(source, number, hold_at, release_at=0, bist=False):
+    """CONTROL.HOLD answered at T + hold_at of the event number, and the release at T + release_at,
+    or 20 cycles after HELD reads set when release_at is zero. With bist, BIST mode is entered and
+    left while held, ahead of the release."""
+    code = TIMED_HOLD_BIST if bist else TIMED_HOLD
+    source.marker(code | hold_at << 8 | (number & 0xFF) << 16 | release_at << 24)
+
+
+def hold_before_tower_event(generator, traffic, number, flags, registers_list, spaced, bist=False):
+    """Event N, full and without a tower event, ends at cycle c, the tower stream starts N + 1's
+    tower event at c - 3, and CONTROL.HOLD is answered at c + 17. Spaced, the tower words come one
+    every four cycles and N + 1's hits from c + 182, with the release answered at c + 131, so that
+    HELD finds the tower stream inside N + 1's tower event. Otherwise the tower words come back to
+    back and N + 1's hits from c + 47, so that the tower stream ends N + 1's tower event while the
+    hold is pending and N + 1 becomes the stopping event. With bist (spaced only), BIST mode is
+    active while held, so N + 1's tower event is bad, and the release is answered at c + 143 to
+    leave room for BIST accesses. An ordinary event follows. Returns the next number."""
+    assert spaced or not bist
+    first = len(run_segments(traffic, registers_list))
+    stopping = full_track(generator, number)
+    following = mip_track(generator, (number + 1) & 0xFF)
+    t = quiet(traffic, 200)
+    c = t + 40
+    # the streams start once a write can be answered exactly at c + 17
+    for source in traffic.streams():
+        source.marker(AXI_PHASE | (c + 17 - t) << 8)
+    release_at = (143 if bist else 131) if spaced else 0
+    timed_hold(traffic.up, number, 17, release_at, bist)
+    up_cycles, dn_cycles = full_apart(c)
+    send_at(traffic, 0, hit_words(stopping.up, number), up_cycles)
+    send_at(traffic, 1, hit_words(stopping.dn, number), dn_cycles)
+    towers_at = len(traffic.segments[-1][2])
+    if spaced:
+        # the words due while held follow the release back to back until they are due again
+        traffic.put(2, following.towers[:19], c - 3, spacing=3)
+        traffic.put(2, following.towers[19:39], traffic.tower.time + 4)
+        traffic.put(2, following.towers[39:40], traffic.tower.time + 2)
+        traffic.put(2, following.towers[40:], traffic.tower.time + 4, spacing=3)
+        hits_at = c + 182
+    else:
+        traffic.put(2, following.towers, c - 3)
+        hits_at = c + 47
+    if bist:
+        # the model is given the tower event with a wrong index in its first word, so that it is bad
+        traffic.segments[-1][2][towers_at] ^= 1 << 24
+    traffic.put(0, hit_words(following.up, following.number), hits_at)
+    traffic.put(1, hit_words(following.dn, following.number), hits_at)
+    after = mip_track(generator, (number + 2) & 0xFF)
+    traffic.event(after, quiet(traffic, 100) + 60, up_lead=4, tower_end=-10)
+    label = BIST_ACROSS_HOLD if bist else TOWER_EVENT_ACROSS_HOLD if spaced else STOP_MOVED_AT_HELD
+    label_decisions(traffic, registers_list, {number, (number + 1) & 0xFF, (number + 2) & 0xFF}, first, label,
+                    flags)
     return (number + 3) & 0xFF
 
 
