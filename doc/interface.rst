@@ -208,7 +208,8 @@ Outcome where requests meet
                                         that stopped resume
    hold while the stopping event's      HELD is set without it; the tower stream
    tower event is missing or late       stops where it is and goes on from there
-                                        after the release
+                                        after the release, and a tower event it
+                                        had begun keeps its words
    HOLD and COMMIT in one write         the commit is taken first
    AXI write and read pending together  write first
    core reset during an access          SLVERR

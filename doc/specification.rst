@@ -29,7 +29,9 @@ processing of one event is:
    surviving hit into its hit buffer.
 2. Each stream's loader reads the hits back (cut-through) and premultiplies
    each coordinate by its plane's fit coefficients, so that the fit lanes only
-   add. The terms are written into the load bank of the hit table.
+   add. The terms are written into the load bank of the hit table. A loaded
+   event that event control has not taken yet is copied into the park bank,
+   so that the loader can go on with the next event.
 3. Event control pairs the upstream and downstream halves by event number,
    decides whether the fits can finish in time, and swaps the banks.
 4. The fit lanes first fit every upstream combination (one hit from every
@@ -278,17 +280,19 @@ hits are then skipped without being loaded, and its decision is issued in
 order with ``overflow`` set. Realign discards and events that are not fitted
 are decided from their descriptors in the same way, about one every three
 cycles. A burst therefore never delays a later event. A full event that
-arrives at least 48 cycles after the previous one is always fitted.
+arrives at least 48 cycles after the previous one is fitted, apart from the
+limit below.
+
+One limit of the present design is known and open. Each loader has one park
+bank, so when two or more events wait for the fit lanes behind a full event,
+the loaders stop with the second one loaded. If those events came less than
+about 12 cycles apart, a full event that follows them is read back from the
+hit buffer late and can be overflowed, although it arrives 48 to about 58
+cycles after the previous event.
 
 Event ages are counted from cycle stamps of the last words and are exact up to
 512 cycles. An older last word counts as 512 cycles old, so ``T`` is the later
 stream's last word at any skew between the hit streams.
-
-One limit of the present design is known and open. A loader loads an event as
-it arrives, before the other stream can show that the event must be
-discarded. A full event that follows such a realign discard is then read back
-from the hit buffer, and can be overflowed even 48 cycles after the previous
-event.
 
 The final tower word of an event must be accepted no later than ``T + 40``.
 The matcher waits for the event's tower event until then. A decision whose
@@ -309,10 +313,8 @@ behind is discarded with a decision that has ``realign`` set and carries the
 discarded event's number, and that stream's next event is compared. For every
 decision, the matcher discards tower events behind the decision's event
 number, without a decision of their own, and counts them in
-``TOWER_ERRORS``. It discards them one a cycle ahead of the decision, but never
-holds a decision past the cycle at which it must issue to leave by
-``T + 76``. Such a decision leaves with ``tower_error`` set, and the tower
-events still behind it are discarded after it. A realign decision drops a
+``TOWER_ERRORS``. It discards all of them in one cycle, ahead of the
+decision. A realign decision drops a
 completed tower event of its own number without counting it. A tower event
 ahead of the decision's event, or exactly 128 apart from it, is kept, and the
 decision gets ``tower_error``.
@@ -332,12 +334,13 @@ to one event for the whole block:
 
 * When no event is in the block (loaders idle, load bank empty, no fit or
   decision in flight), the commit applies at once everywhere.
-* Otherwise the loaders apply the new coefficients at their next common event
-  boundary, which is the bank swap. Every later event carries the new epoch,
-  and each later unit (fit lanes,
-  selector, kick unit, matcher) applies its group when it starts the first
-  event of the new epoch, or when no event of the old epoch is left ahead of
-  it.
+* Otherwise the loaders apply the new coefficients at the next bank swap at
+  which neither loader has begun a later event. If a loader has, the commit
+  waits for the following swap, and loaded events are not parked until it
+  applies. Every later event carries the new epoch, and each later unit (fit
+  lanes, selector, kick unit, matcher) applies its group when it starts the
+  first event of the new epoch, or when no event of the old epoch is left
+  ahead of it.
 
 The configuration epoch bit toggles at every commit, in either case, so the
 epoch of a decision tells which commit its event was processed with. The first
@@ -363,12 +366,14 @@ buffers are empty, ``STATUS.HELD`` is set. ``STATUS.HELD`` does not wait for
 the tower stream. If the tower stream has not taken its last word of the
 stopping event by then, because that tower event is missing, late or waiting
 behind a full tower buffer, it stops where it is. After the release it goes on
-from that word. The rest of a tower event that it had begun is then taken as a
-tower event of its own, which is bad and is discarded by the next decision, and
-later tower events are framed as usual. While held, memory accesses over AXI
+from that word, and a tower event that it had begun is completed by the rest of
+its words. The block is never held in a cycle in which the stopping event
+changes. While held, no stream accepts a word, and memory accesses over AXI
 and BIST accesses are allowed. Clearing ``CONTROL.HOLD`` releases the block:
 the three buffers restart empty, because BIST may have changed their contents,
-and the streams accept new events. While BIST mode is active, the release takes
+except for a tower event that the tower stream had begun. That tower event
+keeps its words, and it is bad if BIST mode was active during the hold. The
+streams then accept new events. While BIST mode is active, the release takes
 effect when ``bist_en`` falls.
 
 Clocks, resets and modes

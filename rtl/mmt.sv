@@ -112,10 +112,14 @@ module mmt #(
   logic [1:0]    up_load_plane;
   logic          up_load_slot;
   logic [65:0]   up_load_terms;
+  logic          up_park_we;
+  logic          up_parked;
   logic          dn_load_we;
   logic [1:0]    dn_load_plane;
   logic [1:0]    dn_load_slot;
   logic [65:0]   dn_load_terms;
+  logic          dn_park_we;
+  logic          dn_parked;
 
   logic          up_event_valid;
   logic [4:0]    up_event_wait;
@@ -204,6 +208,9 @@ module mmt #(
   logic [11:0]   cfg_mip_lo;
   logic [11:0]   cfg_mip_hi;
   logic          cfg_apply_all;
+  logic          coef_apply;
+  logic          park_hold;
+  logic          loaders_ahead;
   logic          cfg_epoch;
 
   logic [31:0]   a_applied_up_window;
@@ -232,7 +239,7 @@ module mmt #(
   logic          triggers_inc;
   logic          overflows_inc;
   logic          realigns_inc;
-  logic [1:0]    tower_errors_inc;
+  logic [2:0]    tower_errors_inc;
 
   logic          mask_cfg_req;
   logic          mask_cfg_we;
@@ -356,15 +363,22 @@ module mmt #(
     .hit_dn_data      (hit_dn_data),
     .cycle            (cycle),
     .coef_up          (coef_up),
+    .coef_apply       (coef_apply),
+    .park_hold        (park_hold),
+    .loaders_ahead    (loaders_ahead),
     .coef_dn          (coef_dn),
     .up_load_we       (up_load_we),
     .up_load_plane    (up_load_plane),
     .up_load_slot     (up_load_slot),
     .up_load_terms    (up_load_terms),
+    .up_park_we       (up_park_we),
+    .up_parked        (up_parked),
     .dn_load_we       (dn_load_we),
     .dn_load_plane    (dn_load_plane),
     .dn_load_slot     (dn_load_slot),
     .dn_load_terms    (dn_load_terms),
+    .dn_park_we       (dn_park_we),
+    .dn_parked        (dn_parked),
     .up_event_valid   (up_event_valid),
     .up_event_wait    (up_event_wait),
     .up_event_number  (up_event_number),
@@ -446,10 +460,14 @@ module mmt #(
     .up_load_plane           (up_load_plane),
     .up_load_slot            (up_load_slot),
     .up_load_terms           (up_load_terms),
+    .up_park_we              (up_park_we),
+    .up_parked               (up_parked),
     .dn_load_we              (dn_load_we),
     .dn_load_plane           (dn_load_plane),
     .dn_load_slot            (dn_load_slot),
     .dn_load_terms           (dn_load_terms),
+    .dn_park_we              (dn_park_we),
+    .dn_parked               (dn_parked),
     .fit_ready               (fit_ready),
     .fit_start               (fit_start),
     .fit_tag                 (fit_tag),
@@ -576,6 +594,7 @@ module mmt #(
     .block_idle              (block_idle),
     .hold_req                (hold_req),
     .held                    (held),
+    .bist_active             (bist_active),
     .hold_pending            (hold_pending),
     .events_inc              (events_inc),
     .triggers_inc            (triggers_inc),
@@ -692,6 +711,9 @@ module mmt #(
     .cfg_mip_lo              (cfg_mip_lo),
     .cfg_mip_hi              (cfg_mip_hi),
     .cfg_apply_all           (cfg_apply_all),
+    .coef_apply              (coef_apply),
+    .park_hold               (park_hold),
+    .loaders_ahead           (loaders_ahead),
     .cfg_epoch               (cfg_epoch),
     .a_applied_up_window     (a_applied_up_window),
     .a_applied_dn_window     (a_applied_dn_window),

@@ -100,12 +100,13 @@ module mmt_back_end #(
   output logic        block_idle,
   input  logic        hold_req,
   output logic        held,
+  input  logic        bist_active,
   output logic        hold_pending,
   output logic        events_inc,
   output logic        triggers_inc,
   output logic        overflows_inc,
   output logic        realigns_inc,
-  output logic [1:0]  tower_errors_inc,
+  output logic [2:0]  tower_errors_inc,
 
   output logic        tw_a_men,
   output logic        tw_a_wen,
@@ -162,7 +163,8 @@ module mmt_back_end #(
   logic        out_epoch;
   logic [5:0]  out_tower;
   logic [14:0] out_chi2;
-  logic        out_discard;
+  logic        slot_discard;
+  logic [2:0]  discard_count;
 
   mmt_event_control #(
     .LANES    (LANES),
@@ -256,6 +258,7 @@ module mmt_back_end #(
     .stop_known    (tw_stop_known),
     .flush         (flush),
     .halt          (tw_halt),
+    .bist_active   (bist_active),
     .begun_event   (tw_begun_event),
     .begun_known   (tw_begun_known),
     .stopped       (tw_stopped),
@@ -265,7 +268,10 @@ module mmt_back_end #(
     .slot_number   (slot_number),
     .slot_good     (slot_good),
     .slot_age      (slot_age),
-    .slot_pop      (slot_pop)
+    .slot_pop      (slot_pop),
+    .slot_discard  (slot_discard),
+    .discard_event (ticket_tag[7:0]),
+    .discard_count (discard_count)
   );
 
   mmt_calo_matcher u_calo_matcher (
@@ -310,6 +316,7 @@ module mmt_back_end #(
     .slot_good               (slot_good),
     .slot_age                (slot_age),
     .slot_pop                (slot_pop),
+    .slot_discard            (slot_discard),
     .tw_b_men                (tw_b_men),
     .tw_b_ren                (tw_b_ren),
     .tw_b_addr               (tw_b_addr),
@@ -327,7 +334,6 @@ module mmt_back_end #(
     .out_epoch               (out_epoch),
     .out_tower               (out_tower),
     .out_chi2                (out_chi2),
-    .out_discard             (out_discard),
     .matcher_idle            (matcher_idle)
   );
 
@@ -347,7 +353,7 @@ module mmt_back_end #(
     .in_epoch         (out_epoch),
     .in_tower         (out_tower),
     .in_chi2          (out_chi2),
-    .in_discard       (out_discard),
+    .in_discard       (discard_count),
     .decision_valid   (decision_valid),
     .decision_word    (decision_word),
     .events_inc       (events_inc),

@@ -45,6 +45,7 @@ module mmt_calo_matcher (
   input  logic        slot_good,
   input  logic [6:0]  slot_age,
   output logic        slot_pop,
+  output logic        slot_discard,
 
   output logic        tw_b_men,
   output logic        tw_b_ren,
@@ -64,7 +65,6 @@ module mmt_calo_matcher (
   output logic        out_epoch,
   output logic [5:0]  out_tower,
   output logic [14:0] out_chi2,
-  output logic        out_discard,
   output logic        matcher_idle
 );
 
@@ -239,8 +239,8 @@ module mmt_calo_matcher (
   assign discard = ticket_valid && tower_behind;
   assign resolved = tower_done || tower_timeout;
 
-  // Tower events behind the ticket are discarded first, one a cycle. At its
-  // last cycle of issue the ticket leaves in the same cycle as the discard,
+  // Tower events behind the ticket are discarded first, all in one cycle. At
+  // its last cycle of issue the ticket leaves in the same cycle as the discard,
   // without its tower event.
   assign issue = ticket_valid && (!tower_behind || ticket_age >= 10'(ISSUE_LIMIT)) && resolved
                  && (!ticket_fit || (record_ready && kick_ready));
@@ -249,7 +249,8 @@ module mmt_calo_matcher (
   assign issue_read = issue_fit && tower_used && record.found && record.in_range;
 
   assign ticket_pop = issue;
-  assign slot_pop = discard || (issue && tower_match);
+  assign slot_pop = issue && tower_match;
+  assign slot_discard = discard;
 
   logic record_push;
   logic record_pop;
@@ -454,7 +455,6 @@ module mmt_calo_matcher (
   assign out_tower = compare_carry.tower;
   assign out_chi2 = compare_carry.chi2;
   assign out_mip = compare_carry.mip_en && energy >= mip_lo_use && energy <= mip_hi_use;
-  assign out_discard = discard;
   assign matcher_idle = pipeline_empty;
 
   assign b2_applied_zcal = zcal;

@@ -28,6 +28,7 @@ module mmt_config (
   output logic [11:0]   cfg_mip_lo,
   output logic [11:0]   cfg_mip_hi,
   output logic          cfg_apply_all,
+  output logic          coef_apply,
   output logic          cfg_epoch,
 
   input  logic [31:0]   a_applied_up_window,
@@ -47,6 +48,8 @@ module mmt_config (
   input  logic          kick_applied_epoch,
 
   input  logic          commit_point,
+  input  logic          loaders_ahead,
+  output logic          park_hold,
   input  logic          block_idle,
   output logic          hold_req,
   output logic          hold_request,
@@ -60,7 +63,7 @@ module mmt_config (
   input  logic          triggers_inc,
   input  logic          overflows_inc,
   input  logic          realigns_inc,
-  input  logic [1:0]    tower_errors_inc,
+  input  logic [2:0]    tower_errors_inc,
   input  logic          up_masked_inc,
   input  logic          dn_masked_inc,
   input  logic          up_excess_inc,
@@ -395,12 +398,28 @@ module mmt_config (
 
   // control register and commit
   logic commit_start;
-  logic coef_apply;
   logic units_on_epoch;
 
   assign commit_start = exec_perform & op_write & commit_write & ~commit_busy;
   assign units_on_epoch = (a_applied_epoch == cfg_epoch) & (b2_applied_epoch == cfg_epoch) & (kick_applied_epoch == cfg_epoch);
-  assign coef_apply = cfg_apply_all | ((commit_state == COMMIT_WAIT_POINT) & commit_point);
+  // A bank swap at which a loader has already begun a later event is not
+  // taken as the commit's boundary, since that event was begun with the old
+  // coefficients. Parking then stops until the commit applies, so the next
+  // swap finds both loaders clear.
+  logic swap_point;
+
+  assign swap_point = commit_point & ~loaders_ahead;
+  assign coef_apply = cfg_apply_all | ((commit_state == COMMIT_WAIT_POINT) & swap_point);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      park_hold <= 1'b0;
+    end else if (commit_state != COMMIT_WAIT_POINT || cfg_apply_all || swap_point) begin
+      park_hold <= 1'b0;
+    end else if (commit_point) begin
+      park_hold <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -429,7 +448,7 @@ module mmt_config (
         COMMIT_WAIT_POINT: begin
           if (cfg_apply_all) begin
             commit_state <= COMMIT_IDLE;
-          end else if (commit_point) begin
+          end else if (swap_point) begin
             commit_state <= COMMIT_WAIT_UNITS;
             cfg_epoch <= ~cfg_epoch;
           end else if (block_idle) begin
@@ -572,7 +591,7 @@ module mmt_config (
   logic       triggers_q;
   logic       overflows_q;
   logic       realigns_q;
-  logic [1:0] tower_errors_q;
+  logic [2:0] tower_errors_q;
   logic [1:0] masked_q;
   logic [1:0] excess_q;
   logic [3:0] fits_q;
@@ -583,7 +602,7 @@ module mmt_config (
       triggers_q <= 1'b0;
       overflows_q <= 1'b0;
       realigns_q <= 1'b0;
-      tower_errors_q <= 2'b0;
+      tower_errors_q <= 3'b0;
       masked_q <= 2'b0;
       excess_q <= 2'b0;
       fits_q <= 4'b0;
@@ -609,7 +628,7 @@ module mmt_config (
       counter[1] <= count_up(counter[1], {3'b0, triggers_q});
       counter[2] <= count_up(counter[2], {3'b0, overflows_q});
       counter[3] <= count_up(counter[3], {3'b0, realigns_q});
-      counter[4] <= count_up(counter[4], {2'b0, tower_errors_q});
+      counter[4] <= count_up(counter[4], {1'b0, tower_errors_q});
       counter[5] <= count_up(counter[5], {2'b0, masked_q});
       counter[6] <= count_up(counter[6], {2'b0, excess_q});
       counter[7] <= count_up(counter[7], fits_q);

@@ -15,7 +15,7 @@ module mmt_decision_out (
   input  logic        in_epoch,
   input  logic [5:0]  in_tower,
   input  logic [14:0] in_chi2,
-  input  logic        in_discard,
+  input  logic [2:0]  in_discard,
 
   output logic        decision_valid,
   output logic [39:0] decision_word,
@@ -23,7 +23,7 @@ module mmt_decision_out (
   output logic        triggers_inc,
   output logic        overflows_inc,
   output logic        realigns_inc,
-  output logic [1:0]  tower_errors_inc
+  output logic [2:0]  tower_errors_inc
 );
 
   // field rules of the decision word
@@ -61,7 +61,7 @@ module mmt_decision_out (
       triggers_inc <= in_valid && trigger;
       overflows_inc <= in_valid && in_overflow;
       realigns_inc <= in_valid && in_realign;
-      tower_errors_inc <= 2'(in_valid && in_tower_error) + 2'(in_discard);
+      tower_errors_inc <= 3'(in_valid && in_tower_error) + in_discard;
     end
   end
 

@@ -486,9 +486,14 @@ module mmt_event_control #(
     end
   end
 
-  // a stream can begin a newer event before its stop takes effect, so
-  // the target follows the newest begun event until the block is held
+  // A stream can begin a newer event before its stop takes effect, so the
+  // target follows the newest begun event until the block is held. The
+  // block is never held in a cycle in which the target changes, since the
+  // streams are then given an event that has not drained.
   logic drained;
+  logic target_change;
+
+  assign target_change = !stop_en || merge_known != target_known || merge_moved;
 
   assign drained = up_stopped && dn_stopped && tw_stopped && halves_idle && !evaluating
                    && queue_count == 5'd0 && matcher_idle && fit_idle && kick_idle;
@@ -512,12 +517,12 @@ module mmt_event_control #(
         stop_en <= 1'b1;
         target_known <= merge_known;
         target <= merge_event;
-        if (!stop_en || merge_known != target_known || merge_moved) begin
+        if (target_change) begin
           target_age <= '0;
         end else if (target_age != 2'd3) begin
           target_age <= target_age + 2'd1;
         end
-        held_q <= stop_en && target_age == 2'd3 && drained;
+        held_q <= !target_change && target_age == 2'd3 && drained;
       end
     end
   end

@@ -9,15 +9,22 @@ module mmt_hit_front (
   input  logic [31:0]   hit_dn_data,
   input  logic [9:0]    cycle,
   input  logic [1199:0] coef_up,
+  input  logic          coef_apply,
+  input  logic          park_hold,
+  output logic          loaders_ahead,
   input  logic [1199:0] coef_dn,
   output logic          up_load_we,
   output logic [1:0]    up_load_plane,
   output logic          up_load_slot,
   output logic [65:0]   up_load_terms,
+  output logic          up_park_we,
+  output logic          up_parked,
   output logic          dn_load_we,
   output logic [1:0]    dn_load_plane,
   output logic [1:0]    dn_load_slot,
   output logic [65:0]   dn_load_terms,
+  output logic          dn_park_we,
+  output logic          dn_parked,
   output logic          up_event_valid,
   output logic [4:0]    up_event_wait,
   output logic [7:0]    up_event_number,
@@ -158,6 +165,7 @@ module mmt_hit_front (
   logic             up_release;
   logic [4:0]       up_release_hits;
   logic             up_busy;
+  logic             up_ahead;
 
   mmt_hit_ingest #(
     .SIDE (0)
@@ -224,6 +232,9 @@ module mmt_hit_front (
     .flush           (flush),
     .cycle           (cycle),
     .coefficients    (coef_up),
+    .restart         (coef_apply),
+    .park_hold       (park_hold),
+    .ahead           (up_ahead),
     .commit          (up_commit),
     .commit_plane    (up_commit_plane),
     .commit_slot     (up_commit_slot),
@@ -245,6 +256,8 @@ module mmt_hit_front (
     .load_plane      (up_load_plane),
     .load_slot       (up_load_slot),
     .load_terms      (up_load_terms),
+    .park_we         (up_park_we),
+    .parked          (up_parked),
     .event_valid     (up_event_valid),
     .event_wait      (up_event_wait),
     .event_number    (up_event_number),
@@ -274,6 +287,7 @@ module mmt_hit_front (
   logic             dn_release;
   logic [4:0]       dn_release_hits;
   logic             dn_busy;
+  logic             dn_ahead;
 
   mmt_hit_ingest #(
     .SIDE (1)
@@ -340,6 +354,9 @@ module mmt_hit_front (
     .flush           (flush),
     .cycle           (cycle),
     .coefficients    (coef_dn),
+    .restart         (coef_apply),
+    .park_hold       (park_hold),
+    .ahead           (dn_ahead),
     .commit          (dn_commit),
     .commit_plane    (dn_commit_plane),
     .commit_slot     (dn_commit_slot),
@@ -361,6 +378,8 @@ module mmt_hit_front (
     .load_plane      (dn_load_plane),
     .load_slot       (dn_load_slot),
     .load_terms      (dn_load_terms),
+    .park_we         (dn_park_we),
+    .parked          (dn_parked),
     .event_valid     (dn_event_valid),
     .event_wait      (dn_event_wait),
     .event_number    (dn_event_number),
@@ -373,5 +392,7 @@ module mmt_hit_front (
 
   assign dn_loading = dn_busy || dn_head_valid;
   assign dn_empty   = !dn_loading && !dn_event_valid;
+
+  assign loaders_ahead = up_ahead || dn_ahead;
 
 endmodule

@@ -9,6 +9,9 @@ module mmt_hit_loader #(
   input  logic          flush,
   input  logic [9:0]    cycle,
   input  logic [1199:0] coefficients,
+  input  logic          restart,
+  input  logic          park_hold,
+  output logic          ahead,
   input  logic          commit,
   input  logic [1:0]    commit_plane,
   input  logic [SW-1:0] commit_slot,
@@ -33,6 +36,8 @@ module mmt_hit_loader #(
   output logic [1:0]    load_plane,
   output logic [SW-1:0] load_slot,
   output logic [65:0]   load_terms,
+  output logic          park_we,
+  output logic          parked,
   output logic          event_valid,
   output logic [4:0]    event_wait,
   output logic [7:0]    event_number,
@@ -130,8 +135,29 @@ module mmt_hit_loader #(
   // Event control takes or discards an offered event, loaded or not. One
   // that leaves before its load is complete is skipped: its reads and terms
   // in flight are dropped and the loader moves to the next event at once.
-  assign leave = event_take || event_discard;
-  assign skip  = leave && !event_loaded;
+  // A loaded event is copied to the park bank, so that the loader can go on
+  // with the next one. The parked event is always the one offered.
+  logic load_leave;
+
+  assign leave      = event_take || event_discard;
+  assign load_leave = leave && !parked;
+  assign skip       = load_leave && !event_loaded;
+
+  // New coefficients apply at a bank swap with no later event begun, but a
+  // load can begin in the swap's own cycle with the old ones. It then starts
+  // again from its first hit.
+  logic restart_load;
+
+  assign restart_load = restart && !load_leave;
+
+  // The copy is enabled from registers only (timing). An event that leaves
+  // in the cycle of its copy is not marked parked, and a loaded event is
+  // not copied in the cycle in which the parked one leaves, since the next
+  // event's descriptor is read only after that.
+  assign park_we = event_loaded && !parked && !park_hold;
+
+  // a later event begun behind the parked one
+  assign ahead = parked && (event_loaded || known || issued != 5'd0 || finishing);
 
   // cut-through read, registered once after the wrapper
   logic          read_valid [2];
@@ -159,7 +185,7 @@ module mmt_hit_loader #(
       read_valid[0] <= 1'b0;
       read_valid[1] <= 1'b0;
       buffer_valid  <= 1'b0;
-    end else if (flush || skip) begin
+    end else if (flush || skip || restart_load) begin
       read_valid[0] <= 1'b0;
       read_valid[1] <= 1'b0;
       buffer_valid  <= 1'b0;
@@ -304,7 +330,7 @@ module mmt_hit_loader #(
       stage_valid[0] <= 1'b0;
       stage_valid[1] <= 1'b0;
       term_valid     <= 1'b0;
-    end else if (flush || skip) begin
+    end else if (flush || skip || restart_load) begin
       stage_valid[0] <= 1'b0;
       stage_valid[1] <= 1'b0;
       term_valid     <= 1'b0;
@@ -415,8 +441,18 @@ module mmt_hit_loader #(
       reloading      <= 1'b0;
       reload_index   <= 5'd0;
       event_loaded   <= 1'b0;
+    end else if (restart_load) begin
+      event_start    <= event_loaded ? event_start - 8'(known_count) : event_start;
+      known          <= 1'b0;
+      issued         <= 5'd0;
+      finishing      <= 1'b0;
+      redo_mask      <= 8'd0;
+      any_first_pass <= 1'b0;
+      reloading      <= 1'b0;
+      reload_index   <= 5'd0;
+      event_loaded   <= 1'b0;
     end else if (event_loaded) begin
-      if (leave) begin
+      if (park_we || load_leave) begin
         event_loaded <= 1'b0;
       end
     end else if (complete || skip) begin
@@ -456,7 +492,21 @@ module mmt_hit_loader #(
     end
   end
 
-  assign desc_pop = (complete || skip) && !event_loaded;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parked <= 1'b0;
+    end else if (flush) begin
+      parked <= 1'b0;
+    end else if (leave) begin
+      parked <= 1'b0;
+    end else if (park_we && !restart_load) begin
+      parked <= 1'b1;
+    end
+  end
+
+  // The descriptor of the event in the load bank stays at the head until
+  // that event is parked or leaves, since the offered event is read from it.
+  assign desc_pop = event_loaded ? (park_we || load_leave) : skip;
 
   // The buffer space is released a cycle after the pop, so that event
   // control's choice does not reach the ingest's ready (timing).
@@ -505,27 +555,31 @@ module mmt_hit_loader #(
     end
   end
 
-  // Cycles until the offered event is loaded, zero once it is. A descriptor
-  // taken before the load begins is read back one hit a cycle, and its last
-  // term is written six cycles after its last read (a half without hits is
-  // never fitted, so its count does not matter). An event loaded as it
-  // arrives counts one cycle until it is loaded.
+  // Cycles until the event in the load bank is loaded, zero once it is. A
+  // descriptor taken before the load begins is read back one hit a cycle,
+  // and its last term is written six cycles after its last read (a half
+  // without hits is never fitted, so its count does not matter). An event
+  // loaded as it arrives counts one cycle until it is loaded.
+  logic [4:0] load_wait;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_wait <= 5'd1;
-    end else if (flush) begin
-      event_wait <= 5'd1;
+      load_wait <= 5'd1;
+    end else if (flush || restart_load) begin
+      load_wait <= 5'd1;
     end else if (event_loaded) begin
-      if (leave) begin
-        event_wait <= 5'd1;
+      if (park_we || load_leave) begin
+        load_wait <= 5'd1;
       end
     end else if (complete || skip) begin
-      event_wait <= skip ? 5'd1 : 5'd0;
+      load_wait <= skip ? 5'd1 : 5'd0;
     end else if (capture) begin
-      event_wait <= head_summary[8:4] + 5'd6;
-    end else if (event_wait > 5'd1) begin
-      event_wait <= event_wait - 5'd1;
+      load_wait <= head_summary[8:4] + 5'd6;
+    end else if (load_wait > 5'd1) begin
+      load_wait <= load_wait - 5'd1;
     end
   end
+
+  assign event_wait = parked ? 5'd0 : load_wait;
 
 endmodule

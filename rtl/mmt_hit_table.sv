@@ -6,10 +6,14 @@ module mmt_hit_table (
   input  logic [1:0]    up_load_plane,
   input  logic          up_load_slot,
   input  logic [65:0]   up_load_terms,
+  input  logic          up_park_we,
+  input  logic          up_parked,
   input  logic          dn_load_we,
   input  logic [1:0]    dn_load_plane,
   input  logic [1:0]    dn_load_slot,
   input  logic [65:0]   dn_load_terms,
+  input  logic          dn_park_we,
+  input  logic          dn_parked,
   input  logic          fit_start,
   input  logic [7:0]    fit_up_counts,
   input  logic [11:0]   fit_dn_counts,
@@ -69,6 +73,47 @@ module mmt_hit_table (
     end
   end
 
+  // park bank, a copy of a loaded event that waits for the lanes
+  logic          up_park_clk;
+  logic          dn_park_clk;
+  logic [527:0]  up_park;
+  logic [1055:0] dn_park;
+  logic [527:0]  up_source;
+  logic [1055:0] dn_source;
+
+  mmt_clock_gate u_up_park_gate (
+    .clk         (clk),
+    .enable      (up_park_we),
+    .test_enable (scan_en),
+    .gated_clk   (up_park_clk)
+  );
+
+  mmt_clock_gate u_dn_park_gate (
+    .clk         (clk),
+    .enable      (dn_park_we),
+    .test_enable (scan_en),
+    .gated_clk   (dn_park_clk)
+  );
+
+  always_ff @(posedge up_park_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_park <= '0;
+    end else begin
+      up_park <= up_load;
+    end
+  end
+
+  always_ff @(posedge dn_park_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dn_park <= '0;
+    end else begin
+      dn_park <= dn_load;
+    end
+  end
+
+  assign up_source = up_parked ? up_park : up_load;
+  assign dn_source = dn_parked ? dn_park : dn_load;
+
   // fit bank
   // Slots 0 and 1 of every plane hold the upstream hits while the upstream
   // side issues and take the downstream hits 0 and 1 from the waiting copy at
@@ -114,8 +159,8 @@ module mmt_hit_table (
         slot0 <= waiting0;
         slot1 <= waiting1;
       end else begin
-        slot0 <= up_present ? up_load[(p*2)*66 +: 66] : '0;
-        slot1 <= up_load[(p*2+1)*66 +: 66];
+        slot0 <= up_present ? up_source[(p*2)*66 +: 66] : '0;
+        slot1 <= up_source[(p*2+1)*66 +: 66];
       end
     end
 
@@ -126,10 +171,10 @@ module mmt_hit_table (
         waiting0 <= '0;
         waiting1 <= '0;
       end else begin
-        slot2 <= dn_load[(p*4+2)*66 +: 66];
-        slot3 <= dn_load[(p*4+3)*66 +: 66];
-        waiting0 <= dn_present ? dn_load[(p*4)*66 +: 66] : '0;
-        waiting1 <= dn_load[(p*4+1)*66 +: 66];
+        slot2 <= dn_source[(p*4+2)*66 +: 66];
+        slot3 <= dn_source[(p*4+3)*66 +: 66];
+        waiting0 <= dn_present ? dn_source[(p*4)*66 +: 66] : '0;
+        waiting1 <= dn_source[(p*4+1)*66 +: 66];
       end
     end
 

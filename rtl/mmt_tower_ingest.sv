@@ -17,6 +17,7 @@ module mmt_tower_ingest (
   input  logic        stop_known,
   input  logic        flush,
   input  logic        halt,
+  input  logic        bist_active,
   output logic [7:0]  begun_event,
   output logic        begun_known,
   output logic        stopped,
@@ -27,7 +28,10 @@ module mmt_tower_ingest (
   output logic [7:0]  slot_number,
   output logic        slot_good,
   output logic [6:0]  slot_age,
-  input  logic        slot_pop
+  input  logic        slot_pop,
+  input  logic        slot_discard,
+  input  logic [7:0]  discard_event,
+  output logic [2:0]  discard_count
 );
 
   localparam int SLOTS = 5;
@@ -37,8 +41,10 @@ module mmt_tower_ingest (
     return 8'(TOWERS) * 8'(slot);
   endfunction
 
-  function automatic logic [2:0] slot_next(input logic [2:0] slot);
-    return slot == 3'(SLOTS - 1) ? 3'd0 : slot + 3'd1;
+  function automatic logic [2:0] slot_add(input logic [2:0] slot, input logic [2:0] step);
+    logic [3:0] sum;
+    sum = 4'(slot) + 4'(step);
+    return sum >= 4'(SLOTS) ? 3'(sum - 4'(SLOTS)) : 3'(sum);
   endfunction
 
   // input register, no logic ahead of it
@@ -82,11 +88,36 @@ module mmt_tower_ingest (
   logic [2:0]            read_slot;
   logic [2:0]            pending;
   logic [2:0]            used;
-  logic                  release_q;
+  logic [2:0]            release_q;
+  logic                  tested;
   logic [SLOTS-1:0]      desc_complete;
   logic [SLOTS-1:0]      desc_good;
   logic [SLOTS-1:0][7:0] desc_number;
   logic [SLOTS-1:0][6:0] desc_age;
+
+  // Every complete slot from the oldest on that is behind the head
+  // ticket is discarded in one cycle, so that no number of them can hold
+  // the ticket past its last issue cycle.
+  logic [SLOTS-1:0] slot_behind;
+  logic [2:0]       behind_run;
+  logic [2:0]       pop_count;
+
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      logic [2:0] index;
+      logic [7:0] difference;
+      index = slot_add(read_slot, 3'(i));
+      difference = discard_event - desc_number[index];
+      slot_behind[i] = 3'(i) < pending && desc_complete[index] && difference != 8'd0 && !difference[7];
+    end
+    behind_run = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      behind_run = slot_behind[i] ? behind_run + 3'd1 : 3'd0;
+    end
+  end
+
+  assign discard_count = slot_discard ? behind_run : 3'd0;
+  assign pop_count = discard_count + 3'(slot_pop);
 
   logic       store;
   logic [5:0] position;
@@ -154,7 +185,7 @@ module mmt_tower_ingest (
         known_next = 1'b1;
       end
     end
-    used_next = used + 3'(allocate) - 3'(release_q);
+    used_next = used + 3'(allocate) - release_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -170,7 +201,7 @@ module mmt_tower_ingest (
       read_slot <= '0;
       pending <= '0;
       used <= '0;
-      release_q <= 1'b0;
+      release_q <= '0;
       desc_complete <= '0;
       desc_good <= '0;
       desc_number <= '0;
@@ -180,15 +211,17 @@ module mmt_tower_ingest (
       fresh <= fresh_next;
       completed <= completed_next;
       known <= known_next;
+      // The flush keeps a tower event that the hold stopped part-way, with
+      // its slot and words, and the rest of it completes it after the
+      // release. A word carries its event number only at the end, so the
+      // stream cannot tell whose event it is. BIST may have written the
+      // buffer while held, and the event is then bad.
       if (flush) begin
-        in_event <= 1'b0;
-        count <= '0;
-        bad <= 1'b0;
-        write_slot <= '0;
-        read_slot <= '0;
-        pending <= '0;
-        used <= '0;
-        release_q <= 1'b0;
+        bad <= bad || tested;
+        read_slot <= write_slot;
+        pending <= 3'(in_event);
+        used <= 3'(in_event);
+        release_q <= '0;
         desc_complete <= '0;
       end else begin
         in_event <= in_event_next;
@@ -201,15 +234,22 @@ module mmt_tower_ingest (
         desc_number <= number_next;
         desc_age <= age_next;
         if (store && word_last) begin
-          write_slot <= slot_next(write_slot);
+          write_slot <= slot_add(write_slot, 3'd1);
         end
-        if (slot_pop) begin
-          read_slot <= slot_next(read_slot);
-        end
-        pending <= pending + 3'(allocate) - 3'(slot_pop);
+        read_slot <= slot_add(read_slot, pop_count);
+        pending <= pending + 3'(allocate) - pop_count;
         used <= used_next;
-        release_q <= slot_pop;
+        release_q <= pop_count;
       end
+    end
+  end
+
+  // BIST mode seen since the last release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tested <= 1'b0;
+    end else begin
+      tested <= !flush && (tested || bist_active);
     end
   end
 
@@ -283,7 +323,7 @@ module mmt_tower_ingest (
   logic [7:0] head_base;
   logic [6:0] head_age;
 
-  assign read_following = slot_next(read_slot);
+  assign read_following = slot_add(read_slot, pop_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -294,12 +334,12 @@ module mmt_tower_ingest (
       head_base <= '0;
       head_age <= '0;
     end else if (flush) begin
-      head_valid <= 1'b0;
+      head_valid <= in_event;
       head_complete <= 1'b0;
-      head_base <= '0;
+      head_base <= slot_start(write_slot);
     end else begin
-      head_valid <= pending + 3'(allocate) != 3'(slot_pop);
-      if (slot_pop) begin
+      head_valid <= pending + 3'(allocate) != pop_count;
+      if (pop_count != 3'd0) begin
         head_complete <= complete_next[read_following];
         head_good <= good_next[read_following];
         head_number <= number_next[read_following];
