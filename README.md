@@ -28,8 +28,13 @@ cycle while a hold is pending, late tower events flagged also when the fits
 end after T + 40, no decision after T + 76 when tower events are discarded
 first, non-last hit words with bit 30 set kept as hits, no BIST access once
 `bist_en` is sampled low, and no AXI access accepted once the core has
-cleared. The bench, coverage and mutant checks pass on it (run mut20). The
-sign-off mode `shift` now leaves `scan_en` free, so that sign-off times its
+cleared. A second set (`runs/fix11b.rst`) adds a park bank per loader, so a
+full event after a small event that waited for the fit lanes, or after a
+realign discard, is fitted; keeps a tower event that a hold stopped part-way;
+never sets HELD in the cycle in which the stopping event moves; discards every
+tower event behind a decision in one cycle; and applies a commit at a bank
+swap with no later event begun. The bench, coverage and mutant checks pass on
+it (run mut31c). The sign-off mode `shift` now leaves `scan_en` free, so that sign-off times its
 paths; on a routed level (run route19) they fail, as below.
 
 Release 1.1 is not signed off. Its first layout, run route18, did not close
@@ -68,7 +73,7 @@ release bars do not judge. They stay open with their figures:
 | row | figure |
 |---|---|
 | `planned_size` | 94,471 logic cells at six lanes (run size1) against about 33,000 planned; six lanes is the least that meets throughput |
-| `realign_then_overflow` | a full event that follows a realign discard can be overflowed 48 cycles after the previous event, because its hits were loaded before the discard was known and are read back from the hit buffer |
+| `waiting_events_overflow` | a full event 48 to 58 cycles after the previous one can be overflowed when two to four events less than about 12 cycles apart wait for the fit lanes behind a full event, because each loader parks one loaded event (probe36) |
 | `mask_map_shadow` | missed: the requirements have the AXI4-Lite port write masks and the map through shadow registers that apply between events; the block takes strip-mask and map writes only while held, so every change of a dead strip or a map word stops the trigger (a full reload is 1,280 writes) |
 | `readout_bus_band` | 124 of 136 readout bus nets cross `u_hit_buf_dn` in the band on run route19's layout (own routed check); stage 1 is the larger flip-flop since `a84efaf`, not yet through a layout |
 
@@ -76,8 +81,9 @@ The sign-off rows `mmt:slack` and `mmt_b:slack` for setup at func slow and
 shift slow hold run route19's misses (above) until a layout with their mends
 has been signed off.
 
-Mutant check mut20 leaves three survivors, 7, 25 and 109, which are shown in
-`runs/mutants.rst` to change no output. Every run is listed in
+Mutant check mut31c leaves four survivors. Survivors 7, 25 and 109 are shown
+in `runs/mutants.rst` to change no output; survivor 108, in the upstream
+loader's wait count after a take while parking is held, is open. Every run is listed in
 `runs/index.rst`.
 
 From the size row down, the figures are of release 1.0's layout, built from
@@ -85,9 +91,9 @@ the RTL before the repairs.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`03d5a34`, mut20) | same RTL |
-| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`03d5a34`, mut20); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 97.55% lines, 95.85% branches; 28 of 30, 19 of 20 (`03d5a34`, mut20) | same RTL |
+| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`d2fb97d`, mut31c) | same RTL |
+| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`d2fb97d`, mut31c); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 99.21% lines, 98.07% branches; 28 of 30, 18 of 20 (`d2fb97d`, mut31c) | same RTL |
 | size | about 33,000 cells | 94,471 logic cells (`9cb48c7`, size1), a design row | same |
 | outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`71c0cb6`, rel1) | as A, frozen (`71c0cb6`, rel1) |
 | setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`71c0cb6`, rel1) | +0.048 ns, +0.021 ns (`71c0cb6`, rel1) |
