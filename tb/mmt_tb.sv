@@ -552,6 +552,7 @@ module mmt_tb;
       5'd20: return "commit pending at a take with the next event begun after it";
       5'd21: return "commit pending at a take with the next event's first upstream hit near it";
       5'd22: return "commit pending at a take with the next event's first downstream hit near it";
+      5'd23: return "commit pending at a take, the next event's upstream half loaded as it arrives and left with an empty plane by a dead last word";
       5'd1, 5'd2, 5'd3, 5'd4:
         return $sformatf("full event %0d cycles after a small event that waited for the lanes", 47 + int'(label));
       5'd5: return "hold reached inside the next event's tower event";

@@ -1716,7 +1716,49 @@ def shown_by(old, new, generator, make, first_side=None):
             return event
 
 
-LOADING_FULL, LOADING_TWO_HIT, LOADED_TWO_HIT, AFTER_TAKE, FIRST_HIT_NEAR_TAKE = range(5)
+LOADING_FULL, LOADING_TWO_HIT, LOADED_TWO_HIT, AFTER_TAKE, FIRST_HIT_NEAR_TAKE, DEAD_LAST_AFTER_TAKE = range(6)
+
+# D's upstream words this many cycles after C's take for DEAD_LAST_AFTER_TAKE, by when its
+# downstream half is read back and loaded and the lanes have issued C
+DEAD_LAST_LEAD = 14
+
+
+def dead_last_track(generator, number, empty_plane):
+    """One hit on every plane of both streams, the upstream hit of empty_plane moved onto a dead
+    strip and sent last."""
+    physics = generator.physics
+    rng = generator.rng
+    event = single_track(generator, number)
+    while True:
+        position = 4 * (DEAD_UP[empty_plane] + rng.randrange(DEAD_WIDTH)) + rng.randrange(4)
+        if physics.dead(0, empty_plane, position):
+            break
+    event.up = [hit for hit in event.up if hit[0] != empty_plane] + [(empty_plane, position)]
+    return event
+
+
+def stale_terms_shown(registers, event, empty_plane):
+    """True when the decision of an event fitted on three upstream planes changes if any of those
+    planes keeps its four-plane terms in place of the three-plane ones."""
+    decision = decision_with(registers, event)
+    present = [plane for plane in range(4) if plane != empty_plane]
+    for size in range(1, 4):
+        for stale in itertools.combinations(present, size):
+            config = registers.configuration()
+            sets = config.coefficients[0]
+            for plane in stale:
+                sets[empty_plane + 1][plane] = sets[0][plane]
+            sides = [model.ingest(model.HitEvent(event.number, hits), side, config)
+                     for side, hits in enumerate((event.up, event.dn))]
+            tower = model.TowerEvent(event.number, [w & 0xFFF for w in event.towers], True)
+            try:
+                mixed = model.decide(event.number, sides[0], sides[1], tower, False, config, registers.epoch)
+            except AssertionError:
+                return False
+            if mixed.word() == decision.word():
+                return False
+    return True
+
 
 # C's first word on one stream at c + 45 to c + 54 for FIRST_HIT_NEAR_TAKE. B is taken at c + 53
 # and a loader takes a hit three cycles after its word, so at c + 50 C is begun in the take's cycle.
@@ -1733,9 +1775,12 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
     first word on that stream is at c plus the offset, so that the loader may begin C just before,
     in or after the cycle of B's take, and its words on the other stream come after the take. In
     all but AFTER_TAKE, D, one hit on every plane, arrives while C waits for its take, so that C
-    must not be parked while the commit is pending. The first event loaded with the new
-    coefficients follows from the schedule, C when it begins in or after the cycle of B's take and
-    D otherwise. B, C and D are chosen so that the old coefficients, the new ones and a mix of the
+    must not be parked while the commit is pending. DEAD_LAST_AFTER_TAKE is LOADED_TWO_HIT with
+    only D's downstream words ahead of C's take. D's upstream words follow the take, so that the
+    loader takes them as they arrive, and the last one is on a dead strip, which leaves its plane
+    empty and has the loader recompute D's upstream terms after that word. The first event loaded
+    with the new coefficients follows from the schedule, C when it begins in or after the cycle of
+    B's take and D otherwise. B, C and D are chosen so that the old coefficients, the new ones and a mix of the
     two sides give different candidates, and a C near the take also tells its first hit on that
     stream premultiplied with the old coefficients. Returns the next number and the index of the
     first new decision."""
@@ -1757,7 +1802,14 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
     events = [mip_track(generator, numbers[0]),
               shown_by(old, new, generator, lambda g: single_track(g, numbers[1])),
               shown_by(old, new, generator, late_track, first_side)]
-    if shape != AFTER_TAKE:
+    if shape == DEAD_LAST_AFTER_TAKE:
+        empty_plane = generator.rng.randrange(4)
+        while True:
+            event = shown_by(old, new, generator, lambda g: dead_last_track(g, numbers[3], empty_plane))
+            if stale_terms_shown(new, event, empty_plane):
+                break
+        events.append(event)
+    elif shape != AFTER_TAKE:
         events.append(shown_by(old, new, generator, lambda g: single_track(g, numbers[3])))
 
     traffic.up.marker(COMMIT_WRITES)
@@ -1778,6 +1830,12 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
                    (span(c + 46, c + 48) + [c + 57], span(c + 58, c + 61))]
     elif shape == LOADED_TWO_HIT:
         cycles += [(span(c + 8, c + 15), span(c + 16, c + 23)), (span(c + 40, c + 43), span(c + 44, c + 47))]
+    elif shape == DEAD_LAST_AFTER_TAKE:
+        cycles.append((span(c + 8, c + 15), span(c + 16, c + 23)))
+        issues = [decision_with(old, event).cycles() for event in events[:3]]
+        c_take = load_schedule(list(zip(cycles, issues)), commit_at)[0][2]["take"]
+        up_start = c_take + DEAD_LAST_LEAD
+        cycles.append((span(up_start, up_start + 3), span(c + 40, c + 43)))
     elif shape == AFTER_TAKE:
         cycles += [(span(c + 58, c + 65), span(c + 66, c + 73))]
     else:
@@ -1800,6 +1858,15 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
         # C's first words after B's take
         assert min(c_first) > b_timing["take"] + TIMING_MARGIN
         assert first_new == 2
+    elif shape == DEAD_LAST_AFTER_TAKE:
+        # C loaded ahead of B's take, D's downstream words ahead of C's take and its upstream
+        # words after the downstream half is loaded
+        assert c_timing["begin"][0] < b_timing["take"] - TIMING_MARGIN
+        d_timing = schedule[3]
+        assert max(cycles[3][1]) < c_timing["take"] - TIMING_MARGIN
+        assert d_timing["loaded"][1] + TIMING_MARGIN < cycles[3][0][-1]
+        assert c_timing["take"] + max(issues[2], TAKE_SPACING) + TIMING_MARGIN < cycles[3][0][-1]
+        assert first_new == 3
     elif shape == FIRST_HIT_NEAR_TAKE:
         # C begun within a few cycles of B's take on one stream, well after it on the other
         far_side = 1 - near_side
@@ -1823,7 +1890,12 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
                 source.time = words[side][0] - 1
             send_at(traffic, side, hit_words((events[index].up, events[index].dn)[side], numbers[index]),
                     words[side])
-    label = COMMIT_AHEAD_OF_LOAD + shape + (near_side if shape == FIRST_HIT_NEAR_TAKE else 0)
+    if shape == FIRST_HIT_NEAR_TAKE:
+        label = COMMIT_AHEAD_OF_LOAD + shape + near_side
+    elif shape == DEAD_LAST_AFTER_TAKE:
+        label = COMMIT_AHEAD_OF_LOAD + shape + 1
+    else:
+        label = COMMIT_AHEAD_OF_LOAD + shape
     label_decisions(traffic, registers_list, set(numbers[:len(events)]), first, label, flags)
     return (number + len(events)) & 0xFF, first + first_new
 
@@ -1841,6 +1913,7 @@ def case_commit():
                      dn_sets=side_sets(Z_DN, residual_scale=0.25))
     variants = [(shape, None) for shape in (LOADING_FULL, LOADING_TWO_HIT, LOADED_TWO_HIT, AFTER_TAKE)]
     variants += [(FIRST_HIT_NEAR_TAKE, (side, offset)) for side in range(2) for offset in NEAR_TAKE_OFFSETS]
+    variants.append((DEAD_LAST_AFTER_TAKE, None))
     setups = [first, second, third] + [(fourth, third)[k % 2] for k in range(len(variants))]
     generator = Generator(Physics(first), rng)
     traffic = Traffic()
