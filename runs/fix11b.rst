@@ -1,5 +1,5 @@
-Release 1.1 repairs in RTL, second set (bench31a, mut31c)
-=========================================================
+Release 1.1 repairs in RTL, second set (bench31a, mut31c, mut31d)
+==================================================================
 
 RTL simulation of the first set of release 1.1 repairs showed four more cases
 in which the design missed its documented behaviour. Each was given a bench
@@ -70,9 +70,18 @@ design,bench,coverage,mutants`` on the bench of ``12f6f06`` with the RTL and
 documents of ``d2fb97d``. Every run passed, with 99.21% of lines and 98.07%
 of branches covered and 14.4 s of simulation, and the mutant check passed
 with 28 of 30 and 18 of 20 caught. Survivors 7, 25 and 109 are the ones of
-``runs/mutants.rst``. Survivor 108 is new: the upstream loader's
+``runs/mutants.rst``. Survivor 108 was new: the upstream loader's
 ``load_leave`` stuck at 0 in the term that sets ``load_wait`` to one when a
-loaded event leaves while parking is held. It is listed below as open.
+loaded event leaves while parking is held. With it, an event whose upstream
+half is loaded as it arrives after such a take is offered as loaded while
+its terms are still being written, and a dead last word, which makes the
+loader recompute the terms, stretches that to several cycles. The commit
+run of ``9e078b7`` has that case, and a copy of the RTL with the mutant
+fails it (D taken before its recomputed terms, no candidate).
+
+``mut31d`` is the same check on ``9e078b7`` (bench with that case, RTL of
+``d2fb97d``): every run passed, coverage as in mut31c, and the mutant check
+caught 28 of 30 and 19 of 20, with survivors 7, 25 and 109.
 
 Before the RTL was final, runs of the bench's executable (Verilator, outside
 ``signoff``) were made on each step, and three steps were changed by what
@@ -156,8 +165,6 @@ specification lists the case, and ``signoff/pending`` holds it as design row
 Open
 ----
 
-- Mutant survivor 108 of mut31c is not yet shown to change no output, and
-  no case kills it.
 - The commit cases classify each variant by the cycles at which the loaders
   begin and take events, which the bench cannot see; a trace outside the
   repository showed them within one cycle of the generator's estimate. A

@@ -34,7 +34,7 @@ realign discard, is fitted; keeps a tower event that a hold stopped part-way;
 never sets HELD in the cycle in which the stopping event moves; discards every
 tower event behind a decision in one cycle; and applies a commit at a bank
 swap with no later event begun. The bench, coverage and mutant checks pass on
-it (run mut31c). The sign-off mode `shift` now leaves `scan_en` free, so that sign-off times its
+it (run mut31d). The sign-off mode `shift` now leaves `scan_en` free, so that sign-off times its
 paths; on a routed level (run route19) they fail, as below.
 
 Release 1.1 is not signed off. Its first layout, run route18, did not close
@@ -81,9 +81,8 @@ The sign-off rows `mmt:slack` and `mmt_b:slack` for setup at func slow and
 shift slow hold run route19's misses (above) until a layout with their mends
 has been signed off.
 
-Mutant check mut31c leaves four survivors. Survivors 7, 25 and 109 are shown
-in `runs/mutants.rst` to change no output; survivor 108, in the upstream
-loader's wait count after a take while parking is held, is open. Every run is listed in
+Mutant check mut31d leaves three survivors, 7, 25 and 109, which are shown in
+`runs/mutants.rst` to change no output. Every run is listed in
 `runs/index.rst`.
 
 From the size row down, the figures are of release 1.0's layout, built from
@@ -91,9 +90,9 @@ the RTL before the repairs.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`d2fb97d`, mut31c) | same RTL |
-| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`d2fb97d`, mut31c); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 99.21% lines, 98.07% branches; 28 of 30, 18 of 20 (`d2fb97d`, mut31c) | same RTL |
+| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`9e078b7`, mut31d) | same RTL |
+| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`9e078b7`, mut31d); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 99.21% lines, 98.07% branches; 28 of 30, 19 of 20 (`9e078b7`, mut31d) | same RTL |
 | size | about 33,000 cells | 94,471 logic cells (`9cb48c7`, size1), a design row | same |
 | outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`71c0cb6`, rel1) | as A, frozen (`71c0cb6`, rel1) |
 | setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`71c0cb6`, rel1) | +0.048 ns, +0.021 ns (`71c0cb6`, rel1) |
