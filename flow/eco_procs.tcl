@@ -275,6 +275,10 @@ proc mmt_reroute_changed {{stem 6_eco}} {
   set route_args [list -output_drc [file join $::env(RESULTS_DIR) ${stem}_drc.rpt] -verbose 1]
   detailed_route {*}$route_args
 
+  # the routed level ahead of the antenna rounds, kept to look into them
+  write_db [file join $::env(RESULTS_DIR) ${stem}_routed.odb]
+  check_antennas -report_file [file join $::env(REPORTS_DIR) ${stem}_antennas_routed.log]
+
   set round 0
   while {[check_antennas] > 0 && $round < 5} {
     ::mmt_global_layers
