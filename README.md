@@ -61,6 +61,14 @@ first readout stage is now placed in the larger flip-flop from the start
 (`a84efaf`). None of these mends has been through a layout to sign-off yet,
 and no layout figure below is of release 1.1.
 
+The third layout, run route22 (`runs/route22.rst`), builds both sets of RTL
+repairs with these mends. It reached detailed route with no violation and
+global-route overflow 0, but its repair on the routed level stopped three
+times with signal 11 in the router's `repair_antennas`: the router names new
+diodes from the count of those already placed, and the global-route stage had
+left gaps in their numbering. The repair stages now close the gaps first
+(`78ea195`), and route22 has not yet reached sign-off.
+
 Release 1.0 (tag `v1.0`, run rel1 on `71c0cb6`, `runs/rel1.rst`) is the last
 signed-off build, of the RTL before these repairs. Both revisions passed
 sign-off there, with `signoff run --release` too, and every own check. The
