@@ -74,6 +74,22 @@ session inserted 105 diodes and returned. The repair stages now close those
 gaps before each antenna repair (``78ea195``), and the repair was started
 again from the routed level (eco22d).
 
+In eco22d the first antenna round ran (3 of 656 diode names moved into the
+gaps, 105 diodes inserted, none beyond a clock net's fanout limit), and the
+detailed route after it stopped at once, with DRT-1231 (pin without access
+point) on 105 diode pins: 86 named ``ANTENNA_`` (old and new numbers, from
+``ANTENNA_2`` to ``ANTENNA_761``) and 19 ``sram_antenna_`` diodes, for
+example::
+
+   [ERROR DRT-1231] Pin ANTENNA_521/A does not have access point
+   [ERROR DRT-1231] Pin sram_antenna_662/A does not have access point
+   Error: eco.tcl, 212 DRT-1231
+
+Route19's rounds met no such stop. The cause was not analysed; whether the
+renamed diodes or the new diodes' positions lost the access points is open.
+The repair has not ended, so the touch-up, revision B and sign-off have not
+run on this layout.
+
 .. list-table:: Repair runs on route22's routed level
    :header-rows: 1
 
@@ -94,4 +110,5 @@ again from the routed level (eco22d).
      - the same stop; with the diode numbering closed, 105 diodes and no stop
    * - eco22d
      - diode numbering closed before each repair (``78ea195``)
-     - running when this record was written
+     - first antenna round inserted 105 diodes; the next detailed route
+       stopped with DRT-1231

@@ -67,7 +67,9 @@ global-route overflow 0, but its repair on the routed level stopped three
 times with signal 11 in the router's `repair_antennas`: the router names new
 diodes from the count of those already placed, and the global-route stage had
 left gaps in their numbering. The repair stages now close the gaps first
-(`78ea195`), and route22 has not yet reached sign-off.
+(`78ea195`). With that, the repair's first antenna round ran, and the detailed
+route after it stopped with DRT-1231 (diode pins without access point), not
+yet analysed, so route22 has not reached sign-off.
 
 Release 1.0 (tag `v1.0`, run rel1 on `71c0cb6`, `runs/rel1.rst`) is the last
 signed-off build, of the RTL before these repairs. Both revisions passed
