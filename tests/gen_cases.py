@@ -823,16 +823,18 @@ def quiet(traffic, gap):
     return end + 1
 
 
-def single_track(generator, number):
-    """One hit on every plane of both streams, clear of dead strips."""
+def single_track(generator, number, hits=1):
+    """One hit (or two) on every plane of both streams, clear of dead strips."""
     physics = generator.physics
+    options = {"avoid_dead": True} if hits == 1 else {"near": 1.0, "avoid_dead": True}
     while True:
         a, b = generator.beam(spread=500, divergence=0.25)
         fraction = generator.fraction(0.3)
         b_dn = b + physics.bend(a, b, fraction)
         if physics.clean(0, a, b) and physics.clean(1, a, b_dn):
-            plain = {"avoid_dead": True}
-            return generator.track(number, a, b, fraction, up=plain, dn=plain, shuffle=True)
+            event = generator.track(number, a, b, fraction, up=options, dn=options, shuffle=True)
+            if hits == 1 or (len(event.up) == 4 * hits and len(event.dn) == 4 * hits):
+                return event
 
 
 def allow_overflow(traffic, registers_list, numbers, first, flags):
@@ -1625,16 +1627,7 @@ def decision_with(registers, event, dn_registers=None, first_hit=None):
 
 def two_hit_track(generator, number):
     """Two hits on every plane of both streams, clear of dead strips."""
-    physics = generator.physics
-    while True:
-        a, b = generator.beam(spread=500, divergence=0.25)
-        fraction = generator.fraction(0.3)
-        b_dn = b + physics.bend(a, b, fraction)
-        if physics.clean(0, a, b) and physics.clean(1, a, b_dn):
-            two = {"near": 1.0, "avoid_dead": True}
-            event = generator.track(number, a, b, fraction, up=two, dn=two, shuffle=True)
-            if len(event.up) == 8 and len(event.dn) == 8:
-                return event
+    return single_track(generator, number, hits=2)
 
 
 # loader and event control timing that the commit cases are laid out by, in cycles
