@@ -14,7 +14,7 @@ module mmt_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES = 6;
   localparam int RO_RESET_CYCLES = 8;
-  localparam int MAX_FAILURES = 10;
+  localparam int MAX_FAILURES = 20;
 
   localparam logic [12:0] ID = 13'h000;
   localparam logic [12:0] CONTROL = 13'h004;
@@ -343,8 +343,10 @@ module mmt_tb;
   logic [31:0] timed_hold_actions [$];
   logic [31:0] tower_mark_actions [$];
   logic [31:0] timed_commit_actions [$];
+  logic [31:0] phased_commit_actions [$];
   int commit_write_requests = 0;
   int timed_commits_asked = 0;
+  int phased_commits_asked = 0;
   int timed_holds_asked = 0;
   int tower_marks_asked = 0;
   int barrier_arrivals = 0;
@@ -352,6 +354,7 @@ module mmt_tb;
   int phase_arrivals = 0;
   int phase_round = 0;
   int phase_distance = 0;
+  longint phase_target = -1;
 
   function automatic void stream_timing_reset();
     skip_first_last = 2'b11;
@@ -364,8 +367,10 @@ module mmt_tb;
     stream_timing_reset();
 
   // each stream drops its first last word after a core reset, so that word
-  // gets no decision and is no T
-  function automatic void note_hit_last_word(input int s, input logic [7:0] number);
+  // gets no decision and is no T; bit 56 of a queued last word marks a full
+  // half (two hits on every upstream plane or four on every downstream plane,
+  // none on a dead strip)
+  function automatic void note_hit_last_word(input int s, input logic [7:0] number, input bit full_half);
     if (!rst_core_n)
       return;
     if (skip_first_last[s]) begin
@@ -374,9 +379,9 @@ module mmt_tb;
     end
     hit_last_cycle[s][number] = cycle;
     if (s == 0)
-      up_last_words.push_back({8'h00, number, 48'(cycle)});
+      up_last_words.push_back({7'h00, full_half, number, 48'(cycle)});
     else
-      dn_last_words.push_back({8'h00, number, 48'(cycle)});
+      dn_last_words.push_back({7'h00, full_half, number, 48'(cycle)});
   endfunction
 
   task automatic stream_action(input logic [31:0] action, output longint held_t, output int held_offset);
@@ -416,6 +421,8 @@ module mmt_tb;
   endfunction
 
   function automatic void note_accept(input int s, input logic [31:0] word);
+    bit full_half;
+    full_half = (s < 2) ? count_hit(s, word) : 1'b0;
     accepted_words[s]++;
     event_words[s] = word[31] ? 0 : event_words[s] + 1;
     last_accepted[s] = word;
@@ -426,7 +433,7 @@ module mmt_tb;
       accepted_lasts[s]++;
       last_event[s] = (s == 2) ? word[23:16] : word[7:0];
       if (s < 2)
-        note_hit_last_word(s, word[7:0]);
+        note_hit_last_word(s, word[7:0], full_half);
     end
   endfunction
 
@@ -491,6 +498,12 @@ module mmt_tb;
             timed_commits_asked++;
             timed_commit_actions.push_back(entry[31:0]);
           end
+          8'h1B: begin
+            hit_last_cycle[0][entry[23:16]] = -1;
+            hit_last_cycle[1][entry[23:16]] = -1;
+            phased_commits_asked++;
+            phased_commit_actions.push_back(entry[31:0]);
+          end
           default: fail($sformatf("stream %0d: unknown scenario action %h", s, entry[7:0]));
         endcase
         continue;
@@ -553,6 +566,11 @@ module mmt_tb;
       5'd21: return "commit pending at a take with the next event's first upstream hit near it";
       5'd22: return "commit pending at a take with the next event's first downstream hit near it";
       5'd23: return "commit pending at a take, the next event's upstream half loaded as it arrives and left with an empty plane by a dead last word";
+      5'd24: return "full event 48 cycles after two small events waiting behind a full event";
+      5'd25: return "full event 48 cycles after three small events waiting behind a full event";
+      5'd26: return "decisions at their last issue cycle, each with one tower event ahead of its own";
+      5'd27: return "decision at its last issue cycle with two tower events ahead of its own";
+      5'd28: return "commit with unchanged settings while an event waits, then a full event 51 cycles later";
       5'd1, 5'd2, 5'd3, 5'd4:
         return $sformatf("full event %0d cycles after a small event that waited for the lanes", 47 + int'(label));
       5'd5: return "hold reached inside the next event's tower event";
@@ -613,6 +631,12 @@ module mmt_tb;
     return longint'(item[47:0]);
   endfunction
 
+  // arrival of the previous decision's event: T, or a discarded event's own
+  // last word, or -1 when it is not known
+  localparam int FULL_EVENT_SPACING = 48;
+  longint previous_arrival = -1;
+  int full_spaced_events = 0;
+
   function automatic void check_latency(input logic [39:0] word, input string label);
     int up_index;
     int dn_index;
@@ -620,8 +644,13 @@ module mmt_tb;
     longint other;
     int latency;
     string action;
+    bit full_event;
+    longint previous;
     up_index = find_last_word(0, word[39:32]);
     dn_index = find_last_word(1, word[39:32]);
+    full_event = 1'b0;
+    previous = previous_arrival;
+    previous_arrival = -1;
     if (word[24]) begin
       // a discard needs the other stream's next last word, so its T is the
       // later of that word and its own
@@ -635,6 +664,8 @@ module mmt_tb;
         if (up_last_words.size() != 0)
           other = longint'(up_last_words[0][47:0]);
       end
+      if (up_index >= 0 || dn_index >= 0)
+        previous_arrival = handshake;
       if (other < 0) begin
         unmatched_latency++;
         return;
@@ -644,8 +675,20 @@ module mmt_tb;
         unmatched_latency++;
         return;
       end
+      full_event = up_last_words[up_index][56] && dn_last_words[dn_index][56];
       handshake = drop_last_words(0, up_index);
       other = drop_last_words(1, dn_index);
+      if (other > handshake)
+        handshake = other;
+      previous_arrival = handshake;
+
+      // a full event at least 48 cycles after the previous event must be fitted
+      if (full_event && previous >= 0 && handshake - previous >= FULL_EVENT_SPACING) begin
+        full_spaced_events++;
+        if (word[25])
+          fail($sformatf("full event %0d overflowed %0d cycles after the previous event, expected fitted from %0d cycles on%s",
+                         word[39:32], handshake - previous, FULL_EVENT_SPACING, label));
+      end
     end
     if (other > handshake)
       handshake = other;
@@ -969,6 +1012,29 @@ module mmt_tb;
   logic [31:0] map_image [1024] = '{default: 32'h0};
   bit map_known [1024] = '{default: 1'b0};
 
+  // hits of the event in progress on each hit stream, by plane
+  int plane_hits [2][4];
+  bit dead_hit [2];
+
+  function automatic bit count_hit(input int s, input logic [31:0] word);
+    bit full_half;
+    if (!(word[31] && word[30])) begin
+      plane_hits[s][word[29:28]]++;
+      if (mask_image[{1'(s), word[29:28], word[27:23]}][word[22:18]])
+        dead_hit[s] = 1'b1;
+    end
+    if (!word[31])
+      return 1'b0;
+    full_half = !dead_hit[s];
+    for (int plane = 0; plane < 4; plane++) begin
+      if (plane_hits[s][plane] != (s == 0 ? 2 : 4))
+        full_half = 1'b0;
+      plane_hits[s][plane] = 0;
+    end
+    dead_hit[s] = 1'b0;
+    return full_half;
+  endfunction
+
   function automatic bit is_processing(input logic [15:0] address);
     if (address >= 16'h100 && address <= 16'h124)
       return 1'b1;
@@ -1177,6 +1243,7 @@ module mmt_tb;
   task automatic core_reset_bookkeeping();
     up_last_words.delete();
     dn_last_words.delete();
+    previous_arrival = -1;
     stream_timing_reset();
     decisions_since_reset = 0;
     triggers_since_reset = 0;
@@ -1450,6 +1517,44 @@ module mmt_tb;
     wait_status(COMMIT_BUSY, 1'b0, "timed commit");
     note_commit();
     $display("note: timed commit %0d applied by cycle %0d", timed_commits, cycle);
+  endtask
+
+  // scenario action 0x1B: the COMMIT of the group that action 0x19 wrote is answered at the cycle
+  // that the last action 0x17 aimed at, which must be T - bits 15:8 of the event in bits 23:16. That
+  // event is still being loaded then, so the commit must be pending, and it must apply later.
+  int phased_commits = 0;
+
+  task automatic phased_commit(input logic [31:0] action);
+    logic [7:0] number;
+    logic [47:0] entry;
+    logic [31:0] status;
+    longint answered;
+    longint t;
+    number = action[23:16];
+    phased_commits++;
+    if (commit_index >= commit_count || phase_target < 0) begin
+      fail("commit.hex ran out, or no stream phase was set, before a phased COMMIT");
+      return;
+    end
+    entry = commit_list[commit_index];
+    commit_index++;
+    control_write_at(entry[31:0], phase_target, $sformatf("commit ahead of event %0d", number));
+    answered = longint'(last_response_cycle);
+    read_expect(STATUS, OKAY, "STATUS after a phased commit", status);
+    if (!status[COMMIT_BUSY])
+      fail($sformatf("commit answered ahead of event %0d's last hit word no longer pending at cycle %0d%s", number,
+                     cycle, event_label(number)));
+    wait_status(COMMIT_BUSY, 1'b0, "phased commit");
+    note_commit();
+    while (hit_last_cycle[0][number] < 0 || hit_last_cycle[1][number] < 0)
+      @(negedge clk_core);
+    t = hit_last_cycle[0][number] > hit_last_cycle[1][number] ? hit_last_cycle[0][number]
+                                                                : hit_last_cycle[1][number];
+    $display("note: phased commit %0d answered at T - %0d of event %0d, applied by T + %0d", phased_commits,
+             t - answered, number, longint'(cycle) - t);
+    if (t - answered > longint'(action[15:8]) + 1 || t - answered < longint'(action[15:8]) - 1)
+      fail($sformatf("commit answered at T - %0d of event %0d, not at T - %0d%s", t - answered, number,
+                     action[15:8], event_label(number)));
   endtask
 
   // axi reset alone, with one access left outstanding
@@ -2249,6 +2354,7 @@ module mmt_tb;
     first_ready = cycle;
     while ((cycle + distance - first_ready - CONTROL_WRITE_CYCLES) % 4 != 0)
       @(negedge clk_core);
+    phase_target = longint'(cycle + distance);
     phase_round++;
   endtask
 
@@ -2657,6 +2763,8 @@ module mmt_tb;
         fail("no holding write met COMMIT_BUSY");
       if (timed_commits == 0 || timed_commits != timed_commits_asked || commit_writes_done != commit_write_requests)
         fail("the timed commits did not run");
+      if (phased_commits == 0 || phased_commits != phased_commits_asked)
+        fail("the commit ahead of a waiting event did not run");
       config_write({16'(CONTROL), 32'h1}, "final commit");
       readback_registers("final commit readback");
     end
@@ -2686,6 +2794,7 @@ module mmt_tb;
     end
     $display("%0d decisions, %0d without a latency match, max latency %0d cycles, %0d readout cycles checked",
              decisions_seen, unmatched_latency, max_latency, ro_checked);
+    $display("%0d full events at least %0d cycles after the previous event", full_spaced_events, FULL_EVENT_SPACING);
   endtask
 
   // main sequence
@@ -2749,6 +2858,8 @@ module mmt_tb;
         commit_writes();
       if (timed_commit_actions.size() != 0)
         timed_commit(timed_commit_actions.pop_front());
+      if (phased_commit_actions.size() != 0)
+        phased_commit(phased_commit_actions.pop_front());
       if (source_at_marker != 3'b000 && (source_at_marker | source_done) == 3'b111)
         marker_core_reset();
       test_actions();

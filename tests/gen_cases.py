@@ -1205,6 +1205,9 @@ STOP_MOVED_AT_HELD = 6
 BEHIND_AT_LAST_ISSUE = 7
 BIST_ACROSS_HOLD = 8
 FULL_AFTER_LOST = 9
+SMALL_EVENTS_WAITING = 24
+AT_ISSUE_LIMIT_BEHIND = 26
+COMMIT_WITH_WAITING_EVENT = 28
 
 
 def label_decisions(traffic, registers_list, numbers, first, label, flags):
@@ -1327,6 +1330,79 @@ def full_after_lost(generator, traffic, number, flags, registers_list):
                             FULL_AFTER_LOST + 4 * lost + distance - 48, flags)
             number = (number + 2) & 0xFF
     return number
+
+
+def one_hit_track(generator, number):
+    """One hit on every plane of both streams, and a candidate with mip set."""
+    while True:
+        event = mip_track(generator, number, full=False)
+        if all(sorted(plane for plane, _ in hits) == [0, 1, 2, 3] for hits in (event.up, event.dn)):
+            return event
+
+
+def small_events_waiting(generator, traffic, number, flags, registers_list, three):
+    """A full event ends at cycle c (upstream at c - 14) and events with one hit on every plane end at
+    c + 8 (c - 3 and c + 8) and c + 13 (c + 5 and c + 13), and with three also at c + 20 (c + 16 and
+    c + 20), so that they wait for the lanes behind the full event's fits. A full event follows with its
+    last words 37 and 48 cycles after the last small event's T. Tower events come well ahead of the
+    hits. Every event must be fitted. Returns the next number."""
+    first = len(run_segments(traffic, registers_list))
+    count = 5 if three else 4
+    numbers = [(number + k) & 0xFF for k in range(count)]
+    events = ([mip_track(generator, numbers[0])] + [one_hit_track(generator, n) for n in numbers[1:-1]]
+              + [mip_track(generator, numbers[-1])])
+    t = quiet(traffic, 200)
+    for event in events:
+        traffic.put(2, event.towers, traffic.tower.time + 1)
+    c = t + 260
+    cycles = [(span(c - 27, c - 21) + [c - 14], span(c - 20, c - 15) + span(c - 13, c - 7) + span(c - 2, c)),
+              (span(c - 6, c - 3), [c + 4] + span(c + 6, c + 8)),
+              (span(c + 1, c + 3) + [c + 5], span(c + 10, c + 13))]
+    if three:
+        cycles.append(([c + 9] + span(c + 14, c + 16), span(c + 17, c + 20)))
+    cycles.append(full_apart(max(cycles[-1][0][-1], cycles[-1][1][-1]) + 48))
+    offered = [cycle for sides in cycles for words in sides for cycle in words]
+    assert len(offered) == len(set(offered))
+    assert min(offered) > traffic.tower.time
+    for event, (up_cycles, dn_cycles) in zip(events, cycles):
+        send_at(traffic, 0, hit_words(event.up, event.number), up_cycles)
+        send_at(traffic, 1, hit_words(event.dn, event.number), dn_cycles)
+    label_decisions(traffic, registers_list, set(numbers), first, SMALL_EVENTS_WAITING + three, flags)
+    return (number + count) & 0xFF
+
+
+def behind_at_issue_limit(generator, traffic, number, flags, registers_list, two_behind):
+    """Z, a full event without a tower event, ends at cycle c (c - 11 and c), and A, a full event, at
+    c + 39 (c + 28 and c + 39), so that A is decided at its deadline. A2 and B are one empty last word on
+    each hit stream, at c + 30 and c + 40 and at c + 32 and c + 41, so that each reaches the matcher at
+    its last issue cycle. The tower stream sends the good tower events A to A + 4, complete at c - 268,
+    c - 223, c - 178, c - 133 and c - 44. A2 is A + 2 and B is A + 4, and the hit streams never send
+    A + 1 and A + 3. With two_behind, A2 is A + 3, behind A + 1 and A + 2, and B follows with nothing
+    behind it. A2 and B must each be decided with its own tower event, and the tower events that the
+    hit streams never send are counted in TOWER_ERRORS. Returns the next number."""
+    first = len(run_segments(traffic, registers_list))
+    z_event = full_track(generator, number)
+    a_number = (number + 1) & 0xFF
+    a_event = mip_track(generator, a_number)
+    second = (a_number + (3 if two_behind else 2)) & 0xFF
+    last = (a_number + 4) & 0xFF
+    towers = [tower_words(pedestal(generator.rng), (a_number + k) & 0xFF) for k in range(1, 5)]
+    t = quiet(traffic, 200)
+    c = t + 320
+    traffic.put(2, a_event.towers + towers[0] + towers[1] + towers[2], c - 312)
+    traffic.put(2, towers[3], c - 88)
+    a_up = span(c + 14, c + 20) + [c + 28]
+    a_dn = span(c + 21, c + 27) + [c + 29, c + 31] + span(c + 33, c + 39)
+    cycles = [full_apart(c), (a_up, a_dn), ([c + 30], [c + 40]), ([c + 32], [c + 41])]
+    offered = [cycle for sides in cycles for words in sides for cycle in words]
+    assert len(offered) == len(set(offered))
+    hits = [(z_event.up, z_event.dn), (a_event.up, a_event.dn), ([], []), ([], [])]
+    for number_sent, sides, (up_cycles, dn_cycles) in zip((number, a_number, second, last), hits, cycles):
+        send_at(traffic, 0, hit_words(sides[0], number_sent), up_cycles)
+        send_at(traffic, 1, hit_words(sides[1], number_sent), dn_cycles)
+    label_decisions(traffic, registers_list, {number, a_number, second, last}, first,
+                    AT_ISSUE_LIMIT_BEHIND + two_behind, flags)
+    return (a_number + 5) & 0xFF
 
 
 def case_burst():
@@ -1458,7 +1534,13 @@ def case_worst_latency():
     count = tower_error_mark(traffic, setup, BEHIND_AT_LAST_ISSUE)
     number = behind_at_last_issue(case_generator, traffic, number, flags, [registers_for(setup)])
     tower_error_mark(traffic, setup, BEHIND_AT_LAST_ISSUE, count)
-    small_between_full(case_generator, traffic, number, flags, [registers_for(setup)])
+    number = small_between_full(case_generator, traffic, number, flags, [registers_for(setup)])
+    for three in (False, True):
+        number = small_events_waiting(case_generator, traffic, number, flags, [registers_for(setup)], three)
+    for two_behind in (False, True):
+        count = tower_error_mark(traffic, setup, AT_ISSUE_LIMIT_BEHIND + two_behind)
+        number = behind_at_issue_limit(case_generator, traffic, number, flags, [registers_for(setup)], two_behind)
+        tower_error_mark(traffic, setup, AT_ISSUE_LIMIT_BEHIND + two_behind, count)
     return finish("worst_latency", setup, traffic, [registers_for(setup)], flags=flags)
 
 
@@ -1602,6 +1684,7 @@ def ordinary_event(generator, number, rng):
 COMMIT_AHEAD_OF_LOAD = 17
 COMMIT_WRITES = 0x19
 TIMED_COMMIT = 0x1A
+PHASED_COMMIT = 0x1B
 
 
 def decision_with(registers, event, dn_registers=None, first_hit=None):
@@ -1893,6 +1976,41 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
     return (number + len(events)) & 0xFF, first + first_new
 
 
+def commit_with_waiting_event(generator, traffic, number, flags, registers_list):
+    """Event 1, a full event, ends at cycle c (c - 15 and c), and event 2, one hit on every plane, at
+    c + 4, its upstream words right behind event 1's and its last one at c - 7. A commit that changes no
+    setting is answered at c - 10, so that it waits while the upstream loader begins event 2 ahead of
+    event 1's take. Event 3, a full event, ends at c + 55 (c + 44 and c + 55), 51 cycles after event 2,
+    and must be fitted with either epoch. Events 1 and 2 keep the old epoch, and event 4, after a quiet
+    gap, carries the new one. Returns the next number and the indices of event 3's and event 4's
+    decisions."""
+    first = len(run_segments(traffic, registers_list))
+    numbers = [(number + k) & 0xFF for k in range(4)]
+    events = [mip_track(generator, numbers[0]), one_hit_track(generator, numbers[1]),
+              mip_track(generator, numbers[2])]
+    traffic.up.marker(COMMIT_WRITES)
+    t = quiet(traffic, 200)
+    c = t + 175
+    commit_at = c - 10
+    for source in traffic.streams():
+        source.marker(AXI_PHASE | (commit_at - t) << 8)
+    traffic.up.marker(PHASED_COMMIT | (c - commit_at) << 8 | numbers[0] << 16)
+    for event in events:
+        traffic.put(2, event.towers, traffic.tower.time + 1)
+    cycles = [(span(c - 27, c - 21) + [c - 15], span(c - 20, c - 16) + span(c - 11, c - 8) + span(c - 6, c)),
+              (span(c - 14, c - 12) + [c - 7], span(c + 1, c + 4)),
+              full_apart(c + 55)]
+    offered = [cycle for sides in cycles for words in sides for cycle in words]
+    assert len(offered) == len(set(offered))
+    assert min(offered) > traffic.tower.time
+    for event, (up_cycles, dn_cycles) in zip(events, cycles):
+        send_at(traffic, 0, hit_words(event.up, event.number), up_cycles)
+        send_at(traffic, 1, hit_words(event.dn, event.number), dn_cycles)
+    traffic.event(mip_track(generator, numbers[3], full=False), quiet(traffic, 100) + 60, tower_end=-10)
+    label_decisions(traffic, registers_list, set(numbers), first, COMMIT_WITH_WAITING_EVENT, flags)
+    return (number + 4) & 0xFF, first + 2, first + 3
+
+
 def case_commit():
     rng = random.Random(707)
     first = replace(base_setup(7), chi2_cut=300)
@@ -1908,6 +2026,8 @@ def case_commit():
     variants += [(FIRST_HIT_NEAR_TAKE, (side, offset)) for side in range(2) for offset in NEAR_TAKE_OFFSETS]
     variants.append((DEAD_LAST_AFTER_TAKE, None))
     setups = [first, second, third] + [(fourth, third)[k % 2] for k in range(len(variants))]
+    # a commit that changes nothing, while an event waits for the lanes
+    setups.append(setups[-1])
     generator = Generator(Physics(first), rng)
     traffic = Traffic()
     markers = (12, 34)
@@ -1943,6 +2063,8 @@ def case_commit():
         number, switch = commit_ahead_of_load(late_generator, traffic, number, registers[phase],
                                               registers[phase + 1], shape, flags, registers[:1], near)
         switches.append(switch)
+    number, waiting, switch = commit_with_waiting_event(late_generator, traffic, number, flags, registers[:1])
+    switches.append(switch)
     traffic.event(ordinary_event(late_generator, number, rng), quiet(traffic, 100) + 60, tower_end=-10)
 
     runs = [run_segments(traffic, [r]) for r in registers]
@@ -1958,7 +2080,11 @@ def case_commit():
             expected.append(Expected(runs[phase][k]))
     for k in range(count, len(runs[0])):
         phase = len(markers) + sum(1 for s in switches if k >= s)
-        expected.append(Expected(runs[phase][k], flags.get(k, 0)))
+        if k == waiting:
+            expected.append(Expected(runs[phase][k], flags.get(k, 0) | ALTERNATIVE))
+            expected.append(Expected(runs[phase + 1][k], flags.get(k, 0)))
+        else:
+            expected.append(Expected(runs[phase][k], flags.get(k, 0)))
     commits = [w for index in range(1, len(setups)) for w in setups[index].changes_from(setups[index - 1])]
     write_case("commit", first, traffic, expected, commits=commits)
     summarize("commit", expected)
