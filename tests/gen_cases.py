@@ -1719,27 +1719,28 @@ LOAD_DELAY = 7
 READ_BACK_DELAY = 6
 TAKE_SPACING = 3
 TIMING_MARGIN = 3
+PARK_BANKS = 3
 
 
 def load_schedule(cycles, commit_at):
     """Estimated begin, loaded and take cycles of events that reach an idle block and are taken in
-    order, from each event's upstream and downstream word cycles. A loader begins a half, taking
-    its first hit, BEGIN_DELAY cycles after its first word or once its load bank is free. The half
-    is loaded LOAD_DELAY cycles after its last word, or its hit count plus READ_BACK_DELAY cycles
-    after the load bank frees when it is read back. A loaded half is parked when the park bank is
-    free ahead of its take, and the load bank is then free. An event is taken once both halves are
-    loaded and the lanes have issued the one before. The commit answered at commit_at applies at
-    the first take after it ahead of which neither loader has begun the next event, and halves are
-    not parked from a take that missed until then. A half begun in the cycle of that take is begun
-    again with the new coefficients. Returns the schedule and the index of the first event loaded
-    with the new coefficients."""
+    order, from each event's upstream and downstream word cycles and its issue cycles. Every event
+    can be fitted, so each parked half takes a park bank. A loader begins a half, taking its first
+    hit, BEGIN_DELAY cycles after its first word or once its load bank is free. The half is loaded
+    LOAD_DELAY cycles after its last word, or its hit count plus READ_BACK_DELAY cycles after the
+    load bank frees when it is read back. A loaded half is parked once one of the loader's
+    PARK_BANKS park banks is free, unless it is taken first, and the load bank is then free. A park
+    bank frees in the cycle after its event is taken. An event is taken once both halves are loaded
+    and the lanes have issued the one before. The commit answered at commit_at applies at the first
+    take after it ahead of which neither loader has begun the next event, and loading and parking
+    go on while it waits. A half begun in the cycle of that take is begun again with the new
+    coefficients. Returns the schedule and the index of the first event loaded with the new
+    coefficients."""
     load_free = [None, None]
-    park_free = [None, None]
+    banks = [[], []]
     lanes_free = None
-    parking = True
-    first_new = None
     schedule = []
-    for index, (sides, issue) in enumerate(cycles):
+    for sides, issue in cycles:
         begin, loaded = [], []
         for side, words in enumerate(sides):
             start, done = words[0] + BEGIN_DELAY, words[-1] + LOAD_DELAY
@@ -1748,23 +1749,25 @@ def load_schedule(cycles, commit_at):
                 done = max(done, load_free[side] + len(words) + READ_BACK_DELAY)
             begin.append(start)
             loaded.append(done)
-        if index and first_new is None and commit_at < schedule[-1]["take"]:
-            if min(begin) < schedule[-1]["take"]:
-                parking = False
-            else:
-                first_new = index
         take = max(loaded + ([] if lanes_free is None else [lanes_free]))
         lanes_free = take + max(issue, TAKE_SPACING)
         for side in range(2):
-            park = loaded[side] if park_free[side] is None else max(loaded[side], park_free[side])
-            if parking and park < take:
+            # cycles at which the occupied banks free
+            busy = sorted(free for free in banks[side] if free > loaded[side])
+            park = loaded[side] if len(busy) < PARK_BANKS else busy[-PARK_BANKS]
+            if park < take:
                 load_free[side] = park + 1
-                park_free[side] = take + 1
+                banks[side] = busy + [take + 1]
             else:
                 load_free[side] = take + 1
+                banks[side] = busy
         schedule.append({"begin": begin, "loaded": loaded, "take": take})
-    if first_new is None:
-        first_new = len(cycles)
+    first_new = len(cycles)
+    for index in range(1, len(cycles)):
+        take = schedule[index - 1]["take"]
+        if commit_at < take and min(schedule[index]["begin"]) >= take:
+            first_new = index
+            break
     return schedule, first_new
 
 
@@ -1795,8 +1798,11 @@ def shown_by(old, new, generator, make, first_side=None):
 LOADING_FULL, LOADING_TWO_HIT, LOADED_TWO_HIT, AFTER_TAKE, FIRST_HIT_NEAR_TAKE, DEAD_LAST_AFTER_TAKE = range(6)
 
 # D's upstream words this many cycles after C's take for DEAD_LAST_AFTER_TAKE, by when its
-# downstream half is read back and loaded and the lanes have issued C
+# downstream half is loaded and the lanes have issued C
 DEAD_LAST_LEAD = 14
+
+# E's first word this many cycles after D's take, while D's decision is still in flight
+E_LEAD = 4
 
 
 def dead_last_track(generator, number, empty_plane):
@@ -1845,23 +1851,26 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
     """A, a full event, ends at cycle c and B, one hit on every plane, at c + 5, so that B is
     parked behind A's fits until its take at about c + 53. The next commit.hex group is written
     ahead and its COMMIT answered at c + 30, so that it is pending at B's take. C follows: a full
-    or a two-hit event ending at c + 56 that the loaders begin while B is parked, a two-hit event
-    ending at c + 23 that waits in the load bank, or a two-hit event that begins after B's take.
-    For FIRST_HIT_NEAR_TAKE, near gives a stream and an offset: C has one hit on every plane, its
-    first word on that stream is at c plus the offset, so that the loader may begin C just before,
-    in or after the cycle of B's take, and its words on the other stream come after the take. In
-    all but AFTER_TAKE, D, one hit on every plane, arrives while C waits for its take, so that C
-    must not be parked while the commit is pending. DEAD_LAST_AFTER_TAKE is LOADED_TWO_HIT with
-    only D's downstream words ahead of C's take. D's upstream words follow the take, so that the
-    loader takes them as they arrive, and the last one is on a dead strip, which leaves its plane
-    empty and has the loader recompute D's upstream terms after that word. The first event loaded
-    with the new coefficients follows from the schedule, C when it begins in or after the cycle of
-    B's take and D otherwise. B, C and D are chosen so that the old coefficients, the new ones and a mix of the
-    two sides give different candidates, and a C near the take also tells its first hit on that
-    stream premultiplied with the old coefficients. Returns the next number and the index of the
-    first new decision."""
+    or a two-hit event that the loaders begin while B is parked, a two-hit event that is loaded and
+    parked behind B, or a two-hit event that begins after B's take. For the first three, D, one hit
+    on every plane, is begun while C waits for its take, so that the commit misses C's take as
+    well, and E, one hit on every plane, begins a few cycles after D's take, at which the commit
+    applies. For FIRST_HIT_NEAR_TAKE, near gives a stream and an offset: C has one hit on every
+    plane, its first word on that stream is at c plus the offset, so that the loader may begin C
+    just before, in or after the cycle of B's take, and its words on the other stream come after
+    the take. D, one hit on every plane, begins after C's take. DEAD_LAST_AFTER_TAKE is
+    LOADED_TWO_HIT with D begun after C's take, its downstream words first. D's upstream words
+    follow once its downstream half is loaded, so that the loader takes them as they arrive, and
+    the last one is on a dead strip, which leaves its plane empty and has the loader recompute D's
+    upstream terms after that word. The first event loaded with the new coefficients follows from
+    the schedule. B and the later events are chosen so that the old coefficients, the new ones and
+    a mix of the two sides give different candidates, and a C near the take also tells its first
+    hit on that stream premultiplied with the old coefficients. Returns the next number and the
+    index of the first new decision."""
     first = len(run_segments(traffic, registers_list))
-    numbers = [(number + k) & 0xFF for k in range(4)]
+    missed_twice = shape in (LOADING_FULL, LOADING_TWO_HIT, LOADED_TWO_HIT)
+    count = 3 if shape == AFTER_TAKE else 5 if missed_twice else 4
+    numbers = [(number + k) & 0xFF for k in range(count)]
     if shape == FIRST_HIT_NEAR_TAKE:
         near_side, offset = near
 
@@ -1885,8 +1894,8 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
             if stale_terms_shown(new, event, empty_plane):
                 break
         events.append(event)
-    elif shape != AFTER_TAKE:
-        events.append(shown_by(old, new, generator, lambda g: single_track(g, numbers[3])))
+    for later in numbers[len(events):]:
+        events.append(shown_by(old, new, generator, lambda g: single_track(g, later)))
 
     traffic.up.marker(COMMIT_WRITES)
     t = quiet(traffic, 200)
@@ -1900,26 +1909,34 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
     cycles = [(span(c - 27, c - 21) + [c - 14], span(c - 20, c - 15) + span(c - 13, c - 7) + span(c - 2, c)),
               (span(c - 6, c - 3), span(c + 2, c + 5))]
     if shape == LOADING_FULL:
-        cycles += [full_apart(c + 56), (span(c + 57, c + 60), span(c + 72, c + 75))]
+        # D's first upstream words in gaps of C's downstream ones, well ahead of C's take
+        c_down = span(c + 40, c + 41) + span(c + 43, c + 48) + span(c + 52, c + 59)
+        cycles += [(span(c + 33, c + 39) + [c + 42], c_down),
+                   (span(c + 49, c + 51) + [c + 60], span(c + 61, c + 64))]
     elif shape == LOADING_TWO_HIT:
         cycles += [(span(c + 38, c + 45), span(c + 49, c + 56)),
                    (span(c + 46, c + 48) + [c + 57], span(c + 58, c + 61))]
-    elif shape == LOADED_TWO_HIT:
-        cycles += [(span(c + 8, c + 15), span(c + 16, c + 23)), (span(c + 40, c + 43), span(c + 44, c + 47))]
-    elif shape == DEAD_LAST_AFTER_TAKE:
+    elif shape in (LOADED_TWO_HIT, DEAD_LAST_AFTER_TAKE):
         cycles.append((span(c + 8, c + 15), span(c + 16, c + 23)))
-        issues = [decision_with(old, event).cycles() for event in events[:3]]
-        c_take = load_schedule(list(zip(cycles, issues)), commit_at)[0][2]["take"]
-        up_start = c_take + DEAD_LAST_LEAD
-        cycles.append((span(up_start, up_start + 3), span(c + 40, c + 43)))
+        if shape == LOADED_TWO_HIT:
+            cycles.append((span(c + 40, c + 43), span(c + 44, c + 47)))
+        else:
+            issues = [decision_with(old, event).cycles() for event in events[:3]]
+            c_take = load_schedule(list(zip(cycles, issues)), commit_at)[0][2]["take"]
+            up_start = c_take + DEAD_LAST_LEAD
+            cycles.append((span(up_start, up_start + 3), span(c_take + 2, c_take + 5)))
     elif shape == AFTER_TAKE:
         cycles += [(span(c + 58, c + 65), span(c + 66, c + 73))]
     else:
-        near_words = [span(c + offset, c + offset + 3), span(c + 64, c + 67)]
-        far_words = [span(c + 60, c + 63), span(c + 68, c + 71)]
+        near_words = [span(c + offset, c + offset + 3), span(c + 72, c + 75)]
+        far_words = [span(c + 60, c + 63), span(c + 76, c + 79)]
         for index in range(2):
             cycles.append((near_words[index], far_words[index]) if near_side == 0
                           else (far_words[index], near_words[index]))
+    if missed_twice:
+        issues = [decision_with(old, event).cycles() for event in events[:4]]
+        e_start = load_schedule(list(zip(cycles, issues)), commit_at)[0][3]["take"] + E_LEAD
+        cycles.append((span(e_start, e_start + 3), span(e_start + 4, e_start + 7)))
 
     # the hit streams never offer a word in the same cycle, so that every word is accepted at its cycle
     offered = [cycle for sides in cycles for words in sides for cycle in words]
@@ -1935,33 +1952,38 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
         assert min(c_first) > b_timing["take"] + TIMING_MARGIN
         assert first_new == 2
     elif shape == DEAD_LAST_AFTER_TAKE:
-        # C loaded ahead of B's take, D's downstream words ahead of C's take and its upstream
-        # words after the downstream half is loaded
-        assert c_timing["begin"][0] < b_timing["take"] - TIMING_MARGIN
+        # C loaded ahead of B's take, D begun after C's take, and D's last upstream word after its
+        # downstream half is loaded and the lanes have issued C
+        assert max(c_timing["loaded"]) < b_timing["take"] - TIMING_MARGIN
         d_timing = schedule[3]
-        assert max(cycles[3][1]) < c_timing["take"] - TIMING_MARGIN
+        assert min(d_timing["begin"]) > c_timing["take"] + TIMING_MARGIN
         assert d_timing["loaded"][1] + TIMING_MARGIN < cycles[3][0][-1]
         assert c_timing["take"] + max(issues[2], TAKE_SPACING) + TIMING_MARGIN < cycles[3][0][-1]
         assert first_new == 3
     elif shape == FIRST_HIT_NEAR_TAKE:
-        # C begun within a few cycles of B's take on one stream, well after it on the other
+        # C begun within a few cycles of B's take on one stream, well after it on the other, and D
+        # begun after C's take
         far_side = 1 - near_side
         assert abs(c_timing["begin"][near_side] - b_timing["take"]) <= 5
         assert c_timing["begin"][far_side] > b_timing["take"] + TIMING_MARGIN
-        assert min(words[0] for words in cycles[3]) < c_timing["take"] - TIMING_MARGIN
+        assert min(schedule[3]["begin"]) > c_timing["take"] + TIMING_MARGIN
         assert first_new == (2 if c_timing["begin"][near_side] >= b_timing["take"] else 3)
     else:
         # C's first word on one stream after that loader has loaded B, and begun ahead of B's take
         assert any(b_timing["loaded"][side] + TIMING_MARGIN < c_first[side]
                    and c_timing["begin"][side] < b_timing["take"] - TIMING_MARGIN for side in range(2))
-        # D's words ahead of C's take, so that C must not be parked
-        assert min(words[0] for words in cycles[3]) < c_timing["take"] - TIMING_MARGIN
-        assert first_new == 3
+        if shape == LOADED_TWO_HIT:
+            assert max(c_timing["loaded"]) < b_timing["take"] - TIMING_MARGIN
+        # D begun ahead of C's take, and E after D's take
+        d_timing, e_timing = schedule[3:]
+        assert min(d_timing["begin"]) < c_timing["take"] - TIMING_MARGIN
+        assert min(e_timing["begin"]) > d_timing["take"] + TIMING_MARGIN
+        assert first_new == 4
 
-    # the bench holds C's first words for their cycles and checks that they are accepted then
+    # the bench holds the first words from C on for their cycles and checks that they are accepted then
     for index, words in enumerate(cycles):
         for side, source in enumerate((traffic.up, traffic.dn)):
-            if index == 2:
+            if index >= 2:
                 hold_word_exactly(source, numbers[0], words[side][0] - c)
                 source.time = words[side][0] - 1
             send_at(traffic, side, hit_words((events[index].up, events[index].dn)[side], numbers[index]),
@@ -1972,7 +1994,7 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
         label = COMMIT_AHEAD_OF_LOAD + shape + 1
     else:
         label = COMMIT_AHEAD_OF_LOAD + shape
-    label_decisions(traffic, registers_list, set(numbers[:len(events)]), first, label, flags)
+    label_decisions(traffic, registers_list, set(numbers), first, label, flags)
     return (number + len(events)) & 0xFF, first + first_new
 
 
