@@ -30,8 +30,9 @@ processing of one event is:
 2. Each stream's loader reads the hits back (cut-through) and premultiplies
    each coordinate by its plane's fit coefficients, so that the fit lanes only
    add. The terms are written into the load bank of the hit table. A loaded
-   event that event control has not taken yet is copied into the park bank,
-   so that the loader can go on with the next event.
+   event that event control has not taken yet is parked, so that the loader
+   can go on with the next event. Each loader has three park banks for the
+   terms of parked events whose side can be fitted.
 3. Event control pairs the upstream and downstream halves by event number,
    decides whether the fits can finish in time, and swaps the banks.
 4. The fit lanes first fit every upstream combination (one hit from every
@@ -280,15 +281,17 @@ hits are then skipped without being loaded, and its decision is issued in
 order with ``overflow`` set. Realign discards and events that are not fitted
 are decided from their descriptors in the same way, about one every three
 cycles. A burst therefore never delays a later event. A full event that
-arrives at least 48 cycles after the previous one is fitted, apart from the
-limit below.
+arrives at least 48 cycles after the previous one is always fitted.
 
-One limit of the present design is known and open. Each loader has one park
-bank, so when two or more events wait for the fit lanes behind a full event,
-the loaders stop with the second one loaded. If those events came less than
-about 12 cycles apart, a full event that follows them is read back from the
-hit buffer late and can be overflowed, although it arrives 48 to about 58
-cycles after the previous event.
+The loaders never wait for the fit lanes while a park bank is free. A full
+event's downstream half takes 22 cycles to load from the hit buffer and must
+be loaded by ``T + 14``, so its load begins by ``T - 8``. The earlier events
+that still wait for the lanes then are between 40 and 47 cycles old, since an
+event that can be fitted is started or overflowed by 47 cycles after its
+``T``. Events with at most one empty plane on each side come at least three
+cycles apart, so no more than three of them wait, which is why each loader
+has three park banks. Parked events that cannot be fitted keep only their
+descriptor.
 
 Event ages are counted from cycle stamps of the last words and are exact up to
 512 cycles. An older last word counts as 512 cycles old, so ``T`` is the later
@@ -313,8 +316,9 @@ behind is discarded with a decision that has ``realign`` set and carries the
 discarded event's number, and that stream's next event is compared. For every
 decision, the matcher discards tower events behind the decision's event
 number, without a decision of their own, and counts them in
-``TOWER_ERRORS``. It discards all of them in one cycle, ahead of the
-decision. A realign decision drops a
+``TOWER_ERRORS``. It discards all of them in one cycle, as soon as the
+decision's event is the next to issue, and the decision can take its own tower
+event in that same cycle. A realign decision drops a
 completed tower event of its own number without counting it. A tower event
 ahead of the decision's event, or exactly 128 apart from it, is kept, and the
 decision gets ``tower_error``.
@@ -336,11 +340,12 @@ to one event for the whole block:
   decision in flight), the commit applies at once everywhere.
 * Otherwise the loaders apply the new coefficients at the next bank swap at
   which neither loader has begun a later event. If a loader has, the commit
-  waits for the following swap, and loaded events are not parked until it
-  applies. Every later event carries the new epoch, and each later unit (fit
-  lanes, selector, kick unit, matcher) applies its group when it starts the
-  first event of the new epoch, or when no event of the old epoch is left
-  ahead of it.
+  waits for a later swap at which neither has, or for the block to become
+  idle. Loading and parking go on while it waits, so a commit waits for as
+  long as every swap finds a later event begun. Every later event carries
+  the new epoch, and each later unit (fit lanes, selector, kick unit,
+  matcher) applies its group when it starts the first event of the new
+  epoch, or when no event of the old epoch is left ahead of it.
 
 The configuration epoch bit toggles at every commit, in either case, so the
 epoch of a decision tells which commit its event was processed with. The first

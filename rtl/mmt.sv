@@ -112,14 +112,14 @@ module mmt #(
   logic [1:0]    up_load_plane;
   logic          up_load_slot;
   logic [65:0]   up_load_terms;
-  logic          up_park_we;
-  logic          up_parked;
+  logic [2:0]    up_park_write;
+  logic [2:0]    up_park_select;
   logic          dn_load_we;
   logic [1:0]    dn_load_plane;
   logic [1:0]    dn_load_slot;
   logic [65:0]   dn_load_terms;
-  logic          dn_park_we;
-  logic          dn_parked;
+  logic [2:0]    dn_park_write;
+  logic [2:0]    dn_park_select;
 
   logic          up_event_valid;
   logic [4:0]    up_event_wait;
@@ -209,7 +209,6 @@ module mmt #(
   logic [11:0]   cfg_mip_hi;
   logic          cfg_apply_all;
   logic          coef_apply;
-  logic          park_hold;
   logic          loaders_ahead;
   logic          cfg_epoch;
 
@@ -364,21 +363,20 @@ module mmt #(
     .cycle            (cycle),
     .coef_up          (coef_up),
     .coef_apply       (coef_apply),
-    .park_hold        (park_hold),
     .loaders_ahead    (loaders_ahead),
     .coef_dn          (coef_dn),
     .up_load_we       (up_load_we),
     .up_load_plane    (up_load_plane),
     .up_load_slot     (up_load_slot),
     .up_load_terms    (up_load_terms),
-    .up_park_we       (up_park_we),
-    .up_parked        (up_parked),
+    .up_park_write    (up_park_write),
+    .up_park_select   (up_park_select),
     .dn_load_we       (dn_load_we),
     .dn_load_plane    (dn_load_plane),
     .dn_load_slot     (dn_load_slot),
     .dn_load_terms    (dn_load_terms),
-    .dn_park_we       (dn_park_we),
-    .dn_parked        (dn_parked),
+    .dn_park_write    (dn_park_write),
+    .dn_park_select   (dn_park_select),
     .up_event_valid   (up_event_valid),
     .up_event_wait    (up_event_wait),
     .up_event_number  (up_event_number),
@@ -460,14 +458,14 @@ module mmt #(
     .up_load_plane           (up_load_plane),
     .up_load_slot            (up_load_slot),
     .up_load_terms           (up_load_terms),
-    .up_park_we              (up_park_we),
-    .up_parked               (up_parked),
+    .up_park_write           (up_park_write),
+    .up_park_select          (up_park_select),
     .dn_load_we              (dn_load_we),
     .dn_load_plane           (dn_load_plane),
     .dn_load_slot            (dn_load_slot),
     .dn_load_terms           (dn_load_terms),
-    .dn_park_we              (dn_park_we),
-    .dn_parked               (dn_parked),
+    .dn_park_write           (dn_park_write),
+    .dn_park_select          (dn_park_select),
     .fit_ready               (fit_ready),
     .fit_start               (fit_start),
     .fit_tag                 (fit_tag),
@@ -712,7 +710,6 @@ module mmt #(
     .cfg_mip_hi              (cfg_mip_hi),
     .cfg_apply_all           (cfg_apply_all),
     .coef_apply              (coef_apply),
-    .park_hold               (park_hold),
     .loaders_ahead           (loaders_ahead),
     .cfg_epoch               (cfg_epoch),
     .a_applied_up_window     (a_applied_up_window),

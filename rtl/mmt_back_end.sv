@@ -144,7 +144,8 @@ module mmt_back_end #(
   logic       slot_valid;
   logic [7:0] slot_base;
   logic       slot_complete;
-  logic [7:0] slot_number;
+  logic       slot_match;
+  logic       slot_behind;
   logic       slot_good;
   logic [6:0] slot_age;
   logic       slot_pop;
@@ -265,12 +266,13 @@ module mmt_back_end #(
     .slot_valid    (slot_valid),
     .slot_base     (slot_base),
     .slot_complete (slot_complete),
-    .slot_number   (slot_number),
+    .slot_match    (slot_match),
     .slot_good     (slot_good),
     .slot_age      (slot_age),
+    .head_behind   (slot_behind),
     .slot_pop      (slot_pop),
     .slot_discard  (slot_discard),
-    .discard_event (ticket_tag[7:0]),
+    .ticket_number (ticket_tag[7:0]),
     .discard_count (discard_count)
   );
 
@@ -312,9 +314,10 @@ module mmt_back_end #(
     .slot_valid              (slot_valid),
     .slot_base               (slot_base),
     .slot_complete           (slot_complete),
-    .slot_number             (slot_number),
+    .slot_match              (slot_match),
     .slot_good               (slot_good),
     .slot_age                (slot_age),
+    .slot_behind             (slot_behind),
     .slot_pop                (slot_pop),
     .slot_discard            (slot_discard),
     .tw_b_men                (tw_b_men),

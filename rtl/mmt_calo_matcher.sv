@@ -41,9 +41,10 @@ module mmt_calo_matcher (
   input  logic        slot_valid,
   input  logic [7:0]  slot_base,
   input  logic        slot_complete,
-  input  logic [7:0]  slot_number,
+  input  logic        slot_match,
   input  logic        slot_good,
   input  logic [6:0]  slot_age,
+  input  logic        slot_behind,
   output logic        slot_pop,
   output logic        slot_discard,
 
@@ -71,8 +72,6 @@ module mmt_calo_matcher (
   localparam int TOWERS = 45;
   // a last tower word taken at T + 40 shows in the slot descriptor two cycles later
   localparam int TOWER_WAIT = 42;
-  // an issue at T + 71 gives the decision at T + 76
-  localparam int ISSUE_LIMIT = 71;
   localparam int FIFO_DEPTH = 8;
 
   typedef struct packed {
@@ -214,10 +213,11 @@ module mmt_calo_matcher (
   assign record = record_queued ? record_fifo[record_read] : stage_record;
   assign kick = kick_queued ? kick_fifo[kick_read] : kick_record;
 
-  // head ticket against the oldest tower event
-  logic [7:0] number_difference;
+  // head ticket against its tower event
+  // The slot offered is the first one that is not behind the ticket, so the
+  // ticket can issue with its own tower event in the cycle in which the
+  // tower events behind it are discarded.
   logic       tower_done;
-  logic       tower_behind;
   logic       tower_match;
   logic       tower_timeout;
   logic       tower_in_time;
@@ -229,21 +229,15 @@ module mmt_calo_matcher (
   logic       issue_read;
   logic       tower_error;
 
-  assign number_difference = ticket_tag[7:0] - slot_number;
   assign tower_done = slot_valid && slot_complete;
-  assign tower_behind = tower_done && number_difference != 8'd0 && !number_difference[7];
-  assign tower_match = tower_done && number_difference == 8'd0;
+  assign tower_match = tower_done && slot_match;
   assign tower_timeout = ticket_age >= 10'(TOWER_WAIT);
   assign tower_in_time = ticket_age <= 10'(slot_age) + 10'(TOWER_WAIT);
   assign tower_used = tower_match && slot_good && tower_in_time;
-  assign discard = ticket_valid && tower_behind;
+  assign discard = ticket_valid && slot_behind;
   assign resolved = tower_done || tower_timeout;
 
-  // Tower events behind the ticket are discarded first, all in one cycle. At
-  // its last cycle of issue the ticket leaves in the same cycle as the discard,
-  // without its tower event.
-  assign issue = ticket_valid && (!tower_behind || ticket_age >= 10'(ISSUE_LIMIT)) && resolved
-                 && (!ticket_fit || (record_ready && kick_ready));
+  assign issue = ticket_valid && resolved && (!ticket_fit || (record_ready && kick_ready));
   assign issue_fit = issue && ticket_fit;
   assign tower_error = !ticket_realign && !tower_used;
   assign issue_read = issue_fit && tower_used && record.found && record.in_range;

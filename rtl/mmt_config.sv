@@ -49,7 +49,6 @@ module mmt_config (
 
   input  logic          commit_point,
   input  logic          loaders_ahead,
-  output logic          park_hold,
   input  logic          block_idle,
   output logic          hold_req,
   output logic          hold_request,
@@ -404,22 +403,12 @@ module mmt_config (
   assign units_on_epoch = (a_applied_epoch == cfg_epoch) & (b2_applied_epoch == cfg_epoch) & (kick_applied_epoch == cfg_epoch);
   // A bank swap at which a loader has already begun a later event is not
   // taken as the commit's boundary, since that event was begun with the old
-  // coefficients. Parking then stops until the commit applies, so the next
-  // swap finds both loaders clear.
+  // coefficients. The commit then waits for a later swap, or for an idle
+  // block.
   logic swap_point;
 
   assign swap_point = commit_point & ~loaders_ahead;
   assign coef_apply = cfg_apply_all | ((commit_state == COMMIT_WAIT_POINT) & swap_point);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      park_hold <= 1'b0;
-    end else if (commit_state != COMMIT_WAIT_POINT || cfg_apply_all || swap_point) begin
-      park_hold <= 1'b0;
-    end else if (commit_point) begin
-      park_hold <= 1'b1;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -12,7 +12,10 @@ module mmt_descriptor_fifo #(
   input  logic             stale_half,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  output logic             head_stale
+  output logic             head_stale,
+  input  logic [4:0]       load_offset,
+  output logic             load_valid,
+  output logic [WIDTH-1:0] load_data
 );
 
   logic [WIDTH-1:0] entries [16];
@@ -24,6 +27,10 @@ module mmt_descriptor_fifo #(
   assign head_valid = count != 5'd0;
   assign head_data  = entries[read_index];
   assign head_stale = stale[read_index];
+
+  // the event that the loader reads next, behind the parked ones
+  assign load_valid = count > load_offset;
+  assign load_data  = entries[read_index + load_offset[3:0]];
 
   always_ff @(posedge clk) begin
     if (push) begin

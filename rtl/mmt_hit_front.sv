@@ -10,21 +10,20 @@ module mmt_hit_front (
   input  logic [9:0]    cycle,
   input  logic [1199:0] coef_up,
   input  logic          coef_apply,
-  input  logic          park_hold,
   output logic          loaders_ahead,
   input  logic [1199:0] coef_dn,
   output logic          up_load_we,
   output logic [1:0]    up_load_plane,
   output logic          up_load_slot,
   output logic [65:0]   up_load_terms,
-  output logic          up_park_we,
-  output logic          up_parked,
+  output logic [2:0]    up_park_write,
+  output logic [2:0]    up_park_select,
   output logic          dn_load_we,
   output logic [1:0]    dn_load_plane,
   output logic [1:0]    dn_load_slot,
   output logic [65:0]   dn_load_terms,
-  output logic          dn_park_we,
-  output logic          dn_parked,
+  output logic [2:0]    dn_park_write,
+  output logic [2:0]    dn_park_select,
   output logic          up_event_valid,
   output logic [4:0]    up_event_wait,
   output logic [7:0]    up_event_number,
@@ -161,6 +160,9 @@ module mmt_hit_front (
   logic             up_head_valid;
   logic [UP_DW-1:0] up_head_data;
   logic             up_head_stale;
+  logic [4:0]       up_load_offset;
+  logic             up_load_valid;
+  logic [UP_DW-1:0] up_load_data;
   logic [7:0]      up_ingest_counts;
   logic             up_release;
   logic [4:0]       up_release_hits;
@@ -211,17 +213,20 @@ module mmt_hit_front (
   mmt_descriptor_fifo #(
     .WIDTH (UP_DW)
   ) u_descriptors_up (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .flush      (flush),
-    .push       (up_desc_push),
-    .push_data  (up_desc_data),
-    .pop        (up_desc_pop),
-    .stale_mark (stale_mark),
-    .stale_half (stale_half),
-    .head_valid (up_head_valid),
-    .head_data  (up_head_data),
-    .head_stale (up_head_stale)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .flush       (flush),
+    .push        (up_desc_push),
+    .push_data   (up_desc_data),
+    .pop         (up_desc_pop),
+    .stale_mark  (stale_mark),
+    .stale_half  (stale_half),
+    .head_valid  (up_head_valid),
+    .head_data   (up_head_data),
+    .head_stale  (up_head_stale),
+    .load_offset (up_load_offset),
+    .load_valid  (up_load_valid),
+    .load_data   (up_load_data)
   );
 
   mmt_hit_loader #(
@@ -233,7 +238,6 @@ module mmt_hit_front (
     .cycle           (cycle),
     .coefficients    (coef_up),
     .restart         (coef_apply),
-    .park_hold       (park_hold),
     .ahead           (up_ahead),
     .commit          (up_commit),
     .commit_plane    (up_commit_plane),
@@ -245,6 +249,9 @@ module mmt_hit_front (
     .head_valid      (up_head_valid),
     .head_data       (up_head_data),
     .head_stale      (up_head_stale),
+    .load_offset     (up_load_offset),
+    .load_valid      (up_load_valid),
+    .load_data       (up_load_data),
     .desc_pop        (up_desc_pop),
     .release_event   (up_release),
     .release_hits    (up_release_hits),
@@ -256,8 +263,8 @@ module mmt_hit_front (
     .load_plane      (up_load_plane),
     .load_slot       (up_load_slot),
     .load_terms      (up_load_terms),
-    .park_we         (up_park_we),
-    .parked          (up_parked),
+    .park_write      (up_park_write),
+    .park_select     (up_park_select),
     .event_valid     (up_event_valid),
     .event_wait      (up_event_wait),
     .event_number    (up_event_number),
@@ -283,6 +290,9 @@ module mmt_hit_front (
   logic             dn_head_valid;
   logic [DN_DW-1:0] dn_head_data;
   logic             dn_head_stale;
+  logic [4:0]       dn_load_offset;
+  logic             dn_load_valid;
+  logic [DN_DW-1:0] dn_load_data;
   logic [11:0]      dn_ingest_counts;
   logic             dn_release;
   logic [4:0]       dn_release_hits;
@@ -333,17 +343,20 @@ module mmt_hit_front (
   mmt_descriptor_fifo #(
     .WIDTH (DN_DW)
   ) u_descriptors_dn (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .flush      (flush),
-    .push       (dn_desc_push),
-    .push_data  (dn_desc_data),
-    .pop        (dn_desc_pop),
-    .stale_mark (stale_mark),
-    .stale_half (stale_half),
-    .head_valid (dn_head_valid),
-    .head_data  (dn_head_data),
-    .head_stale (dn_head_stale)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .flush       (flush),
+    .push        (dn_desc_push),
+    .push_data   (dn_desc_data),
+    .pop         (dn_desc_pop),
+    .stale_mark  (stale_mark),
+    .stale_half  (stale_half),
+    .head_valid  (dn_head_valid),
+    .head_data   (dn_head_data),
+    .head_stale  (dn_head_stale),
+    .load_offset (dn_load_offset),
+    .load_valid  (dn_load_valid),
+    .load_data   (dn_load_data)
   );
 
   mmt_hit_loader #(
@@ -355,7 +368,6 @@ module mmt_hit_front (
     .cycle           (cycle),
     .coefficients    (coef_dn),
     .restart         (coef_apply),
-    .park_hold       (park_hold),
     .ahead           (dn_ahead),
     .commit          (dn_commit),
     .commit_plane    (dn_commit_plane),
@@ -367,6 +379,9 @@ module mmt_hit_front (
     .head_valid      (dn_head_valid),
     .head_data       (dn_head_data),
     .head_stale      (dn_head_stale),
+    .load_offset     (dn_load_offset),
+    .load_valid      (dn_load_valid),
+    .load_data       (dn_load_data),
     .desc_pop        (dn_desc_pop),
     .release_event   (dn_release),
     .release_hits    (dn_release_hits),
@@ -378,8 +393,8 @@ module mmt_hit_front (
     .load_plane      (dn_load_plane),
     .load_slot       (dn_load_slot),
     .load_terms      (dn_load_terms),
-    .park_we         (dn_park_we),
-    .parked          (dn_parked),
+    .park_write      (dn_park_write),
+    .park_select     (dn_park_select),
     .event_valid     (dn_event_valid),
     .event_wait      (dn_event_wait),
     .event_number    (dn_event_number),

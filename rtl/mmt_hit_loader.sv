@@ -10,7 +10,6 @@ module mmt_hit_loader #(
   input  logic [9:0]    cycle,
   input  logic [1199:0] coefficients,
   input  logic          restart,
-  input  logic          park_hold,
   output logic          ahead,
   input  logic          commit,
   input  logic [1:0]    commit_plane,
@@ -22,6 +21,12 @@ module mmt_hit_loader #(
   input  logic          head_valid,
   input  logic [DW-1:0] head_data,
   input  logic          head_stale,
+  output logic [4:0]    load_offset,
+  input  logic          load_valid,
+  // only the counts of the next event are read
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [DW-1:0] load_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic          desc_pop,
   output logic          release_event,
   output logic [4:0]    release_hits,
@@ -36,8 +41,8 @@ module mmt_hit_loader #(
   output logic [1:0]    load_plane,
   output logic [SW-1:0] load_slot,
   output logic [65:0]   load_terms,
-  output logic          park_we,
-  output logic          parked,
+  output logic [2:0]    park_write,
+  output logic [2:0]    park_select,
   output logic          event_valid,
   output logic [4:0]    event_wait,
   output logic [7:0]    event_number,
@@ -55,6 +60,11 @@ module mmt_hit_loader #(
   logic [9:0]      head_stamp;
 
   assign {head_counts, head_excess, head_number, head_stamp} = head_data;
+
+  // the next event to load, behind the parked ones
+  logic [4*CW-1:0] next_counts;
+
+  assign next_counts = load_data[DW-1 -: 4*CW];
 
   // hits, single empty plane and coefficient set of a group of plane counts
   function automatic logic [8:0] summary(logic [4*CW-1:0] counts);
@@ -79,13 +89,23 @@ module mmt_hit_loader #(
     return {total, one, set};
   endfunction
 
+  // at most one empty plane, so that the side can be fitted
+  function automatic logic fittable(logic [4*CW-1:0] counts);
+    logic [2:0] empties;
+    empties = 3'd0;
+    for (int p = 0; p < 4; p++) begin
+      empties = empties + 3'(counts[p*CW +: CW] == '0);
+    end
+    return empties <= 3'd1;
+  endfunction
+
   // At the last word the summary is formed from the ingest's counts for
   // both outcomes of the mask lookup, so that the late keep decision only
   // selects between them.
   logic [4*CW-1:0] kept_counts;
   logic [8:0]      kept_summary;
   logic [8:0]      dropped_summary;
-  logic [8:0]      head_summary;
+  logic [8:0]      next_summary;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -95,13 +115,14 @@ module mmt_hit_loader #(
 
   assign kept_summary    = summary(kept_counts);
   assign dropped_summary = summary(ingest_counts);
-  assign head_summary    = summary(head_counts);
+  assign next_summary    = summary(next_counts);
 
   // event in progress
   logic       known;
   logic [4:0] known_count;
   logic       known_one;
   logic [2:0] known_set;
+  logic       known_fittable;
   logic [7:0] event_start;
   logic [4:0] issued;
   logic       finishing;
@@ -122,9 +143,9 @@ module mmt_hit_loader #(
   // A descriptor stored before the loader reached its event is first
   // copied into the registers, and the loader waits for that cycle.
   assign loading   = !event_loaded && !finishing;
-  assign capture   = loading && !known && head_valid;
+  assign capture   = loading && !known && load_valid;
   assign active    = loading && !capture;
-  assign end_now   = loading && !known && !head_valid && desc_push;
+  assign end_now   = loading && !known && !load_valid && desc_push;
   assign end_known = known || end_now;
   assign end_count = known ? known_count : (commit ? kept_summary[8:4] : dropped_summary[8:4]);
   assign end_one   = known ? known_one : (commit ? kept_summary[3] : dropped_summary[3]);
@@ -135,10 +156,24 @@ module mmt_hit_loader #(
   // Event control takes or discards an offered event, loaded or not. One
   // that leaves before its load is complete is skipped: its reads and terms
   // in flight are dropped and the loader moves to the next event at once.
-  // A loaded event is copied to the park bank, so that the loader can go on
-  // with the next one. The parked event is always the one offered.
-  logic load_leave;
+  // A loaded event is parked, so that the loader can go on with the next
+  // one, and its descriptor stays in the queue until it leaves. Its terms
+  // go to a park bank only when its side can be fitted. The oldest parked
+  // event is always the one offered.
+  localparam int BANKS = 3;
 
+  logic [4:0] queued;
+  logic       parked;
+  logic       load_leave;
+  logic       park_we;
+  logic       park_in;
+  logic [2:0] bank_write;
+  logic [2:0] bank_read;
+  logic [1:0] banks_used;
+  logic       bank_push;
+  logic       bank_pop;
+
+  assign parked     = queued != 5'd0;
   assign leave      = event_take || event_discard;
   assign load_leave = leave && !parked;
   assign skip       = load_leave && !event_loaded;
@@ -150,14 +185,42 @@ module mmt_hit_loader #(
 
   assign restart_load = restart && !load_leave;
 
-  // The copy is enabled from registers only (timing). An event that leaves
-  // in the cycle of its copy is not marked parked, and a loaded event is
-  // not copied in the cycle in which the parked one leaves, since the next
-  // event's descriptor is read only after that.
-  assign park_we = event_loaded && !parked && !park_hold;
+  // The park is enabled from registers only (timing). An event that leaves
+  // in the cycle of its park is not queued.
+  assign park_we    = event_loaded && (!known_fittable || banks_used != 2'(BANKS));
+  assign park_in    = park_we && !load_leave && !restart_load;
+  assign park_write = (park_we && known_fittable) ? bank_write : 3'b000;
+  assign bank_push  = park_in && known_fittable;
+  assign bank_pop   = leave && parked && fittable(event_counts);
 
-  // a later event begun behind the parked one
-  assign ahead = parked && (event_loaded || known || issued != 5'd0 || finishing);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued     <= 5'd0;
+      bank_write <= 3'b001;
+      bank_read  <= 3'b001;
+      banks_used <= 2'd0;
+    end else if (flush) begin
+      queued     <= 5'd0;
+      bank_write <= 3'b001;
+      bank_read  <= 3'b001;
+      banks_used <= 2'd0;
+    end else begin
+      queued     <= queued + 5'(park_in) - 5'(leave && parked);
+      banks_used <= banks_used + 2'(bank_push) - 2'(bank_pop);
+      if (bank_push) begin
+        bank_write <= {bank_write[1:0], bank_write[2]};
+      end
+      if (bank_pop) begin
+        bank_read <= {bank_read[1:0], bank_read[2]};
+      end
+    end
+  end
+
+  assign load_offset = queued;
+  assign park_select = parked ? bank_read : 3'b000;
+
+  // a later event begun behind the offered one
+  assign ahead = parked && (queued != 5'd1 || event_loaded || known || issued != 5'd0 || finishing);
 
   // cut-through read, registered once after the wrapper
   logic          read_valid [2];
@@ -420,6 +483,7 @@ module mmt_hit_loader #(
       known_count    <= 5'd0;
       known_one      <= 1'b0;
       known_set      <= 3'd0;
+      known_fittable <= 1'b0;
       event_start    <= 8'd0;
       issued         <= 5'd0;
       finishing      <= 1'b0;
@@ -433,6 +497,7 @@ module mmt_hit_loader #(
       known_count    <= 5'd0;
       known_one      <= 1'b0;
       known_set      <= 3'd0;
+      known_fittable <= 1'b0;
       event_start    <= 8'd0;
       issued         <= 5'd0;
       finishing      <= 1'b0;
@@ -467,15 +532,17 @@ module mmt_hit_loader #(
       reload_index   <= 5'd0;
     end else begin
       if (capture) begin
-        known       <= 1'b1;
-        known_count <= head_summary[8:4];
-        known_one   <= head_summary[3];
-        known_set   <= head_summary[2:0];
+        known          <= 1'b1;
+        known_count    <= next_summary[8:4];
+        known_one      <= next_summary[3];
+        known_set      <= next_summary[2:0];
+        known_fittable <= fittable(next_counts);
       end else if (end_now) begin
-        known       <= 1'b1;
-        known_count <= end_count;
-        known_one   <= end_one;
-        known_set   <= commit ? kept_summary[2:0] : dropped_summary[2:0];
+        known          <= 1'b1;
+        known_count    <= end_count;
+        known_one      <= end_one;
+        known_set      <= commit ? kept_summary[2:0] : dropped_summary[2:0];
+        known_fittable <= commit ? fittable(kept_counts) : fittable(ingest_counts);
       end
       issued         <= issued_next;
       redo_mask      <= redo_next;
@@ -492,21 +559,7 @@ module mmt_hit_loader #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      parked <= 1'b0;
-    end else if (flush) begin
-      parked <= 1'b0;
-    end else if (leave) begin
-      parked <= 1'b0;
-    end else if (park_we && !restart_load) begin
-      parked <= 1'b1;
-    end
-  end
-
-  // The descriptor of the event in the load bank stays at the head until
-  // that event is parked or leaves, since the offered event is read from it.
-  assign desc_pop = event_loaded ? (park_we || load_leave) : skip;
+  assign desc_pop = leave;
 
   // The buffer space is released a cycle after the pop, so that event
   // control's choice does not reach the ingest's ready (timing).
@@ -518,8 +571,17 @@ module mmt_hit_loader #(
     end
   end
 
+  logic [4:0] event_total;
+
+  always_comb begin
+    event_total = 5'd0;
+    for (int p = 0; p < 4; p++) begin
+      event_total = event_total + 5'(event_counts[p*CW +: CW]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    release_hits <= known_count;
+    release_hits <= event_total;
   end
 
   // event offered to event control from its descriptor, before its load
@@ -574,7 +636,7 @@ module mmt_hit_loader #(
     end else if (complete || skip) begin
       load_wait <= skip ? 5'd1 : 5'd0;
     end else if (capture) begin
-      load_wait <= head_summary[8:4] + 5'd6;
+      load_wait <= next_summary[8:4] + 5'd6;
     end else if (load_wait > 5'd1) begin
       load_wait <= load_wait - 5'd1;
     end

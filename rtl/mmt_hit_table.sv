@@ -6,14 +6,14 @@ module mmt_hit_table (
   input  logic [1:0]    up_load_plane,
   input  logic          up_load_slot,
   input  logic [65:0]   up_load_terms,
-  input  logic          up_park_we,
-  input  logic          up_parked,
+  input  logic [2:0]    up_park_write,
+  input  logic [2:0]    up_park_select,
   input  logic          dn_load_we,
   input  logic [1:0]    dn_load_plane,
   input  logic [1:0]    dn_load_slot,
   input  logic [65:0]   dn_load_terms,
-  input  logic          dn_park_we,
-  input  logic          dn_parked,
+  input  logic [2:0]    dn_park_write,
+  input  logic [2:0]    dn_park_select,
   input  logic          fit_start,
   input  logic [7:0]    fit_up_counts,
   input  logic [11:0]   fit_dn_counts,
@@ -73,46 +73,67 @@ module mmt_hit_table (
     end
   end
 
-  // park bank, a copy of a loaded event that waits for the lanes
-  logic          up_park_clk;
-  logic          dn_park_clk;
-  logic [527:0]  up_park;
-  logic [1055:0] dn_park;
+  // park banks, copies of loaded events that wait for the lanes
+  // The fit bank reads the oldest parked event, or the load bank when no
+  // event is parked.
   logic [527:0]  up_source;
   logic [1055:0] dn_source;
+  logic [527:0]  up_park [3];
+  logic [1055:0] dn_park [3];
+  logic [527:0]  up_parked;
+  logic [1055:0] dn_parked;
 
-  mmt_clock_gate u_up_park_gate (
-    .clk         (clk),
-    .enable      (up_park_we),
-    .test_enable (scan_en),
-    .gated_clk   (up_park_clk)
-  );
-
-  mmt_clock_gate u_dn_park_gate (
-    .clk         (clk),
-    .enable      (dn_park_we),
-    .test_enable (scan_en),
-    .gated_clk   (dn_park_clk)
-  );
-
-  always_ff @(posedge up_park_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      up_park <= '0;
-    end else begin
-      up_park <= up_load;
+  always_comb begin
+    up_parked = '0;
+    dn_parked = '0;
+    for (int b = 0; b < 3; b++) begin
+      up_parked = up_parked | ({528{up_park_select[b]}} & up_park[b]);
+      dn_parked = dn_parked | ({1056{dn_park_select[b]}} & dn_park[b]);
     end
   end
 
-  always_ff @(posedge dn_park_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dn_park <= '0;
-    end else begin
-      dn_park <= dn_load;
-    end
-  end
+  assign up_source = (up_park_select != 3'b000) ? up_parked : up_load;
+  assign dn_source = (dn_park_select != 3'b000) ? dn_parked : dn_load;
 
-  assign up_source = up_parked ? up_park : up_load;
-  assign dn_source = dn_parked ? dn_park : dn_load;
+  for (genvar b = 0; b < 3; b++) begin : g_park
+    logic          up_park_clk;
+    logic          dn_park_clk;
+    logic [527:0]  up_entry;
+    logic [1055:0] dn_entry;
+
+    mmt_clock_gate u_up_gate (
+      .clk         (clk),
+      .enable      (up_park_write[b]),
+      .test_enable (scan_en),
+      .gated_clk   (up_park_clk)
+    );
+
+    mmt_clock_gate u_dn_gate (
+      .clk         (clk),
+      .enable      (dn_park_write[b]),
+      .test_enable (scan_en),
+      .gated_clk   (dn_park_clk)
+    );
+
+    always_ff @(posedge up_park_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        up_entry <= '0;
+      end else begin
+        up_entry <= up_load;
+      end
+    end
+
+    always_ff @(posedge dn_park_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dn_entry <= '0;
+      end else begin
+        dn_entry <= dn_load;
+      end
+    end
+
+    assign up_park[b] = up_entry;
+    assign dn_park[b] = dn_entry;
+  end
 
   // fit bank
   // Slots 0 and 1 of every plane hold the upstream hits while the upstream

@@ -25,12 +25,13 @@ module mmt_tower_ingest (
   output logic        slot_valid,
   output logic [7:0]  slot_base,
   output logic        slot_complete,
-  output logic [7:0]  slot_number,
+  output logic        slot_match,
   output logic        slot_good,
   output logic [6:0]  slot_age,
+  output logic        head_behind,
   input  logic        slot_pop,
   input  logic        slot_discard,
-  input  logic [7:0]  discard_event,
+  input  logic [7:0]  ticket_number,
   output logic [2:0]  discard_count
 );
 
@@ -95,9 +96,7 @@ module mmt_tower_ingest (
   logic [SLOTS-1:0][7:0] desc_number;
   logic [SLOTS-1:0][6:0] desc_age;
 
-  // Every complete slot from the oldest on that is behind the head
-  // ticket is discarded in one cycle, so that no number of them can hold
-  // the ticket past its last issue cycle.
+  // complete slots behind the head ticket, from the oldest on
   logic [SLOTS-1:0] slot_behind;
   logic [2:0]       behind_run;
   logic [2:0]       pop_count;
@@ -107,7 +106,7 @@ module mmt_tower_ingest (
       logic [2:0] index;
       logic [7:0] difference;
       index = slot_add(read_slot, 3'(i));
-      difference = discard_event - desc_number[index];
+      difference = ticket_number - desc_number[index];
       slot_behind[i] = 3'(i) < pending && desc_complete[index] && difference != 8'd0 && !difference[7];
     end
     behind_run = '0;
@@ -313,52 +312,40 @@ module mmt_tower_ingest (
   assign begun_known = known;
   assign begun_event = in_event ? completed + 8'd1 : completed;
 
-  // registered copy of the oldest slot's descriptor for the matcher, with
-  // the pop as the last select (timing)
-  logic [2:0] read_following;
-  logic       head_valid;
-  logic       head_complete;
-  logic       head_good;
-  logic [7:0] head_number;
-  logic [7:0] head_base;
-  logic [6:0] head_age;
+  // The matcher sees the first slot that is not behind its ticket, so that a
+  // ticket can take its own tower event in the cycle in which the ones ahead
+  // of it are discarded.
+  logic [SLOTS-1:0] slot_first;
+  logic             all_behind;
 
-  assign read_following = slot_add(read_slot, pop_count);
+  always_comb begin
+    all_behind = 1'b1;
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_first[i] = all_behind && 3'(i) < pending && !slot_behind[i];
+      all_behind = all_behind && slot_behind[i];
+    end
+  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_complete <= 1'b0;
-      head_good <= 1'b0;
-      head_number <= '0;
-      head_base <= '0;
-      head_age <= '0;
-    end else if (flush) begin
-      head_valid <= in_event;
-      head_complete <= 1'b0;
-      head_base <= slot_start(write_slot);
-    end else begin
-      head_valid <= pending + 3'(allocate) != pop_count;
-      if (pop_count != 3'd0) begin
-        head_complete <= complete_next[read_following];
-        head_good <= good_next[read_following];
-        head_number <= number_next[read_following];
-        head_base <= slot_start(read_following);
-        head_age <= age_next[read_following];
-      end else begin
-        head_complete <= complete_next[read_slot];
-        head_good <= good_next[read_slot];
-        head_number <= number_next[read_slot];
-        head_age <= age_next[read_slot];
+  always_comb begin
+    slot_complete = 1'b0;
+    slot_match = 1'b0;
+    slot_good = 1'b0;
+    slot_age = '0;
+    slot_base = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      logic [2:0] index;
+      index = slot_add(read_slot, 3'(i));
+      if (slot_first[i]) begin
+        slot_complete = slot_complete | desc_complete[index];
+        slot_match = slot_match | (desc_complete[index] && desc_number[index] == ticket_number);
+        slot_good = slot_good | desc_good[index];
+        slot_age = slot_age | desc_age[index];
+        slot_base = slot_base | slot_start(index);
       end
     end
   end
 
-  assign slot_valid = head_valid;
-  assign slot_base = head_base;
-  assign slot_complete = head_complete;
-  assign slot_number = head_number;
-  assign slot_good = head_good;
-  assign slot_age = head_age;
+  assign slot_valid = |slot_first;
+  assign head_behind = slot_behind[0];
 
 endmodule
