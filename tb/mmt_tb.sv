@@ -571,6 +571,7 @@ module mmt_tb;
       5'd26: return "decisions at their last issue cycle, each with one tower event ahead of its own";
       5'd27: return "decision at its last issue cycle with two tower events ahead of its own";
       5'd28: return "commit with unchanged settings while an event waits, then a full event 51 cycles later";
+      5'd29: return "decisions that wait for their own tower event in every tower slot, half of them after discarding four complete tower events";
       5'd1, 5'd2, 5'd3, 5'd4:
         return $sformatf("full event %0d cycles after a small event that waited for the lanes", 47 + int'(label));
       5'd5: return "hold reached inside the next event's tower event";

@@ -1208,6 +1208,7 @@ FULL_AFTER_LOST = 9
 SMALL_EVENTS_WAITING = 24
 AT_ISSUE_LIMIT_BEHIND = 26
 COMMIT_WITH_WAITING_EVENT = 28
+TOWER_SLOT_WALK = 29
 
 
 def label_decisions(traffic, registers_list, numbers, first, label, flags):
@@ -1405,6 +1406,49 @@ def behind_at_issue_limit(generator, traffic, number, flags, registers_list, two
     return (a_number + 5) & 0xFF
 
 
+def tower_slot_walk(generator, traffic, number, flags, registers_list, rounds=10):
+    """Rounds of six tower events, so that over ten rounds S and W each take every tower slot twice. A
+    single-track event S has its last tower word exactly at T + 30 to T + 38, after its fits are done.
+    Four tower events numbered between S and W, which the hit streams never send, follow, and then W,
+    one empty last word on each hit stream, whose own tower event has begun behind them and ends
+    exactly at T + 20 to T + 38. W needs no fit result and reaches the head of the decisions with the
+    four complete tower events still buffered ahead of its own, so it discards them in that cycle and
+    must then wait. S and W must each be decided with their own tower event and without tower_error,
+    S with mip set. Returns the next number."""
+    rng = generator.rng
+    first = len(run_segments(traffic, registers_list))
+    numbers = set()
+    for k in range(rounds):
+        own = mip_track(generator, number, full=False)
+        waiting = (number + 5) & 0xFF
+        behind = [tower_words(pedestal(rng), (number + j) & 0xFF) for j in range(1, 5)]
+        towers = tower_words(pedestal(rng), waiting)
+        own_offset = 30 + 2 * (k % 5)
+        waiting_offset = 20 + 2 * k
+
+        t = quiet(traffic, 150)
+        traffic.put(2, own.towers[:-1], t)
+        hold_word_exactly(traffic.tower, number, own_offset)
+        real_t = traffic.event(own, t + 60, up_lead=8, skip=(2,))
+        traffic.put(2, own.towers[-1:], traffic.tower.time + 1)
+        traffic.tower.time = real_t + own_offset
+
+        # With four complete tower events in the buffer the fifth is taken at half rate, so W's last
+        # hit words come 140 cycles after the others' last tower word.
+        end = traffic.put(2, [word for event in behind for word in event], traffic.tower.time + 10)
+        traffic.put(2, towers[:-1], end + 1)
+        hold_word_exactly(traffic.tower, waiting, waiting_offset)
+        for index in (0, 1):
+            idle_until(traffic.streams()[index], end + 140)
+            real_t = traffic.put(index, hit_words([], waiting), end + 140)
+        traffic.put(2, towers[-1:], traffic.tower.time + 1)
+        traffic.tower.time = real_t + waiting_offset
+        numbers |= {number, waiting}
+        number = (number + 6) & 0xFF
+    label_decisions(traffic, registers_list, numbers, first, TOWER_SLOT_WALK, flags)
+    return number
+
+
 def case_burst():
     rng = random.Random(303)
     setup = base_setup(3)
@@ -1541,6 +1585,9 @@ def case_worst_latency():
         count = tower_error_mark(traffic, setup, AT_ISSUE_LIMIT_BEHIND + two_behind)
         number = behind_at_issue_limit(case_generator, traffic, number, flags, [registers_for(setup)], two_behind)
         tower_error_mark(traffic, setup, AT_ISSUE_LIMIT_BEHIND + two_behind, count)
+    count = tower_error_mark(traffic, setup, TOWER_SLOT_WALK)
+    tower_slot_walk(Generator(physics, random.Random(4043)), traffic, number, flags, [registers_for(setup)])
+    tower_error_mark(traffic, setup, TOWER_SLOT_WALK, count)
     return finish("worst_latency", setup, traffic, [registers_for(setup)], flags=flags)
 
 
