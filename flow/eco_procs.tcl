@@ -243,38 +243,6 @@ proc mmt_legalize_changed {} {
   check_placement -verbose
 }
 
-# diode names
-# The router names a session's diodes ANTENNA_<n> from one more than the number of ANTENNA_
-# instances already in the block, and stops with signal 11 where such a name is taken. The
-# global-route stage of run route22 took three of its diodes off clock nets, which left gaps in
-# the numbering, and its repair stopped so. The highest-numbered diodes therefore move into the
-# gaps before each repair.
-proc mmt_close_diode_gaps {} {
-  set block [ord::get_db_block]
-  set numbers {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
-      lappend numbers $number
-    }
-  }
-  set count [llength $numbers]
-  set taken [dict create]
-  foreach number $numbers {
-    dict set taken $number 1
-  }
-  set free {}
-  for {set number 1} {$number <= $count} {incr number} {
-    if {![dict exists $taken $number]} {
-      lappend free $number
-    }
-  }
-  set high [lsort -integer [lmap number $numbers {expr {$number > $count ? $number : [continue]}}]]
-  foreach number $high slot $free {
-    [$block findInst ANTENNA_$number] rename ANTENNA_$slot
-  }
-  puts "diode names: [llength $high] of $count moved into gaps"
-}
-
 # reroute of the touched nets, then antennas
 # The rows are still free of fill here, so diodes find room beside the gates. The repair's own
 # global routes take the stage's layers (TopMetal1 above the SRAMs, see grt_settings.tcl) and the
@@ -314,7 +282,7 @@ proc mmt_reroute_changed {{stem 6_eco}} {
   set round 0
   while {[check_antennas] > 0 && $round < 5} {
     ::mmt_global_layers
-    mmt_close_diode_gaps
+    ::mmt_close_diode_gaps
     repair_antennas -ratio_margin 10
     ::mmt_detail_layers
     detailed_route {*}$route_args

@@ -134,6 +134,56 @@ proc ::mmt_clock_diodes {} {
       puts "clock net [$net getName] keeps [expr {8 + $excess}] loads"
     }
   }
+  ::mmt_close_diode_gaps
   global_route -end_incremental
   puts "antenna diodes on clock nets: $removed taken off"
+}
+
+# diode names
+# The router names a session's diodes ANTENNA_<n> from one more than the number of ANTENNA_
+# instances already in the block, and stops with signal 11 where such a name is taken. Taking
+# diodes off clock nets leaves gaps in the numbering (run route22), so the highest-numbered
+# diodes move into the gaps at once, and again before each repair of a later stage. A diode is
+# moved by destroying it and making it again under the free name, in place and on its net,
+# because the detailed router keeps its copy of the block from one call to the next and is not
+# told of a rename: after renames, the detailed route of the first antenna round in run eco22d
+# stopped with DRT-1231 on 105 diode pins. Closing the gaps where they arise also leaves
+# revision A's final level without gaps, so that revision B's stages rename none of its diodes.
+proc ::mmt_close_diode_gaps {} {
+  set block [ord::get_db_block]
+  set numbers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+      lappend numbers $number
+    }
+  }
+  set count [llength $numbers]
+  set taken [dict create]
+  foreach number $numbers {
+    dict set taken $number 1
+  }
+  set free {}
+  for {set number 1} {$number <= $count} {incr number} {
+    if {![dict exists $taken $number]} {
+      lappend free $number
+    }
+  }
+  set high [lsort -integer [lmap number $numbers {expr {$number > $count ? $number : [continue]}}]]
+  foreach number $high slot $free {
+    set diode [$block findInst ANTENNA_$number]
+    set master [$diode getMaster]
+    set orient [$diode getOrient]
+    lassign [$diode getLocation] x y
+    set status [$diode getPlacementStatus]
+    set net [[$diode findITerm A] getNet]
+    odb::dbInst_destroy $diode
+    set diode [odb::dbInst_create $block $master ANTENNA_$slot]
+    $diode setOrient $orient
+    $diode setLocation $x $y
+    $diode setPlacementStatus $status
+    if {$net ne "NULL"} {
+      [$diode findITerm A] connect $net
+    }
+  }
+  puts "diode names: [llength $high] of $count moved into gaps"
 }
