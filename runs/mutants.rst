@@ -143,3 +143,35 @@ that run (``coefficient strobes: 0354 reads 255ab0c3, expected 255ab04f``).
 The same check on the extended bench (run ``bench11b``) caught 28 of 30 and
 19 of 20, with survivors 7, 24 and 110 left, as described above.
 
+
+Draw after the third set of release 1.1 repairs
+-----------------------------------------------
+
+The third set of repairs (``runs/fix11c.rst``) changed the draw. Run
+``mut34`` on ``fe4fb96`` passed its bars with 28 of 30 and 17 of 20 caught
+and five survivors: 7, 25 and 109, described above, and two new ones::
+
+   survivor 92 (control): rtl/mmt_tower_ingest.sv:339: bit 0 of 'sum >= 4'(SLOTS) ? 3'(sum - 4'(SLOTS)) : 3'(sum)' stuck at 0 as the condition of 'desc_complete[index]', in the logic of u_back_end.u_calo_matcher.slot_complete
+   survivor 108 (control): rtl/mmt_hit_loader.sv:633: u_hit_front.u_loader_up.load_leave stuck at 0 in 'park_we || load_leave', in the logic of u_hit_front.u_loader_up.load_wait
+
+Survivor 92 reads the complete flag of the first slot that is not behind the
+head decision from the slot below, at the fifth position from the oldest
+slot. That position is offered only when four complete tower events behind
+the decision are discarded in the cycle in which it reaches the head, and a
+fitted decision's result is never ready in that cycle, so only a decision
+without a fit whose own tower event is still arriving shows it. The
+``worst_latency`` run now walks the tower slots with such decisions (ten
+rounds of a MIP event with a late tower event, four tower events that the
+hit streams never send, and an empty event whose own tower event ends behind
+them), and a copy of the RTL with the mutant written in by hand fails it with
+``tower_error`` on the empty events in slots 1 and 3.
+
+Survivor 108 changes no output. The term empties the load bank's wait count
+when the event in the load bank leaves. It leaves from the load bank only
+when no event is parked, and then no park bank is in use, since a bank is
+taken only together with a parked event and freed when that event leaves. So
+``park_we`` is set in every cycle in which ``load_leave`` is set with an event
+loaded, and ``park_we || load_leave`` equals ``park_we`` there.
+
+Run ``mut34b`` on ``96fb598`` (the new case) caught 28 of 30 and 18 of 20,
+with survivors 7, 25, 108 and 109.

@@ -85,10 +85,32 @@ example::
    [ERROR DRT-1231] Pin sram_antenna_662/A does not have access point
    Error: eco.tcl, 212 DRT-1231
 
-Route19's rounds met no such stop. The cause was not analysed; whether the
-renamed diodes or the new diodes' positions lost the access points is open.
-The repair has not ended, so the touch-up, revision B and sign-off have not
-run on this layout.
+Route19's rounds met no such stop.
+
+Separate sessions on the kept routed level (ant34, 8 threads) found the
+cause. The stop needs a detailed route earlier in the same session: with the
+gaps closed, the repair and a detailed route in a fresh session met no
+DRT-1231 by the middle of the first iteration (then stopped), while one
+detailed route iteration first, then the same round, stopped on the same 105
+pins as eco22d. The detailed router keeps its copy of the block from one call
+to the next and is told of created, destroyed and moved instances but not of
+renamed ones, so its copy still held the three diodes under their old names,
+which the repair then gave to three new diodes. With the three diodes
+destroyed and made again under the free names, in place and on their nets,
+the same sequence ran to the end: 105 diodes, and the detailed route after
+them took 18 minutes and left 7 nets over the antenna rule (72 before the
+round). That session's detailed route ended at 1,737 metal spacing
+violations, the same list that its own first route had written before the
+round, so the round added none; why a separate session does not reach
+eco22d's 0 violations on that level was not found.
+
+The gap closing now destroys and re-makes the diodes, and runs also at once
+where the global-route stage and the repair rounds take diodes off clock
+nets (``46e12ef``), so that revision A's final level has no gaps and revision
+B's rounds rename none of A's diodes. A short session on the kept level with
+that change moved 3 of 656 names, found none to move on a second call, and
+inserted 105 diodes. The repair of route22 was not run again: the RTL has
+changed since (``runs/fix11c.rst``), so route22 will not be signed off.
 
 .. list-table:: Repair runs on route22's routed level
    :header-rows: 1
@@ -112,3 +134,8 @@ run on this layout.
      - diode numbering closed before each repair (``78ea195``)
      - first antenna round inserted 105 diodes; the next detailed route
        stopped with DRT-1231
+   * - ant34
+     - separate sessions on eco22c's level: a detailed route first, then the
+       round, with renamed or with re-made diodes
+     - renamed: DRT-1231 on the same 105 pins; re-made: the round and the
+       detailed route ran to the end

@@ -28,14 +28,18 @@ cycle while a hold is pending, late tower events flagged also when the fits
 end after T + 40, no decision after T + 76 when tower events are discarded
 first, non-last hit words with bit 30 set kept as hits, no BIST access once
 `bist_en` is sampled low, and no AXI access accepted once the core has
-cleared. A second set (`runs/fix11b.rst`) adds a park bank per loader, so a
-full event after a small event that waited for the fit lanes, or after a
-realign discard, is fitted; keeps a tower event that a hold stopped part-way;
+cleared. A second set (`runs/fix11b.rst`) parks loaded events that wait for the
+fit lanes, so a full event after a small event that waited for the lanes, or
+after a realign discard, is fitted; keeps a tower event that a hold stopped part-way;
 never sets HELD in the cycle in which the stopping event moves; discards every
 tower event behind a decision in one cycle; and applies a commit at a bank
-swap with no later event begun. The bench, coverage and mutant checks pass on
-it (run mut31d). The sign-off mode `shift` now leaves `scan_en` free, so that sign-off times its
-paths; on a routed level (run route19) they fail, as below.
+swap with no later event begun. A third set (`runs/fix11c.rst`) gives each
+loader three park banks and keeps parking while a commit waits, so a full
+event at least 48 cycles after the previous one is always fitted, also behind
+several waiting events; and lets a decision take its own tower event in the
+cycle in which older ones are discarded. The bench, coverage and mutant
+checks pass on it (run mut34b). The sign-off mode `shift` now leaves
+`scan_en` free, so that sign-off times its paths; on a routed level (run route19) they fail, as below.
 
 Release 1.1 is not signed off. Its first layout, run route18, did not close
 (`runs/route18.rst`): the placer split the kick unit across the map banks, and
@@ -68,8 +72,18 @@ times with signal 11 in the router's `repair_antennas`: the router names new
 diodes from the count of those already placed, and the global-route stage had
 left gaps in their numbering. The repair stages now close the gaps first
 (`78ea195`). With that, the repair's first antenna round ran, and the detailed
-route after it stopped with DRT-1231 (diode pins without access point), not
-yet analysed, so route22 has not reached sign-off.
+route after it stopped with DRT-1231 (diode pins without access point). The
+detailed router is not told of renamed instances; the gaps are now closed by
+destroying and re-making the diodes, where they arise (`46e12ef`), and a
+separate session on route22's routed level then ran the antenna round and
+its detailed route to the end. Route22's RTL has since been changed by the
+third set of repairs, so route22 will not be signed off.
+
+A trial of the third set's RTL to global route (run place34,
+`runs/fix11c.rst`) placed it at 57.7% of the fixed core (route22: 53.0%),
+which fails the floorplan check's utilization target of 50 +- 3 that `make
+place` runs; its global route ended with an overflow of 1 after 100 extra
+iterations, in the channel between the map banks.
 
 Release 1.0 (tag `v1.0`, run rel1 on `71c0cb6`, `runs/rel1.rst`) is the last
 signed-off build, of the RTL before these repairs. Both revisions passed
@@ -83,7 +97,6 @@ release bars do not judge. They stay open with their figures:
 | row | figure |
 |---|---|
 | `planned_size` | 94,471 logic cells at six lanes (run size1) against about 33,000 planned; six lanes is the least that meets throughput |
-| `waiting_events_overflow` | a full event 48 to 58 cycles after the previous one can be overflowed when two to four events less than about 12 cycles apart wait for the fit lanes behind a full event, because each loader parks one loaded event (probe36) |
 | `mask_map_shadow` | missed: the requirements have the AXI4-Lite port write masks and the map through shadow registers that apply between events; the block takes strip-mask and map writes only while held, so every change of a dead strip or a map word stops the trigger (a full reload is 1,280 writes) |
 | `readout_bus_band` | 124 of 136 readout bus nets cross `u_hit_buf_dn` in the band on run route19's layout (own routed check); stage 1 is the larger flip-flop since `a84efaf`, not yet through a layout |
 
@@ -91,8 +104,8 @@ The sign-off rows `mmt:slack` and `mmt_b:slack` for setup at func slow and
 shift slow hold run route19's misses (above) until a layout with their mends
 has been signed off.
 
-Mutant check mut31d leaves three survivors, 7, 25 and 109, which are shown in
-`runs/mutants.rst` to change no output. Every run is listed in
+Mutant check mut34b leaves four survivors, 7, 25, 108 and 109, which are
+shown in `runs/mutants.rst` to change no output. Every run is listed in
 `runs/index.rst`.
 
 From the size row down, the figures are of release 1.0's layout, built from
@@ -100,9 +113,9 @@ the RTL before the repairs.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`9e078b7`, mut31d) | same RTL |
-| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`9e078b7`, mut31d); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 99.21% lines, 98.07% branches; 28 of 30, 19 of 20 (`9e078b7`, mut31d) | same RTL |
+| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`96fb598`, mut34b) | same RTL |
+| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`96fb598`, mut34b); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 99.32% lines, 98.21% branches; 28 of 30, 18 of 20 (`96fb598`, mut34b) | same RTL |
 | size | about 33,000 cells | 94,471 logic cells (`9cb48c7`, size1), a design row | same |
 | outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`71c0cb6`, rel1) | as A, frozen (`71c0cb6`, rel1) |
 | setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`71c0cb6`, rel1) | +0.048 ns, +0.021 ns (`71c0cb6`, rel1) |
