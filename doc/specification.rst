@@ -286,12 +286,11 @@ arrives at least 48 cycles after the previous one is always fitted.
 The loaders never wait for the fit lanes while a park bank is free. A full
 event's downstream half takes 22 cycles to load from the hit buffer and must
 be loaded by ``T + 14``, so its load begins by ``T - 8``. The earlier events
-that still wait for the lanes then are between 40 and 47 cycles old, since an
-event that can be fitted is started or overflowed by 47 cycles after its
-``T``. Events with at most one empty plane on each side come at least three
-cycles apart, so no more than three of them wait, which is why each loader
-has three park banks. Parked events that cannot be fitted keep only their
-descriptor.
+that still wait for the lanes then are between 40 and 47 cycles old, since no
+event is fitted that starts later than 47 cycles after its ``T``. Events
+with at most one empty plane on each side come at least three cycles apart,
+so no more than three of them wait, which is why each loader has three park
+banks. Parked events that cannot be fitted keep only their descriptor.
 
 Event ages are counted from cycle stamps of the last words and are exact up to
 512 cycles. An older last word counts as 512 cycles old, so ``T`` is the later
@@ -471,10 +470,10 @@ and no functional access is made in the cycle before or after a macro's
 Floorplan
 ---------
 
-The block is one flat level with a core of about 1.6:1 at 50% utilisation
-(see Outline below for the figures). The outline is derived from the
-synthesised netlist by the floorplan script, and the macros, keep-outs, pins and
-bands are placed by query from the macro sizes and the core edges.
+The block is one flat level with a core of about 1.6:1, sized at 50%
+utilisation for the frozen RTL (see Outline below for the figures). The
+floorplan script places the macros, keep-outs, pins and bands by query from
+the macro sizes and the core edges.
 
 .. table:: Macro placement
 
@@ -628,8 +627,14 @@ as its scan twin, 8% for placement growth, and the macros, at 50% utilisation
 and 1.6:1. For the frozen RTL (run ``place3``) that is 1.919 mm2 of cells and
 0.536 mm2 of macros, which gives a core of 2,889.12 x 1,806.84 um (1.599:1)
 and, with the 10.08 um and 11.34 um margins, a die of 2,909.28 x 1,829.52 um,
-or 5,322,586 um2. The placed design fills 50.4% of that core. The plan's
-2,400 x 1,500 um core assumed 33,000 cells.
+or 5,322,586 um2. The placed design of that RTL filled 50.4% of that core.
+The plan's 2,400 x 1,500 um core assumed 33,000 cells.
+
+The repairs of release 1.1 add cells to the same core, most of them the park
+banks (4,752 flip-flops, about 0.3 mm2 as scan flip-flops). With them the
+design fills 54.7% of the core after global placement without the
+timing-driven passes (the placement of CI) and 57.7% after detailed placement
+(run ``place34``), so the placed design is held to 56% +- 3%.
 
 This outline is the specification's limit on ``die_area_um2`` (at most
 5,322,586 um2) from RTL freeze on. The floorplan takes the core as the fixed

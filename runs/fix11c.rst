@@ -118,8 +118,9 @@ three of the random runs and the run of full events.
 Layout trial
 ------------
 
-``place34`` runs the flow of ``9b47460`` on the repaired RTL to global route
-(10 threads at most, not from an empty folder's release run). Synthesis gave
+``place34`` runs the flow of ``9b47460`` to global route on the repaired RTL
+as it stood before ``fe4fb96`` (the same but for the indentation of ten lines
+of the loader), on 4 and 6 threads. Synthesis gave
 3,273,559 um2 of cells against 3,047,060 um2 for route22's RTL. The placed
 design fills 57.7% of the core, and the project's floorplan check, which
 ``make place`` runs, fails on its utilization target of 50 +- 3 (route22:
