@@ -108,3 +108,19 @@ set lower_box [macro_box u_map_bank3]
 set field_middle [expr {([$upper_box yMin] + [$lower_box yMax]) / 2.0 / $dbu}]
 set field_x [expr {[$upper_box xMin] / double($dbu)}]
 place_stage $field_flops [expr {$field_x - 40}] [expr {$field_x + 40}] $field_middle
+
+# kick unit input registers
+# The kick unit's input registers are held at the channel's west end in the same way, so that the
+# unit's arithmetic between them and the field registers stays in the channel. Once the park banks
+# filled the core, the placer put the upstream best above the banks and half of the kick unit with
+# it, and the global route of run place34 took the unit's interpolation round the banks' west end
+# (-2.72 ns of setup).
+set input_names {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_kick\.(pos_s1|slope_s1|found_s1)} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend input_names [$inst getName]
+  }
+}
+set input_flops [lmap name [lsort -dictionary $input_names] {$block findInst $name}]
+set channel_west [expr {[[macro_box u_map_bank0] xMin] / double($dbu)}]
+place_stage $input_flops [expr {$channel_west + 10}] [expr {$channel_west + 90}] $field_middle
