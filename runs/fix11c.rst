@@ -115,20 +115,56 @@ three of the random runs and the run of full events.
      - fails only in the cases above
      - passes
 
-Layout trial
-------------
+Layout trials
+-------------
 
 ``place34`` runs the flow of ``9b47460`` to global route on the repaired RTL
 as it stood before ``fe4fb96`` (the same but for the indentation of ten lines
-of the loader), on 4 and 6 threads. Synthesis gave
-3,273,559 um2 of cells against 3,047,060 um2 for route22's RTL. The placed
-design fills 57.7% of the core, and the project's floorplan check, which
-``make place`` runs, fails on its utilization target of 50 +- 3 (route22:
-53.0%). The core is the specification's fixed outline, so the park banks are
-taken at a higher utilization. The placement hook's repair ended at +0.055
-ns of setup on its estimate. The global route needed 100 extra iterations in
-the same area as route22's (the channel between the map banks, where route22
-needed 11) and ended with an overflow of 1 on Metal4.
+of the loader), on 4 and 6 threads. Synthesis gave 3,273,559 um2 of cells
+against 3,047,060 um2 for route22's RTL. The placed design fills 57.7% of the
+core (route22: 53.0%); the core is the specification's fixed outline, so the
+park banks are taken at a higher utilization. The placement hook's repair
+ended at +0.055 ns of setup on its estimate. The global route needed 100
+extra iterations (route22: 11) and ended with an overflow of 1 on Metal4. Its
+congestion lay over the east map banks: no layer crosses a bank upright, and
+the placer, at the target density of 0.60, had spread the design over the
+whole core, put the upstream best above the banks (centroid 2,282, 1,411 um,
+against 2,053, 1,353 um in route22) and 31% of the kick unit with it. The
+stage's repair stalled at -2.72 ns on the kick unit's interpolation
+(``u_kick.col_frac_s[0][32]`` to ``u_kick.line_odd[20]``), which had +0.62 ns
+on placement parasitics after the clock tree, so its nets ran round the
+banks' west end. The run was stopped there.
+
+``place34b`` kept the area above the bank rows and a 150 um strip below them
+sparse with partial blockages (25%), with a target density of 0.65. Global
+placement left 484 cells of the kick unit inside the blockage above the
+banks, and detailed placement failed on them (DPL-0036).
+
+``place34c`` (``320c0ca``) holds the kick unit's input registers at the
+channel's west end through global placement, as the field registers are
+held in its middle, with the target density of 0.65.
+
+.. list-table:: Global-route trials of the repaired RTL, slow corner, flow's estimates
+   :header-rows: 1
+
+   * - figure
+     - place34
+     - place34c
+   * - placed, share of the core
+     - 57.7%
+     - 57.8%
+   * - kick unit above the banks, share of its area
+     - 31%
+     - 14%
+   * - setup after the placement repair
+     - +0.055 ns
+     - +0.108 ns
+   * - global route extra iterations, overflow
+     - 100, 1
+     - 12, 0
+   * - setup in the global-route repair
+     - -2.72 ns, stalled
+     - -0.385 ns on 35 endpoints (``u_hit_front.u_loader_up.finishing``)
 
 Open
 ----
