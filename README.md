@@ -130,7 +130,7 @@ the RTL before the repairs.
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.201 ns, 0.495 ns (`71c0cb6`, rel1, own check) | 2.201 ns, 0.495 ns, tree frozen (`71c0cb6`, rel1, own check) |
 | static IR drop, block's share | 3% per rail with the chip | 0.124% VSS (1.49 mV), 0.078% VDD (`71c0cb6`, rel1) | 0.124% VSS, 0.078% VDD, grid frozen (`71c0cb6`, rel1) |
 | cells added, resized or moved | at most 1,500 (revision B) | | 149 (65, 43, 41), frozen check pass (`71c0cb6`, rel1) |
-| CI time | about 20 minutes | 695 s on a fresh clone of `95ab931` (ci41) | same run |
+| CI time | about 20 minutes | 757 s on a fresh clone of `dcb8f48` (ci42) | same run |
 
 ## Running
 
