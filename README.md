@@ -89,6 +89,13 @@ input registers in the channel between the bank rows, with a target density
 of 0.65 (`320c0ca`); with that, run place34c's global route converged with
 overflow 0 and its repair reached -0.385 ns, near route22's -0.45 ns.
 
+The fourth layout, run route23 (`runs/route23.rst`), is `make signoff` on
+`320c0ca` from place34c's stages. Detailed route ended with 0 violations,
+and the repair on the routed level took sign-off's extraction from -1.438 ns
+of setup and -0.069 ns of hold to +0.106 ns and +0.020 ns on its estimate,
+with two antenna rounds that left no net over the rule. The touch-up,
+revision B and sign-off have not run on it yet.
+
 Release 1.0 (tag `v1.0`, run rel1 on `71c0cb6`, `runs/rel1.rst`) is the last
 signed-off build, of the RTL before these repairs. Both revisions passed
 sign-off there, with `signoff run --release` too, and every own check. The
