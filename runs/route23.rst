@@ -27,7 +27,8 @@ Synthesis to detailed route
      - 0 violations after 38 min 48 s; 53 nets over the antenna rule, left
        to the repair
    * - final report
-     - setup -0.73 ns, TNS -1.94 ns
+     - setup -0.73 ns, TNS -1.94 ns (``u_config.op_addr[5]`` to
+       ``u_config.resp_rdata[18]``, the register read)
 
 Repair on the routed level
 --------------------------
