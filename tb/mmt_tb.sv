@@ -173,13 +173,14 @@ module mmt_tb;
   always @(posedge clk_core)
     cycle <= cycle + 1;
 
-  // failures
+  // failures, with +max_failures=N for a diagnosis run that goes on past MAX_FAILURES
   int failures = 0;
+  int failure_limit = MAX_FAILURES;
 
   function automatic void fail(input string reason);
     failures++;
     $display("BENCH FAIL at cycle %0d: %s", cycle, reason);
-    if (failures >= MAX_FAILURES) begin
+    if (failures >= failure_limit) begin
       $display("BENCH FAIL: stopped after %0d errors", failures);
       $finish;
     end
@@ -200,7 +201,7 @@ module mmt_tb;
   logic [39:0] up_list [STREAM_DEPTH];
   logic [39:0] dn_list [STREAM_DEPTH];
   logic [39:0] tower_list [STREAM_DEPTH];
-  logic [47:0] expect_list [LIST_DEPTH];
+  logic [51:0] expect_list [LIST_DEPTH];
   logic [47:0] cfg_list [LIST_DEPTH];
   logic [47:0] post_cfg_list [LIST_DEPTH];
   logic [47:0] commit_list [LIST_DEPTH];
@@ -279,7 +280,7 @@ module mmt_tb;
 
     for (int i = 0; i < expect_count; i += expect_list[i][41] ? 2 : 1) begin
       expect_decisions++;
-      if (expect_list[i][47:43] == '0 && action_decisions == expect_decisions - 1)
+      if (expect_list[i][50:43] == '0 && action_decisions == expect_decisions - 1)
         action_decisions++;
     end
     if (expect_decisions == 0)
@@ -340,6 +341,8 @@ module mmt_tb;
   // 0x23 is 0x20 with the word to be accepted exactly at T + offset.
   bit [1:0] skip_first_last = 2'b11;
   longint hit_last_cycle [2][256];
+  longint hit_first_cycle [2][256];
+  longint event_first_cycle [2] = '{default: 0};
   logic [31:0] timed_hold_actions [$];
   logic [31:0] tower_mark_actions [$];
   logic [31:0] timed_commit_actions [$];
@@ -359,8 +362,10 @@ module mmt_tb;
   function automatic void stream_timing_reset();
     skip_first_last = 2'b11;
     for (int s = 0; s < 2; s++)
-      for (int n = 0; n < 256; n++)
+      for (int n = 0; n < 256; n++) begin
         hit_last_cycle[s][n] = -1;
+        hit_first_cycle[s][n] = -1;
+      end
   endfunction
 
   initial
@@ -423,6 +428,10 @@ module mmt_tb;
   function automatic void note_accept(input int s, input logic [31:0] word);
     bit full_half;
     full_half = (s < 2) ? count_hit(s, word) : 1'b0;
+    if (s < 2 && event_words[s] == 0)
+      event_first_cycle[s] = cycle;
+    if (s < 2 && word[31])
+      hit_first_cycle[s][word[7:0]] = event_first_cycle[s];
     accepted_words[s]++;
     event_words[s] = word[31] ? 0 : event_words[s] + 1;
     last_accepted[s] = word;
@@ -552,46 +561,52 @@ module mmt_tb;
   logic [7:0] last_decision_event = 8'h00;
   localparam int STEADY_SKIP = 4;
 
-  // bits 47:43 of an expect.hex entry name the case that the decision belongs to
-  function automatic string case_name_of(input logic [4:0] label);
+  // bits 50:43 of an expect.hex entry name the case that the decision belongs to
+  function automatic string case_name_of(input logic [7:0] label);
     string stream;
     stream = "upstream";
-    if (label >= 5'd13)
+    if (label >= 8'd13)
       stream = "downstream";
     case (label)
-      5'd17: return "commit pending at a take with a full event begun behind it";
-      5'd18: return "commit pending at a take with a two-hit event begun behind it";
-      5'd19: return "commit pending at a take with a two-hit event loaded behind it";
-      5'd20: return "commit pending at a take with the next event begun after it";
-      5'd21: return "commit pending at a take with the next event's first upstream hit near it";
-      5'd22: return "commit pending at a take with the next event's first downstream hit near it";
-      5'd23: return "commit pending at a take, the next event's upstream half loaded as it arrives and left with an empty plane by a dead last word";
-      5'd24: return "full event 48 cycles after two small events waiting behind a full event";
-      5'd25: return "full event 48 cycles after three small events waiting behind a full event";
-      5'd26: return "decisions at their last issue cycle, each with one tower event ahead of its own";
-      5'd27: return "decision at its last issue cycle with two tower events ahead of its own";
-      5'd28: return "commit with unchanged settings while an event waits, then a full event 51 cycles later";
-      5'd29: return "decisions that wait for their own tower event in every tower slot, half of them after discarding four complete tower events";
-      5'd1, 5'd2, 5'd3, 5'd4:
+      8'd17: return "commit pending at a take with a full event begun behind it";
+      8'd18: return "commit pending at a take with a two-hit event begun behind it";
+      8'd19: return "commit pending at a take with a two-hit event loaded behind it";
+      8'd20: return "commit pending at a take with the next event begun after it";
+      8'd21: return "commit pending at a take with the next event's first upstream hit near it";
+      8'd22: return "commit pending at a take with the next event's first downstream hit near it";
+      8'd23: return "commit pending at a take, the next event's upstream half loaded as it arrives and left with an empty plane by a dead last word";
+      8'd24: return "full event 48 cycles after two small events waiting behind a full event";
+      8'd25: return "full event 48 cycles after three small events waiting behind a full event";
+      8'd26: return "decisions at their last issue cycle, each with one tower event ahead of its own";
+      8'd27: return "decision at its last issue cycle with two tower events ahead of its own";
+      8'd28: return "commit with unchanged settings while an event waits, then a full event 51 cycles later";
+      8'd29: return "decisions that wait for their own tower event in every tower slot, half of them after discarding four complete tower events";
+      8'd30: return "full event 48 cycles after six three-plane events that queued for the loaders behind a full event";
+      8'd31: return "full event 53 cycles after a fitted event, behind an event that the upstream stream lacks, loaded ahead of its discard";
+      8'd32: return "full event 48 cycles after seven one-hit events that queued for the loaders behind a full event";
+      8'd33, 8'd34, 8'd35:
+        return $sformatf("commit among full events every 56 cycles, the upstream stream %0d cycles ahead",
+                         label == 8'd33 ? 11 : label == 8'd34 ? 28 : 48);
+      8'd1, 8'd2, 8'd3, 8'd4:
         return $sformatf("full event %0d cycles after a small event that waited for the lanes", 47 + int'(label));
-      5'd5: return "hold reached inside the next event's tower event";
-      5'd6: return "next event's tower event ended while a hold is pending";
-      5'd7: return "tower events ahead of a decision's own at its last issue cycle";
-      5'd8: return "hold reached inside the next event's tower event, BIST mode while held";
-      5'd9, 5'd10, 5'd11, 5'd12, 5'd13, 5'd14, 5'd15, 5'd16:
+      8'd5: return "hold reached inside the next event's tower event";
+      8'd6: return "next event's tower event ended while a hold is pending";
+      8'd7: return "tower events ahead of a decision's own at its last issue cycle";
+      8'd8: return "hold reached inside the next event's tower event, BIST mode while held";
+      8'd9, 8'd10, 8'd11, 8'd12, 8'd13, 8'd14, 8'd15, 8'd16:
         return $sformatf("full event %0d cycles after an event that the %s stream lost, loaded ahead of its discard",
                          48 + (int'(label) - 9) % 4, stream);
       default: return $sformatf("case %0d", label);
     endcase
   endfunction
 
-  function automatic string label_text(input logic [4:0] label);
+  function automatic string label_text(input logic [7:0] label);
     if (label == '0)
       return "";
     return {" [", case_name_of(label), "]"};
   endfunction
 
-  function automatic bit decision_matches(input logic [39:0] word, input logic [47:0] entry);
+  function automatic bit decision_matches(input logic [39:0] word, input logic [51:0] entry);
     logic [39:0] expected;
     logic [39:0] overflow_form;
     logic [39:0] compare_mask;
@@ -632,10 +647,11 @@ module mmt_tb;
     return longint'(item[47:0]);
   endfunction
 
-  // arrival of the previous decision's event: T, or a discarded event's own
-  // last word, or -1 when it is not known
+  // latest arrival of the events decided since reset: T, or a discarded event's
+  // own last word, or -1 before the first one
   localparam int FULL_EVENT_SPACING = 48;
-  longint previous_arrival = -1;
+  longint latest_arrival = -1;
+  bit arrival_unknown = 1'b0;
   int full_spaced_events = 0;
 
   function automatic void check_latency(input logic [39:0] word, input string label);
@@ -650,8 +666,7 @@ module mmt_tb;
     up_index = find_last_word(0, word[39:32]);
     dn_index = find_last_word(1, word[39:32]);
     full_event = 1'b0;
-    previous = previous_arrival;
-    previous_arrival = -1;
+    previous = arrival_unknown ? -1 : latest_arrival;
     if (word[24]) begin
       // a discard needs the other stream's next last word, so its T is the
       // later of that word and its own
@@ -665,14 +680,17 @@ module mmt_tb;
         if (up_last_words.size() != 0)
           other = longint'(up_last_words[0][47:0]);
       end
-      if (up_index >= 0 || dn_index >= 0)
-        previous_arrival = handshake;
+      if (up_index < 0 && dn_index < 0)
+        arrival_unknown = 1'b1;
+      else if (handshake > latest_arrival)
+        latest_arrival = handshake;
       if (other < 0) begin
         unmatched_latency++;
         return;
       end
     end else begin
       if (up_index < 0 || dn_index < 0) begin
+        arrival_unknown = 1'b1;
         unmatched_latency++;
         return;
       end
@@ -681,9 +699,14 @@ module mmt_tb;
       other = drop_last_words(1, dn_index);
       if (other > handshake)
         handshake = other;
-      previous_arrival = handshake;
 
-      // a full event at least 48 cycles after the previous event must be fitted
+      // Clear arrival_unknown at a paired event. Its T is later than the last word of every event
+      // decided before it, because each stream is paired in order.
+      if (handshake > latest_arrival)
+        latest_arrival = handshake;
+      arrival_unknown = 1'b0;
+
+      // a full event at least 48 cycles after every earlier event must be fitted
       if (full_event && previous >= 0 && handshake - previous >= FULL_EVENT_SPACING) begin
         full_spaced_events++;
         if (word[25])
@@ -704,8 +727,8 @@ module mmt_tb;
   endfunction
 
   function automatic void check_decision(input logic [39:0] word);
-    logic [47:0] entry;
-    logic [47:0] other;
+    logic [51:0] entry;
+    logic [51:0] other;
     int position;
     progress_cycle = cycle;
     decisions_seen++;
@@ -745,8 +768,9 @@ module mmt_tb;
       fits_since_reset += longint'(fits_list[position][31:16]) + longint'(fits_list[position][15:0]);
     if (!decision_matches(word, entry))
       fail($sformatf("decision %0d (expect.hex entry %0d): got %h, expected %h with flags %h%s",
-                     decisions_seen, position, word, entry[39:0], entry[47:40], label_text(entry[47:43])));
-    check_latency(word, label_text(entry[47:43]));
+                     decisions_seen, position, word, entry[39:0], entry[50:40], label_text(entry[50:43])));
+    watch_decision(word, label_text(entry[50:43]));
+    check_latency(word, label_text(entry[50:43]));
   endfunction
 
   always @(negedge clk_core)
@@ -794,6 +818,133 @@ module mmt_tb;
       fail($sformatf("AXI ready high while the core is in reset, %0d edges after rst_core_n fell",
                      core_reset_age));
   end
+
+  // commit watch, in the commit run
+  // A commit is watched from its write address until a STATUS read shows COMMIT_BUSY clear. Until
+  // then a fitted decision may carry either epoch, but not the old one after the new one, nor for
+  // an event whose first hit words on both streams came after the response. Every other decision
+  // carries the epoch that STATUS last read. Every unit has applied its group once the first
+  // new-epoch event leaves, so a STATUS read BUSY_BOUND cycles later must show COMMIT_BUSY clear.
+  // The bound covers the busy flag's register and the read sampling STATUS after its handshake.
+  localparam int BUSY_BOUND = 4;
+  longint write_address_cycle = -1;
+  longint read_address_cycle = -1;
+  bit commit_write_watched = 1'b0;
+  bit epoch_known = 1'b0;
+  bit epoch_now = 1'b0;
+  bit watch_open = 1'b0;
+  bit watch_answered = 1'b0;
+  bit watch_old = 1'b0;
+  bit watch_busy_failed = 1'b0;
+  int watch_commits = 0;
+  longint watch_address = -1;
+  longint watch_response = -1;
+  longint watch_first_new = -1;
+  logic [7:0] watch_first_new_event = 8'h00;
+  int watch_late_old = 0;
+  int watch_back_to_old = 0;
+
+  function automatic void commit_address_taken(input longint address_cycle);
+    if (test_name != "commit" || !epoch_known || watch_open)
+      return;
+    commit_write_watched = 1'b1;
+    watch_open = 1'b1;
+    watch_answered = 1'b0;
+    watch_old = epoch_now;
+    watch_busy_failed = 1'b0;
+    watch_commits++;
+    watch_address = address_cycle;
+    watch_response = -1;
+    watch_first_new = -1;
+    watch_late_old = 0;
+    watch_back_to_old = 0;
+  endfunction
+
+  function automatic void commit_answered(input logic [1:0] response, input longint response_cycle);
+    if (response != OKAY) begin
+      watch_open = 1'b0;
+      return;
+    end
+    watch_answered = 1'b1;
+    watch_response = response_cycle;
+  endfunction
+
+  function automatic void close_watch(input longint read_cycle);
+    watch_open = 1'b0;
+    if (watch_first_new < 0)
+      $display("note: commit %0d, address %0d, response %0d: not busy at %0d, no new epoch decided before",
+               watch_commits, watch_address, watch_response, read_cycle);
+    else
+      $display("note: commit %0d, address %0d, response %0d: first new epoch at cycle %0d (event %0d), not busy at %0d",
+               watch_commits, watch_address, watch_response, watch_first_new, watch_first_new_event, read_cycle);
+    if (watch_late_old > 1 || watch_back_to_old > 1)
+      $display("note: commit %0d: %0d old-epoch decisions of events after its response, %0d old after a new one",
+               watch_commits, watch_late_old, watch_back_to_old);
+  endfunction
+
+  function automatic void watch_status(input logic [31:0] status, input longint read_cycle);
+    if (test_name != "commit")
+      return;
+    if (!status[COMMIT_BUSY]) begin
+      if (watch_open) begin
+        if (status[2] == watch_old)
+          fail($sformatf("commit %0d: STATUS.EPOCH reads %0d once COMMIT_BUSY is clear, expected %0d", watch_commits,
+                         status[2], !watch_old));
+        close_watch(read_cycle);
+      end
+      epoch_now = status[2];
+      epoch_known = 1'b1;
+      return;
+    end
+    if (watch_open && watch_first_new >= 0 && read_cycle >= watch_first_new + BUSY_BOUND && !watch_busy_failed) begin
+      watch_busy_failed = 1'b1;
+      fail($sformatf("commit %0d: COMMIT_BUSY set at a read at cycle %0d, %0d after event %0d had the new epoch (bound %0d)%s",
+                     watch_commits, read_cycle, read_cycle - watch_first_new, watch_first_new_event, BUSY_BOUND,
+                     event_label(watch_first_new_event)));
+    end
+  endfunction
+
+  function automatic void watch_decision(input logic [39:0] word, input string label);
+    logic [7:0] number;
+    bit fitted;
+    bit epoch;
+    longint up_first;
+    longint dn_first;
+    if (test_name != "commit" || !epoch_known)
+      return;
+    number = word[39:32];
+    fitted = !word[25] && !word[24];
+    epoch = word[21];
+    if (!watch_open) begin
+      if (epoch != epoch_now)
+        fail($sformatf("event %0d decided with epoch %0d while no commit is in progress (epoch %0d)%s", number, epoch,
+                       epoch_now, label));
+      return;
+    end
+    if (epoch != watch_old) begin
+      if (fitted && watch_first_new < 0) begin
+        watch_first_new = longint'(cycle);
+        watch_first_new_event = number;
+      end
+      return;
+    end
+    if (!fitted)
+      return;
+    if (watch_first_new >= 0) begin
+      watch_back_to_old++;
+      if (watch_back_to_old == 1)
+        fail($sformatf("commit %0d: event %0d decided with the old epoch %0d after event %0d had the new one%s",
+                       watch_commits, number, epoch, watch_first_new_event, label));
+    end
+    up_first = hit_first_cycle[0][number];
+    dn_first = hit_first_cycle[1][number];
+    if (watch_answered && up_first > watch_response && dn_first > watch_response) begin
+      watch_late_old++;
+      if (watch_late_old == 1)
+        fail($sformatf("commit %0d: event %0d, first hit words at %0d and %0d after the response at %0d, has the old epoch %0d%s",
+                       watch_commits, number, up_first, dn_first, watch_response, epoch, label));
+    end
+  endfunction
 
   // axi4-lite master
   bit write_waiting = 1'b0;
@@ -850,6 +1001,8 @@ module mmt_tb;
     while (!(address_done && data_done)) begin
       take_address = axi_awvalid && axi_awready;
       take_data = axi_wvalid && axi_wready;
+      if (take_address)
+        write_address_cycle = longint'(cycle + 1);
       axi_tick();
       if (take_address) begin
         address_done = 1'b1;
@@ -868,6 +1021,9 @@ module mmt_tb;
     end
     write_waiting = 1'b1;
     accepted = 1'b1;
+    commit_write_watched = 1'b0;
+    if (address == CONTROL && data[0] && strobe[0])
+      commit_address_taken(write_address_cycle);
   endtask
 
   task automatic axi_write_finish(input logic [12:0] address, output logic [1:0] response);
@@ -887,6 +1043,9 @@ module mmt_tb;
     response = axi_bresp;
     // taken at the next clk_axi edge, which is cycle + 1 in the numbering of stream handshakes
     last_response_cycle = cycle + 1;
+    if (commit_write_watched)
+      commit_answered(response, longint'(last_response_cycle));
+    commit_write_watched = 1'b0;
     axi_tick();
     axi_bready = 1'b0;
     write_waiting = 1'b0;
@@ -908,6 +1067,7 @@ module mmt_tb;
         return;
       end
     end
+    read_address_cycle = longint'(cycle + 1);
     axi_tick();
     axi_arvalid = 1'b0;
     read_waiting = 1'b1;
@@ -977,6 +1137,8 @@ module mmt_tb;
                              output logic [31:0] data);
     logic [1:0] response;
     axi_read(address, data, response);
+    if (address == STATUS && response == OKAY)
+      watch_status(data, read_address_cycle);
     if (response != expected)
       fail($sformatf("%s: read of %h gave %s, expected %s", what, address,
                      response_name(response), response_name(expected)));
@@ -1244,7 +1406,8 @@ module mmt_tb;
   task automatic core_reset_bookkeeping();
     up_last_words.delete();
     dn_last_words.delete();
-    previous_arrival = -1;
+    latest_arrival = -1;
+    arrival_unknown = 1'b0;
     stream_timing_reset();
     decisions_since_reset = 0;
     triggers_since_reset = 0;
@@ -1521,8 +1684,9 @@ module mmt_tb;
   endtask
 
   // scenario action 0x1B: the COMMIT of the group that action 0x19 wrote is answered at the cycle
-  // that the last action 0x17 aimed at, which must be T - bits 15:8 of the event in bits 23:16. That
-  // event is still being loaded then, so the commit must be pending, and it must apply later.
+  // that the last action 0x17 aimed at, which must be T - bits 15:8 of the event in bits 23:16. An
+  // event begun ahead of the commit is still in the block then, so the commit must be pending, and
+  // it must apply later.
   int phased_commits = 0;
 
   task automatic phased_commit(input logic [31:0] action);
@@ -2361,8 +2525,8 @@ module mmt_tb;
 
   function automatic string event_label(input logic [7:0] number);
     for (int i = expect_index; i < expect_count; i++)
-      if (expect_list[i][39:32] == number && expect_list[i][47:43] != '0)
-        return label_text(expect_list[i][47:43]);
+      if (expect_list[i][39:32] == number && expect_list[i][50:43] != '0)
+        return label_text(expect_list[i][50:43]);
     return "";
   endfunction
 
@@ -2805,6 +2969,8 @@ module mmt_tb;
       case_name = "workload";
     if (!$value$plusargs("test=%s", test_name))
       test_name = case_name;
+    if (!$value$plusargs("max_failures=%d", failure_limit))
+      failure_limit = MAX_FAILURES;
     case_dir = {"tests/cases/", case_name, "/"};
     case (test_name)
       "workload", "random", "burst", "worst_latency", "upstream_tracks", "empty_plane", "commit", "core_reset",

@@ -583,7 +583,7 @@ def write_case(name, setup, traffic, expected, post_cfg=None, commits=None):
     write_streams(folder / "up.hex", traffic.up)
     write_streams(folder / "dn.hex", traffic.dn)
     write_streams(folder / "tower.hex", traffic.tower)
-    write_list(folder / "expect.hex", 12, [e.flags << 40 | e.decision.word() for e in expected],
+    write_list(folder / "expect.hex", 13, [e.flags << 40 | e.decision.word() for e in expected],
                [describe(e.decision) for e in expected])
     write_list(folder / "fits.hex", 8, [e.decision.n_up << 16 | e.decision.n_dn for e in expected])
 
@@ -1196,7 +1196,7 @@ def tower_deadline_edges(generator, traffic, number):
     return number, seconds
 
 
-# case labels, in bits 7:3 of an expect.hex entry's flags, so that the bench names the case of a
+# case labels, in bits 10:3 of an expect.hex entry's flags, so that the bench names the case of a
 # failing decision
 LABEL_SHIFT = 3
 SMALL_BETWEEN_FULL = 1
@@ -1209,6 +1209,11 @@ SMALL_EVENTS_WAITING = 24
 AT_ISSUE_LIMIT_BEHIND = 26
 COMMIT_WITH_WAITING_EVENT = 28
 TOWER_SLOT_WALK = 29
+BACKLOG_BEHIND_FULL = 30
+FULL_AFTER_DISCARD_IN_LOAD = 31
+ONE_HIT_BACKLOG = 32
+STEADY_COMMIT = 33
+STEADY_LEADS = (11, 28, 48)
 
 
 def label_decisions(traffic, registers_list, numbers, first, label, flags):
@@ -1333,6 +1338,48 @@ def full_after_lost(generator, traffic, number, flags, registers_list):
     return number
 
 
+def full_after_discard_in_load(generator, traffic, number, flags, registers_list):
+    """A, a full event, is offered from cycle c - 26 on both hit streams. B, one hit on three planes of
+    each side, and F, a full upstream side with one empty downstream plane, follow on each stream
+    right behind the previous event's words, so that the downstream loader, which loads F twice for
+    its empty plane, is still behind when X comes. X, one hit on three planes, which the upstream
+    stream lacks, and the downstream half of G, a full event, follow F's on the downstream stream.
+    The upstream stream sends G's half from 46 cycles after F's T, its last word 53 cycles after it,
+    so X's discard can be known only then. G's T is about 50 cycles after X's last word, and G must
+    be fitted, while B and F come too close behind A for that. X sends no tower event. Returns the
+    next number."""
+    first = len(run_segments(traffic, registers_list))
+    numbers = [(number + k) & 0xFF for k in range(5)]
+    assert unused_numbers(traffic, numbers)
+    empty = generator.rng.randrange(4)
+    full = mip_track(generator, numbers[0])
+    small = three_plane_track(generator, numbers[1], empty, (empty + 2) % 4)
+    while True:
+        fitted = mip_track(generator, numbers[2])
+        fitted.dn = [hit for hit in fitted.dn if hit[0] != empty]
+        if single_decision(generator.physics, numbers[2], fitted.up, fitted.dn, fitted.towers).candidate:
+            break
+    lost = three_plane_track(generator, numbers[3], None, (empty + 1) % 4)
+    following = mip_track(generator, numbers[4])
+    t = quiet(traffic, 200)
+    for event in (full, small, fitted, following):
+        traffic.put(2, event.towers, traffic.tower.time + 1)
+    c = t + 250
+    for side, source in enumerate((traffic.up, traffic.dn)):
+        start = c - 26
+        for event in (full, small, fitted):
+            traffic.put(side, hit_words((event.up, event.dn)[side], event.number), start)
+            start = source.time + 1
+    traffic.put(1, hit_words(lost.dn, numbers[3]), traffic.dn.time + 1)
+    traffic.put(1, hit_words(following.dn, numbers[4]), traffic.dn.time + 1)
+    hold_word(traffic.up, numbers[2], 46)
+    traffic.up.time = max(traffic.up.time, c + 100)
+    traffic.put(0, hit_words(following.up, numbers[4]), traffic.up.time + 1)
+    allow_overflow(traffic, registers_list, set(numbers[1:3]), first, flags)
+    label_decisions(traffic, registers_list, set(numbers), first, FULL_AFTER_DISCARD_IN_LOAD, flags)
+    return (number + 5) & 0xFF
+
+
 def one_hit_track(generator, number):
     """One hit on every plane of both streams, and a candidate with mip set."""
     while True:
@@ -1370,6 +1417,77 @@ def small_events_waiting(generator, traffic, number, flags, registers_list, thre
         send_at(traffic, 1, hit_words(event.dn, event.number), dn_cycles)
     label_decisions(traffic, registers_list, set(numbers), first, SMALL_EVENTS_WAITING + three, flags)
     return (number + count) & 0xFF
+
+
+def unused_numbers(traffic, numbers):
+    """True when no hit last word of the present segment carries one of numbers, so that the cycles
+    that the bench keeps by event number belong to these events."""
+    used = {word & 0xFF for words in traffic.segments[-1][:2] for word in words if word >> 31}
+    return not used & set(numbers)
+
+
+def queued_behind_full(generator, traffic, number, flags, registers_list, small, label, starts):
+    """Event 1, a full event, the small events and a last full event, sent on each hit stream from
+    the cycles in starts, one pair for each stream: event 1's first word and the small events' first
+    word, relative to cycle c, or None for right behind the previous event's words. The small events'
+    downstream halves come closer together than the downstream loader takes for them, so a load
+    backlog builds. The last event is offered on both streams 25 cycles after the T of the last
+    small event, so that its own T comes 48 cycles after that one. Only the full events send tower
+    events, complete well ahead of the hits, because the tower buffer holds five. The full events
+    must be fitted, and the small ones may be overflowed. Returns the next number."""
+    first = len(run_segments(traffic, registers_list))
+    numbers = [(number + k) & 0xFF for k in range(len(small) + 2)]
+    assert unused_numbers(traffic, numbers)
+    events = [mip_track(generator, numbers[0])] + [make(generator, n) for make, n in zip(small, numbers[1:-1])]
+    events.append(mip_track(generator, numbers[-1]))
+    t = quiet(traffic, 200)
+    for event in (events[0], events[-1]):
+        traffic.put(2, event.towers, traffic.tower.time + 1)
+    c = t + 200
+    for side, source in enumerate((traffic.up, traffic.dn)):
+        first_at, small_at = starts[side]
+        traffic.put(side, hit_words((events[0].up, events[0].dn)[side], numbers[0]), c + first_at)
+        start = source.time + 1 if small_at is None else max(source.time + 1, c + small_at)
+        for event in events[1:-1]:
+            traffic.put(side, hit_words((event.up, event.dn)[side], event.number), start)
+            start = source.time + 1
+        hold_word(source, numbers[-2], 25)
+        source.time = max(source.time, c + 200)
+        traffic.put(side, hit_words((events[-1].up, events[-1].dn)[side], numbers[-1]), source.time + 1)
+    allow_overflow(traffic, registers_list, set(numbers[1:-1]), first, flags)
+    label_decisions(traffic, registers_list, set(numbers), first, label, flags)
+    return (number + len(numbers)) & 0xFF
+
+
+def three_plane_track(generator, number, up_empty, dn_empty):
+    """One hit on three planes of each side, with up_empty and dn_empty left without a hit."""
+    event = one_hit_track(generator, number)
+    event.up = [hit for hit in event.up if hit[0] != up_empty]
+    event.dn = [hit for hit in event.dn if hit[0] != dn_empty]
+    return event
+
+
+def backlog_behind_full(generator, traffic, number, flags, registers_list):
+    """Events 2 to 7 have one hit on three planes of each side, a different plane empty each time, and
+    follow event 1 right behind on each stream. Event 1's downstream words are offered from c - 26 and
+    its upstream ones from c - 23. The streams then take event 1's upstream last word at c - 11 and its
+    downstream one at c, and the small events' last words six cycles apart, upstream from c - 5 to
+    c + 25 and downstream from c + 6 to c + 30, and the last at c + 33. Event 8 comes 48 cycles after
+    event 7. Returns the next number."""
+    small = [lambda g, n, k=k: three_plane_track(g, n, k % 4, (k + 2) % 4) for k in range(6)]
+    return queued_behind_full(generator, traffic, number, flags, registers_list, small, BACKLOG_BEHIND_FULL,
+                              ((-23, None), (-26, None)))
+
+
+def one_hit_backlog(generator, traffic, number, flags, registers_list):
+    """Event 1's words are offered from c - 26 on both streams. Seven events with one hit on every
+    plane follow, offered upstream from c - 9 and downstream from c + 12. The streams take their
+    downstream last words from about c + 27 on, four cycles apart after the first two, and their
+    upstream ones 24 to 28 cycles ahead of those. The full event comes 48 cycles after the last small
+    one. Returns the next number."""
+    small = [one_hit_track] * 7
+    return queued_behind_full(generator, traffic, number, flags, registers_list, small, ONE_HIT_BACKLOG,
+                              ((-26, -9), (-26, 12)))
 
 
 def behind_at_issue_limit(generator, traffic, number, flags, registers_list, two_behind):
@@ -1510,6 +1628,8 @@ def case_burst():
     # ahead of the events without tower events, which the model would pair with these tower events
     edge_number = full_after_lost(Generator(generator.physics, random.Random(3033)), traffic, edge_number, flags,
                                   [registers_for(setup)])
+    edge_number = full_after_discard_in_load(Generator(generator.physics, random.Random(3034)), traffic,
+                                             edge_number, flags, [registers_for(setup)])
 
     first = len(run_segments(traffic, [registers_for(setup)]))
     close_generator = Generator(generator.physics, random.Random(3031))
@@ -1586,8 +1706,12 @@ def case_worst_latency():
         number = behind_at_issue_limit(case_generator, traffic, number, flags, [registers_for(setup)], two_behind)
         tower_error_mark(traffic, setup, AT_ISSUE_LIMIT_BEHIND + two_behind, count)
     count = tower_error_mark(traffic, setup, TOWER_SLOT_WALK)
-    tower_slot_walk(Generator(physics, random.Random(4043)), traffic, number, flags, [registers_for(setup)])
+    number = tower_slot_walk(Generator(physics, random.Random(4043)), traffic, number, flags,
+                             [registers_for(setup)])
     tower_error_mark(traffic, setup, TOWER_SLOT_WALK, count)
+    backlog_generator = Generator(physics, random.Random(4044))
+    number = backlog_behind_full(backlog_generator, traffic, number, flags, [registers_for(setup)])
+    one_hit_backlog(backlog_generator, traffic, number, flags, [registers_for(setup)])
     return finish("worst_latency", setup, traffic, [registers_for(setup)], flags=flags)
 
 
@@ -1769,7 +1893,7 @@ TIMING_MARGIN = 3
 PARK_BANKS = 3
 
 
-def load_schedule(cycles, commit_at):
+def load_schedule(cycles):
     """Estimated begin, loaded and take cycles of events that reach an idle block and are taken in
     order, from each event's upstream and downstream word cycles and its issue cycles. Every event
     can be fitted, so each parked half takes a park bank. A loader begins a half, taking its first
@@ -1778,11 +1902,7 @@ def load_schedule(cycles, commit_at):
     load bank frees when it is read back. A loaded half is parked once one of the loader's
     PARK_BANKS park banks is free, unless it is taken first, and the load bank is then free. A park
     bank frees in the cycle after its event is taken. An event is taken once both halves are loaded
-    and the lanes have issued the one before. The commit answered at commit_at applies at the first
-    take after it ahead of which neither loader has begun the next event, and loading and parking
-    go on while it waits. A half begun in the cycle of that take is begun again with the new
-    coefficients. Returns the schedule and the index of the first event loaded with the new
-    coefficients."""
+    and the lanes have issued the one before."""
     load_free = [None, None]
     banks = [[], []]
     lanes_free = None
@@ -1809,13 +1929,27 @@ def load_schedule(cycles, commit_at):
                 load_free[side] = take + 1
                 banks[side] = busy
         schedule.append({"begin": begin, "loaded": loaded, "take": take})
-    first_new = len(cycles)
-    for index in range(1, len(cycles)):
-        take = schedule[index - 1]["take"]
-        if commit_at < take and min(schedule[index]["begin"]) >= take:
-            first_new = index
-            break
-    return schedule, first_new
+    return schedule
+
+
+# a CONTROL write's address is taken this many cycles ahead of its response
+COMMIT_ADDRESS_LEAD = 10
+
+
+def commit_epochs(cycles, commit_at, schedule=None):
+    """The epoch that the commit rule gives each event for a commit answered at commit_at: "old" for an
+    event that a loader has begun, by the schedule, before the commit's address is taken, "new" for
+    one whose first words on both streams come after the response, and None where either may hold."""
+    address = commit_at - COMMIT_ADDRESS_LEAD
+    epochs = []
+    for index, sides in enumerate(cycles):
+        if schedule is not None and min(schedule[index]["begin"]) + TIMING_MARGIN < address:
+            epochs.append("old")
+        elif min(words[0] for words in sides) > commit_at:
+            epochs.append("new")
+        else:
+            epochs.append(None)
+    return epochs
 
 
 def shown_by(old, new, generator, make, first_side=None):
@@ -1900,20 +2034,21 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
     ahead and its COMMIT answered at c + 30, so that it is pending at B's take. C follows: a full
     or a two-hit event that the loaders begin while B is parked, a two-hit event that is loaded and
     parked behind B, or a two-hit event that begins after B's take. For the first three, D, one hit
-    on every plane, is begun while C waits for its take, so that the commit misses C's take as
-    well, and E, one hit on every plane, begins a few cycles after D's take, at which the commit
-    applies. For FIRST_HIT_NEAR_TAKE, near gives a stream and an offset: C has one hit on every
+    on every plane, is begun while C waits for its take, and E, one hit on every plane, begins a few
+    cycles after D's take, so that a loader has begun a later event at every take from B's to D's.
+    For FIRST_HIT_NEAR_TAKE, near gives a stream and an offset: C has one hit on every
     plane, its first word on that stream is at c plus the offset, so that the loader may begin C
     just before, in or after the cycle of B's take, and its words on the other stream come after
     the take. D, one hit on every plane, begins after C's take. DEAD_LAST_AFTER_TAKE is
     LOADED_TWO_HIT with D begun after C's take, its downstream words first. D's upstream words
     follow once its downstream half is loaded, so that the loader takes them as they arrive, and
     the last one is on a dead strip, which leaves its plane empty and has the loader recompute D's
-    upstream terms after that word. The first event loaded with the new coefficients follows from
-    the schedule. B and the later events are chosen so that the old coefficients, the new ones and
-    a mix of the two sides give different candidates, and a C near the take also tells its first
-    hit on that stream premultiplied with the old coefficients. Returns the next number and the
-    index of the first new decision."""
+    upstream terms after that word. A, B and a C that is loaded ahead of B's take are begun before
+    the commit's address is taken, so they keep the old coefficients. Every later event has all its
+    words after the commit's response and is loaded with the new ones. B and the later events are
+    chosen so that the old coefficients, the new ones and a mix of the two sides give different
+    candidates, and a C near the take also tells its first hit on that stream premultiplied with the
+    old coefficients. Returns the next number and the index of the first new decision."""
     first = len(run_segments(traffic, registers_list))
     missed_twice = shape in (LOADING_FULL, LOADING_TWO_HIT, LOADED_TWO_HIT)
     count = 3 if shape == AFTER_TAKE else 5 if missed_twice else 4
@@ -1969,7 +2104,7 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
             cycles.append((span(c + 40, c + 43), span(c + 44, c + 47)))
         else:
             issues = [decision_with(old, event).cycles() for event in events[:3]]
-            c_take = load_schedule(list(zip(cycles, issues)), commit_at)[0][2]["take"]
+            c_take = load_schedule(list(zip(cycles, issues)))[2]["take"]
             up_start = c_take + DEAD_LAST_LEAD
             cycles.append((span(up_start, up_start + 3), span(c_take + 2, c_take + 5)))
     elif shape == AFTER_TAKE:
@@ -1982,7 +2117,7 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
                           else (far_words[index], near_words[index]))
     if missed_twice:
         issues = [decision_with(old, event).cycles() for event in events[:4]]
-        e_start = load_schedule(list(zip(cycles, issues)), commit_at)[0][3]["take"] + E_LEAD
+        e_start = load_schedule(list(zip(cycles, issues)))[3]["take"] + E_LEAD
         cycles.append((span(e_start, e_start + 3), span(e_start + 4, e_start + 7)))
 
     # the hit streams never offer a word in the same cycle, so that every word is accepted at its cycle
@@ -1990,7 +2125,10 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
     assert len(offered) == len(set(offered))
 
     issues = [decision_with(old, event).cycles() for event in events]
-    schedule, first_new = load_schedule(list(zip(cycles, issues)), commit_at)
+    schedule = load_schedule(list(zip(cycles, issues)))
+    epochs = commit_epochs(cycles, commit_at, schedule)
+    first_new = epochs.index("new")
+    assert epochs == ["old"] * first_new + ["new"] * (len(epochs) - first_new)
     a_timing, b_timing, c_timing = schedule[:3]
     assert a_timing["take"] + TIMING_MARGIN < commit_at < b_timing["take"] - TIMING_MARGIN
     c_first = [words[0] for words in cycles[2]]
@@ -2014,7 +2152,7 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
         assert abs(c_timing["begin"][near_side] - b_timing["take"]) <= 5
         assert c_timing["begin"][far_side] > b_timing["take"] + TIMING_MARGIN
         assert min(schedule[3]["begin"]) > c_timing["take"] + TIMING_MARGIN
-        assert first_new == (2 if c_timing["begin"][near_side] >= b_timing["take"] else 3)
+        assert first_new == 2
     else:
         # C's first word on one stream after that loader has loaded B, and begun ahead of B's take
         assert any(b_timing["loaded"][side] + TIMING_MARGIN < c_first[side]
@@ -2025,7 +2163,7 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
         d_timing, e_timing = schedule[3:]
         assert min(d_timing["begin"]) < c_timing["take"] - TIMING_MARGIN
         assert min(e_timing["begin"]) > d_timing["take"] + TIMING_MARGIN
-        assert first_new == 4
+        assert first_new == (3 if shape == LOADED_TWO_HIT else 2)
 
     # the bench holds the first words from C on for their cycles and checks that they are accepted then
     for index, words in enumerate(cycles):
@@ -2048,11 +2186,12 @@ def commit_ahead_of_load(generator, traffic, number, old, new, shape, flags, reg
 def commit_with_waiting_event(generator, traffic, number, flags, registers_list):
     """Event 1, a full event, ends at cycle c (c - 15 and c), and event 2, one hit on every plane, at
     c + 4, its upstream words right behind event 1's and its last one at c - 7. A commit that changes no
-    setting is answered at c - 10, so that it waits while the upstream loader begins event 2 ahead of
-    event 1's take. Event 3, a full event, ends at c + 55 (c + 44 and c + 55), 51 cycles after event 2,
-    and must be fitted with either epoch. Events 1 and 2 keep the old epoch, and event 4, after a quiet
-    gap, carries the new one. Returns the next number and the indices of event 3's and event 4's
-    decisions."""
+    setting is answered at c - 10, while the upstream loader begins event 2 ahead of event 1's take.
+    Event 3, a full event, ends at c + 55 (c + 44 and c + 55), 51 cycles after event 2, and must be
+    fitted. Event 1 keeps the old epoch. Event 2's first upstream word comes between the commit's
+    address and its response, so it may carry either epoch. Event 3 and event 4, after a quiet gap,
+    come after the response and carry the new one. Returns the next number and the indices of event
+    2's and event 3's decisions."""
     first = len(run_segments(traffic, registers_list))
     numbers = [(number + k) & 0xFF for k in range(4)]
     events = [mip_track(generator, numbers[0]), one_hit_track(generator, numbers[1]),
@@ -2072,12 +2211,69 @@ def commit_with_waiting_event(generator, traffic, number, flags, registers_list)
     offered = [cycle for sides in cycles for words in sides for cycle in words]
     assert len(offered) == len(set(offered))
     assert min(offered) > traffic.tower.time
+    issues = [decision_with(registers_list[0], event).cycles() for event in events]
+    assert commit_epochs(cycles, commit_at, load_schedule(list(zip(cycles, issues)))) == ["old", None, "new"]
     for event, (up_cycles, dn_cycles) in zip(events, cycles):
         send_at(traffic, 0, hit_words(event.up, event.number), up_cycles)
         send_at(traffic, 1, hit_words(event.dn, event.number), dn_cycles)
     traffic.event(mip_track(generator, numbers[3], full=False), quiet(traffic, 100) + 60, tower_end=-10)
     label_decisions(traffic, registers_list, set(numbers), first, COMMIT_WITH_WAITING_EVENT, flags)
-    return (number + 4) & 0xFF, first + 2, first + 3
+    return (number + 4) & 0xFF, first + 1, first + 2
+
+
+# events of the steady commit case, 56 cycles apart from k = -10 on, the commit's response falling
+# 6 cycles after event 0's T
+STEADY_EVENTS = range(-10, 50)
+STEADY_SPACING = 56
+STEADY_RESPONSE = 6
+
+
+def steady_commit(generator, traffic, number, old, new, lead, flags, registers_list):
+    """Full events every 56 cycles, event k with its downstream last word at c + 56k and its upstream
+    one lead cycles earlier, for k from -10 to 49, each with its tower event complete 51 cycles ahead
+    of its T. With lead 48 the upstream stream begins every event before the downstream one has ended
+    the previous event. The next commit.hex group is written ahead, and its COMMIT has its address
+    taken at c - 4 and its response at c + 6. Every event is fitted and tells the old coefficients
+    from the new ones and from a mix of the two sides. Events decided before the address keep the old
+    epoch, and the bench holds every event whose first words both come after the response to the new
+    one. Returns the next number, the index of the first decision that may carry either epoch and
+    the index of the first decision after the case."""
+    first = len(run_segments(traffic, registers_list))
+    numbers = [(number + j) & 0xFF for j in range(len(STEADY_EVENTS))]
+    events = [shown_by(old, new, generator, lambda g, n=n: full_track(g, n)) for n in numbers]
+    traffic.up.marker(COMMIT_WRITES)
+    t = quiet(traffic, 200)
+    c = t + 200 + STEADY_SPACING * -STEADY_EVENTS[0]
+    commit_at = c + STEADY_RESPONSE
+    named = STEADY_EVENTS.index(1)
+    for source in traffic.streams():
+        source.marker(AXI_PHASE | (commit_at - t) << 8)
+    traffic.up.marker(PHASED_COMMIT | (c + STEADY_SPACING - commit_at) << 8 | numbers[named] << 16)
+    cycles = []
+    for k in STEADY_EVENTS:
+        end = c + STEADY_SPACING * k
+        if lead == 11:
+            cycles.append(full_apart(end))
+        else:
+            cycles.append((span(end - lead - 7, end - lead), span(end - 15, end)))
+    offered = [cycle for sides in cycles for words in sides for cycle in words]
+    assert len(offered) == len(set(offered))
+    assert min(offered) > t
+    for k, event, (up_cycles, dn_cycles) in zip(STEADY_EVENTS, events, cycles):
+        end = c + STEADY_SPACING * k
+        traffic.put(2, event.towers, end - 51 - len(event.towers) + 1)
+        send_at(traffic, 0, hit_words(event.up, event.number), up_cycles)
+        send_at(traffic, 1, hit_words(event.dn, event.number), dn_cycles)
+
+    # decided by T + 76, ahead of the address, up to event -2, and both halves after the response
+    # from event 1 on, or from event 2 on with the upstream stream 48 cycles ahead
+    epochs = commit_epochs(cycles, commit_at)
+    either = STEADY_EVENTS.index(-1)
+    held = STEADY_EVENTS.index(2 if lead == 48 else 1)
+    assert epochs[either:] == [None] * (held - either) + ["new"] * (len(epochs) - held)
+    label = STEADY_COMMIT + STEADY_LEADS.index(lead)
+    label_decisions(traffic, registers_list, set(numbers), first, label, flags)
+    return (number + len(numbers)) & 0xFF, first + either, first + len(numbers)
 
 
 def case_commit():
@@ -2094,7 +2290,8 @@ def case_commit():
     variants = [(shape, None) for shape in (LOADING_FULL, LOADING_TWO_HIT, LOADED_TWO_HIT, AFTER_TAKE)]
     variants += [(FIRST_HIT_NEAR_TAKE, (side, offset)) for side in range(2) for offset in NEAR_TAKE_OFFSETS]
     variants.append((DEAD_LAST_AFTER_TAKE, None))
-    setups = [first, second, third] + [(fourth, third)[k % 2] for k in range(len(variants))]
+    steady = len(STEADY_LEADS)
+    setups = [first, second, third] + [(fourth, third)[k % 2] for k in range(steady + len(variants))]
     # a commit that changes nothing, while an event waits for the lanes
     setups.append(setups[-1])
     generator = Generator(Physics(first), rng)
@@ -2123,16 +2320,26 @@ def case_commit():
         registers.append(apply(registers_for(first), writes))
     plain_traffic(generator, rng, traffic, count, 3, 100, spacing=(70, 80), kinds=noisy, each=each)
 
+    # decisions in either set hold either epoch, those from a switch on the new one
     flags = {}
     switches = []
+    either = set()
     number = 100
+    steady_generator = Generator(generator.physics, random.Random(7072))
+    for index, lead in enumerate(STEADY_LEADS):
+        phase = len(markers) + index
+        number, open_from, switch = steady_commit(steady_generator, traffic, number, registers[phase],
+                                                  registers[phase + 1], lead, flags, registers[:1])
+        either |= set(range(open_from, switch))
+        switches.append(switch)
     late_generator = Generator(generator.physics, random.Random(7071))
     for index, (shape, near) in enumerate(variants):
-        phase = len(markers) + index
+        phase = len(markers) + steady + index
         number, switch = commit_ahead_of_load(late_generator, traffic, number, registers[phase],
                                               registers[phase + 1], shape, flags, registers[:1], near)
         switches.append(switch)
     number, waiting, switch = commit_with_waiting_event(late_generator, traffic, number, flags, registers[:1])
+    either.add(waiting)
     switches.append(switch)
     traffic.event(ordinary_event(late_generator, number, rng), quiet(traffic, 100) + 60, tower_end=-10)
 
@@ -2149,7 +2356,7 @@ def case_commit():
             expected.append(Expected(runs[phase][k]))
     for k in range(count, len(runs[0])):
         phase = len(markers) + sum(1 for s in switches if k >= s)
-        if k == waiting:
+        if k in either:
             expected.append(Expected(runs[phase][k], flags.get(k, 0) | ALTERNATIVE))
             expected.append(Expected(runs[phase + 1][k], flags.get(k, 0)))
         else:
