@@ -160,8 +160,10 @@ Second review
        the committed event; a commit between the two loaders' boundaries
        mixes coefficient sets.
      - serious
-     - The commit is bound to one event at the bank swap, and holding writes
-       and commits return SLVERR until every unit has applied it.
+     - The commit is bound to the first event that neither loader has
+       begun, the loaders read the holding registers for later events until
+       the earlier ones have left, and holding writes and commits return
+       SLVERR until every unit has applied it.
      - ``commit``
    * - S3
      - With 45 towers ending at cycle 44, fits started after the last tower

@@ -29,12 +29,12 @@ processing of one event is:
    surviving hit into its hit buffer.
 2. Each stream's loader reads the hits back (cut-through) and premultiplies
    each coordinate by its plane's fit coefficients, so that the fit lanes only
-   add. The terms are written into the load bank of the hit table. A loaded
-   event that event control has not taken yet is parked, so that the loader
-   can go on with the next event. Each loader has three park banks for the
-   terms of parked events whose side can be fitted.
+   add. The terms of each event are written into a term bank of the hit table
+   of its own, so that the loader goes on with the next event while earlier
+   ones wait for the lanes. Each loader has five term banks.
 3. Event control pairs the upstream and downstream halves by event number,
-   decides whether the fits can finish in time, and swaps the banks.
+   decides whether the fits can finish in time, and copies the event's banks
+   into the fit bank.
 4. The fit lanes first fit every upstream combination (one hit from every
    plane that holds one) and keep the best. They then fit every downstream
    combination and match its position at the magnet against the upstream best.
@@ -280,17 +280,26 @@ loader cannot finish the event's terms in time, the event is not fitted. Its
 hits are then skipped without being loaded, and its decision is issued in
 order with ``overflow`` set. Realign discards and events that are not fitted
 are decided from their descriptors in the same way, about one every three
-cycles. A burst therefore never delays a later event. A full event that
-arrives at least 48 cycles after the previous one is always fitted.
+cycles. A burst therefore never delays a later event. A full event whose
+``T`` is at least 48 cycles after the ``T`` of every earlier event is always
+fitted. The ``T`` of a realign-discarded event is its own last word.
 
-The loaders never wait for the fit lanes while a park bank is free. A full
-event's downstream half takes 22 cycles to load from the hit buffer and must
-be loaded by ``T + 14``, so its load begins by ``T - 8``. The earlier events
-that still wait for the lanes then are between 40 and 47 cycles old, since no
-event is fitted that starts later than 47 cycles after its ``T``. Events
-with at most one empty plane on each side come at least three cycles apart,
-so no more than three of them wait, which is why each loader has three park
-banks. Parked events that cannot be fitted keep only their descriptor.
+A loader reads one hit a cycle from its hit buffer. The descriptor of an
+event that is loaded from the buffer is read in the cycle of the event's
+first read, and the next event's first read follows the last read of the one
+before, so a loader that has fallen behind its stream reads the hits back as
+fast as the stream can send them. An event's terms go to a term bank of its
+own, and an event whose side cannot be fitted leaves its bank to the next
+one. The loaders never wait for the fit lanes while a bank is free.
+
+A full event's downstream half takes 22 cycles to load from the hit buffer
+and must be loaded by ``T + 14``, so its load begins by ``T - 8``. The
+earlier events that can still be fitted at that cycle are between 40 and 51
+cycles old, since no event is fitted that starts later than 51 cycles after
+its ``T`` (an event with one fit on each side). Events with at most one empty
+plane on each side come at least three cycles apart, so no more than four of
+them wait, and the full event needs a fifth bank. Each loader therefore has
+five term banks.
 
 Event ages are counted from cycle stamps of the last words and are exact up to
 512 cycles. An older last word counts as 512 cycles old, so ``T`` is the later
@@ -335,16 +344,28 @@ Software writes coefficients and processing registers into holding registers.
 Nothing takes effect until a commit (``CONTROL.COMMIT``). The commit is bound
 to one event for the whole block:
 
-* When no event is in the block (loaders idle, load bank empty, no fit or
+* When no event is in the block (loaders idle, term banks empty, no fit or
   decision in flight), the commit applies at once everywhere.
-* Otherwise the loaders apply the new coefficients at the next bank swap at
-  which neither loader has begun a later event. If a loader has, the commit
-  waits for a later swap at which neither has, or for the block to become
-  idle. Loading and parking go on while it waits, so a commit waits for as
-  long as every swap finds a later event begun. Every later event carries
-  the new epoch, and each later unit (fit lanes, selector, kick unit,
-  matcher) applies its group when it starts the first event of the new
-  epoch, or when no event of the old epoch is left ahead of it.
+* Otherwise every event that either loader has begun when the commit is
+  accepted is completed with the old coefficients, in both loaders, and every
+  later event is loaded with the new ones, which the loaders read from the
+  holding registers meanwhile. A loader counts the events that it holds with
+  the old coefficients, and loads an event with them while the other loader
+  holds more of them than this loader holds events ahead of it, so that both
+  halves of an event use one set. The new coefficients are applied once
+  neither loader holds an event of the old ones. The first event loaded with
+  the new coefficients carries the new epoch, and each later unit (fit lanes,
+  selector, kick unit, matcher) applies its group when it starts the first
+  event of the new epoch, or when no event of the old epoch is left ahead of
+  it.
+
+A commit therefore waits only for the events already begun when it was
+accepted. A loader begins an event no earlier than the cycle after the
+event's first hit word is accepted, so every event whose first hit words on
+both streams come after the commit carries the new epoch. A realign discard
+inside the commit can leave the two halves of the event at the heads loaded
+with different sets. That event is not fitted and is decided with
+``overflow`` set.
 
 The configuration epoch bit toggles at every commit, in either case, so the
 epoch of a decision tells which commit its event was processed with. The first
@@ -630,11 +651,13 @@ and, with the 10.08 um and 11.34 um margins, a die of 2,909.28 x 1,829.52 um,
 or 5,322,586 um2. The placed design of that RTL filled 50.4% of that core.
 The plan's 2,400 x 1,500 um core assumed 33,000 cells.
 
-The repairs of release 1.1 add cells to the same core, most of them the park
-banks (4,752 flip-flops, about 0.3 mm2 as scan flip-flops). With them the
-design fills 54.7% of the core after global placement without the
+The repairs of release 1.1 add cells to the same core, most of them the term
+banks. Three park banks beside the load bank (4,752 flip-flops, about 0.3 mm2
+as scan flip-flops) gave 54.7% of the core after global placement without the
 timing-driven passes (the placement of CI) and 57.7% after detailed placement
-(run ``place34``), so the placed design is held to 56% +- 3%.
+(run ``place34``), so the placed design is held to 56% +- 3%. Five term banks
+add another 1,584 flip-flops, about 0.1 mm2 or 2% of the core, which no
+placement has measured yet.
 
 This outline is the specification's limit on ``die_area_um2`` (at most
 5,322,586 um2) from RTL freeze on. The floorplan takes the core as the fixed

@@ -65,6 +65,10 @@ module mmt #(
   localparam int UP_TAIL = 8;
   localparam int KICK_LAT = 10;
 
+  // term banks per loader
+  localparam int TERM_BANKS = 5;
+  localparam int BANK_BITS = $clog2(TERM_BANKS);
+
   // scan chains are stitched by the flow
   assign scan_out = 6'b0;
 
@@ -112,14 +116,14 @@ module mmt #(
   logic [1:0]    up_load_plane;
   logic          up_load_slot;
   logic [65:0]   up_load_terms;
-  logic [2:0]    up_park_write;
-  logic [2:0]    up_park_select;
+  logic [BANK_BITS-1:0] up_load_bank;
+  logic [BANK_BITS-1:0] up_fit_bank;
   logic          dn_load_we;
   logic [1:0]    dn_load_plane;
   logic [1:0]    dn_load_slot;
   logic [65:0]   dn_load_terms;
-  logic [2:0]    dn_park_write;
-  logic [2:0]    dn_park_select;
+  logic [BANK_BITS-1:0] dn_load_bank;
+  logic [BANK_BITS-1:0] dn_fit_bank;
 
   logic          up_event_valid;
   logic [4:0]    up_event_wait;
@@ -208,8 +212,14 @@ module mmt #(
   logic [11:0]   cfg_mip_lo;
   logic [11:0]   cfg_mip_hi;
   logic          cfg_apply_all;
-  logic          coef_apply;
-  logic          loaders_ahead;
+  logic [1199:0] coef_next_up;
+  logic [1199:0] coef_next_dn;
+  logic          commit_wait;
+  logic          commit_first;
+  logic [4:0]    up_old_count;
+  logic [4:0]    dn_old_count;
+  logic          take_epoch;
+  logic          set_mismatch;
   logic          cfg_epoch;
 
   logic [31:0]   a_applied_up_window;
@@ -228,7 +238,6 @@ module mmt #(
   logic [15:0]   kick_applied_kick_scale;
   logic          kick_applied_epoch;
 
-  logic          commit_point;
   logic          block_idle;
   logic          hold_req;
   logic          hold_request;
@@ -351,7 +360,9 @@ module mmt #(
   assign port_bist_men_gated = port_bist_men & {11{core_reset_early_n}};
 
   // hit front end
-  mmt_hit_front u_hit_front (
+  mmt_hit_front #(
+    .BANKS (TERM_BANKS)
+  ) u_hit_front (
     .clk              (clk_core),
     .rst_n            (core_reset_n),
     .hit_up_valid     (hit_up_valid),
@@ -362,21 +373,25 @@ module mmt #(
     .hit_dn_data      (hit_dn_data),
     .cycle            (cycle),
     .coef_up          (coef_up),
-    .coef_apply       (coef_apply),
-    .loaders_ahead    (loaders_ahead),
     .coef_dn          (coef_dn),
+    .coef_next_up     (coef_next_up),
+    .coef_next_dn     (coef_next_dn),
+    .commit_wait      (commit_wait),
+    .commit_first     (commit_first),
+    .up_old_count     (up_old_count),
+    .dn_old_count     (dn_old_count),
     .up_load_we       (up_load_we),
     .up_load_plane    (up_load_plane),
     .up_load_slot     (up_load_slot),
     .up_load_terms    (up_load_terms),
-    .up_park_write    (up_park_write),
-    .up_park_select   (up_park_select),
+    .up_load_bank     (up_load_bank),
+    .up_fit_bank      (up_fit_bank),
     .dn_load_we       (dn_load_we),
     .dn_load_plane    (dn_load_plane),
     .dn_load_slot     (dn_load_slot),
     .dn_load_terms    (dn_load_terms),
-    .dn_park_write    (dn_park_write),
-    .dn_park_select   (dn_park_select),
+    .dn_load_bank     (dn_load_bank),
+    .dn_fit_bank      (dn_fit_bank),
     .up_event_valid   (up_event_valid),
     .up_event_wait    (up_event_wait),
     .up_event_number  (up_event_number),
@@ -449,7 +464,8 @@ module mmt #(
 
   // fit core
   mmt_fit_core #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .BANKS (TERM_BANKS)
   ) u_fit_core (
     .clk                     (clk_core),
     .rst_n                   (core_reset_n),
@@ -458,14 +474,14 @@ module mmt #(
     .up_load_plane           (up_load_plane),
     .up_load_slot            (up_load_slot),
     .up_load_terms           (up_load_terms),
-    .up_park_write           (up_park_write),
-    .up_park_select          (up_park_select),
+    .up_load_bank            (up_load_bank),
+    .up_fit_bank             (up_fit_bank),
     .dn_load_we              (dn_load_we),
     .dn_load_plane           (dn_load_plane),
     .dn_load_slot            (dn_load_slot),
     .dn_load_terms           (dn_load_terms),
-    .dn_park_write           (dn_park_write),
-    .dn_park_select          (dn_park_select),
+    .dn_load_bank            (dn_load_bank),
+    .dn_fit_bank             (dn_fit_bank),
     .fit_ready               (fit_ready),
     .fit_start               (fit_start),
     .fit_tag                 (fit_tag),
@@ -588,7 +604,8 @@ module mmt #(
     .b2_applied_mip_lo       (b2_applied_mip_lo),
     .b2_applied_mip_hi       (b2_applied_mip_hi),
     .b2_applied_epoch        (b2_applied_epoch),
-    .commit_point            (commit_point),
+    .take_epoch              (take_epoch),
+    .set_mismatch            (set_mismatch),
     .block_idle              (block_idle),
     .hold_req                (hold_req),
     .held                    (held),
@@ -696,6 +713,8 @@ module mmt #(
     .resp_rdata              (cfg_resp_rdata),
     .coef_up                 (coef_up),
     .coef_dn                 (coef_dn),
+    .coef_next_up            (coef_next_up),
+    .coef_next_dn            (coef_next_dn),
     .cfg_up_window           (cfg_up_window),
     .cfg_dn_window           (cfg_dn_window),
     .cfg_vertex_window       (cfg_vertex_window),
@@ -709,9 +728,11 @@ module mmt #(
     .cfg_mip_lo              (cfg_mip_lo),
     .cfg_mip_hi              (cfg_mip_hi),
     .cfg_apply_all           (cfg_apply_all),
-    .coef_apply              (coef_apply),
-    .loaders_ahead           (loaders_ahead),
     .cfg_epoch               (cfg_epoch),
+    .commit_wait             (commit_wait),
+    .commit_first            (commit_first),
+    .take_epoch              (take_epoch),
+    .set_mismatch            (set_mismatch),
     .a_applied_up_window     (a_applied_up_window),
     .a_applied_dn_window     (a_applied_dn_window),
     .a_applied_vertex_window (a_applied_vertex_window),
@@ -727,7 +748,8 @@ module mmt #(
     .kick_applied_map_col    (kick_applied_map_col),
     .kick_applied_kick_scale (kick_applied_kick_scale),
     .kick_applied_epoch      (kick_applied_epoch),
-    .commit_point            (commit_point),
+    .up_old_count            (up_old_count),
+    .dn_old_count            (dn_old_count),
     .block_idle              (block_idle),
     .hold_req                (hold_req),
     .hold_request            (hold_request),

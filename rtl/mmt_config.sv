@@ -15,6 +15,8 @@ module mmt_config (
 
   output logic [1199:0] coef_up,
   output logic [1199:0] coef_dn,
+  output logic [1199:0] coef_next_up,
+  output logic [1199:0] coef_next_dn,
   output logic [31:0]   cfg_up_window,
   output logic [31:0]   cfg_dn_window,
   output logic [11:0]   cfg_vertex_window,
@@ -28,8 +30,11 @@ module mmt_config (
   output logic [11:0]   cfg_mip_lo,
   output logic [11:0]   cfg_mip_hi,
   output logic          cfg_apply_all,
-  output logic          coef_apply,
   output logic          cfg_epoch,
+  output logic          commit_wait,
+  output logic          commit_first,
+  output logic          take_epoch,
+  output logic          set_mismatch,
 
   input  logic [31:0]   a_applied_up_window,
   input  logic [31:0]   a_applied_dn_window,
@@ -47,8 +52,8 @@ module mmt_config (
   input  logic [15:0]   kick_applied_kick_scale,
   input  logic          kick_applied_epoch,
 
-  input  logic          commit_point,
-  input  logic          loaders_ahead,
+  input  logic [4:0]    up_old_count,
+  input  logic [4:0]    dn_old_count,
   input  logic          block_idle,
   output logic          hold_req,
   output logic          hold_request,
@@ -116,6 +121,7 @@ module mmt_config (
 
   typedef enum logic [1:0] {
     COMMIT_IDLE,
+    COMMIT_COUNT,
     COMMIT_WAIT_POINT,
     COMMIT_WAIT_UNITS
   } commit_state_t;
@@ -401,14 +407,27 @@ module mmt_config (
 
   assign commit_start = exec_perform & op_write & commit_write & ~commit_busy;
   assign units_on_epoch = (a_applied_epoch == cfg_epoch) & (b2_applied_epoch == cfg_epoch) & (kick_applied_epoch == cfg_epoch);
-  // A bank swap at which a loader has already begun a later event is not
-  // taken as the commit's boundary, since that event was begun with the old
-  // coefficients. The commit then waits for a later swap, or for an idle
-  // block.
-  logic swap_point;
+  // While a commit waits, the loaders load later events from the holding
+  // registers and count the events that they hold with the old
+  // coefficients. The new ones are applied once neither holds any.
+  logic coef_apply;
+  logic loaders_drained;
+  logic apply_point;
 
-  assign swap_point = commit_point & ~loaders_ahead;
-  assign coef_apply = cfg_apply_all | ((commit_state == COMMIT_WAIT_POINT) & swap_point);
+  assign commit_wait     = commit_state == COMMIT_COUNT || commit_state == COMMIT_WAIT_POINT;
+  assign commit_first    = commit_state == COMMIT_COUNT;
+  assign loaders_drained = up_old_count == 5'd0 && dn_old_count == 5'd0;
+  assign apply_point     = commit_state == COMMIT_WAIT_POINT && loaders_drained && !cfg_apply_all;
+  assign coef_apply      = cfg_apply_all | (apply_point & ~block_idle);
+  assign take_epoch      = cfg_epoch ^ apply_point;
+
+  // Only a realign discard inside the commit leaves one loader with events of
+  // the old coefficients where the other has none, and the event at the
+  // heads then has halves of both sets.
+  assign set_mismatch = commit_state == COMMIT_WAIT_POINT && ((up_old_count == 5'd0) != (dn_old_count == 5'd0));
+
+  assign coef_next_up = coef_hold_up;
+  assign coef_next_dn = coef_hold_dn;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -419,8 +438,8 @@ module mmt_config (
   end
 
   // A commit that meets an idle block is applied everywhere at once;
-  // otherwise it waits for the loaders' next boundary. Either way the
-  // epoch toggles once per commit.
+  // otherwise it waits for the loaders' boundary. Either way the epoch
+  // toggles once per commit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_state <= COMMIT_IDLE;
@@ -431,17 +450,20 @@ module mmt_config (
       case (commit_state)
         COMMIT_IDLE: begin
           if (commit_start) begin
-            commit_state <= COMMIT_WAIT_POINT;
+            commit_state <= COMMIT_COUNT;
           end
+        end
+        COMMIT_COUNT: begin
+          commit_state <= COMMIT_WAIT_POINT;
         end
         COMMIT_WAIT_POINT: begin
           if (cfg_apply_all) begin
             commit_state <= COMMIT_IDLE;
-          end else if (swap_point) begin
-            commit_state <= COMMIT_WAIT_UNITS;
-            cfg_epoch <= ~cfg_epoch;
           end else if (block_idle) begin
             cfg_apply_all <= 1'b1;
+            cfg_epoch <= ~cfg_epoch;
+          end else if (loaders_drained) begin
+            commit_state <= COMMIT_WAIT_UNITS;
             cfg_epoch <= ~cfg_epoch;
           end
         end

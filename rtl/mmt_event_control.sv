@@ -60,8 +60,8 @@ module mmt_event_control #(
   input  logic        fit_idle,
   input  logic        kick_idle,
 
-  input  logic        cfg_epoch,
-  output logic        commit_point,
+  input  logic        take_epoch,
+  input  logic        set_mismatch,
   output logic        block_idle,
   input  logic        hold_req,
   output logic        held,
@@ -243,11 +243,13 @@ module mmt_event_control #(
   logic up_late;
   logic dn_late;
   logic late;
+  logic loaded;
 
   assign in_time = !pair_slack[10];
   assign up_late = pair_slack[9:5] == 5'd0 && up_event_wait > pair_slack[4:0];
   assign dn_late = pair_slack[9:5] == 5'd0 && dn_event_wait > pair_slack[4:0];
   assign late = !in_time || up_late || dn_late;
+  assign loaded = up_event_wait == 5'd0 && dn_event_wait == 5'd0;
 
   // ticket queue
   logic [TICKET_DEPTH-1:0]      queue_fit;
@@ -281,8 +283,8 @@ module mmt_event_control #(
 
   assign realign_action = evaluating && !pair_equal && queue_space;
   assign nofit_action = evaluating && pair_equal && !pair_fittable && queue_space;
-  assign overflow_action = evaluating && pair_equal && pair_fittable && late && queue_space;
-  assign fit_action = evaluating && pair_equal && pair_fittable && in_time && up_event_wait == 5'd0 && dn_event_wait == 5'd0
+  assign overflow_action = evaluating && pair_equal && pair_fittable && (late || (set_mismatch && loaded)) && queue_space;
+  assign fit_action = evaluating && pair_equal && pair_fittable && in_time && loaded && !set_mismatch
                       && queue_space && fit_ready && fits_outstanding != 4'(FIT_LIMIT);
   assign pair_action = nofit_action || overflow_action || fit_action;
 
@@ -290,10 +292,9 @@ module mmt_event_control #(
   assign dn_event_take = pair_action;
   assign up_event_discard = realign_action && pair_up_behind;
   assign dn_event_discard = realign_action && !pair_up_behind;
-  assign commit_point = pair_action;
 
   assign fit_start = fit_action;
-  assign fit_tag = {cfg_epoch, up_event_number};
+  assign fit_tag = {take_epoch, up_event_number};
   assign fit_up_counts = up_event_counts;
   assign fit_dn_counts = dn_event_counts;
   assign fit_issue_up = pair_issue_up;
@@ -315,7 +316,7 @@ module mmt_event_control #(
   assign push_fit = fit_action;
   assign push_overflow = overflow_action;
   assign push_realign = realign_action;
-  assign push_tag = {cfg_epoch, (realign_action && !pair_up_behind) ? dn_event_number : up_event_number};
+  assign push_tag = {take_epoch, (realign_action && !pair_up_behind) ? dn_event_number : up_event_number};
   assign push_excess = realign_action ? (pair_up_behind ? up_event_excess : dn_event_excess)
                                       : (up_event_excess || dn_event_excess);
   assign push_time = cycle - pair_age;

@@ -1,5 +1,7 @@
 module mmt_fit_core #(
-  parameter int LANES = 6
+  parameter int LANES = 6,
+  parameter int BANKS = 5,
+  localparam int BW = $clog2(BANKS)
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -9,14 +11,14 @@ module mmt_fit_core #(
   input  logic [1:0]  up_load_plane,
   input  logic        up_load_slot,
   input  logic [65:0] up_load_terms,
-  input  logic [2:0]  up_park_write,
-  input  logic [2:0]  up_park_select,
+  input  logic [BW-1:0] up_load_bank,
+  input  logic [BW-1:0] up_fit_bank,
   input  logic        dn_load_we,
   input  logic [1:0]  dn_load_plane,
   input  logic [1:0]  dn_load_slot,
   input  logic [65:0] dn_load_terms,
-  input  logic [2:0]  dn_park_write,
-  input  logic [2:0]  dn_park_select,
+  input  logic [BW-1:0] dn_load_bank,
+  input  logic [BW-1:0] dn_fit_bank,
 
   output logic        fit_ready,
   input  logic        fit_start,
@@ -102,7 +104,9 @@ module mmt_fit_core #(
   logic [LANES*13-1:0]  dn_pos;
   logic [LANES*13-1:0]  dn_slope;
 
-  mmt_hit_table u_hit_table (
+  mmt_hit_table #(
+    .BANKS (BANKS)
+  ) u_hit_table (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -110,14 +114,14 @@ module mmt_fit_core #(
     .up_load_plane  (up_load_plane),
     .up_load_slot   (up_load_slot),
     .up_load_terms  (up_load_terms),
-    .up_park_write  (up_park_write),
-    .up_park_select (up_park_select),
+    .up_load_bank   (up_load_bank),
+    .up_fit_bank    (up_fit_bank),
     .dn_load_we     (dn_load_we),
     .dn_load_plane  (dn_load_plane),
     .dn_load_slot   (dn_load_slot),
     .dn_load_terms  (dn_load_terms),
-    .dn_park_write  (dn_park_write),
-    .dn_park_select (dn_park_select),
+    .dn_load_bank   (dn_load_bank),
+    .dn_fit_bank    (dn_fit_bank),
     .fit_start      (fit_start),
     .fit_up_counts  (fit_up_counts),
     .fit_dn_counts  (fit_dn_counts),

@@ -1,4 +1,7 @@
-module mmt_hit_front (
+module mmt_hit_front #(
+  parameter int BANKS = 5,
+  localparam int BW = $clog2(BANKS)
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          hit_up_valid,
@@ -9,21 +12,25 @@ module mmt_hit_front (
   input  logic [31:0]   hit_dn_data,
   input  logic [9:0]    cycle,
   input  logic [1199:0] coef_up,
-  input  logic          coef_apply,
-  output logic          loaders_ahead,
   input  logic [1199:0] coef_dn,
+  input  logic [1199:0] coef_next_up,
+  input  logic [1199:0] coef_next_dn,
+  input  logic          commit_wait,
+  input  logic          commit_first,
+  output logic [4:0]    up_old_count,
+  output logic [4:0]    dn_old_count,
   output logic          up_load_we,
   output logic [1:0]    up_load_plane,
   output logic          up_load_slot,
   output logic [65:0]   up_load_terms,
-  output logic [2:0]    up_park_write,
-  output logic [2:0]    up_park_select,
+  output logic [BW-1:0] up_load_bank,
+  output logic [BW-1:0] up_fit_bank,
   output logic          dn_load_we,
   output logic [1:0]    dn_load_plane,
   output logic [1:0]    dn_load_slot,
   output logic [65:0]   dn_load_terms,
-  output logic [2:0]    dn_park_write,
-  output logic [2:0]    dn_park_select,
+  output logic [BW-1:0] dn_load_bank,
+  output logic [BW-1:0] dn_fit_bank,
   output logic          up_event_valid,
   output logic [4:0]    up_event_wait,
   output logic [7:0]    up_event_number,
@@ -167,7 +174,6 @@ module mmt_hit_front (
   logic             up_release;
   logic [4:0]       up_release_hits;
   logic             up_busy;
-  logic             up_ahead;
 
   mmt_hit_ingest #(
     .SIDE (0)
@@ -230,15 +236,19 @@ module mmt_hit_front (
   );
 
   mmt_hit_loader #(
-    .SIDE (0)
+    .SIDE  (0),
+    .BANKS (BANKS)
   ) u_loader_up (
     .clk             (clk),
     .rst_n           (rst_n),
     .flush           (flush),
     .cycle           (cycle),
-    .coefficients    (coef_up),
-    .restart         (coef_apply),
-    .ahead           (up_ahead),
+    .coefficients      (coef_up),
+    .coefficients_next (coef_next_up),
+    .commit_wait       (commit_wait),
+    .commit_first      (commit_first),
+    .old_other         (dn_old_count),
+    .old_count         (up_old_count),
     .commit          (up_commit),
     .commit_plane    (up_commit_plane),
     .commit_slot     (up_commit_slot),
@@ -263,8 +273,8 @@ module mmt_hit_front (
     .load_plane      (up_load_plane),
     .load_slot       (up_load_slot),
     .load_terms      (up_load_terms),
-    .park_write      (up_park_write),
-    .park_select     (up_park_select),
+    .load_bank       (up_load_bank),
+    .fit_bank        (up_fit_bank),
     .event_valid     (up_event_valid),
     .event_wait      (up_event_wait),
     .event_number    (up_event_number),
@@ -297,7 +307,6 @@ module mmt_hit_front (
   logic             dn_release;
   logic [4:0]       dn_release_hits;
   logic             dn_busy;
-  logic             dn_ahead;
 
   mmt_hit_ingest #(
     .SIDE (1)
@@ -360,15 +369,19 @@ module mmt_hit_front (
   );
 
   mmt_hit_loader #(
-    .SIDE (1)
+    .SIDE  (1),
+    .BANKS (BANKS)
   ) u_loader_dn (
     .clk             (clk),
     .rst_n           (rst_n),
     .flush           (flush),
     .cycle           (cycle),
-    .coefficients    (coef_dn),
-    .restart         (coef_apply),
-    .ahead           (dn_ahead),
+    .coefficients      (coef_dn),
+    .coefficients_next (coef_next_dn),
+    .commit_wait       (commit_wait),
+    .commit_first      (commit_first),
+    .old_other         (up_old_count),
+    .old_count         (dn_old_count),
     .commit          (dn_commit),
     .commit_plane    (dn_commit_plane),
     .commit_slot     (dn_commit_slot),
@@ -393,8 +406,8 @@ module mmt_hit_front (
     .load_plane      (dn_load_plane),
     .load_slot       (dn_load_slot),
     .load_terms      (dn_load_terms),
-    .park_write      (dn_park_write),
-    .park_select     (dn_park_select),
+    .load_bank       (dn_load_bank),
+    .fit_bank        (dn_fit_bank),
     .event_valid     (dn_event_valid),
     .event_wait      (dn_event_wait),
     .event_number    (dn_event_number),
@@ -407,7 +420,5 @@ module mmt_hit_front (
 
   assign dn_loading = dn_busy || dn_head_valid;
   assign dn_empty   = !dn_loading && !dn_event_valid;
-
-  assign loaders_ahead = up_ahead || dn_ahead;
 
 endmodule

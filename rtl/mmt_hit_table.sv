@@ -1,19 +1,22 @@
-module mmt_hit_table (
+module mmt_hit_table #(
+  parameter int BANKS = 5,
+  localparam int BW = $clog2(BANKS)
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic          up_load_we,
   input  logic [1:0]    up_load_plane,
   input  logic          up_load_slot,
+  input  logic [BW-1:0] up_load_bank,
   input  logic [65:0]   up_load_terms,
-  input  logic [2:0]    up_park_write,
-  input  logic [2:0]    up_park_select,
+  input  logic [BW-1:0] up_fit_bank,
   input  logic          dn_load_we,
   input  logic [1:0]    dn_load_plane,
   input  logic [1:0]    dn_load_slot,
+  input  logic [BW-1:0] dn_load_bank,
   input  logic [65:0]   dn_load_terms,
-  input  logic [2:0]    dn_park_write,
-  input  logic [2:0]    dn_park_select,
+  input  logic [BW-1:0] dn_fit_bank,
   input  logic          fit_start,
   input  logic [7:0]    fit_up_counts,
   input  logic [11:0]   fit_dn_counts,
@@ -21,118 +24,72 @@ module mmt_hit_table (
   output logic [1055:0] fit_entries
 );
 
-  logic [527:0]  up_load;
-  logic [1055:0] dn_load;
+  // term banks, one write clock per entry
+  // Each loaded event has a bank of its own, and the fit bank copies the
+  // bank of the event that starts.
+  logic [527:0]  up_bank [BANKS];
+  logic [1055:0] dn_bank [BANKS];
 
-  // load bank, one write clock per entry
-  for (genvar p = 0; p < 4; p++) begin : g_up_plane
-    for (genvar s = 0; s < 2; s++) begin : g_up_slot
-      logic        write_clk;
-      logic [65:0] entry;
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    for (genvar p = 0; p < 4; p++) begin : g_up_plane
+      for (genvar s = 0; s < 2; s++) begin : g_up_slot
+        logic        write_clk;
+        logic [65:0] entry;
 
-      mmt_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (up_load_we && up_load_plane == p && up_load_slot == s),
-        .test_enable (scan_en),
-        .gated_clk   (write_clk)
-      );
+        mmt_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (up_load_we && up_load_bank == BW'(b) && up_load_plane == p && up_load_slot == s),
+          .test_enable (scan_en),
+          .gated_clk   (write_clk)
+        );
 
-      always_ff @(posedge write_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          entry <= '0;
-        end else begin
-          entry <= up_load_terms;
+        always_ff @(posedge write_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            entry <= '0;
+          end else begin
+            entry <= up_load_terms;
+          end
         end
-      end
 
-      assign up_load[(p*2+s)*66 +: 66] = entry;
+        assign up_bank[b][(p*2+s)*66 +: 66] = entry;
+      end
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_dn_plane
+      for (genvar s = 0; s < 4; s++) begin : g_dn_slot
+        logic        write_clk;
+        logic [65:0] entry;
+
+        mmt_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (dn_load_we && dn_load_bank == BW'(b) && dn_load_plane == p && dn_load_slot == s),
+          .test_enable (scan_en),
+          .gated_clk   (write_clk)
+        );
+
+        always_ff @(posedge write_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            entry <= '0;
+          end else begin
+            entry <= dn_load_terms;
+          end
+        end
+
+        assign dn_bank[b][(p*4+s)*66 +: 66] = entry;
+      end
     end
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_dn_plane
-    for (genvar s = 0; s < 4; s++) begin : g_dn_slot
-      logic        write_clk;
-      logic [65:0] entry;
-
-      mmt_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (dn_load_we && dn_load_plane == p && dn_load_slot == s),
-        .test_enable (scan_en),
-        .gated_clk   (write_clk)
-      );
-
-      always_ff @(posedge write_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          entry <= '0;
-        end else begin
-          entry <= dn_load_terms;
-        end
-      end
-
-      assign dn_load[(p*4+s)*66 +: 66] = entry;
-    end
-  end
-
-  // park banks, copies of loaded events that wait for the lanes
-  // The fit bank reads the oldest parked event, or the load bank when no
-  // event is parked.
   logic [527:0]  up_source;
   logic [1055:0] dn_source;
-  logic [527:0]  up_park [3];
-  logic [1055:0] dn_park [3];
-  logic [527:0]  up_parked;
-  logic [1055:0] dn_parked;
 
   always_comb begin
-    up_parked = '0;
-    dn_parked = '0;
-    for (int b = 0; b < 3; b++) begin
-      up_parked = up_parked | ({528{up_park_select[b]}} & up_park[b]);
-      dn_parked = dn_parked | ({1056{dn_park_select[b]}} & dn_park[b]);
+    up_source = '0;
+    dn_source = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      up_source = up_source | ({528{up_fit_bank == BW'(b)}} & up_bank[b]);
+      dn_source = dn_source | ({1056{dn_fit_bank == BW'(b)}} & dn_bank[b]);
     end
-  end
-
-  assign up_source = (up_park_select != 3'b000) ? up_parked : up_load;
-  assign dn_source = (dn_park_select != 3'b000) ? dn_parked : dn_load;
-
-  for (genvar b = 0; b < 3; b++) begin : g_park
-    logic          up_park_clk;
-    logic          dn_park_clk;
-    logic [527:0]  up_entry;
-    logic [1055:0] dn_entry;
-
-    mmt_clock_gate u_up_gate (
-      .clk         (clk),
-      .enable      (up_park_write[b]),
-      .test_enable (scan_en),
-      .gated_clk   (up_park_clk)
-    );
-
-    mmt_clock_gate u_dn_gate (
-      .clk         (clk),
-      .enable      (dn_park_write[b]),
-      .test_enable (scan_en),
-      .gated_clk   (dn_park_clk)
-    );
-
-    always_ff @(posedge up_park_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        up_entry <= '0;
-      end else begin
-        up_entry <= up_load;
-      end
-    end
-
-    always_ff @(posedge dn_park_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        dn_entry <= '0;
-      end else begin
-        dn_entry <= dn_load;
-      end
-    end
-
-    assign up_park[b] = up_entry;
-    assign dn_park[b] = dn_entry;
   end
 
   // fit bank
