@@ -587,6 +587,10 @@ module mmt_tb;
       8'd33, 8'd34, 8'd35:
         return $sformatf("commit among full events every 56 cycles, the upstream stream %0d cycles ahead",
                          label == 8'd33 ? 11 : label == 8'd34 ? 28 : 48);
+      8'd36, 8'd37:
+        return $sformatf("full event 48 to 50 cycles after ten three-plane events sent back to back, the upstream stream %0d cycles ahead",
+                         label == 8'd36 ? 40 : 30);
+      8'd38: return "three-plane events queued behind a full event's fits, in rounds that meet every phase of the stamp count";
       8'd1, 8'd2, 8'd3, 8'd4:
         return $sformatf("full event %0d cycles after a small event that waited for the lanes", 47 + int'(label));
       8'd5: return "hold reached inside the next event's tower event";

@@ -1214,6 +1214,11 @@ FULL_AFTER_DISCARD_IN_LOAD = 31
 ONE_HIT_BACKLOG = 32
 STEADY_COMMIT = 33
 STEADY_LEADS = (11, 28, 48)
+THREE_PLANE_TRAIN = 36
+TRAIN_LEADS = (40, 30)
+# upstream lead, F packed ahead of its last words, F's distance from the last small event
+TRAINS = ((40, False, 48), (40, False, 49), (40, False, 50), (30, True, 48), (30, True, 50))
+QUEUED_ACROSS_HALF = 38
 
 
 def label_decisions(traffic, registers_list, numbers, first, label, flags):
@@ -1490,6 +1495,86 @@ def one_hit_backlog(generator, traffic, number, flags, registers_list):
                               ((-26, -9), (-26, 12)))
 
 
+def three_plane_train(generator, traffic, number, flags, registers_list, lead, distance, packed, rotation):
+    """P, a full event, is followed by ten events with one hit on three planes of each side, the
+    empty planes turning from rotation on, and then by F, a full event. Each stream sends every
+    event's words right behind the previous event's. The downstream stream ends P at cycle c and each
+    small event 3 cycles after the one before, and the upstream stream ends every event lead cycles
+    ahead of the downstream one, so that the upstream loader must keep pace with three-plane events
+    sent back to back. F's last words are held so that its T comes distance cycles after the last
+    small event's and its upstream last word lead cycles before that, with F's other words right
+    behind the small events' or, when packed, right ahead of F's last words. Only P and F send tower
+    events. F must be fitted, and the small events may be overflowed. Returns the next number."""
+    first = len(run_segments(traffic, registers_list))
+    numbers = [(number + k) & 0xFF for k in range(12)]
+    assert unused_numbers(traffic, numbers)
+    events = [mip_track(generator, numbers[0])]
+    events += [three_plane_track(generator, n, (k + rotation) % 4, (k + rotation + 1) % 4)
+               for k, n in enumerate(numbers[1:-1])]
+    events.append(mip_track(generator, numbers[-1]))
+    t = quiet(traffic, 200)
+    for event in (events[0], events[-1]):
+        traffic.put(2, event.towers, traffic.tower.time + 1)
+    c = t + 200
+
+    ends = [c]
+    for event in events[1:-1]:
+        ends.append(ends[-1] + len(event.dn))
+    for side, source in enumerate((traffic.up, traffic.dn)):
+        shift = lead if side == 0 else 0
+        halves = [hit_words((event.up, event.dn)[side], event.number) for event in events]
+        traffic.put(side, halves[0], c - shift - len(halves[0]) + 1)
+        for words, end in zip(halves[1:-1], ends[1:]):
+            traffic.put(side, words[:-1], source.time + 1)
+            traffic.put(side, words[-1:], max(end - shift, source.time + 1))
+
+        # F's last word waits for the last small event's T
+        words = halves[-1]
+        offset = distance - shift
+        if packed:
+            hold_word(source, numbers[-2], offset - len(words) + 1)
+            source.time = ends[-1] + offset - len(words)
+            traffic.put(side, words, source.time + 1)
+        else:
+            traffic.put(side, words[:-1], source.time + 1)
+            hold_word(source, numbers[-2], offset)
+            source.time = max(source.time, ends[-1] + offset - 1)
+            traffic.put(side, words[-1:], source.time + 1)
+    allow_overflow(traffic, registers_list, set(numbers[1:-1]), first, flags)
+    label_decisions(traffic, registers_list, set(numbers), first, THREE_PLANE_TRAIN + TRAIN_LEADS.index(lead),
+                    flags)
+    return (number + len(numbers)) & 0xFF
+
+
+def queued_across_half(generator, traffic, number, flags, registers_list, rounds=16, step=32):
+    """Rounds of P, a full event ending at cycle c (c - 40 and c), and six events with one hit on three
+    planes of each side, their downstream last words from c + 16 on, 3 cycles apart, and their upstream
+    ones 47 cycles earlier. The first small event waits for the lanes behind P's fits, and the
+    downstream halves of the others queue behind it for about 40 cycles. Rounds start 512 + step
+    cycles apart, so that in some round the count of the cycle stamps passes a half boundary while those
+    halves queue, whatever its phase. Their age must still come from their own last words, and every
+    event must be fitted. No tower events are sent. Returns the next number."""
+    first = len(run_segments(traffic, registers_list))
+    numbers = set()
+    start = quiet(traffic, 200) + 200
+    for k in range(rounds):
+        c = start + k * (512 + step)
+        full = mip_track(generator, number)
+        small = [three_plane_track(generator, (number + 1 + j) & 0xFF, j % 4, (j + 1) % 4) for j in range(6)]
+        cycles = [(span(c - 47, c - 40), span(c - 15, c))]
+        for j in range(6):
+            cycles.append((span(c - 33 + 3 * j, c - 31 + 3 * j), span(c + 14 + 3 * j, c + 16 + 3 * j)))
+        offered = [cycle for sides in cycles for words in sides for cycle in words]
+        assert len(offered) == len(set(offered))
+        for event, (up_cycles, dn_cycles) in zip([full] + small, cycles):
+            send_at(traffic, 0, hit_words(event.up, event.number), up_cycles)
+            send_at(traffic, 1, hit_words(event.dn, event.number), dn_cycles)
+        numbers |= {(number + j) & 0xFF for j in range(7)}
+        number = (number + 7) & 0xFF
+    label_decisions(traffic, registers_list, numbers, first, QUEUED_ACROSS_HALF, flags)
+    return number
+
+
 def behind_at_issue_limit(generator, traffic, number, flags, registers_list, two_behind):
     """Z, a full event without a tower event, ends at cycle c (c - 11 and c), and A, a full event, at
     c + 39 (c + 28 and c + 39), so that A is decided at its deadline. A2 and B are one empty last word on
@@ -1637,8 +1722,13 @@ def case_burst():
     allow_overflow(traffic, [registers_for(setup)], overflow, first, flags)
 
     first = len(run_segments(traffic, [registers_for(setup)]))
-    _, overflow = dense_events(Generator(generator.physics, random.Random(3032)), traffic, number)
+    number, overflow = dense_events(Generator(generator.physics, random.Random(3032)), traffic, number)
     allow_overflow(traffic, [registers_for(setup)], overflow, first, flags)
+
+    # Tower events here would be taken by the model for earlier events of the same numbers that have none,
+    # so these events send none.
+    queued_across_half(Generator(generator.physics, random.Random(3035)), traffic, number, flags,
+                       [registers_for(setup)])
 
     return finish("burst", setup, traffic, [registers_for(setup)], flags=flags)
 
@@ -1711,7 +1801,11 @@ def case_worst_latency():
     tower_error_mark(traffic, setup, TOWER_SLOT_WALK, count)
     backlog_generator = Generator(physics, random.Random(4044))
     number = backlog_behind_full(backlog_generator, traffic, number, flags, [registers_for(setup)])
-    one_hit_backlog(backlog_generator, traffic, number, flags, [registers_for(setup)])
+    number = one_hit_backlog(backlog_generator, traffic, number, flags, [registers_for(setup)])
+    train_generator = Generator(physics, random.Random(4045))
+    for k, (lead, packed, distance) in enumerate(TRAINS):
+        number = three_plane_train(train_generator, traffic, number, flags, [registers_for(setup)], lead,
+                                   distance, packed, 2 * (k % 2))
     return finish("worst_latency", setup, traffic, [registers_for(setup)], flags=flags)
 
 
