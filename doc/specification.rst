@@ -655,9 +655,10 @@ The repairs of release 1.1 add cells to the same core, most of them the term
 banks. Three park banks beside the load bank (4,752 flip-flops, about 0.3 mm2
 as scan flip-flops) gave 54.7% of the core after global placement without the
 timing-driven passes (the placement of CI) and 57.7% after detailed placement
-(run ``place34``), so the placed design is held to 56% +- 3%. Five term banks
-add another 1,584 flip-flops, about 0.1 mm2 or 2% of the core, which no
-placement has measured yet.
+(run ``place34``). Five term banks add 1,584 flip-flops, their write clock
+gates, a wider fit bank select and the holding-register select of a commit.
+They give 58.0% in CI's placement (run ``ci43``) and 62% after detailed
+placement (run ``route38``), so the placed design is held to 60% +- 3%.
 
 This outline is the specification's limit on ``die_area_um2`` (at most
 5,322,586 um2) from RTL freeze on. The floorplan takes the core as the fixed

@@ -10,7 +10,7 @@ set tech [ord::get_db_tech]
 set core [$block getCoreArea]
 
 # targets
-set target_utilization 56.0
+set target_utilization 60.0
 set utilization_tolerance 3.0
 set target_aspect 1.6
 set aspect_tolerance 0.05
