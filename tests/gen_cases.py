@@ -1546,19 +1546,23 @@ def three_plane_train(generator, traffic, number, flags, registers_list, lead, d
     return (number + len(numbers)) & 0xFF
 
 
-def queued_across_half(generator, traffic, number, flags, registers_list, rounds=16, step=32):
+def queued_across_half(generator, traffic, number, flags, registers_list, rounds=128, period=172):
     """Rounds of P, a full event ending at cycle c (c - 40 and c), and six events with one hit on three
     planes of each side, their downstream last words from c + 16 on, 3 cycles apart, and their upstream
     ones 47 cycles earlier. The first small event waits for the lanes behind P's fits, and the
-    downstream halves of the others queue behind it for about 40 cycles. Rounds start 512 + step
-    cycles apart, so that in some round the count of the cycle stamps passes a half boundary while those
-    halves queue, whatever its phase. Their age must still come from their own last words, and every
-    event must be fitted. No tower events are sent. Returns the next number."""
+    downstream halves of the others queue behind it for about 40 cycles. Rounds start 172 cycles apart,
+    so three rounds take 516 cycles and each half boundary of the stamp count falls 4 cycles earlier in
+    its round than the one before. The 43 boundaries of the 128 rounds thus fall at every fourth cycle
+    of a round, whatever the phase of the count, and about eleven of them meet the queue, in rounds
+    three apart. A round pushes seven downstream descriptors, so the write index of the descriptor FIFO
+    moves on by 5 between those rounds, and every one of its 16 entries holds a queued descriptor
+    across some boundary. Their age must still come from their own last words, and every event must
+    be fitted. No tower events are sent. Returns the next number."""
     first = len(run_segments(traffic, registers_list))
     numbers = set()
     start = quiet(traffic, 200) + 200
     for k in range(rounds):
-        c = start + k * (512 + step)
+        c = start + k * period
         full = mip_track(generator, number)
         small = [three_plane_track(generator, (number + 1 + j) & 0xFF, j % 4, (j + 1) % 4) for j in range(6)]
         cycles = [(span(c - 47, c - 40), span(c - 15, c))]
