@@ -175,3 +175,50 @@ loaded, and ``park_we || load_leave`` equals ``park_we`` there.
 
 Run ``mut34b`` on ``96fb598`` (the new case) caught 28 of 30 and 18 of 20,
 with survivors 7, 25, 108 and 109.
+
+Draw after the fourth set of release 1.1 repairs
+------------------------------------------------
+
+The fourth set (``runs/fix11d.rst``) changed the draw. Run ``mut38`` on the
+term-bank RTL (the tree of ``0bc43ca`` before a block of the loader was
+moved for read_slang) passed its bars with 27 of 30 and 19 of 20 caught and
+four survivors: 8 and 25, the ``slope5`` and ``fit_idle`` survivors above
+under new numbers, and two new ones::
+
+   survivor 20 (all): rtl/mmt_descriptor_fifo.sv:47: u_hit_front.stale_mark inverted in 'stale_mark && entries[i][STAMP_MSB] == stale_half', in the logic of u_hit_front.u_descriptors_dn.stale
+   survivor 97 (control): rtl/mmt_hit_loader.sv:555: '(buffer_valid || bypass) && arrival_first_pass' stuck at 1, in the logic of u_hit_front.u_loader_up.any_first_pass_next
+
+Survivor 97 keeps the upstream loader from letting an event leave its load
+stage at its last read, so it spends about three more cycles per event. A
+probe sweep of ten to fourteen three-plane events 3 cycles apart behind a
+full event, with the upstream stream 30 or 40 cycles ahead, missed the full
+event 48 to 50 cycles after them in 132 of 2,304 points with the mutant and
+in none without it. Labels 36 and 37 of ``worst_latency`` (``8fe3b10``) are
+five such trains, and a copy of the RTL with the mutant written in by hand
+fails them (run ``bench38e-m97``).
+
+Survivor 20 marks a queued downstream descriptor stale as soon as bit 9 of
+the cycle counter changes, instead of about 509 cycles after its stamp, so an
+event queued behind the offered one across that change gets the age 512 and
+is overflowed when its downstream half is the later one. Label 38 of
+``burst`` runs 16 rounds of a full event and six three-plane events queued
+behind its fits, 544 cycles apart. A copy of the RTL that inverts the queue's
+``stale_mark`` input, for all 16 entries, fails it (run ``bench38e-m20``).
+
+Run ``mut38b`` on ``8fe3b10`` caught 28 of 30 and 20 of 20, with 99.34% of
+lines and 98.40% of branches covered. Mutant 8 was set aside by the check's
+own rule and redrawn, 25 remains as argued above, and 20 survived: the
+check's mutant is narrower than the hand-written copy, most likely the term
+of one entry of the unrolled loop, and the rounds of label 38 do not queue a
+descriptor in every entry across a change of bit 9.
+
+In the check's netlist mutant 20 inverts the term of entry 1 only, and the
+rounds of label 38 had met the change of bit 9 with descriptors queued in
+entries 7 to 9 and 12 to 14. The rounds are now 172 cycles apart and 128 in
+number (``dc02aa8``), so that the changes of bit 9 fall on every fourth cycle
+of a round and the entries met cover all 16. The check's own mutant binary
+then fails ``burst`` with mutant 20 and passes it without, and a scratch copy
+that inverts one chosen entry was caught in each of the 16. Run ``mut38c`` on
+``dc02aa8`` caught 29 of 30 and 20 of 20, with 99.34% of lines and 98.40% of
+branches covered, mutant 8 set aside and redrawn as in mut38b, and survivor
+25 left, which changes no output as argued above.

@@ -73,6 +73,15 @@ Not run
 The session ended while ``make signoff`` went on with the touch-up (sign-off's
 extraction of the repaired level, then the touch-up's repair), so the
 touch-up, revision B, both sign-off runs and the own checks have not run on
-this layout, and no figure above is sign-off's. The build folder of the
-clone keeps every finished stage, and the same command goes on from the
-touch-up.
+this layout, and no figure above is sign-off's.
+
+The next session found a new machine with an empty ``/var/cache``, so the
+build folder was gone. The same command in a new clone of ``300028d`` (whose
+stage inputs are those of ``320c0ca``) on 11 threads rebuilt the layout from
+synthesis: detailed placement at 58% of the core with the placement hook's
+repair at +0.108 ns, and the global route's repair at -0.385 ns on 35
+endpoints (``u_hit_front.u_loader_up.finishing``), the figures of place34c.
+It was stopped in its detailed route at 08:39 UTC, because the RTL of
+``0bc43ca`` (``runs/fix11d.rst``) replaces this RTL and the remaining stages
+(the sign-off DRC alone takes about 95 minutes per level) could not have
+ended within the session. Run route38 lays out the newer RTL.

@@ -20,87 +20,64 @@ the north edge (purple). Signal wiring is left out.
 
 ## Status
 
-The RTL on `main` carries the repairs of release 1.1 (`runs/fix11.rst`):
-decisions of every kind within 76 cycles of their T at any event spacing of
-five cycles or more, event ages correct at any skew between the hit streams,
-HELD without waiting for the tower stream, `tower_ready` at most every other
-cycle while a hold is pending, late tower events flagged also when the fits
-end after T + 40, no decision after T + 76 when tower events are discarded
-first, non-last hit words with bit 30 set kept as hits, no BIST access once
-`bist_en` is sampled low, and no AXI access accepted once the core has
-cleared. A second set (`runs/fix11b.rst`) parks loaded events that wait for the
-fit lanes, so a full event after a small event that waited for the lanes, or
-after a realign discard, is fitted; keeps a tower event that a hold stopped part-way;
-never sets HELD in the cycle in which the stopping event moves; discards every
-tower event behind a decision in one cycle; and applies a commit at a bank
-swap with no later event begun. A third set (`runs/fix11c.rst`) gives each
-loader three park banks and keeps parking while a commit waits, so a full
-event at least 48 cycles after the previous one is always fitted, also behind
-several waiting events; and lets a decision take its own tower event in the
-cycle in which older ones are discarded. The bench, coverage and mutant
-checks pass on it (run mut34b). The sign-off mode `shift` now leaves
-`scan_en` free, so that sign-off times its paths; on a routed level (run route19) they fail, as below.
-
-Release 1.1 is not signed off. Its first layout, run route18, did not close
-(`runs/route18.rst`): the placer split the kick unit across the map banks, and
-the touch-up stopped with a tool error. The flow now holds the kick unit's
-field registers in the channel between the bank rows, and the repairs remove
-no buffers, which avoided that error. The second layout, run route19
-(`runs/route19.rst`), reached sign-off on both revisions, and both failed:
-
-- setup in shift mode, -6.955 ns (A) and -7.743 ns (B), from `scan_en`
-  through chains of up to 45 small buffers that the flow built while its
-  constraints left scan_en's setup paths out. The flow's constraints now time
-  them against 28 ns from the port (`75fe7f1`), which needs a new layout;
-- setup in functional mode, -0.023 ns (A) on two endpoints, where the
-  touch-up's estimate was 0.074 ns off; the repair's setup margin is now
-  0.1 ns;
-- crossings in shift mode, which the configurations now cover (`48d3940`;
-  the check passes on route19's level of A when run alone).
-
-On the same level the own routed check found 12 readout bus nets that the
-repair and touch-up rerouted round the downstream hit buffer instead of over
-it in the band, after sizing up their drivers for a capacitance miss; the
-first readout stage is now placed in the larger flip-flop from the start
-(`a84efaf`). None of these mends has been through a layout to sign-off yet,
-and no layout figure below is of release 1.1.
-
-The third layout, run route22 (`runs/route22.rst`), builds both sets of RTL
-repairs with these mends. It reached detailed route with no violation and
-global-route overflow 0, but its repair on the routed level stopped three
-times with signal 11 in the router's `repair_antennas`: the router names new
-diodes from the count of those already placed, and the global-route stage had
-left gaps in their numbering. The repair stages now close the gaps first
-(`78ea195`). With that, the repair's first antenna round ran, and the detailed
-route after it stopped with DRT-1231 (diode pins without access point). The
-detailed router is not told of renamed instances; the gaps are now closed by
-destroying and re-making the diodes, where they arise (`46e12ef`), and a
-separate session on route22's routed level then ran the antenna round and
-its detailed route to the end. Route22's RTL has since been changed by the
-third set of repairs, so route22 will not be signed off.
-
-A trial of the third set's RTL to global route (run place34,
-`runs/fix11c.rst`) placed it at 57.7% of the fixed core (route22: 53.0%); the
-floorplan check's utilization target is now 56 +- 3. The placer put the
-upstream best and part of the kick unit above the map banks, the global
-route ended with an overflow of 1 after 100 extra iterations, and its repair
-stalled at -2.72 ns on the kick unit. The flow now holds the kick unit's
-input registers in the channel between the bank rows, with a target density
-of 0.65 (`320c0ca`); with that, run place34c's global route converged with
-overflow 0 and its repair reached -0.385 ns, near route22's -0.45 ns.
-
-The fourth layout, run route23 (`runs/route23.rst`), is `make signoff` on
-`320c0ca` from place34c's stages. Detailed route ended with 0 violations,
-and the repair on the routed level took sign-off's extraction from -1.438 ns
-of setup and -0.069 ns of hold to +0.106 ns and +0.020 ns on its estimate,
-with two antenna rounds that left no net over the rule. The touch-up,
-revision B and sign-off have not run on it yet.
-
 Release 1.0 (tag `v1.0`, run rel1 on `71c0cb6`, `runs/rel1.rst`) is the last
-signed-off build, of the RTL before these repairs. Both revisions passed
-sign-off there, with `signoff run --release` too, and every own check. The
-layout figures in the table below are release 1.0's. Its figures are in
-`runs/signoff.csv`, and its hand-off views are recorded in `runs/rel1.rst`.
+signed-off build, of the RTL before the release 1.1 repairs. Both revisions
+passed sign-off there, with `signoff run --release` too, and every own check.
+Its figures are in `runs/signoff.csv`, and its hand-off views are recorded in
+`runs/rel1.rst`. The layout figures in the table below are release 1.0's.
+
+The RTL on `main` is newer than every signed-off layout. It carries four sets
+of release 1.1 repairs:
+
+- `runs/fix11.rst`: decisions of every kind within 76 cycles of their T at
+  any event spacing of five cycles or more, event ages correct at any skew
+  between the hit streams, HELD without waiting for the tower stream,
+  `tower_ready` at most every other cycle while a hold is pending, late tower
+  events flagged also when the fits end after T + 40, no decision after
+  T + 76 when tower events are discarded first, non-last hit words with bit
+  30 set kept as hits, no BIST access once `bist_en` is sampled low, and no
+  AXI access accepted once the core has cleared;
+- `runs/fix11b.rst`: a tower event that a hold stopped part-way is kept,
+  HELD is never set in the cycle in which the stopping event moves, and every
+  tower event behind a decision is discarded in one cycle;
+- `runs/fix11c.rst`: a decision takes its own tower event in the cycle in
+  which older ones are discarded;
+- `runs/fix11d.rst`: every event's terms go to a term bank of its own, five
+  per loader, and the loader begins the next event at once, so a full event
+  whose T is at least 48 cycles after the T of every earlier event is fitted
+  also behind bursts of small events; a commit is bound to the first event
+  that neither loader has begun and waits only for the events begun before
+  it.
+
+The bench, coverage and mutant checks pass on it (run mut38c). The sign-off
+mode `shift` leaves `scan_en` free, and the flow times its setup paths against
+28 ns from the port (`75fe7f1`).
+
+No layout of release 1.1 has been signed off:
+
+- route18 (`runs/route18.rst`) did not close: the placer split the kick unit
+  across the map banks, and the touch-up stopped with a tool error;
+- route19 (`runs/route19.rst`) reached sign-off on both revisions and failed
+  setup in shift mode, -6.955 ns (A) and -7.743 ns (B), from `scan_en`
+  through chains of small buffers, and setup in functional mode, -0.023 ns
+  (A) on two endpoints; 12 readout bus nets left the band. The constraints,
+  the repair's setup margin and the first readout stage have been mended
+  since, and none of these mends has been through a layout to sign-off;
+- route22 (`runs/route22.rst`) stopped in the repair's antenna rounds, whose
+  causes (diode numbering, DRT-1231) are mended (`78ea195`, `46e12ef`);
+- route23 (`runs/route23.rst`), of the third set's RTL, reached a clean
+  repair on the routed level in one session, was rebuilt on a new machine in
+  the next and stopped in its detailed route, because the fourth set
+  replaces its RTL;
+- route38 (`runs/route38.rst`) is `make signoff` on `0bc43ca`, the fourth
+  set's RTL. It fills 62% of the fixed core after detailed placement, and the
+  placement hook's repair ended at -0.168 ns on 39 endpoints, at the
+  upstream loader's count of events still writing terms. Its global route
+  converged with overflow 0, and the global route's repair stood at
+  -2.6 ns on 1,080 endpoints, at the configuration unit's register read
+  (`u_config.resp_rdata`), where route23's ended at -0.385 ns. The cause has
+  not been read. The run had not reached the detailed route when the
+  session ended.
 
 The design rows in `signoff/pending` are the project's own keys, which the
 release bars do not judge. They stay open with their figures:
@@ -115,18 +92,19 @@ The sign-off rows `mmt:slack` and `mmt_b:slack` for setup at func slow and
 shift slow hold run route19's misses (above) until a layout with their mends
 has been signed off.
 
-Mutant check mut34b leaves four survivors, 7, 25, 108 and 109, which are
-shown in `runs/mutants.rst` to change no output. Every run is listed in
-`runs/index.rst`.
+A full event less than 48 cycles after a downstream-only event whose side
+needs a recompute can still be overflowed (`runs/fix11d.rst`, sweep B); the
+rule does not cover it. Mutant check mut38c leaves one survivor, 25, which
+`runs/mutants.rst` shows to change no output. Every run is listed in `runs/index.rst`.
 
 From the size row down, the figures are of release 1.0's layout, built from
 the RTL before the repairs.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`96fb598`, mut34b) | same RTL |
-| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`96fb598`, mut34b); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 99.32% lines, 98.21% branches; 28 of 30, 18 of 20 (`96fb598`, mut34b) | same RTL |
+| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`dc02aa8`, mut38c) | same RTL |
+| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`dc02aa8`, mut38c); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 99.34% lines, 98.40% branches; 29 of 30, 20 of 20 (`dc02aa8`, mut38c) | same RTL |
 | size | about 33,000 cells | 94,471 logic cells (`9cb48c7`, size1), a design row | same |
 | outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`71c0cb6`, rel1) | as A, frozen (`71c0cb6`, rel1) |
 | setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`71c0cb6`, rel1) | +0.048 ns, +0.021 ns (`71c0cb6`, rel1) |
@@ -137,7 +115,7 @@ the RTL before the repairs.
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.201 ns, 0.495 ns (`71c0cb6`, rel1, own check) | 2.201 ns, 0.495 ns, tree frozen (`71c0cb6`, rel1, own check) |
 | static IR drop, block's share | 3% per rail with the chip | 0.124% VSS (1.49 mV), 0.078% VDD (`71c0cb6`, rel1) | 0.124% VSS, 0.078% VDD, grid frozen (`71c0cb6`, rel1) |
 | cells added, resized or moved | at most 1,500 (revision B) | | 149 (65, 43, 41), frozen check pass (`71c0cb6`, rel1) |
-| CI time | about 20 minutes | 757 s on a fresh clone of `dcb8f48` (ci42) | same run |
+| CI time | about 20 minutes | 1,109 s on a fresh clone of `dc02aa8` (ci45), beside a layout run | same run |
 
 ## Running
 
