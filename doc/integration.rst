@@ -196,7 +196,9 @@ the other clocks follows from where their flip-flops are placed, so the tester
 takes both from the final netlist. On the final netlists of runs route17 and
 revb17, ``make scan-shift`` shifted data through all six chains, of 3,237 to
 3,238 flip-flops. Run scan4 counted the same 2 lockup latches on the
-netlist of place4.
+netlist of place4. The release 1.1 RTL has 25,993 flip-flops, which CI's
+placement of ``dc02aa8`` (run ``ci45``) stitched into six chains of 4,332 to
+4,333 with 2 lockup latches. No final netlist of that RTL exists yet.
 
 SRAM BIST
 ---------
