@@ -26,10 +26,11 @@ floorplan check and records only, so the run lays out the RTL on ``main``.
    * - global route
      - overflow 0 after 12 extra iterations
      - overflow 0 after 10 extra iterations
-   * - global route's repair
+   * - global route's setup repair
      - -0.385 ns on 35 endpoints (``u_hit_front.u_loader_up.finishing``)
-     - -2.595 ns on 1,080 endpoints (``u_config.resp_rdata[8]``) at its
-       70th iteration, still running
+     - -0.986 ns on 336 endpoints (``u_hit_front.u_ingest_dn.hit_ready``)
+       at its end, from -2.595 ns on 1,080 endpoints
+       (``u_config.resp_rdata[8]``) at its 70th iteration
 
 The term banks add 1,716 flip-flops to the synthesized netlist and about
 240,000 um2 in all. Besides the fifth bank, the commit's holding-register
@@ -38,8 +39,8 @@ write clock gates take area. The worst path of the placement repair ends at
 the count of events still writing terms, whose next value depends on event
 control's take through the leave of an event whose terms are in flight.
 
-The global route's repair finds the configuration unit's register read far
-worse than route23's. A separate OpenROAD session on the clock-tree level
+The global route's repair found the configuration unit's register read far
+worse than route23's at first, and ended on the downstream ingest's ready. A separate OpenROAD session on the clock-tree level
 with placement parasitics (slow corner, propagated clocks) found the worst
 ``clk_core`` path at -0.80 ns (``u_strip_mask.q[4]``) and the register read
 at +0.713 ns (``u_config.op_addr[4]`` to ``u_config.resp_rdata[6]``), so the
@@ -49,8 +50,10 @@ the global-route level.
 Not run
 -------
 
-The session ended during the global route. Detailed route, the repair on the
-routed level, the touch-up, revision B, both sign-off runs, the own checks
+The session ended during the global route's hold repair, which stood at
+-0.210 ns of hold (TNS -23.2 ns) at its 350th iteration at 11:39 UTC, at
+``u_hit_front.u_mask_lookup.mask_cfg_rdata[0]``. Detailed route, the repair
+on the routed level, the touch-up, revision B, both sign-off runs, the own checks
 and the views have not run. The clone's build folder keeps each finished
 stage, so the same command goes on from the stage after the last one that
 finished, where that folder is still there.

@@ -45,7 +45,8 @@ of release 1.1 repairs:
 - `runs/fix11d.rst`: every event's terms go to a term bank of its own, five
   per loader, and the loader begins the next event at once, so a full event
   whose T is at least 48 cycles after the T of every earlier event is fitted
-  also behind bursts of small events; a commit is bound to the first event
+  also behind bursts of small events (every bench run, and 39,744 probe
+  points without a miss); a commit is bound to the first event
   that neither loader has begun and waits only for the events begun before
   it.
 
@@ -73,11 +74,10 @@ No layout of release 1.1 has been signed off:
   set's RTL. It fills 62% of the fixed core after detailed placement, and the
   placement hook's repair ended at -0.168 ns on 39 endpoints, at the
   upstream loader's count of events still writing terms. Its global route
-  converged with overflow 0, and the global route's repair stood at
-  -2.6 ns on 1,080 endpoints, at the configuration unit's register read
-  (`u_config.resp_rdata`), where route23's ended at -0.385 ns. The cause has
-  not been read. The run had not reached the detailed route when the
-  session ended.
+  converged with overflow 0, and the global route's setup repair ended at
+  -0.986 ns on 336 endpoints (`u_hit_front.u_ingest_dn.hit_ready`), where
+  route23's ended at -0.385 ns on 35. The cause has not been read. The run
+  was in the global route's hold repair when the session ended.
 
 The design rows in `signoff/pending` are the project's own keys, which the
 release bars do not judge. They stay open with their figures:
