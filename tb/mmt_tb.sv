@@ -1778,6 +1778,223 @@ module mmt_tb;
     read_value(MAP_BASE + 13'h40, original, "map word after an AXI reset during its read");
   endtask
 
+  // writes with the address and the data apart, while held. The trailing half
+  // is offered a set number of clk_axi cycles after the edge that took the
+  // leading half. No response time is specified, so SPLIT_BOUND is only a
+  // timeout after which the access counts as lost.
+  localparam int SPLIT_BOUND = 100;
+  localparam int SPLIT_SETTLE = 8;
+  localparam int SPLIT_WRITES = 14;
+  int split_accesses = 0;
+  int split_longest = 0;
+
+  task automatic split_write(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                             input bit data_first, input int distance, input bit read_gap, output bit lost);
+    logic [31:0] original;
+    logic [31:0] expected;
+    logic [31:0] read_data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    string what;
+    bit address_done;
+    bit data_done;
+    bit read_done;
+    bit take_address;
+    bit take_data;
+    bit take_read;
+    bit trailing_raised;
+    bit read_raised;
+    int lead_tick;
+    int both_tick;
+    int read_raise_tick;
+    int done_tick;
+    int responses;
+    int read_responses;
+    int tick;
+
+    what = $sformatf("address leading by %0d, %h", distance, address);
+    if (data_first)
+      what = $sformatf("data leading by %0d, %h", distance, address);
+    if (read_gap)
+      what = {what, ", a read between"};
+    lost = 1'b0;
+    split_accesses++;
+    read_expect(address, OKAY, {"read before a write with ", what}, original);
+    expected = (original & ~strobe_mask(strobe)) | (data & strobe_mask(strobe));
+
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    trailing_raised = 1'b0;
+    read_raised = 1'b0;
+    lead_tick = -1;
+    both_tick = -1;
+    read_raise_tick = -1;
+    done_tick = -1;
+    responses = 0;
+    read_responses = 0;
+    write_response = 2'b01;
+    read_response = 2'b01;
+    read_data = '0;
+    tick = 0;
+
+    // leading half
+    axi_align();
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    axi_araddr = address;
+    axi_bready = 1'b1;
+    axi_rready = read_gap;
+    if (data_first)
+      axi_wvalid = 1'b1;
+    else
+      axi_awvalid = 1'b1;
+
+    forever begin
+      if (lead_tick >= 0 && !trailing_raised && tick >= lead_tick + distance - 1) begin
+        trailing_raised = 1'b1;
+        if (data_first)
+          axi_awvalid = 1'b1;
+        else
+          axi_wvalid = 1'b1;
+      end
+      if (read_gap && lead_tick >= 0 && !trailing_raised && !read_raised) begin
+        read_raised = 1'b1;
+        read_raise_tick = tick;
+        axi_arvalid = 1'b1;
+      end
+
+      // bready and rready stay high, so every sample with a valid is one response
+      take_address = axi_awvalid && axi_awready;
+      take_data = axi_wvalid && axi_wready;
+      take_read = axi_arvalid && axi_arready;
+      if (axi_bvalid) begin
+        if (!(address_done && data_done))
+          fail($sformatf("write with %s: response with address taken %b and data taken %b", what, address_done,
+                         data_done));
+        if (responses == 0)
+          write_response = axi_bresp;
+        responses++;
+      end
+      if (read_gap && axi_rvalid) begin
+        if (read_responses == 0) begin
+          read_response = axi_rresp;
+          read_data = axi_rdata;
+        end
+        read_responses++;
+      end
+
+      axi_tick();
+      tick++;
+      if (take_address) begin
+        address_done = 1'b1;
+        axi_awvalid = 1'b0;
+      end
+      if (take_data) begin
+        data_done = 1'b1;
+        axi_wvalid = 1'b0;
+      end
+      if (take_read) begin
+        read_done = 1'b1;
+        axi_arvalid = 1'b0;
+      end
+      if (lead_tick < 0 && (data_first ? data_done : address_done))
+        lead_tick = tick;
+      if (both_tick < 0 && address_done && data_done)
+        both_tick = tick;
+      write_waiting = address_done && data_done && responses == 0;
+      read_waiting = read_done && read_responses == 0;
+
+      if (responses == 1 && tick - both_tick > split_longest)
+        split_longest = tick - both_tick;
+      if (done_tick < 0 && responses > 0 && (!read_raised || read_responses > 0))
+        done_tick = tick;
+      if (done_tick >= 0 && tick >= done_tick + SPLIT_SETTLE)
+        break;
+      if (both_tick < 0 && tick > (lead_tick < 0 ? 0 : lead_tick) + distance + SPLIT_BOUND) begin
+        fail($sformatf("write with %s: address taken %b, data taken %b after %0d clk_axi cycles", what,
+                       address_done, data_done, tick));
+        lost = 1'b1;
+        break;
+      end
+      if (both_tick >= 0 && responses == 0 && tick > both_tick + SPLIT_BOUND) begin
+        fail($sformatf("write with %s: no response %0d clk_axi cycles after both halves were taken", what,
+                       SPLIT_BOUND));
+        lost = 1'b1;
+        break;
+      end
+      if (read_raised && read_responses == 0 && tick > read_raise_tick + distance + SPLIT_BOUND) begin
+        fail($sformatf("read between the halves of a write with %s: taken %b, no response", what, read_done));
+        lost = 1'b1;
+        break;
+      end
+    end
+
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    write_waiting = 1'b0;
+    read_waiting = 1'b0;
+    progress_cycle = cycle;
+    if (lost)
+      return;
+
+    if (responses != 1 || write_response != OKAY)
+      fail($sformatf("write with %s: %0d responses, the first %s, expected one OKAY", what, responses,
+                     response_name(write_response)));
+    // a read between the halves meets no pending write, so either value is right
+    if (read_raised) begin
+      if (read_responses != 1 || read_response != OKAY)
+        fail($sformatf("read between the halves of a write with %s: %0d responses, the first %s, expected one OKAY",
+                       what, read_responses, response_name(read_response)));
+      else if (read_data != original && read_data != expected)
+        fail($sformatf("read between the halves of a write with %s gave %h, neither the old %h nor the new %h",
+                       what, read_data, original, expected));
+      else
+        $display("note: read between the halves of a write with %s returned the %s value", what,
+                 read_data == expected ? "new" : "old");
+    end
+    read_value(address, expected, {"readback of a write with ", what});
+    write_expect(address, original, 4'hF, OKAY, {"restore after a write with ", what});
+    read_value(address, original, {"restored after a write with ", what});
+  endtask
+
+  task automatic split_writes();
+    int distances [4] = '{1, 2, 5, 20};
+    int index;
+    bit lost;
+    $display("note: AXI writes with the address and the data apart at cycle %0d", cycle);
+    index = 0;
+    for (int order = 0; order < 2; order++) begin
+      foreach (distances[i]) begin
+        split_write(MASK_BASE + 13'((240 + index) * 4), 32'h3C96_A50F ^ 32'(index * 32'h0101_0101), 4'hF, order[0],
+                    distances[i], 1'b0, lost);
+        index++;
+        if (lost)
+          return;
+      end
+    end
+    for (int order = 0; order < 2; order++) begin
+      split_write(MASK_BASE + 13'((240 + index) * 4), 32'hE1D2_C3B4, 4'h5, order[0], 5, 1'b0, lost);
+      index++;
+      if (lost)
+        return;
+      split_write(MASK_BASE + 13'((240 + index) * 4), 32'h1E2D_3C4B, 4'hF, order[0], 5, 1'b1, lost);
+      index++;
+      if (lost)
+        return;
+      split_write(MAP_BASE + 13'((7 * 32 + 9 + order) * 4), 32'hB00C_0000 | 32'(index), 4'hF, order[0], 20, 1'b1,
+                  lost);
+      if (lost)
+        return;
+    end
+    $display("note: longest write response %0d clk_axi cycles after the later half, against %0d", split_longest,
+             SPLIT_BOUND);
+  endtask
+
   // register map outcomes, before traffic
   task automatic register_map_checks();
     logic [31:0] original;
@@ -1828,6 +2045,7 @@ module mmt_tb;
     read_value(VERTEX_WINDOW, original & field_mask(16'(VERTEX_WINDOW)), "commit taken with hold");
     read_value(CONTROL, 32'h2, "CONTROL while held");
     axi_reset_during_map_read();
+    split_writes();
     config_write({16'(CONTROL), 32'h1}, "commit and release");
     read_value(CONTROL, 32'h0, "CONTROL after release");
     readback_registers("readback after the register map checks");
@@ -2830,6 +3048,8 @@ module mmt_tb;
       fail("the bounded holds did not run");
     if (test_name == "axi_reset" && phase_resets == 0)
       fail("the core resets across accesses did not run");
+    if (test_name == "axi_reset" && split_accesses < SPLIT_WRITES)
+      fail($sformatf("%0d of %0d writes with the address and the data apart ran", split_accesses, SPLIT_WRITES));
     if (test_name == "hold_bist" && partial_holds == 0)
       fail("the hold inside a partly accepted tower event did not run");
     if (timed_holds != timed_holds_asked)
