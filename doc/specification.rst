@@ -615,7 +615,10 @@ against a planned 33,000; seven lanes add about 4,500 cells. ``LANES`` is
 therefore 6, and the planned size is corrected to the measured one rather than
 the function reduced. The pipelining for 133 MHz brought the frozen RTL to
 94,471 logic cells, buffers and ties aside (19,424 flip-flops), as the size
-check counts them.
+check counts them. The repairs of release 1.1 bring it to 112,560 with the
+platform's Kogge-Stone adders and to 108,010 with Brent-Kung adders (25,993
+flip-flops), which the flow uses. The specification's limit is 99,000, 1.5
+times its 66,000, and is missed.
 
 Latency budget
 ~~~~~~~~~~~~~~

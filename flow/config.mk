@@ -30,6 +30,11 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
+
+# Adders take Yosys's own Brent-Kung carry tree, because any value here leaves out the platform's
+# Kogge-Stone map, and multipliers are Booth encoded. That gives 4,550 fewer cells, and the
+# placement repair ends at +0.002 ns where it ended at -0.168 ns (run place41).
+export SYNTH_OPERATIONS_ARGS = -booth
 export ABC_CLOCK_PERIOD_IN_PS = 7518
 
 # ABC leaves about half the netlist as buffers, placed blind. The floorplan removes them all, and
