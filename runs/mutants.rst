@@ -222,3 +222,24 @@ that inverts one chosen entry was caught in each of the 16. Run ``mut38c`` on
 ``dc02aa8`` caught 29 of 30 and 20 of 20, with 99.34% of lines and 98.40% of
 branches covered, mutant 8 set aside and redrawn as in mut38b, and survivor
 25 left, which changes no output as argued above.
+
+A one-line fault outside the check's draw was found to pass every bench run:
+in ``rtl/mmt_axi_slave.sv``, the held write address is cleared by
+``!(core_lost & req_write)`` instead of ``core_lost & req_write``, and the
+same on the held write data. Every access of the bench had offered the write
+address and data in the same cycle, so neither half was ever held alone. The
+``axi_reset`` test now makes fourteen writes with one half accepted 1, 2, 5 or
+20 clk_axi cycles before the other, in both orders, with byte strobes and with
+a read of the same word between the halves, and wants one OKAY within 100
+clk_axi cycles of the later half and the written value read back. The limit
+of 100 cycles is a time-out, since the interface document gives no response
+time; the longest response seen is 22 cycles. Run ``bench41a`` on ``9812df3``
+passed 17 of 17, and copies with either fault fail ``axi_reset``::
+
+   BENCH FAIL at cycle 35433: write with address leading by 1, 07c0: no response 100 clk_axi cycles after both halves were taken
+   BENCH FAIL at cycle 35901: write with data leading by 1, 07d0: no response 100 clk_axi cycles after both halves were taken
+
+The bench's manager offers the later half only once the earlier one was
+taken. A slave that waits for both valid signals before either ready, which
+AXI allows, would time out on these writes; this slave raises its ready
+signals on its own, so it does not.

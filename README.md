@@ -79,12 +79,26 @@ No layout of release 1.1 has been signed off:
   route23's ended at -0.385 ns on 35. The cause has not been read. The run
   was in the global route's hold repair when the session ended.
 
+A `make signoff` of `49bf4be` from a clean checkout, made outside this
+project's build folders (run ext49), failed on items that `signoff/pending`
+did not list: the size check, the slew at `u_map_bank2`'s clock pins, hold at
+its BIST pins, port skew at `u_bist.port_bm` and clock slew at four hit table
+entries. They now stand in `signoff/pending` with their figures
+(`runs/route41.rst`). The size check counts 108,010 cells since the flow
+takes Brent-Kung adders (run size41b), against the specification's 99,000.
+On the clock tree of run route41, each SRAM's own clock buffer sits at the
+driver of the net above it, up to 2 mm from the macro (0.447 ns of slew at
+`u_strip_mask`). Repeaters on that wire mended the slew but made the strip
+mask's clock 0.65 ns late (run cts41a), so they were not kept. The bench
+now offers AXI write addresses and data apart, which catches a slave that
+drops one half while it waits for the other.
+
 The design rows in `signoff/pending` are the project's own keys, which the
 release bars do not judge. They stay open with their figures:
 
 | row | figure |
 |---|---|
-| `planned_size` | 94,471 logic cells at six lanes (run size1) against about 33,000 planned; six lanes is the least that meets throughput |
+| `planned_size` | 108,010 logic cells at six lanes (run size41b) against about 33,000 planned; six lanes is the least that meets throughput |
 | `mask_map_shadow` | missed: the requirements have the AXI4-Lite port write masks and the map through shadow registers that apply between events; the block takes strip-mask and map writes only while held, so every change of a dead strip or a map word stops the trigger (a full reload is 1,280 writes) |
 | `readout_bus_band` | 124 of 136 readout bus nets cross `u_hit_buf_dn` in the band on run route19's layout (own routed check); stage 1 is the larger flip-flop since `a84efaf`, not yet through a layout |
 
@@ -97,7 +111,7 @@ needs a recompute can still be overflowed (`runs/fix11d.rst`, sweep B); the
 rule does not cover it. Mutant check mut38c leaves one survivor, 25, which
 `runs/mutants.rst` shows to change no output. Every run is listed in `runs/index.rst`.
 
-From the size row down, the figures are of release 1.0's layout, built from
+From the outline row down, the figures are of release 1.0's layout, built from
 the RTL before the repairs.
 
 | target | specification | revision A | revision B |
@@ -105,7 +119,7 @@ the RTL before the repairs.
 | throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`dc02aa8`, mut38c) | same RTL |
 | decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`dc02aa8`, mut38c); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
 | testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 99.34% lines, 98.40% branches; 29 of 30, 20 of 20 (`dc02aa8`, mut38c) | same RTL |
-| size | about 33,000 cells | 94,471 logic cells (`9cb48c7`, size1), a design row | same |
+| size | about 33,000 cells; the specification's limit 99,000 | 108,010 logic cells (`6384556`, size41b), over the limit, pending | same RTL |
 | outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`71c0cb6`, rel1) | as A, frozen (`71c0cb6`, rel1) |
 | setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`71c0cb6`, rel1) | +0.048 ns, +0.021 ns (`71c0cb6`, rel1) |
 | slew, capacitance, fanout, antenna | no violation | pass (`71c0cb6`, rel1) | pass (`71c0cb6`, rel1) |
