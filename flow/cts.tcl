@@ -433,6 +433,77 @@ foreach inst [$block getInsts] {
     [$inst getName] $moves [tcl::mathfunc::max {*}[arrivals $clock_pins]] [expr {$limit + 0.05}]]
 }
 
+# far sram clock buffers
+# The capture registers of an SRAM can sit up to 2 mm from the macro, and an SRAM's own buffer
+# sits at the driver of the net above, so that buffer can drive a wire of that length (0.45 ns of
+# slew at u_strip_mask in run route41). Where its clock pins are more than 400 um from their
+# driver, they move behind a new buffer beside them, fed from the nearest clk_core tree buffer
+# with room on its output whose arrival is 40 to 120 ps ahead of the pins'. Repeaters on the long
+# wire instead made the strip mask's clock 0.65 ns late (run cts41a).
+set far_srams 0
+set branches [lmap inst [$block getInsts] {expr {[regexp {^clkbuf_.*_clk_core(_regs)?$} [$inst getName]] ? $inst : [continue]}}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterms [lmap iterm [$inst getITerms] {expr {[string match *CLK [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+  if {![llength $iterms]} {
+    continue
+  }
+  set pin_x [expr {round([tcl::mathop::+ {*}[lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]] / double([llength $iterms]))}]
+  set pin_y [expr {round([tcl::mathop::+ {*}[lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]] / double([llength $iterms]))}]
+  set net [[lindex $iterms 0] getNet]
+  lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+  if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= 400 * $dbu} {
+    continue
+  }
+  set pins_arrival [tcl::mathfunc::max {*}[arrivals [lmap iterm $iterms {get_pins [$inst getName]/[[$iterm getMTerm] getName]}]]]
+  set nearest ""
+  foreach buffer $branches {
+    set output [[$buffer findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] > 8} {
+      continue
+    }
+    set lead [expr {$pins_arrival - [get_property [get_pins [$buffer getName]/X] arrival_max_rise]}]
+    if {$lead < 0.04 || $lead > 0.12} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $output]
+    }
+  }
+  if {$nearest eq "" || [lindex $nearest 0] >= abs($driver_x - $pin_x) + abs($driver_y - $pin_y)} {
+    puts "[$inst getName]: no nearer tree buffer for its clock pins"
+    continue
+  }
+  set name sram_clock_near_$far_srams
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $nearest 1]
+  set near [odb::dbNet_create $block ${name}_net]
+  $near setSigType CLOCK
+  [$buffer findITerm X] connect $near
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $near
+  }
+  remove_if_empty $net
+  incr far_srams
+  puts [format "%s: clock pins behind %s, %.0f um from the tree buffer that feeds it" [$inst getName] $name [expr {[lindex $nearest 0] / double($dbu)}]]
+}
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pins [get_pins [$inst getName]/*CLK]
+    puts [format "  %s clock pins %s ns, slew %s ns" [$inst getName] \
+      [join [lmap time [arrivals $pins] {format %.3f $time}] " "] \
+      [join [lmap pin $pins {format %.3f [get_property $pin slew_max_rise]}] " "]]
+  }
+}
+
 # clk_axi insertion
 # The clk_axi tree is small and far earlier than clk_core's, so a chain of buffers at its port
 # delays it. Both clocks share the edge of every second core cycle, and the specification matches
