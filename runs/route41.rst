@@ -64,8 +64,7 @@ of ``49bf4be`` with the adder change, from an empty build:
 
 The change was kept (``flow/config.mk``). The slower carry trees show first in
 the kick unit's product, at -0.304 ns at the repair's 300th iteration, which
-the repair then closed. Its clock tree and global route were started from
-place41's database at the end of the session and had not finished.
+the repair then closed. The clock tree built on place41 is run cts41b below.
 
 Clock tree level
 ----------------
@@ -128,12 +127,53 @@ from 1.947 ns to 2.531 ns, 0.65 ns after its earliest capture register, on
 the read path that route38's clock-tree level had already found worst
 (-0.80 ns at ``u_strip_mask.q[4]``). The step was not kept. The strip mask's
 capture logic needs to sit near the macro, or the chain must start higher in
-the tree; neither has been tried.
+the tree.
+
+Run cts41b is the clock-tree stage on place41's database with the step that
+was kept (``71bdc6c``): SRAM clock pins more than 400 um from their driver
+move behind a new ``sg13g2_buf_16`` placed at them, fed from the nearest
+clk_core tree buffer with room whose arrival is 40 to 120 ps ahead of the
+pins'. Three SRAMs moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - tree buffer to the new buffer
+     - clock pins before, after
+     - slew after
+   * - ``u_hit_buf_up``
+     - 730 um
+     - 1.346 ns, 1.513 ns
+     - 0.043 ns
+   * - ``u_strip_mask``
+     - 429 um
+     - 1.925 ns, 2.001 ns
+     - 0.036 ns
+   * - ``u_tower_buf``
+     - 338 um
+     - 1.402 ns, 1.488 ns
+     - 0.042 ns
+
+Every SRAM clock pin then has at most 0.107 ns of slew at the slow corner
+(``u_map_bank1``). The strip mask's clock is 0.12 ns after its earliest
+capture register (1.880 ns). The ``u_bist.port_bm`` registers' clock arrived
+at 1.990 ns against a mean of 1.888 ns.
+
+The hook's setup repair at the clock tree ended at -0.426 ns on 48 endpoints
+(``u_kick.product[47]``), against route41's -0.291 ns on 49
+(``u_hit_front.u_loader_up.pending[3]``), so the Brent-Kung carry trees cost
+0.135 ns on the kick unit's product there, which the placement repair had
+closed. Hold repair ended at +0.030 ns with 332 buffers. The worst register
+clock pin slew at the slow corner was 0.316 ns at
+``u_ro_reset_sync.capture_n`` (clk_ro), where route41 had 0.138 ns; it was
+not traced. Its global route was running at the end of the session.
 
 Not run
 -------
 
-No layout of this session reached the detailed route, so the hold miss at
+No layout of this session reached the detailed route, and the clock-tree
+step of cts41b has not been through a route or sign-off. The hold miss at
 ``u_map_bank2``'s BIST pins, the clock slew at the hit table's entries and
 the port skew were not reproduced here. They stand in ``signoff/pending``
 with ext49's figures.

@@ -88,8 +88,10 @@ entries. They now stand in `signoff/pending` with their figures
 takes Brent-Kung adders (run size41b), against the specification's 99,000.
 On the clock tree of run route41, each SRAM's own clock buffer sits at the
 driver of the net above it, up to 2 mm from the macro (0.447 ns of slew at
-`u_strip_mask`). Repeaters on that wire mended the slew but made the strip
-mask's clock 0.65 ns late (run cts41a), so they were not kept. The bench
+`u_strip_mask`). Such pins now move behind a buffer placed at them, fed
+from the nearest tree buffer of the right arrival, which gave at most
+0.107 ns at every SRAM clock pin on the clock tree of run cts41b; this has
+not been through a route or sign-off. The bench
 now offers AXI write addresses and data apart, which catches a slave that
 drops one half while it waits for the other.
 
