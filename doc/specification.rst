@@ -660,8 +660,9 @@ as scan flip-flops) gave 54.7% of the core after global placement without the
 timing-driven passes (the placement of CI) and 57.7% after detailed placement
 (run ``place34``). Five term banks add 1,584 flip-flops, their write clock
 gates, a wider fit bank select and the holding-register select of a commit.
-They give 58.0% in CI's placement (run ``ci43``) and 62% after detailed
-placement (run ``route38``), so the placed design is held to 60% +- 3%.
+With the Brent-Kung adders they give 57.5% in CI's placement (run ``ci47``)
+and 61% after detailed placement (run ``place41``), so the placed design is
+held to 60% +- 3%.
 
 This outline is the specification's limit on ``die_area_um2`` (at most
 5,322,586 um2) from RTL freeze on. The floorplan takes the core as the fixed

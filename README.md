@@ -50,7 +50,7 @@ of release 1.1 repairs:
   that neither loader has begun and waits only for the events begun before
   it.
 
-The bench, coverage and mutant checks pass on it (run mut38c). The sign-off
+The bench, coverage and mutant checks pass on it (run ci47). The sign-off
 mode `shift` leaves `scan_en` free, and the flow times its setup paths against
 28 ns from the port (`75fe7f1`).
 
@@ -110,7 +110,7 @@ has been signed off.
 
 A full event less than 48 cycles after a downstream-only event whose side
 needs a recompute can still be overflowed (`runs/fix11d.rst`, sweep B); the
-rule does not cover it. Mutant check mut38c leaves one survivor, 25, which
+rule does not cover it. Mutant check ci47 leaves one survivor, 25, which
 `runs/mutants.rst` shows to change no output. Every run is listed in `runs/index.rst`.
 
 From the outline row down, the figures are of release 1.0's layout, built from
@@ -118,9 +118,9 @@ the RTL before the repairs.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`dc02aa8`, mut38c) | same RTL |
-| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`dc02aa8`, mut38c); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 99.34% lines, 98.40% branches; 29 of 30, 20 of 20 (`dc02aa8`, mut38c) | same RTL |
+| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`71bdc6c`, ci47) | same RTL |
+| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`71bdc6c`, ci47); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 99.34% lines, 98.40% branches; 29 of 30, 20 of 20 (`71bdc6c`, ci47) | same RTL |
 | size | about 33,000 cells; the specification's limit 99,000 | 108,010 logic cells (`6384556`, size41b), over the limit, pending | same RTL |
 | outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`71c0cb6`, rel1) | as A, frozen (`71c0cb6`, rel1) |
 | setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`71c0cb6`, rel1) | +0.048 ns, +0.021 ns (`71c0cb6`, rel1) |
@@ -131,7 +131,7 @@ the RTL before the repairs.
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.201 ns, 0.495 ns (`71c0cb6`, rel1, own check) | 2.201 ns, 0.495 ns, tree frozen (`71c0cb6`, rel1, own check) |
 | static IR drop, block's share | 3% per rail with the chip | 0.124% VSS (1.49 mV), 0.078% VDD (`71c0cb6`, rel1) | 0.124% VSS, 0.078% VDD, grid frozen (`71c0cb6`, rel1) |
 | cells added, resized or moved | at most 1,500 (revision B) | | 149 (65, 43, 41), frozen check pass (`71c0cb6`, rel1) |
-| CI time | about 20 minutes | 1,109 s on a fresh clone of `dc02aa8` (ci45), beside a layout run | same run |
+| CI time | about 20 minutes | 1,018 s on a fresh clone of `71bdc6c` (ci47), beside a layout run | same run |
 
 ## Running
 
