@@ -167,7 +167,10 @@ The hook's setup repair at the clock tree ended at -0.426 ns on 48 endpoints
 closed. Hold repair ended at +0.030 ns with 332 buffers. The worst register
 clock pin slew at the slow corner was 0.316 ns at
 ``u_ro_reset_sync.capture_n`` (clk_ro), where route41 had 0.138 ns; it was
-not traced. Its global route was running at the end of the session.
+not traced. Its global route's setup repair stood at -9.723 ns on 976
+endpoints (``u_config.resp_rdata[6]``) at its 155th iteration at the end of
+the session, where route38's had -2.595 ns (``u_config.resp_rdata[8]``) at
+its 70th; the register read is the path to read first in the next layout.
 
 Not run
 -------
