@@ -441,7 +441,6 @@ foreach inst [$block getInsts] {
 # with room on its output whose arrival is 40 to 120 ps ahead of the pins'. Repeaters on the long
 # wire instead made the strip mask's clock 0.65 ns late (run cts41a).
 set far_srams 0
-set branches [lmap inst [$block getInsts] {expr {[regexp {^clkbuf_.*_clk_core(_regs)?$} [$inst getName]] ? $inst : [continue]}}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -458,6 +457,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set pins_arrival [tcl::mathfunc::max {*}[arrivals [lmap iterm $iterms {get_pins [$inst getName]/[[$iterm getMTerm] getName]}]]]
+  # taken again for each SRAM, since moving the pins of one can remove an emptied tree buffer
+  set branches [lmap candidate [$block getInsts] {expr {[regexp {^clkbuf_.*_clk_core(_regs)?$} [$candidate getName]] ? $candidate : [continue]}}]
   set nearest ""
   foreach buffer $branches {
     set output [[$buffer findITerm X] getNet]
