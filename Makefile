@@ -6,7 +6,7 @@ CONFIG_B := signoff/mmt_b.toml
 CI_CORES ?= 6
 
 .PHONY: signoff-a signoff-b views-a views-b view-level
-.PHONY: all cases model-test coef-pick-proof side-switch-proof bench-ci early ci signoff views own-checks scan-shift reset-xsim \
+.PHONY: all cases model-test bench-commit-realign coef-pick-proof side-switch-proof bench-ci early ci signoff views own-checks scan-shift reset-xsim \
   clock-tree check-routed revision-b revision-b-compare
 
 all: ci
@@ -17,6 +17,25 @@ cases:
 
 model-test:
 	$(PYTHON) model/test_model.py
+
+# The commit points around a realign discard, one sub-run each. The run is not in the sign-off
+# bench list, so CI leaves it out, and it passes only when its last line is BENCH PASS.
+REALIGN_BENCH = build/bench_commit_realign
+BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(foreach model,1P_256x32_c2_bm_bist 2P_256x32_c2_bm_bist 1P_core_behavioral_bm_bist \
+  2P_core_behavioral_bm_bist_ideal,$(SRAM_DIR)/verilog/RM_IHPSG13_$(model).v)
+
+bench-commit-realign:
+	@test -n "$(PDK_ROOT)" || { echo "bench-commit-realign: PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(REALIGN_BENCH)
+	verilator --binary --timing -j 4 -Wno-fatal -DFUNCTIONAL -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module mmt_tb -Mdir $(REALIGN_BENCH) $(SRAM_MODELS) -v $(CELL_VERILOG)/sg13g2_stdcell.v \
+	  -v $(CELL_VERILOG)/sg13g2_udp.v $(BENCH_RTL) tb/mmt_tb.sv >$(REALIGN_BENCH)/build.log 2>&1 || \
+	  { tail -n 20 $(REALIGN_BENCH)/build.log; echo "bench-commit-realign: build failed"; exit 1; }
+	$(REALIGN_BENCH)/Vmmt_tb +case=commit_realign +test=commit_realign +period_ns=7.518 +verilator+quiet 2>&1 | \
+	  grep -v '^- ' | tee $(REALIGN_BENCH)/run.log
+	@test "$$(tail -n 1 $(REALIGN_BENCH)/run.log)" = "BENCH PASS"
 
 # The coefficient holding registers' clock gates take a registered word select in place of the
 # decode of op_addr; the proof shows the two equal at every cycle, and its variant that compares

@@ -777,9 +777,16 @@ module mmt_tb;
     check_latency(word, label_text(entry[50:43]));
   endfunction
 
+  // the commit_realign run judges each sub-run's decisions itself
+  logic [71:0] realign_seen [$];
+
   always @(negedge clk_core)
-    if (monitor_on && decision_valid)
-      check_decision(decision_word);
+    if (monitor_on && decision_valid) begin
+      if (test_name == "commit_realign")
+        realign_seen.push_back({32'(cycle), decision_word});
+      else
+        check_decision(decision_word);
+    end
 
   // downstream events queued ahead of the upstream stream
   localparam int DESCRIPTOR_DEPTH = 16;
@@ -3186,6 +3193,319 @@ module mmt_tb;
     $display("%0d full events at least %0d cycles after the previous event", full_spaced_events, FULL_EVENT_SPACING);
   endtask
 
+  // commit_realign run: the case's events A, B and C once for each commit point, each time after a
+  // core reset. Word cycles come from the case files, counted from B's first word (cycle c), and B's
+  // words may move to the downstream stream at the same cycles. Events are indexed 0 for the word
+  // dropped after the reset, then 1 for A, 2 for B and 3 for C.
+  localparam int REALIGN_WORDS = 128;
+  localparam int REALIGN_BEFORE = -60;
+  localparam int REALIGN_AFTER = 150;
+  localparam int REALIGN_STEP = 10;
+  localparam int REALIGN_LAST = 120;
+  localparam int REALIGN_MARGIN = 8;
+  localparam int REALIGN_DRAIN = 200;
+  string carrier_names [2] = '{"upstream", "downstream"};
+
+  int case_size [3] = '{default: 0};
+  int case_offset [3][REALIGN_WORDS];
+  logic [31:0] case_word [3][REALIGN_WORDS];
+  int case_event [3][REALIGN_WORDS];
+  int realign_start = 0;
+
+  int plan_size [3] = '{default: 0};
+  int plan_cycle [3][REALIGN_WORDS];
+  logic [31:0] plan_word [3][REALIGN_WORDS];
+  int plan_event [3][REALIGN_WORDS];
+  int first_taken [2][4];
+  int last_taken [2][4];
+  string late_text = "";
+  int realign_taken = 0;
+  logic [1:0] realign_response = OKAY;
+
+  function automatic bit read_realign_case();
+    logic [39:0] entry;
+    logic [7:0] numbers [3][4];
+    int time_now;
+    int events;
+    int c_file;
+    c_file = -1;
+    for (int s = 0; s < 3; s++) begin
+      time_now = -1;
+      events = 0;
+      for (int i = 0; i < stream_count[s]; i++) begin
+        entry = stream_entry(s, i);
+        if (entry[39:32] == 8'hFE || case_size[s] == REALIGN_WORDS) begin
+          fail($sformatf("commit_realign: stream %0d holds a scenario action or more than %0d words", s,
+                         REALIGN_WORDS));
+          return 1'b0;
+        end
+        time_now += int'(entry[39:32]) + 1;
+        case_offset[s][case_size[s]] = time_now;
+        case_word[s][case_size[s]] = entry[31:0];
+        case_event[s][case_size[s]] = (s > 0 && events >= 2) ? events + 1 : events;
+        if (s == 0 && events == 2 && c_file < 0)
+          c_file = time_now;
+        if (entry[31]) begin
+          numbers[s][case_event[s][case_size[s]]] = (s == 2) ? entry[23:16] : entry[7:0];
+          events++;
+        end
+        case_size[s]++;
+      end
+      if (events != (s == 0 ? 4 : 3)) begin
+        fail($sformatf("commit_realign: stream %0d holds %0d events, expected %0d", s, events, s == 0 ? 4 : 3));
+        return 1'b0;
+      end
+    end
+
+    // A and C on every stream, B = A + 1 and C = A + 2 on the upstream one only
+    if (numbers[1][1] != numbers[0][1] || numbers[2][1] != numbers[0][1] || numbers[1][3] != numbers[0][3]
+        || numbers[2][3] != numbers[0][3] || numbers[0][2] != numbers[0][1] + 8'd1
+        || numbers[0][3] != numbers[0][1] + 8'd2) begin
+      fail("commit_realign: the case's event numbers are not A, A + 1 and A + 2");
+      return 1'b0;
+    end
+    if (expect_count != 4 || !expect_list[2][41] || expect_list[2][21] == expect_list[3][21]) begin
+      fail("commit_realign: expect.hex must hold A, B, C with the old settings and C with the new ones");
+      return 1'b0;
+    end
+    if (post_cfg_count == 0 || commit_count < 2 || commit_list[commit_count - 1] != {16'(CONTROL), 32'h1}) begin
+      fail("commit_realign: post_cfg.hex or commit.hex missing, or commit.hex does not end with its COMMIT");
+      return 1'b0;
+    end
+
+    for (int s = 0; s < 3; s++)
+      for (int i = 0; i < case_size[s]; i++) begin
+        case_offset[s][i] -= c_file;
+        if (-case_offset[s][i] > realign_start)
+          realign_start = -case_offset[s][i];
+      end
+    return 1'b1;
+  endfunction
+
+  function automatic void plan_point(input int c, input int carrier);
+    int target;
+    int k;
+    for (int s = 0; s < 3; s++)
+      plan_size[s] = 0;
+    for (int s = 0; s < 3; s++)
+      for (int i = 0; i < case_size[s]; i++) begin
+        target = (s == 0 && case_event[s][i] == 2) ? carrier : s;
+        k = plan_size[target];
+        plan_cycle[target][k] = c + case_offset[s][i];
+        plan_word[target][k] = case_word[s][i];
+        plan_event[target][k] = case_event[s][i];
+        plan_size[target]++;
+      end
+
+    // B's words go between A's and C's on the downstream stream
+    for (int i = 1; i < plan_size[carrier]; i++)
+      for (int j = i; j > 0 && plan_cycle[carrier][j] < plan_cycle[carrier][j - 1]; j--) begin
+        plan_cycle[carrier][j] ^= plan_cycle[carrier][j - 1];
+        plan_cycle[carrier][j - 1] ^= plan_cycle[carrier][j];
+        plan_cycle[carrier][j] ^= plan_cycle[carrier][j - 1];
+        plan_word[carrier][j] ^= plan_word[carrier][j - 1];
+        plan_word[carrier][j - 1] ^= plan_word[carrier][j];
+        plan_word[carrier][j] ^= plan_word[carrier][j - 1];
+        plan_event[carrier][j] ^= plan_event[carrier][j - 1];
+        plan_event[carrier][j - 1] ^= plan_event[carrier][j];
+        plan_event[carrier][j] ^= plan_event[carrier][j - 1];
+      end
+
+    for (int s = 0; s < 2; s++)
+      for (int e = 0; e < 4; e++) begin
+        first_taken[s][e] = -1;
+        last_taken[s][e] = -1;
+      end
+    late_text = "";
+  endfunction
+
+  // each word is offered from its cycle; A, B and C must be taken exactly then
+  task automatic drive_plan(input int s);
+    int event_index;
+    for (int i = 0; i < plan_size[s]; i++) begin
+      while (cycle < plan_cycle[s][i])
+        @(negedge clk_core);
+      source_data[s] = plan_word[s][i];
+      source_valid[s] = 1'b1;
+      while (!source_ready[s])
+        @(negedge clk_core);
+      event_index = plan_event[s][i];
+      if (event_index > 0 && cycle != plan_cycle[s][i] && late_text == "")
+        late_text = $sformatf("; a word of event %0d on stream %0d was taken at cycle %0d, %0d late", event_index, s,
+                              cycle, cycle - plan_cycle[s][i]);
+      if (s < 2 && first_taken[s][event_index] < 0)
+        first_taken[s][event_index] = cycle;
+      if (s < 2 && plan_word[s][i][31])
+        last_taken[s][event_index] = cycle;
+      progress_cycle = cycle;
+      @(negedge clk_core);
+      source_valid[s] = 1'b0;
+    end
+  endtask
+
+  // c is placed on the AXI phase, so the write is raised where awready is high
+  task automatic realign_commit(input int target);
+    while (cycle < target - 12)
+      @(negedge clk_core);
+    axi_align();
+    while (cycle + 1 < target)
+      axi_tick();
+    axi_write(CONTROL, 32'h1, 4'hF, realign_response);
+    realign_taken = int'(write_address_cycle);
+  endtask
+
+  task automatic realign_point(input int offset, input int carrier, output bit passed);
+    logic [31:0] status;
+    logic [39:0] word;
+    logic [39:0] seen [4];
+    int seen_at [4];
+    int order [$];
+    bit old_epoch;
+    bit new_epoch;
+    bit new_required;
+    int c;
+    int ready_cycle;
+    int t_a;
+    int t_c;
+    int c_first;
+    int index;
+    logic [7:0] distance;
+    string problems;
+    string c_text;
+    string c_expected;
+
+    // old settings applied, new ones held
+    problems = "";
+    plain_core_reset();
+    replay_post_cfg();
+    for (int i = 0; i < commit_count - 1; i++) begin
+      write_expect(commit_list[i][44:32], commit_list[i][31:0], 4'hF, OKAY, "commit.hex");
+      note_write(commit_list[i][47:32], commit_list[i][31:0], 4'hF);
+    end
+    read_expect(STATUS, OKAY, "STATUS ahead of a commit point", status);
+    old_epoch = status[2];
+    if (status[COMMIT_BUSY] || !old_epoch)
+      problems = {problems, $sformatf("; STATUS %h after the first commit, expected EPOCH 1, COMMIT_BUSY 0", status)};
+
+    // c such that an address offered at c + offset meets awready, which an idle slave raises every fourth cycle
+    axi_align();
+    while (!axi_awready)
+      axi_tick();
+    ready_cycle = cycle;
+    c = cycle + REALIGN_MARGIN + realign_start;
+    c += ((ready_cycle + 1 - offset - c) % 4 + 4) % 4;
+    plan_point(c, carrier);
+    realign_seen.delete();
+    fork
+      drive_plan(0);
+      drive_plan(1);
+      drive_plan(2);
+      realign_commit(c + offset);
+    join
+
+    t_a = last_taken[0][1] > last_taken[1][1] ? last_taken[0][1] : last_taken[1][1];
+    t_c = last_taken[0][3] > last_taken[1][3] ? last_taken[0][3] : last_taken[1][3];
+    c_first = first_taken[0][3] < first_taken[1][3] ? first_taken[0][3] : first_taken[1][3];
+    while (cycle < t_c + LATENCY_LIMIT + 4 || (realign_seen.size() < 3 && cycle < t_c + REALIGN_DRAIN))
+      @(negedge clk_core);
+    wait_status(COMMIT_BUSY, 1'b0, "commit point");
+    read_expect(STATUS, OKAY, "STATUS after a commit point", status);
+    new_epoch = status[2];
+
+    // decisions by event
+    for (int e = 0; e < 4; e++)
+      seen_at[e] = -1;
+    foreach (realign_seen[i]) begin
+      word = realign_seen[i][39:0];
+      distance = word[39:32] - expect_list[0][39:32];
+      index = int'(distance) + 1;
+      if (index < 1 || index > 3 || seen_at[index] >= 0) begin
+        problems = {problems, $sformatf("; unexpected decision %h at cycle %0d", word, realign_seen[i][71:40])};
+        continue;
+      end
+      seen[index] = word;
+      seen_at[index] = int'(realign_seen[i][71:40]);
+      order.push_back(index);
+    end
+    if (order.size() == 3 && !(order[0] == 1 && order[1] == 2 && order[2] == 3))
+      problems = {problems, $sformatf("; decisions in the order %0d, %0d, %0d of A, B, C", order[0], order[1], order[2])};
+
+    // A with the old settings, before c
+    if (seen_at[1] < 0)
+      problems = {problems, "; no decision for A"};
+    else if (seen[1] != expect_list[0][39:0] || seen_at[1] >= c || seen_at[1] - t_a > LATENCY_LIMIT)
+      problems = {problems, $sformatf("; A decided %h at c %s %0d (T + %0d), expected %h before c", seen[1],
+                                      seen_at[1] < c ? "-" : "+", seen_at[1] < c ? c - seen_at[1] : seen_at[1] - c,
+                                      seen_at[1] - t_a, expect_list[0][39:0])};
+
+    // B discarded, either epoch
+    if (seen_at[2] < 0)
+      problems = {problems, "; no decision for B"};
+    else if (((seen[2] ^ expect_list[1][39:0]) & ~(40'h1 << 21)) != '0)
+      problems = {problems, $sformatf("; B decided %h, expected realign %h with either epoch", seen[2],
+                                      expect_list[1][39:0])};
+
+    // C fitted by T + 76, with the epoch of the set that its word shows
+    new_required = realign_taken < c_first;
+    if (new_required)
+      c_expected = $sformatf("fitted by T + %0d with the new epoch %0d, word %h", LATENCY_LIMIT, !old_epoch,
+                             expect_list[3][39:0]);
+    else
+      c_expected = $sformatf("fitted by T + %0d, word %h with the old epoch or %h with the new one", LATENCY_LIMIT,
+                             expect_list[2][39:0], expect_list[3][39:0]);
+    if (seen_at[3] < 0) begin
+      c_text = $sformatf("no decision for C by T + %0d", cycle - t_c);
+      problems = {problems, $sformatf("; %s, expected C %s", c_text, c_expected)};
+    end else begin
+      c_text = $sformatf("C decided at T + %0d with overflow %0d, realign %0d, epoch %0d, word %h", seen_at[3] - t_c,
+                         seen[3][25], seen[3][24], seen[3][21], seen[3]);
+      if (seen[3][25] || seen[3][24] || seen_at[3] - t_c > LATENCY_LIMIT || (new_required && seen[3][21] == old_epoch)
+          || seen[3] != (seen[3][21] == old_epoch ? expect_list[2][39:0] : expect_list[3][39:0]))
+        problems = {problems, $sformatf("; %s, expected %s", c_text, c_expected)};
+    end
+
+    if (new_epoch == old_epoch)
+      problems = {problems, $sformatf("; STATUS.EPOCH %0d after the commit, expected %0d", new_epoch, !old_epoch)};
+    if (realign_response != OKAY)
+      problems = {problems, $sformatf("; COMMIT answered %s", response_name(realign_response))};
+    if (realign_taken != c + offset)
+      problems = {problems, $sformatf("; commit address taken at c + %0d, not c + %0d", realign_taken - c, offset)};
+    problems = {problems, late_text};
+
+    $display("note: d = %0d, B on the %s stream: A at c - %0d, B %h at its last word + %0d, %s; STATUS.EPOCH %0d to %0d",
+             offset, carrier_names[carrier], c - seen_at[1], seen[2], seen_at[2] - last_taken[carrier][2], c_text,
+             old_epoch, new_epoch);
+    passed = problems == "";
+    if (!passed)
+      fail($sformatf("d = %0d, B on the %s stream%s", offset, carrier_names[carrier], problems));
+  endtask
+
+  task automatic commit_realign_run();
+    int offsets [$];
+    int failed;
+    int points;
+    bit passed;
+    if (!read_realign_case())
+      return;
+    offsets.push_back(REALIGN_BEFORE);
+    for (int offset = 0; offset <= REALIGN_LAST; offset += REALIGN_STEP)
+      offsets.push_back(offset);
+    offsets.push_back(REALIGN_AFTER);
+
+    // every point is reported, so the failure limit allows one line for each
+    failure_limit += 2 * offsets.size();
+    failed = 0;
+    points = 0;
+    for (int carrier = 0; carrier < 2; carrier++)
+      foreach (offsets[i]) begin
+        realign_point(offsets[i], carrier, passed);
+        points++;
+        if (!passed)
+          failed++;
+      end
+    $display("note: commit_realign: %0d of %0d commit points failed", failed, points);
+  endtask
+
   // main sequence
   initial begin
     logic [31:0] data;
@@ -3198,7 +3518,7 @@ module mmt_tb;
     case_dir = {"tests/cases/", case_name, "/"};
     case (test_name)
       "workload", "random", "burst", "worst_latency", "upstream_tracks", "empty_plane", "commit", "core_reset",
-      "axi_reset", "readout", "hold_bist", "map_edges": ;
+      "axi_reset", "readout", "hold_bist", "map_edges", "commit_realign": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3225,6 +3545,10 @@ module mmt_tb;
     readback_registers("cfg.hex readback");
     if (test_name == "axi_reset")
       register_map_checks();
+    if (test_name == "commit_realign") begin
+      commit_realign_run();
+      finish_run();
+    end
 
     @(negedge clk_core);
     $display("note: traffic starts at cycle %0d", cycle);

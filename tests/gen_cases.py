@@ -3002,6 +3002,57 @@ def hold_before_tower_event(generator, traffic, number, flags, registers_list, s
     return (number + 3) & 0xFF
 
 
+# B's first word, from the streams' first words at cycle 0
+REALIGN_C = 320
+
+
+def case_commit_realign():
+    """A, a full event with its last word at c - 90, is decided before cycle c. B = A + 1, eight hits
+    on the upstream stream from c to c + 7, is lacking on the downstream stream. C = A + 2, a full
+    event, has its upstream words from c + 120 and its downstream ones from c + 128 to c + 143, so its
+    T is 136 cycles after B's last word. The tower events of A and C are complete long before the
+    hits, and B has none. The bench runs the case once for each commit point, after a core reset,
+    with post_cfg.hex applied and commit.hex written up to its COMMIT, whose address it has taken at
+    a set cycle from c, and it may move B's words to the downstream stream at the same cycles. The
+    new settings change both sides' coefficients, and C's candidate tells the old set from the new
+    one and from a mix of the two sides. expect.hex holds A, B, C with the old settings (flagged as
+    the alternative) and C with the new ones."""
+    rng = random.Random(1313)
+    old_setup = replace(base_setup(13), chi2_cut=300)
+    new_setup = replace(old_setup, up_sets=side_sets(Z_UP, residual_scale=0.25),
+                        dn_sets=side_sets(Z_DN, residual_scale=0.25))
+    post = old_setup.post_reset()
+    changes = new_setup.changes_from(old_setup)
+    old = registers_after_reset(registers_for(old_setup), post)
+    new = apply(registers_after_reset(registers_for(old_setup), post), changes)
+    generator = Generator(Physics(old_setup), rng)
+    numbers = [40, 41, 42]
+    full = mip_track(generator, numbers[0])
+    lost = full_track(generator, numbers[1])
+    following = shown_by(old, new, generator, lambda g: full_track(g, numbers[2]))
+
+    traffic = Traffic()
+    c = REALIGN_C
+    traffic.put(2, full.towers, 10)
+    traffic.put(2, following.towers, traffic.tower.time + 1)
+    send_at(traffic, 0, hit_words(full.up, numbers[0]), span(c - 113, c - 106))
+    send_at(traffic, 1, hit_words(full.dn, numbers[0]), span(c - 105, c - 90))
+    send_at(traffic, 0, hit_words(lost.up, numbers[1]), span(c, c + 7))
+    send_at(traffic, 0, hit_words(following.up, numbers[2]), span(c + 120, c + 127))
+    send_at(traffic, 1, hit_words(following.dn, numbers[2]), span(c + 128, c + 143))
+    assert all(gap < 0xFD for source in traffic.streams() for gap, _ in source.entries)
+
+    decisions = run_segments(traffic, [old])
+    with_new = run_segments(traffic, [new])
+    assert [d.event for d in decisions] == numbers and decisions[1].realign
+    assert decisions[2].candidate and with_new[2].candidate and decisions[2].epoch != with_new[2].epoch
+    expected = [Expected(decisions[0]), Expected(decisions[1]), Expected(decisions[2], ALTERNATIVE),
+                Expected(with_new[2])]
+    write_case("commit_realign", old_setup, traffic, expected, post_cfg=post, commits=changes)
+    summarize("commit_realign", expected)
+    return expected
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "random": case_random,
@@ -3015,6 +3066,7 @@ CASE_BUILDERS = {
     "readout": case_readout,
     "hold_bist": case_hold_bist,
     "map_edges": case_map_edges,
+    "commit_realign": case_commit_realign,
 }
 
 
