@@ -505,12 +505,15 @@ the macro sizes and the core edges.
    u_hit_buf_dn        south row, 150 um east of u_hit_buf_up     north
    u_tower_buf         north-west corner                          south
    u_strip_mask        north row, east of u_tower_buf             south
-   u_map_bank0, 1      east edge, above the middle                south
-   u_map_bank2, 3      east edge, below the middle                north
+   u_map_bank0, 1      east edge, above the middle, 100 um apart  south
+   u_map_bank2, 3      east edge, below the middle, 100 um apart  north
    ==================  =========================================  ===========
 
 The map banks are paired across a 200 um channel at the middle of the east
 edge, with their pins facing the channel, where the kick unit is placed. The
+two bank columns stand 100 um apart. No layer crosses a bank upright, so this
+passage is the only way from the channel, or from the areas above and below
+the banks, that does not lead round the bank block's west end. The
 channel was 60 um in the plan; 497 nets enter it, and at 60 um its west mouth
 gave about 190 tracks and 3,078 global-route overflows.
 The kick unit's 16 field registers, which take the lookup's result, are held

@@ -96,9 +96,13 @@ set pin_halo $::env(MMT_MACRO_HALO_PINS)
 set pair_gap [expr {2 * $side_halo}]
 set map_channel $::env(MMT_MAP_CHANNEL)
 
+# The bank columns stand apart, so that nets from the channel and from the areas above and below
+# the banks cross the bank block upright between them instead of round its west end.
+set map_passage [expr {max($pair_gap, $::env(MMT_MAP_PASSAGE))}]
+
 set hit_dn_x [on_grid [expr {$core_x0 + $hit_width + $hit_gap}]]
 set map_east_x [on_grid [expr {$core_x1 - $map_width}]]
-set map_west_x [on_grid [expr {$map_east_x - $pair_gap - $map_width}]]
+set map_west_x [on_grid [expr {$map_east_x - $map_passage - $map_width}]]
 set map_middle [expr {($core_y0 + $core_y1) / 2.0}]
 set map_upper_y [on_grid [expr {$map_middle + $map_channel / 2.0}]]
 set map_lower_y [on_grid [expr {$map_middle - $map_channel / 2.0 - $map_height}]]

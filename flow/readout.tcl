@@ -91,11 +91,10 @@ place_stage [concat [bus_flops {tower_valid} D] [bus_flops {tower_data\[*\]} D] 
   [expr {$tower_x1 - $::env(MMT_TOWER_INPUT_WIDTH)}] $tower_x1 $tower_row
 
 # kick unit field registers
-# The map banks stand as one block against the east edge, and no layer crosses a bank upright, so
-# a net from the channel between the bank rows to the area above them runs round the block's west
-# end (route18: u_kick.field[2], 1,869 um routed against 233 um apart, 0.28 pF). The field
-# registers take the map lookup's result from the banks' pins in that channel, so they are held
-# there, under the joint of banks 0 and 1, through global placement.
+# No layer crosses a map bank upright, so a net from the channel between the bank rows to the area
+# above them runs round the banks (route18: u_kick.field[2], 1,869 um routed against 233 um apart,
+# 0.28 pF). The field registers take the map lookup's result from the banks' pins in that channel,
+# so they are held there, at the west end of bank 1, through global placement.
 set field_names {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_kick\.field\\?\[} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
