@@ -15,6 +15,7 @@ set utilization_tolerance 3.0
 set target_aspect 1.6
 set aspect_tolerance 0.05
 set hit_gap_target 150.0
+set map_passage_target 100.0
 set band_hit_target 80.0
 set band_south_east_target 95.0
 set scan_chain_target 6
@@ -108,7 +109,8 @@ foreach inst $macros {
 result [expr {[llength $faults] == 0}] "macro orientation" \
   [expr {[llength $faults] ? [join $faults {; }] : "no macro turned by 90 degrees, every pin edge faces the logic"}]
 
-# Flush: a macro touches the core edge, or packs within two halos against one that does.
+# Flush: a macro touches the core edge, or packs within two halos against one that does, or is a
+# map bank across the passage from one that does.
 set flush {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -117,6 +119,8 @@ foreach inst $macros {
   }
 }
 set pack [expr {round(10.0 * [$tech getDbUnitsPerMicron])}]
+set passage [expr {round($map_passage_target * [$tech getDbUnitsPerMicron])}]
+set slack_passage [expr {round(1.0 * [$tech getDbUnitsPerMicron])}]
 set grown 1
 while {$grown} {
   set grown 0
@@ -129,7 +133,9 @@ while {$grown} {
       set obox [$other getBBox]
       set apart_x [expr {max([$obox xMin] - [$box xMax], [$box xMin] - [$obox xMax])}]
       set apart_y [expr {max([$obox yMin] - [$box yMax], [$box yMin] - [$obox yMax])}]
-      if {($apart_x <= $pack && $apart_y < 0) || ($apart_y <= $pack && $apart_x < 0)} {
+      set banks [expr {[string match u_map_bank* [$inst getName]] && [string match u_map_bank* [$other getName]]}]
+      if {($apart_x <= $pack && $apart_y < 0) || ($apart_y <= $pack && $apart_x < 0)
+          || ($banks && abs($apart_x - $passage) <= $slack_passage && $apart_y < 0)} {
         lappend flush $inst
         set grown 1
         break
@@ -139,7 +145,18 @@ while {$grown} {
 }
 set loose [lmap inst $macros {expr {$inst in $flush ? [continue] : [$inst getName]}}]
 result [expr {[llength $loose] == 0}] "macro flush" \
-  [expr {[llength $loose] ? "apart from the core edge: [join $loose {, }]" : "every macro on the core edge or packed against one that is"}]
+  [expr {[llength $loose] ? "apart from the core edge: [join $loose {, }]" : "every macro on the core edge, packed against one that is or across the map passage from one"}]
+
+set passages {}
+foreach {west east} {u_map_bank0 u_map_bank1 u_map_bank2 u_map_bank3} {
+  if {[dict exists $named $west] && [dict exists $named $east]} {
+    set east_box [[dict get $named $east] getBBox]
+    set west_box [[dict get $named $west] getBBox]
+    lappend passages [microns [expr {[$east_box xMin] - [$west_box xMax]}]]
+  }
+}
+result [expr {[llength $passages] == 2 && [tcl::mathfunc::min {*}$passages] >= $map_passage_target}] "map passage" \
+  [format "%s um between the map bank columns (target %.0f)" [join [lmap gap $passages {format %.2f $gap}] { and }] $map_passage_target]
 
 if {[dict exists $named u_hit_buf_up] && [dict exists $named u_hit_buf_dn]} {
   set up_box [[dict get $named u_hit_buf_up] getBBox]
