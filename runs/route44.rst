@@ -1,0 +1,156 @@
+Commit points around a realign discard, and the map bank passage (realign44, p44a)
+===================================================================================
+
+Commit points around a realign discard
+--------------------------------------
+
+The bench run ``commit_realign`` (``make bench-commit-realign``, not in the
+sign-off bench list) sends a full event A, then an event B of eight hits on
+one stream only, from cycle c, then a full event C on both streams, whose
+downstream last word is at c + 143 (T). ``CONTROL.COMMIT`` is taken at
+c + d, with new coefficients in the holding registers. Each point runs after a
+core reset. C must be fitted by T + 76, with the new epoch when the commit's
+address was taken before C's first words (specification, Latency and deadline;
+Commit and epoch).
+
+Run realign44 is that run on ``8506802``. It fails 25 of its 30 points::
+
+   BENCH FAIL at cycle 106981: d = 120, B on the downstream stream; C decided at T + 13 with overflow 1, realign 0, epoch 1, word 2a02200000, expected fitted by T + 76, word 2afc2c8026 with the old epoch or 2afc0c801d with the new one
+   note: commit_realign: 25 of 30 commit points failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - d (cycles from B's first word)
+     - B upstream
+     - B downstream
+   * - -60
+     - pass, new epoch, T + 71
+     - pass, new epoch, T + 69
+   * - 0 to 110
+     - fail, C overflowed at T + 15, old epoch
+     - fail, C overflowed at T + 13, old epoch
+   * - 120 (C's first upstream word)
+     - pass, fitted at T + 71, old epoch
+     - fail, C overflowed at T + 13, old epoch
+   * - 150
+     - pass, old epoch, T + 71
+     - pass, old epoch, T + 69
+
+Run realign300 is the same bench on the RTL of ``300028d``. It fails 24 of
+the 30 points, each only on the epoch: C is fitted at every point, at T + 71
+or T + 69, and from d = 0 to 110 carries the old epoch, its decision word
+equal to the reference model's with the old settings. That RTL applied a
+commit at a moment when neither loader had begun a later event, which steady
+traffic with one stream ahead could postpone without end.
+
+The fault is the loaders' count rule. A loader loads an event with the old
+coefficients while the other loader holds more old events than this one
+holds ahead of it. B counts among the old events of its loader, and the other
+loader never gets it, so C is loaded with the old set on B's side of the
+block and with the new set on the other. Once B is discarded, event control
+finds the two halves of C on different sets and overflows C.
+
+It was not mended here. When the loader on the other stream begins C, its
+hit words carry no event number (specification, Word formats), and its state
+is the same whether C is a new event or the late half of B. The late half of
+B must take the old set, since B's first half was begun before the commit;
+C must take the new one. A wrong guess can be set right only by loading the
+half again once the numbers are known at C's last word, and the worst-latency
+budget has no cycle for that (``runs/bench_r2_latency.rst``: 76 of 76 with a
+recompute of eight upstream hits). A mend needs either a way to load again
+the upstream half of an event that has already left the load stage, early
+enough to meet the budget, or a different binding of the commit, and both
+change the architecture. The run stays as a listed miss.
+
+The map bank block in the global route
+--------------------------------------
+
+Run cts41b's global route began its setup repair at -12.519 ns on 976
+endpoints (``u_config.resp_rdata[6]``). OpenROAD sessions on the clock-tree
+databases of cts41b and route41, with a global route of their own and
+``estimate_parasitics -global_routing`` (runs diag44), read the worst path at
+the slow corner. The setup readings routed Metal2 to Metal5 with 30% of
+every layer's capacity reserved, not with the flow's layer settings, so their
+figures are worse than the stage's own. The hold reading on route41 and the
+session on p44a below used ``flow/grt_settings.tcl``. On cts41b's database::
+
+     8    1.289    0.112    0.268    1.518 ^ clkbuf_3_5_0_clk_core_regs/X (sg13g2_buf_16)
+                   4.383    2.321    3.839 ^ clkbuf_6_40_0_clk_core_regs/A (sg13g2_buf_16)
+   ...
+     1    0.314    1.978    1.503   13.260 ^ place47704/X (sg13g2_buf_1)
+
+``place47704`` drives one pin 597 um below it, across ``u_map_bank2`` and
+``u_map_bank0``. The four map banks stood as one block, 841 um wide and
+437 um high with the channel, against the east edge at mid-height, with
+7.6 um between the columns. No layer crosses an SRAM upright, so a wire from
+the channel or from above the banks to below them ran round the block's west
+end. 28 clock nets of cts41b had their driver and a load on opposite sides of a
+bank row, among
+them ``clknet_3_5_0_clk_core_regs`` (1.289 pF, against 0.355 pF at the
+placement estimate). Route41's database read the same way: -11.641 ns at
+``u_config.resp_rdata[23]``, and the hold miss at
+``u_hit_front.u_mask_lookup.mask_cfg_rdata[0]``'s scan data input
+(-0.196 ns at the fast corner) comes from a capture clock branch that runs
+round the banks, 0.43 ns after the launch.
+
+The bank columns now stand 100 um apart (``80468cc``, ``MMT_MAP_PASSAGE``),
+so that these wires cross the block between them.
+
+Run p44a
+--------
+
+Run p44a is ``make route FLOW_CORES=8`` of ``3808018`` with the passage, from
+an empty build. Its flow inputs equal those of ``80468cc`` except a comment
+in ``flow/readout.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cts41b (no passage)
+     - p44a (passage)
+   * - cells and macros after detailed placement
+     - 3,197,766 um2, 61%
+     - 3,198,785 um2, 61%
+   * - placement repair, end
+     - +0.002 ns
+     - -0.027 ns on 5 endpoints
+   * - clock-tree repair, end
+     - -0.426 ns on 48 (``u_kick.product[47]``)
+     - -0.294 ns on 26 (``u_back_end.u_calo_matcher.stage_projected[11]``)
+   * - global route overflow, wire length
+     - 0, 14,169,722 um
+     - 0, 14,059,404 um
+   * - global route setup repair, start
+     - -12.519 ns on 976 (``u_config.resp_rdata[6]``)
+     - -1.785 ns on 918 (``u_config.resp_rdata[5]``)
+
+On p44a's clock-tree database with a global route of its own (diag44), every
+SRAM clock pin had at most 0.215 ns of slew at the slow corner, the
+``u_bist.port_bm`` clocks arrived at 2.148 ns against a mean of 1.981 ns over
+every register, and the hold path from ``u_bist.port_bm[3]`` to
+``u_map_bank2``'s BIST pins had +0.189 ns at the fast corner. These are the
+items of run ext49, read before the detailed route and before sign-off's
+extraction, so they are estimates only.
+
+The global route's setup repair stood at -0.821 ns on 918 endpoints
+(``u_back_end.u_calo_matcher.stage_projected[15]``, TNS -189.4 ns) at its
+1,380th iteration when this was written. The run goes on to the hold repair
+and the detailed route, and then to ``make signoff``; no figure of it after
+the global route is recorded here.
+
+Not done
+--------
+
+- The remaining setup paths were read only before the repair. The repair's
+  worst endpoint from its 180th iteration on is
+  ``u_back_end.u_calo_matcher.stage_projected[15]``. Before any repair
+  (diag44), its worst path ran from the processing holding register
+  ``u_config.g_proc[7].g_byte[0].g_used.value[7]`` through the calorimeter
+  matcher's projection arithmetic, at -1.053 ns.
+- The worst register clock pin slew on p44a's estimate, 0.247 ns at the slow
+  corner at ``u_ro_reset_sync.late_n``, sits on a clk_ro net whose driver is
+  at mid-height (1,567, 790 um) and whose loads are 640 to 950 um away along
+  the south edge. It was not changed.
+- The size check's miss is not affected by this floorplan.

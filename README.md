@@ -50,7 +50,7 @@ of release 1.1 repairs:
   that neither loader has begun and waits only for the events begun before
   it.
 
-The bench, coverage and mutant checks pass on it (run ci47). The sign-off
+The bench, coverage and mutant checks pass on it (run ci49). The sign-off
 mode `shift` leaves `scan_en` free, and the flow times its setup paths against
 28 ns from the port (`75fe7f1`).
 
@@ -95,6 +95,27 @@ not been through a route or sign-off. The bench
 now offers AXI write addresses and data apart, which catches a slave that
 drops one half while it waits for the other.
 
+The RTL on `main` still overflows a full event, with the old epoch, when a
+commit is taken while an event that one hit stream lacks waits for its
+realign discard. The bench run `commit_realign` (`make
+bench-commit-realign`, outside CI) fails 25 of its 30 commit points (run
+realign44, `runs/route44.rst`). It is not mended: the loader on the other
+stream cannot tell the next event from the late half of the lacking one
+before the event's last word, and the worst-latency budget leaves no cycle to
+load a half again after it. It is listed as `commit_realign` in
+`signoff/pending`.
+
+Run p44a (`runs/route44.rst`) lays out the RTL of `main` with the map bank
+columns 100 um apart (`80468cc`). Without that passage, wires from the
+channel between the bank rows, and from above the banks to below them, ran
+round the bank block's west end, and run cts41b's global route began its
+setup repair at -12.519 ns. P44a's began at -1.785 ns on 918 endpoints and
+stood at -0.821 ns at its 1,380th iteration
+(`u_back_end.u_calo_matcher.stage_projected[15]`) when this was written. No
+level of it has reached the detailed route or
+sign-off, so the items of run ext49 stay in `signoff/pending`, with p44a's
+estimates from before the detailed route beside them.
+
 The design rows in `signoff/pending` are the project's own keys, which the
 release bars do not judge. They stay open with their figures:
 
@@ -102,6 +123,7 @@ release bars do not judge. They stay open with their figures:
 |---|---|
 | `planned_size` | 108,010 logic cells at six lanes (run size41b) against about 33,000 planned; six lanes is the least that meets throughput |
 | `mask_map_shadow` | missed: the requirements have the AXI4-Lite port write masks and the map through shadow registers that apply between events; the block takes strip-mask and map writes only while held, so every change of a dead strip or a map word stops the trigger (a full reload is 1,280 writes) |
+| `commit_realign` | 25 of 30 commit points around a realign discard overflow the next full event (run realign44) |
 | `readout_bus_band` | 124 of 136 readout bus nets cross `u_hit_buf_dn` in the band on run route19's layout (own routed check); stage 1 is the larger flip-flop since `a84efaf`, not yet through a layout |
 
 The sign-off rows `mmt:slack` and `mmt_b:slack` for setup at func slow and
@@ -110,7 +132,7 @@ has been signed off.
 
 A full event less than 48 cycles after a downstream-only event whose side
 needs a recompute can still be overflowed (`runs/fix11d.rst`, sweep B); the
-rule does not cover it. Mutant check ci47 leaves one survivor, 25, which
+rule does not cover it. Mutant check ci49 leaves one survivor, 25, which
 `runs/mutants.rst` shows to change no output. Every run is listed in `runs/index.rst`.
 
 From the outline row down, the figures are of release 1.0's layout, built from
@@ -118,9 +140,9 @@ the RTL before the repairs.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`71bdc6c`, ci47) | same RTL |
-| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`71bdc6c`, ci47); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 99.34% lines, 98.40% branches; 29 of 30, 20 of 20 (`71bdc6c`, ci47) | same RTL |
+| throughput, fits per event | one event per 48 cycles, 272 fits | 48 cycles, 272 fits (`09699f6`, ci49); missed at 25 of 30 commit points around a realign discard (`8506802`, realign44) | same RTL |
+| decision latency | at most 76 cycles | 69 in the workload, every decision of every run within 76 of its own T (`09699f6`, ci49); 75 in the R2 worst case (`aa85447`, fix11) | same RTL |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 caught | 17 of 17; 99.34% lines, 98.40% branches; 29 of 30, 20 of 20 (`09699f6`, ci49) | same RTL |
 | size | about 33,000 cells; the specification's limit 99,000 | 108,010 logic cells (`6384556`, size41b), over the limit, pending | same RTL |
 | outline | core 2,889.12 x 1,806.84 um, die at most 5,322,586 um2 | core 2,889.12 x 1,806.84 um, die 5,322,586 um2 (`71c0cb6`, rel1) | as A, frozen (`71c0cb6`, rel1) |
 | setup and hold, every mode and corner, sign-off's extraction | 0 ns | +0.057 ns, +0.015 ns (`71c0cb6`, rel1) | +0.048 ns, +0.021 ns (`71c0cb6`, rel1) |
@@ -131,7 +153,7 @@ the RTL before the repairs.
 | clock insertion and skew | 2.7 ns, 0.6 ns | 2.201 ns, 0.495 ns (`71c0cb6`, rel1, own check) | 2.201 ns, 0.495 ns, tree frozen (`71c0cb6`, rel1, own check) |
 | static IR drop, block's share | 3% per rail with the chip | 0.124% VSS (1.49 mV), 0.078% VDD (`71c0cb6`, rel1) | 0.124% VSS, 0.078% VDD, grid frozen (`71c0cb6`, rel1) |
 | cells added, resized or moved | at most 1,500 (revision B) | | 149 (65, 43, 41), frozen check pass (`71c0cb6`, rel1) |
-| CI time | about 20 minutes | 1,018 s on a fresh clone of `71bdc6c` (ci47), beside a layout run | same run |
+| CI time | about 20 minutes | 911 s on a fresh clone of `09699f6` (ci49), beside a layout run | same run |
 
 ## Running
 
