@@ -368,6 +368,35 @@ dict for {net sinks} $early {
 estimate_parasitics -placement
 puts "early register nets buffered: [dict size $early]"
 
+# far registers
+# A register that the tree builder left on a branch net far from that net's driver takes the slew
+# at the end of a long wire: u_ro_reset_sync.late_n, 632 um below its clk_ro driver, had 0.247 ns
+# at the slow corner on run p44a's clock tree with a global route. Registers more than 300 um from
+# their driver get a buffer of their own beside them.
+set far [dict create]
+foreach clock {clk_core clk_axi clk_ro} {
+  foreach sink [register_sinks [[$block findBTerm $clock] getNet]] {
+    set iterm [lindex $sink 2]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 300 * $dbu} {
+      dict lappend far [[$iterm getNet] getName] [lrange $sink 1 2]
+    }
+  }
+}
+dict for {net sinks} $far {
+  set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [[lindex $sink 1] getAvgXY] 1}]] / double([llength $sinks] * $dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex [[lindex $sink 1] getAvgXY] 2}]] / double([llength $sinks] * $dbu)}]
+  insert_buffer -net $net -load_pins [lmap sink $sinks {lindex $sink 0}] -buffer_cell sg13g2_buf_16 \
+    -location [list $x $y] -buffer_name clock_far -net_name clock_far_net
+}
+estimate_parasitics -placement
+puts "far register nets buffered: [dict size $far]: [dict keys $far]"
+
 # sram clock pins
 # Each SRAM's clock pins join the register tree at the input of the leaf buffer that clocks its
 # earliest capture register, behind a buffer of their own where that net has no room. They then
