@@ -140,6 +140,53 @@ The global route's setup repair stood at -0.821 ns on 918 endpoints
 and the detailed route, and then to ``make signoff``; no figure of it after
 the global route is recorded here.
 
+Register clock slew and run p44b
+--------------------------------
+
+On p44a's clock tree with a global route, the worst register clock pin slew
+was 0.247 ns at the slow corner, at ``u_ro_reset_sync.late_n``. The tree
+builder left that register on a clk_ro branch net whose driver,
+``clkbuf_3_3__f_clk_ro``, sits at mid-height (1,567, 790 um), 632 um above
+it. Since ``ac9b933`` the clock-tree hook gives every register of clk_core,
+clk_axi and clk_ro that lies more than 300 um from its clock driver a buffer
+beside it. Run p44b is the clock-tree stage of ``ac9b933`` on p44a's
+placement (4 threads), read the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global route of its own, before repair
+     - p44a
+     - p44b
+   * - nets given a buffer by the new step
+     - none
+     - 35 (17 of them gated hit-table and coefficient leaf nets)
+   * - worst register clock pin slew, slow corner
+     - 0.247 ns (``u_ro_reset_sync.late_n``)
+     - 0.134 ns
+   * - worst SRAM clock pin slew, slow corner
+     - 0.215 ns (``u_map_bank3``)
+     - 0.215 ns (``u_map_bank3``)
+   * - ``u_bist.port_bm`` clock, mean over every register
+     - 2.148 ns, 1.981 ns
+     - 2.177 ns, 1.983 ns
+   * - setup WNS, TNS
+     - -2.862 ns, -365.18 ns
+     - -2.650 ns, -362.54 ns
+   * - hold WNS, and into ``u_map_bank2``'s BIST pins
+     - -0.05 ns, +0.189 ns
+     - -0.06 ns, +0.225 ns
+   * - clock-tree repair, end
+     - -0.294 ns on 26, 317 hold buffers
+     - -0.294 ns on 26, 362 hold buffers
+
+``u_tower_buf``'s clock pins now arrive at 2.208 ns (1.516 ns on p44a). The
+SRAM step places them 50 ps ahead of their earliest capture register, so a
+capture register behind a new buffer would move them, but the cause was not
+read. P44b then went on with
+``make signoff FLOW_CORES=6 SIGNOFF_CORES=4`` of ``ac9b933`` from its global
+route, beside p44a.
+
 Not done
 --------
 
@@ -149,8 +196,6 @@ Not done
   (diag44), its worst path ran from the processing holding register
   ``u_config.g_proc[7].g_byte[0].g_used.value[7]`` through the calorimeter
   matcher's projection arithmetic, at -1.053 ns.
-- The worst register clock pin slew on p44a's estimate, 0.247 ns at the slow
-  corner at ``u_ro_reset_sync.late_n``, sits on a clk_ro net whose driver is
-  at mid-height (1,567, 790 um) and whose loads are 640 to 950 um away along
-  the south edge. It was not changed.
+- No slew was read at the typical corner, at which sign-off holds clock pins
+  to 150 ps.
 - The size check's miss is not affected by this floorplan.

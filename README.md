@@ -110,11 +110,14 @@ columns 100 um apart (`80468cc`). Without that passage, wires from the
 channel between the bank rows, and from above the banks to below them, ran
 round the bank block's west end, and run cts41b's global route began its
 setup repair at -12.519 ns. P44a's began at -1.785 ns on 918 endpoints and
-stood at -0.821 ns at its 1,380th iteration
-(`u_back_end.u_calo_matcher.stage_projected[15]`) when this was written. No
-level of it has reached the detailed route or
-sign-off, so the items of run ext49 stay in `signoff/pending`, with p44a's
-estimates from before the detailed route beside them.
+ended at -0.821 ns on 598 (`u_back_end.u_calo_matcher.stage_projected[15]`),
+with overflow 0. Run p44b repeats it from the clock tree with registers far
+from their clock driver buffered (`ac9b933`), which brought the worst
+register clock slew before the detailed route from 0.247 ns to 0.134 ns at
+the slow corner. Both were running, p44a in the global route's hold repair
+and p44b in its global route, when this was written. No level of either has
+reached the detailed route or sign-off, so the items of run ext49 stay in
+`signoff/pending`, with p44a's and p44b's estimates beside them.
 
 The design rows in `signoff/pending` are the project's own keys, which the
 release bars do not judge. They stay open with their figures:
