@@ -134,11 +134,23 @@ every register, and the hold path from ``u_bist.port_bm[3]`` to
 items of run ext49, read before the detailed route and before sign-off's
 extraction, so they are estimates only.
 
-The global route's setup repair stood at -0.821 ns on 918 endpoints
-(``u_back_end.u_calo_matcher.stage_projected[15]``, TNS -189.4 ns) at its
-1,380th iteration when this was written. The run goes on to the hold repair
-and the detailed route, and then to ``make signoff``; no figure of it after
-the global route is recorded here.
+The global route's setup repair ended at -0.821 ns with 598 endpoints
+failing (``u_back_end.u_calo_matcher.stage_projected[15]``, TNS -153.3 ns),
+and its hold repair at -0.008 ns against its 0.03 ns margin on one endpoint
+(``u_hit_front.u_loader_dn.u_premultiply.terms[19]``'s scan data input),
+after 1 h 49 min for the whole stage. The antenna repair then added 716, 71
+and 12 diodes in three rounds. The stage's own report, after that repair,
+reads::
+
+   tns max -266.77
+   wns max -2.61
+   Endpoint: u_fit_core.u_hit_table.g_bank[0].g_dn_plane[2].g_dn_slot[1].u_gate.u_cell_copy_195
+     4    0.26    3.55    3.24    7.84 v _391522_/Y (sg13g2_nand3_1)
+
+so a hit-table clock gate's enable, from ``u_hit_front.u_loader_dn.load_we``,
+is driven by a ``sg13g2_nand3_1`` into 0.26 pF after the repairs. This was
+not traced further. The run went on to the detailed route, and then to
+``make signoff`` of ``51abb36``.
 
 Register clock slew and run p44b
 --------------------------------

@@ -114,8 +114,8 @@ ended at -0.821 ns on 598 (`u_back_end.u_calo_matcher.stage_projected[15]`),
 with overflow 0. Run p44b repeats it from the clock tree with registers far
 from their clock driver buffered (`ac9b933`), which brought the worst
 register clock slew before the detailed route from 0.247 ns to 0.134 ns at
-the slow corner. Both were running, p44a in the global route's hold repair
-and p44b in its global route, when this was written. No level of either has
+the slow corner. Both were running, p44a in its detailed route and p44b in
+its global route, when this was written. No level of either has
 reached the detailed route or sign-off, so the items of run ext49 stay in
 `signoff/pending`, with p44a's and p44b's estimates beside them.
 
@@ -207,6 +207,11 @@ signoff/mmt.toml --release --out build/signoff/rel_a` and `signoff run
 signoff/mmt_b.toml --release --out build/signoff/rel_b` (run rel1).
 
 `make cases` regenerates the test cases from the reference model.
+
+`make bench-commit-realign` builds the bench with Verilator and runs its
+`commit_realign` test, the commit points around a realign discard. It is not
+in the sign-off bench list, because every run there must pass with no mutant
+on, and it fails on the RTL of `main` (run realign44).
 
 ## Layout of the repository
 
