@@ -148,9 +148,24 @@ reads::
      4    0.26    3.55    3.24    7.84 v _391522_/Y (sg13g2_nand3_1)
 
 so a hit-table clock gate's enable, from ``u_hit_front.u_loader_dn.load_we``,
-is driven by a ``sg13g2_nand3_1`` into 0.26 pF after the repairs. This was
-not traced further. The run went on to the detailed route, and then to
-``make signoff`` of ``51abb36``.
+is driven by a ``sg13g2_nand3_1`` into 0.26 pF after the repairs. The
+driver's net spans only 65 by 72 um between its five pins, so the wire is
+long for some other reason, which was not traced.
+
+The detailed route ended with 0 violations after 1 h 51 min (65,150 after
+the first pass, 12,743 after the third, 874 after the fourth). Its antenna
+check found 55 nets and 63 pins over the rule, which the repair on the
+routed database is there to take. The flow's own report on the routed level
+(OpenROAD's estimate, slow corner) reads::
+
+   tns max -28.25
+   wns max -1.52
+   Endpoint: u_fit_core.u_hit_table.g_bank[0].g_dn_plane[2].g_dn_slot[1].u_gate.u_cell_copy_195
+
+with hold at -0.08 ns and nets above their slew limit (4.52 ns against
+2.51 ns at ``_369566_/B2``). ``make signoff FLOW_CORES=8 SIGNOFF_CORES=4``
+of ``51abb36`` then started from the fill step at 21:35 UTC, with no stage
+done again. It was running at the stop.
 
 Register clock slew and run p44b
 --------------------------------
@@ -195,15 +210,22 @@ placement (4 threads), read the same way:
 ``u_tower_buf``'s clock pins now arrive at 2.208 ns (1.516 ns on p44a). The
 SRAM step places them 50 ps ahead of their earliest capture register, so a
 capture register behind a new buffer would move them, but the cause was not
-read. P44b then went on with
-``make signoff FLOW_CORES=6 SIGNOFF_CORES=4`` of ``ac9b933`` from its global
-route, beside p44a.
+read.
+
+P44b went on with ``make signoff FLOW_CORES=6 SIGNOFF_CORES=4`` of
+``ac9b933`` from its global route, beside p44a. Its global route began its
+setup repair at -2.341 ns on 840 endpoints (``u_bist.bist_dout[20]``) and
+ended it at -0.795 ns on 508
+(``u_back_end.u_calo_matcher.stage_projected[15]``, TNS -117.5 ns), against
+-0.821 ns on 598 on p44a. Its hold repair ended at +0.013 ns, and the stage
+took 2 h 9 min. It was in its detailed route at the stop.
 
 Not done
 --------
 
-- The remaining setup paths were read only before the repair. The repair's
-  worst endpoint from its 180th iteration on is
+- The remaining setup paths were read only before the repair and in the
+  flow's reports quoted above. The global route repair's worst endpoint from
+  its 180th iteration on is
   ``u_back_end.u_calo_matcher.stage_projected[15]``. Before any repair
   (diag44), its worst path ran from the processing holding register
   ``u_config.g_proc[7].g_byte[0].g_used.value[7]`` through the calorimeter

@@ -111,12 +111,15 @@ channel between the bank rows, and from above the banks to below them, ran
 round the bank block's west end, and run cts41b's global route began its
 setup repair at -12.519 ns. P44a's began at -1.785 ns on 918 endpoints and
 ended at -0.821 ns on 598 (`u_back_end.u_calo_matcher.stage_projected[15]`),
-with overflow 0. Run p44b repeats it from the clock tree with registers far
+with overflow 0. Its detailed route ended with 0 violations, 55 nets over
+the antenna rule and, at the flow's own estimate, -1.52 ns of setup at a hit
+table clock gate's enable. Its `make signoff` of `51abb36`, which repairs
+the routed level on sign-off's extraction before sign-off runs, was running
+at the stop. Run p44b repeats it from the clock tree with registers far
 from their clock driver buffered (`ac9b933`), which brought the worst
 register clock slew before the detailed route from 0.247 ns to 0.134 ns at
-the slow corner. Both were running, p44a in its detailed route and p44b in
-its global route, when this was written. No level of either has
-reached the detailed route or sign-off, so the items of run ext49 stay in
+the slow corner. It was in its detailed route at the stop. No level of
+either has been through sign-off, so the items of run ext49 stay in
 `signoff/pending`, with p44a's and p44b's estimates beside them.
 
 The design rows in `signoff/pending` are the project's own keys, which the
