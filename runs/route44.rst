@@ -91,8 +91,9 @@ them ``clknet_3_5_0_clk_core_regs`` (1.289 pF, against 0.355 pF at the
 placement estimate). Route41's database read the same way: -11.641 ns at
 ``u_config.resp_rdata[23]``, and the hold miss at
 ``u_hit_front.u_mask_lookup.mask_cfg_rdata[0]``'s scan data input
-(-0.196 ns at the fast corner) comes from a capture clock branch that runs
-round the banks, 0.43 ns after the launch.
+(-0.196 ns at the fast corner) has its capture clock 0.43 ns behind its
+launch clock, with 0.29 ns and 0.25 ns of delay at two buffers of the
+capture branch. Where that branch runs was not read.
 
 The bank columns now stand 100 um apart (``80468cc``, ``MMT_MAP_PASSAGE``),
 so that these wires cross the block between them.
