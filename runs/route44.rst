@@ -86,8 +86,7 @@ session on p44a below used ``flow/grt_settings.tcl``. On cts41b's database::
 7.6 um between the columns. No layer crosses an SRAM upright, so a wire from
 the channel or from above the banks to below them ran round the block's west
 end. 28 clock nets of cts41b had their driver and a load on opposite sides of a
-bank row, among
-them ``clknet_3_5_0_clk_core_regs`` (1.289 pF, against 0.355 pF at the
+bank row, among them ``clknet_3_5_0_clk_core_regs`` (1.289 pF, against 0.355 pF at the
 placement estimate). Route41's database read the same way: -11.641 ns at
 ``u_config.resp_rdata[23]``, and the hold miss at
 ``u_hit_front.u_mask_lookup.mask_cfg_rdata[0]``'s scan data input
